@@ -1,0 +1,154 @@
+Potes-HSEL design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it: sizes against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's hazards. Each fault below was shown with a failing case. R1 to R11 were found in the
+first plan and S1 to S4 in the plan as revised after them. The fixes are part of *Potes-HSEL
+specification*.
+
+Testbench runs are named by their arguments (``test=NAME``, and ``seed=N`` for the random runs).
+None of the runs listed here has been made yet. runs/ records each flow run when it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At eight lanes, road N+8 lands its word A in lane 0 while slot 31 of road N still reads its
+       partner hits of layer 6, which are in word A. The bonus is then taken against the next
+       road's hits, and waiting one more cycle makes the lane period 33.
+     - serious
+     - The partner layer's drift times and valid bits are latched when the layer's first slot is
+       selected. Word A of the next road lands at the select of slot 31, word B at the next road's
+       slot 0.
+     - ``test=workload``, with interval times lanes at 32, all lists equal to the model's, and
+       mean-timer pairs in layers 6 and 7
+   * - R2
+     - Eight roads queued on an idle block, with the fitter ready, are accepted two cycles apart.
+       Their lists are written two cycles apart, bank writes take priority, and reads get only
+       every other cycle, so the latency climbs to 57 at eight lanes and 59 at ten.
+     - serious
+     - Acceptances at least three cycles apart. This costs no throughput, since 32/``LANES`` is at
+       least 3.2, and gives each road of a burst a latency of 50.
+     - ``test=latency``, whose burst worst case is part of ``road_latency_cycles``
+   * - R3
+     - A road for crossing c reads word {c, 5} of layer 3 at the edge at which the first layer-3
+       hit of crossing c+16 is written into way 0. The fill bits from before the edge call way 0
+       valid, and the buffer returns the new hit or an unknown word.
+     - serious
+     - A way written at the edge at which it is read is not a candidate for that read (narrowed
+       to the written way by S3).
+     - ``test=hit_store``, with a fetch meeting a write on one word for the road's crossing
+       and for the one 16 later
+   * - R4
+     - A layer-6 hit of crossing 0x25 stays in slot 5 while layer 6 is silent. 256 crossings later
+       a road for the new 0x25 finds the stored tag equal and takes the old hit.
+     - serious
+     - The hit writer keeps the newest crossing of all layers and clears each slot that the
+       advancing window enters, in all layers. Hits more than 15 crossings behind it are dropped
+       and counted. Validity rests on fill bits and the window, not on stored tags.
+     - ``test=hit_store``, with one layer silent for more than 256 crossings and then a road for
+       the wrapped tag
+   * - R5
+     - A gated divide-by-two starts from whatever edge its reset releases. In the phase opposite to
+       the processor's control clock, an AXI input launched 950 ps before the processor's edge
+       arrives 2 ps before the block's, and either reset would stop or re-phase the clock.
+     - serious
+     - The processor's phase enters on ``ctrl_phase``, a core-clock input at the southwest corner
+       with a 475 ps budget. A flip-flop without reset samples it and drives the control clock
+       gate, and neither reset touches either (corrected by S1).
+     - Every run, since the testbench drives ``ctrl_phase`` from its own processor-side divider
+       and checks each AXI transfer against those edges, and ``test=core_reset`` and
+       ``test=ctrl_reset``
+   * - R6
+     - With synchronous resets only, ``rst_n`` falls 300 ps before an edge at which
+       ``road_valid`` and ``road_ready`` are high. ``road_ready`` stays high at that edge, the road
+       finder retires the road, and the block loses it. A lane whose clock gate closes at that
+       edge sees only one reset edge.
+     - serious
+     - ``road_ready``, ``fit_valid`` and the slave's ready and valid outputs are ANDed with the
+       synchronizer output, which falls with the pin. Lane clock-gate enables are forced on during
+       the core reset, and a reset lasts at least four cycles of its clock.
+     - ``test=core_reset``, ``test=ctrl_reset``
+   * - R7
+     - A table read is handed to the core and ``ctrl_rst_n`` pulses. The core's late response is
+       paired with the next access, or the slave hangs. A core reset alone flushes the access and
+       the slave waits for ever.
+     - serious
+     - Requests and responses carry a one-bit toggle tag. The slave ends an access outstanding in
+       the core with SLVERR when the core reset asserts, and the core drops a response whose
+       requester was reset.
+     - ``test=core_reset``, ``test=ctrl_reset``, each with register and table accesses in flight
+       and an access in the first cycle after the reset ends
+   * - R8
+     - The macros' 36 mW give 1.1 W/mm2 over the core, and the clocked flip-flops add about
+       1 W/mm2. With one feed point per bump at a 50 um pitch, the 2.7% drop known for ASAP7 at
+       1.6 W/mm2 scales to 3.4 to 5.1%, over the 3% limit.
+     - serious
+     - Each rail's bumps 50 um apart, each fed as several points along the M9 straps under its
+       16 um pad (1.3% at 1.6 W/mm2), and a tighter M8 and M9 strap pitch over the hit buffer wall.
+     - The sign-off configuration's power sources, judged by the IR check
+   * - R9
+     - A 20 um channel (20 x 134 um) would hold 3,264 flip-flops (about 1,190 um2 as scan
+       flip-flops) and about 340 um2 of hold buffers for the macro inputs. It is 57% full before
+       any logic and about 75% after synthesis, between two walls of 840 pins.
+     - serious
+     - A channel of about 30 um, 50% full, with the width taken from the east region beside the
+       list banks.
+     - The first placement run recorded in runs/, with the channel density and the congestion map
+   * - R10
+     - The crossbar carried only hits, so the road fields had no path to the lane. A per-lane road
+       register written with the next road's word A would change under slots 29 to 31 of the
+       previous road.
+     - minor
+     - The crossing tag, intercept, slope and sequence number travel with word A, and each
+       pipeline stage carries the road fields that its slot needs.
+     - ``test=workload``, with all roads different, against the model
+   * - R11
+     - The locked cell ceiling of 160,000 lets the size check pass up to 240,000 cells, while one
+       ASAP7 level fits sign-off on the build machine only up to about 110,000.
+     - minor
+     - None in the lock, which guards against the swing that synthesis settings alone cause. A
+       trial synthesis above about 110,000 cells lowers ``LANES`` instead.
+     - The first synthesis's cell count recorded in runs/, for each lane count tried
+   * - S1
+     - Processor control edges are at core edges E0, E2 and E4, and ``ctrl_phase`` is high from E1
+       to E2. The block's register samples that 1 at E2, the gate's enable is high from E2 to E3
+       and the gate passes E3, so ``clk_ctrl`` rises on the odd edges, 952 ps from the
+       processor's.
+     - serious
+     - The gate's enable is the inverse of the sampled phase, so the gate passes E2 and E4.
+     - Every run's phase check
+   * - S2
+     - Maximum drift 1000 counts over half a tube (8 sixteenths) gives a speed of 125 counts per
+       sixteenth (register value 500). For a road through the centre of tube 5 with offset 0, a
+       pileup hit in tube 7 with drift 1000 has d = 32 and an expected 4000. Saturated at 1023,
+       the residual is -23 (bin 52, near bin 64), where the true -3000 must give -128 (bin 0).
+     - serious
+     - The expected drift time is carried at 11 bits and saturated at 2047. Any value from 1151
+       (1023 + 128) up keeps the saturated residual exact.
+     - ``test=scoring``
+   * - S3
+     - Way 0 of a word holds H0, and a road reads the word at the edge at which H1 is written into
+       way 1. A compare of the whole word rejects H0 as well, and a valid hit is lost.
+     - serious
+     - Only the way being written is rejected. The buffer must return the masked-off way correctly
+       during a write to the same word, which the project's macro model does.
+     - ``test=hit_store``
+   * - S4
+     - A core reset in mid-traffic sets the newest tag to 0 while the front end goes on at tag 140.
+       Tags 128 to 240 are neither ahead of 0 nor within 15 behind it, so valid hits are dropped as
+       stale for up to 113 crossings.
+     - serious
+     - A known flag, cleared by the core reset. While it is clear, the first valid hit (the lowest
+       kept one in its beat) sets the newest tag.
+     - ``test=core_reset``, ``test=hit_store``
+
+The other runs (``test=backpressure``, ``test=registers``, ``test=lane_mask``,
+``test=random,seed=1`` and ``test=random,seed=2``) cover no row of this table.

@@ -1,0 +1,491 @@
+Potes-HSEL interface
+====================
+
+The block ``hsel`` has one clock input, a phase input for its control clock, two asynchronous
+resets, three streaming ports on the core clock, an AXI4-Lite slave on the control clock and the
+scan ports. The data formats, the hit store rules and the scoring are given in *Potes-HSEL
+specification*.
+
+
+Ports
+-----
+
+Budgets outside the block are maximum input or output delays, counted from the mean clock arrival
+at the block's port registers. The minimum is 0 ps. All ports are driven by BUFx4_ASAP7_75t_R
+and loaded with 5 fF. ``clk_core`` is the clock on ``clk`` and ``clk_ctrl`` the
+control clock made inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 22 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget outside the block
+   * - ``clk``
+     - in
+     - 1
+     - 0.952 ns clock
+     - southwest corner pin
+   * - ``ctrl_phase``
+     - in
+     - 1
+     - ``clk_core``
+     - 475 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - none
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - none
+   * - ``road_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - 380 ps
+   * - ``road_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - 380 ps
+   * - ``road_data``
+     - in
+     - 64
+     - ``clk_core``
+     - 380 ps
+   * - ``hit_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - 475 ps
+   * - ``hit_data``
+     - in
+     - 128
+     - ``clk_core``
+     - 475 ps
+   * - ``fit_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - 430 ps
+   * - ``fit_last``
+     - out
+     - 1
+     - ``clk_core``
+     - 430 ps
+   * - ``fit_data``
+     - out
+     - 128
+     - ``clk_core``
+     - 430 ps
+   * - ``fit_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - 430 ps
+   * - ``axi_awvalid``
+     - in
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_awready``
+     - out
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_awaddr``
+     - in
+     - 16
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_wvalid``
+     - in
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_wready``
+     - out
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_wdata``
+     - in
+     - 32
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_bvalid``
+     - out
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_bready``
+     - in
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_arvalid``
+     - in
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_arready``
+     - out
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_araddr``
+     - in
+     - 16
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_rvalid``
+     - out
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_rready``
+     - in
+     - 1
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_rdata``
+     - out
+     - 32
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``axi_rresp``
+     - out
+     - 2
+     - ``clk_ctrl``
+     - 950 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - 40% of the 10 ns shift period
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 40% of the 10 ns shift period
+   * - ``scan_in``
+     - in
+     - 16
+     - shift clock
+     - 40% of the 10 ns shift period
+   * - ``scan_out``
+     - out
+     - 16
+     - shift clock
+     - 40% of the 10 ns shift period
+
+The ports appear in the module header in this order. ``scan_out`` is tied low in the RTL and is
+driven by the chains once they are stitched in the layout.
+
+
+Control clock phase
+-------------------
+
+``ctrl_phase`` must be high in the core cycle before each of the processor's control edges and low
+in the other cycles, and it must keep alternating through both resets. The block's control edges
+then fall on the processor's (see *Potes-HSEL specification*, section Clocking). The control
+clock is stopped while ``ctrl_phase`` stays high, and nothing in the block is timed for it staying
+low. ``phase_q`` has no reset, so ``clk_ctrl`` is defined from the second core edge with
+``ctrl_phase`` running. Below, a control edge is a rising edge of ``clk_ctrl``, which is also a core
+edge.
+
+
+Roads
+-----
+
+A road is taken at a rising edge of ``clk`` at which ``road_valid`` and ``road_ready`` are both
+high. The road finder holds ``road_valid`` high and ``road_data`` steady until that edge.
+``road_ready`` comes from a flip-flop gated by the core reset, so it does not depend on
+``road_valid`` or ``road_data`` in the same cycle. It may be high while ``road_valid`` is low, and
+it may fall without a handshake. It is high in the cycle before edge ``a`` exactly when the
+conditions of *Potes-HSEL specification*, section Road acceptance, hold for ``a``. Each handshake
+adds one to ``ROADS_ACCEPTED`` and to the sequence number.
+
+A change of ``ENABLE`` or ``LANE_MASK`` that takes effect at core edge ``x`` governs acceptance from
+edge ``x+2`` on. A road whose beat 1 is taken at edge ``e`` stops counting toward the 256
+outstanding roads for acceptances at edge ``e+2`` and later.
+
+
+Hits
+----
+
+The hit port has no back-pressure. A beat is taken at each ``clk`` edge at which ``hit_valid`` is
+high and the core is out of reset, and ``hit_data`` is ignored in other cycles. Each beat carries
+four hits, and a hit with bit 31 clear is ignored. The front end sends the hits of one beat from
+four different layers. A beat sampled at edge ``h`` takes effect at edge ``h+2``.
+
+
+Fitter
+------
+
+A beat is taken at a rising edge of ``clk`` at which ``fit_valid`` and ``fit_ready`` are both high.
+``fit_valid`` comes from a flip-flop gated by the core reset, and ``fit_valid``, ``fit_last`` and
+``fit_data`` do not depend on ``fit_ready`` in the same cycle. While ``fit_valid`` is high and
+``fit_ready`` low, all three hold. Records leave in acceptance order, beat 0 (``fit_last`` low)
+then beat 1 (``fit_last`` high) of the same road. ``fit_valid`` may be low for some cycles between
+two records or between the two beats of a record. ``fit_ready`` may be low in any cycle. Each
+beat 1 taken adds one to ``LISTS_SENT`` and frees the road's list slot.
+
+
+Control port
+------------
+
+The slave is AXI4-Lite with 32-bit data and 16-bit byte addresses, without protection ports.
+Address bits [1:0] are ignored. It handles one access at a time, from its address handshake until
+its response is taken, and is idle otherwise. The master keeps each valid signal high, and
+the address and data steady, until the handshake, as AXI requires.
+
+- A write waits until ``axi_awvalid`` and ``axi_wvalid`` are both high. When the slave is idle it
+  raises ``axi_awready`` and ``axi_wready`` together for one control cycle, so the address and the
+  data are taken at the same edge.
+- A read waits until ``axi_arvalid`` is high. When the slave is idle it raises ``axi_arready`` for
+  one control cycle.
+- If a read and a write are both waiting when the slave is idle, the kind that was not served last
+  goes first. After a control reset the write goes first.
+- The response is ``axi_bresp`` with ``axi_bvalid``, or ``axi_rresp`` and ``axi_rdata`` with
+  ``axi_rvalid``. It is held until ``axi_bready`` or ``axi_rready`` is high at a control edge.
+- Responses are OKAY (2'b00) or SLVERR (2'b10). A read answered with SLVERR returns ``axi_rdata``
+  of 0.
+
+Each access that reaches the core is carried out at one core edge between its address handshake
+and its response. A read returns the register's value at one core edge in that window, so a testbench
+that reads a counter or ``STATUS`` while it changes must allow any value of that window.
+
+
+Registers
+---------
+
+Unused bits read as 0 and are ignored on write. Counters wrap at 2^32. ``OFFSET[l]`` reads back
+in bits [7:0] without sign extension.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 22 14
+
+   * - Address
+     - Register
+     - Access
+     - Bits
+     - Reset
+   * - 0x0000
+     - ``LANES``
+     - RO
+     - [3:0] = ``LANES``
+     - ``LANES``
+   * - 0x0004
+     - ``ENABLE``
+     - RW
+     - [0]
+     - 0
+   * - 0x0008
+     - ``LANE_MASK``
+     - RW, guarded write
+     - [``LANES``-1:0]
+     - all ones
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - [0] busy, [24:16] outstanding roads (0 to 256)
+     - 0
+   * - 0x0010
+     - ``ROADS_ACCEPTED``
+     - RO
+     - [31:0]
+     - 0
+   * - 0x0014
+     - ``LISTS_SENT``
+     - RO
+     - [31:0]
+     - 0
+   * - 0x0018
+     - ``HITS_STORED``
+     - RO
+     - [31:0]
+     - 0
+   * - 0x001C
+     - ``HITS_DROPPED``
+     - RO
+     - [31:0]
+     - 0
+   * - 0x0020
+     - ``MAX_DRIFT``
+     - RW, guarded write
+     - [9:0]
+     - 0
+   * - 0x0024
+     - ``WINDOW``
+     - RW, guarded write
+     - [9:0]
+     - 0
+   * - 0x0028
+     - ``BONUS``
+     - RW, guarded write
+     - [8:0]
+     - 0
+   * - 0x002C
+     - ``SPEED``
+     - RW, guarded write
+     - [9:0]
+     - 0
+   * - 0x0040 + 4l
+     - ``Z[l]``, l = 0 to 7
+     - RW, guarded write
+     - [9:0]
+     - 0
+   * - 0x0060 + 4l
+     - ``OFFSET[l]``, l = 0 to 7
+     - RW, guarded write
+     - [7:0], signed
+     - 0
+   * - 0x1000 + 0x400i + 4j
+     - table of lane ``i`` (``i`` < ``LANES``), word ``j`` = 0 to 255
+     - RW, guarded
+     - [31:0]
+     - not reset
+   * - 0x4000 + 4j
+     - all tables, word ``j``
+     - WO, guarded
+     - [31:0]
+     -
+
+A guarded access is carried out only if ``ENABLE`` is 0 and busy is 0 at the core edge at which it
+is carried out. Otherwise it is answered with SLVERR and changes nothing. Parameter and
+``LANE_MASK`` reads are not guarded. Table reads and writes are. A broadcast write writes word
+``j`` of each lane's table. ``ENABLE`` only governs road acceptance, and hits are stored and
+records sent whatever its value. Table contents are unknown after power-up until written, and a
+core reset leaves them as they are.
+
+These accesses are answered with SLVERR and change nothing:
+
+- any write whose ``axi_wstrb`` is not 4'b1111,
+- a write to ``LANES``, ``STATUS`` or a counter,
+- a read of the broadcast alias (0x4000 to 0x43FF),
+- a table address whose lane index ``i`` is ``LANES`` or more, including 0x4400 to 0xFFFF,
+- any other address in 0x0000 to 0xFFFF that is not listed above,
+- a guarded access while ``ENABLE`` is 1 or busy is 1,
+- any access while the core is in reset (see Resets).
+
+
+Resets
+------
+
+``rst_n`` and ``ctrl_rst_n`` are asynchronous and active low. Each must stay low for at least four
+cycles of its domain's clock. ``clk`` must run during a core reset, and ``clk`` with ``ctrl_phase``
+during a control reset, because each synchronizer releases on its domain's clock. What each reset
+clears is listed in *Potes-HSEL specification*, section Resets.
+
+The core is in reset at a core edge if ``rst_n`` fell before that edge and the edge is not later
+than ``R``, the second rising edge of ``clk`` after ``rst_n`` rises. The core's flip-flops are
+still reset at ``R``. Likewise the control domain is in reset up to ``C``, the second rising edge of
+``clk_ctrl`` after ``ctrl_rst_n`` rises.
+
+In simulation of the RTL, no road, fitter or AXI handshake completes at an edge at which its
+domain's reset pin is low. In the chip, the reset must fall at least one cycle of its domain's
+clock before the first edge at which no transfer may complete, so that the closed ready and valid
+outputs reach the neighbours in time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - Core reset (``rst_n``)
+     - Control reset (``ctrl_rst_n``)
+   * - while in reset
+     - ``road_ready`` and ``fit_valid`` are low, falling with the pin. Beats on the hit port are
+       ignored and not counted. The lane clock gates are on. ``clk_ctrl`` and the AXI slave run on.
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low,
+       falling with the pin, and no access is taken. Roads, hits and records go on, and the
+       registers keep their values.
+   * - transfer in progress
+     - A road offered and not yet taken stays offered. Roads taken before the reset produce no
+       record. A record whose beat 0 was taken and beat 1 was not is lost, and its beat 1 does not
+       follow.
+     - A response waiting on ``axi_bvalid`` or ``axi_rvalid`` is withdrawn and lost.
+   * - AXI access in the core
+     - An access that the core has not answered when the slave sees the reset ends with SLVERR.
+       One already answered gets its normal response. A table write ended with SLVERR this way
+       may have been carried out. Registers are back at their reset values anyway.
+     - An unanswered access is abandoned. A write already handed to the core may or may not have
+       been carried out, and only a read-back tells. The core drops its late response, so it cannot
+       answer a later access.
+   * - first cycle after
+     - A beat sampled at ``R+1`` is the first one taken, with its effect at ``R+3``. ``road_ready``
+       stays low until ``ENABLE`` is written with 1. The first record is that of the first road
+       accepted after the reset, with sequence number 0.
+     - The slave is idle after ``C`` and takes an access whose valid is high in the first control
+       cycle after ``C``. If a read and a write both wait, the write goes first.
+
+The slave samples the core's reset state at each control edge. An access whose address handshake
+is at control edge ``E`` is answered with SLVERR, without reaching the core, if the core was in
+reset at the control edge before ``E``. An access whose handshake is at the second control edge
+after ``R`` or later reaches the core. A core reset and a control reset at the same time each act
+as they would alone.
+
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - AXI read and write waiting together
+     - The kind not served last goes first, and the other waits for the response to be taken.
+       After a control reset the write goes first.
+   * - A read and a write of one register
+     - They are served one at a time in the order above. A read returns the value left by the
+       writes answered OKAY before it.
+   * - A read of a counter or ``STATUS`` while it changes
+     - The value at one core edge between the address handshake and the response.
+   * - A write of ``ENABLE`` against road acceptance
+     - The write takes effect at one core edge ``x`` before its response and governs acceptance
+       from ``x+2``. After the response of a write of 0, no road is accepted.
+   * - A guarded access (table, parameter or ``LANE_MASK`` write, table read) while a road is in
+       flight or ``ENABLE`` is 1
+     - SLVERR and no change. The access succeeds once ``ENABLE`` is 0 and ``STATUS`` shows busy
+       at 0.
+   * - A bank write and a bank read in the same cycle
+     - The write goes first and the read follows a cycle later. Record order and content are
+       unchanged, and the latency without contention already allows for it.
+   * - A hit written into a word at the edge at which a road reads that word
+     - Only the way being written is rejected for that read. The other way keeps its candidate
+       (*Potes-HSEL specification*, section Fetch and candidate validity).
+   * - Two valid hits of one beat in the same layer
+     - The lowest in the beat is kept, the others are dropped and counted.
+   * - A third hit for one word
+     - Dropped and counted.
+   * - Road acceptance when 256 roads are outstanding
+     - Refused. A slot freed at edge ``e`` serves acceptances from ``e+2``.
+   * - A write whose ``axi_wstrb`` is not 4'b1111
+     - SLVERR and no change, whatever the address.
+   * - An unmapped address, a lane index of ``LANES`` or more, a read of the broadcast alias, or a
+       write to a read-only register
+     - SLVERR and no change. A read returns 0.
+   * - A reset in the middle of a transfer
+     - As in the reset table above, for each reset alone.
+   * - An access or a road in the first cycle after a reset ends
+     - As in the reset table above.

@@ -1,0 +1,794 @@
+Potes-HSEL specification
+========================
+
+Potes-HSEL is the hit selector of one sector slice of a muon trigger processor. It stores
+drift-tube hits by layer and crossing. For each road from the road finder it gathers 32 candidate
+hits, scores them against the road and sends the eight best, ranked, to the track fitter. The
+block is flat, its top module is ``hsel``, and it is closed on ASAP7 at 1.05 GHz (0.952 ns) at SS,
+0.63 V and 100 C with 5% on-chip variation. The number of scoring lanes is the parameter ``LANES``,
+planned at 8 and allowed from 4 to 10. Port timing, handshakes and register access are given in
+*Potes-HSEL interface*.
+
+
+Data flow
+---------
+
+Hits arrive on the west edge, four per beat, and the hit writer stores each one in the buffer of
+its layer. Roads arrive beside them. The dispatcher accepts a road when a lane, a list slot and the
+buffers' read ports are free. It reads two words from each of the eight hit buffers and sends the
+32 hits over the crossbar into the candidate buffer of the chosen lane. The lane scores one
+candidate per cycle and inserts it into its top-8 list. After the 32nd insertion the list writer
+stores the list in two list banks at the road's slot, and the fitter port on the east edge reads
+the banks in road order, two beats per road. The control port on the south edge holds the scoring
+parameters and loads the lanes' likelihood tables.
+
+A lane spends 32 cycles on a road and starts the next one without an idle cycle, so ``LANES``
+lanes sustain one road every 32/``LANES`` cycles (4 cycles at eight lanes).
+
+
+Formats
+-------
+
+Bit 0 is the least significant bit, and fields are unsigned unless stated. Bits marked zero are
+sent as zero and ignored on input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 7 81
+
+   * - Item
+     - Bits
+     - Fields
+   * - hit
+     - 32
+     - valid [31], layer [30:28], tube [27:20], drift time [19:10] in TDC counts, crossing tag
+       [9:2], zero [1:0]
+   * - road
+     - 64
+     - crossing tag [63:56], intercept [55:40] in sixteenths of a tube, slope [39:28] signed with
+       10 fraction bits, window start of layer l at [4+3l+2 : 4+3l], zero [3:0]
+   * - list entry
+     - 30
+     - score [29:21], layer [20:18], tube [17:10], drift time [9:0]
+   * - record
+     - 256
+     - crossing tag [255:248], entry count [247:244], sequence number modulo 16 [243:240],
+       entry k at [239-30k : 210-30k] for k = 0 (best) to 7
+
+A hit beat carries hit i (i = 0 to 3) in ``hit_data[32i+31:32i]``, and hit 0 is the lowest in the
+beat. The entry count is the number of valid entries (0 to 8), and unused entries are all zero.
+Beat 0 of a record carries bits [255:128] with ``fit_last`` low, and beat 1 carries bits [127:0]
+with ``fit_last`` high. The sequence number counts the roads accepted since the core reset,
+starting at 0, and a road's list slot is its sequence number modulo 256.
+
+
+Hit store
+---------
+
+Each layer has one two-port buffer (fakeregfile_128x64) of 128 words of 64 bits. The word address
+is {crossing tag [3:0], tube [3:1]}, so each of the 16 crossing slots has eight buckets of two
+tubes. A word holds two hits, way 0 in bits [31:0] and way 1 in bits [63:32], stored as received
+with the zero bits forced to zero. The ways that hold a hit are marked by fill bits
+``F[layer][word][way]``, 2,048 flip-flops beside the buffers. The hit writer also keeps the newest
+crossing tag ``N`` (8 bits) and a flag that says whether ``N`` is known. Buffer contents are never
+cleared, and no decision rests on them alone.
+
+A beat is sampled at edge ``h`` when ``hit_valid`` is high there. Its effects on the newest tag,
+the slot clears, the fill bits, the buffer writes and the counters all take place at edge ``h+2``.
+Beats are handled in order, one per edge, and each is handled in these steps with the state just
+before its effect edge.
+
+1. The valid hits are those with bit 31 set. If two or more of them name the same layer, the lowest
+   in the beat is kept and the others are dropped.
+2. If ``N`` is not known and the beat has a kept hit, ``N_before`` is the tag of the lowest kept
+   hit and ``N`` becomes known. Otherwise ``N_before`` is ``N``.
+3. A kept hit with tag ``t`` is ahead if ``(t - N_before) mod 256`` is between 1 and 127.
+   ``N_after`` is the tag that is furthest ahead, or ``N_before`` if no hit is ahead.
+4. The advance ``A = (N_after - N_before) mod 256`` enters the crossing slots ``N_before + 1`` to
+   ``N_after`` (the slot index is tag [3:0]), or all 16 slots if ``A`` is 16 or more. The fill
+   bits of each entered slot (eight words, both ways) are cleared in all eight layers before the
+   beat writes.
+5. A kept hit with ``(N_after - t) mod 256 > 15`` is stale and is dropped.
+6. Any other kept hit goes into the first free way of its word, judged by the fill bits after
+   step 4. It is written with a 32-bit write mask and its fill bit is set. If both ways are full,
+   the hit is dropped.
+7. ``HITS_STORED`` grows by the number of hits stored and ``HITS_DROPPED`` by the number of valid
+   hits dropped in steps 1, 5 and 6. Hits with bit 31 clear are not counted.
+
+A core reset clears ``N``, its known flag and the fill bits. The first valid hit after the reset
+therefore sets the newest tag, whatever its value. The hit writer runs whether ``ENABLE`` is set or
+not.
+
+The design relies on the buffer returning the way that the write mask leaves alone when a word is
+read at the edge at which it is written. The kit has no usable model of this macro, so the
+project's model, written from its LEF and Liberty pins, returns that way unchanged and unknown bits
+in the written way. The written way is not used.
+
+
+Road acceptance
+---------------
+
+A road is accepted at edge ``a`` when ``road_valid`` and ``road_ready`` are both high there.
+``road_ready`` comes from a flip-flop, gated only by the core reset, and is high in the cycle that
+ends at edge ``a`` when all of these hold:
+
+- the core is out of reset (see *Potes-HSEL interface*, section Resets),
+- ``ENABLE`` was 1 in the cycle that ends at edge ``a-1``,
+- under ``LANE_MASK`` as it was in that cycle, the next lane in round-robin order accepted no
+  road at edges ``a-31`` to ``a-1``,
+- no road was accepted at edge ``a-2`` or ``a-1``,
+- fewer than 256 roads are outstanding, where a road counts from its acceptance until two edges
+  after its beat 1 is taken.
+
+The round robin takes the enabled lane after the last one used, cyclic by index. After a core reset
+the first road goes to the lowest enabled lane. The dispatcher waits for the next lane and does not
+skip a busy one. With ``LANE_MASK`` at 0 no road is accepted.
+
+The three-cycle spacing costs no throughput, since 32/``LANES`` is at least 3.2. It keeps the lanes
+finishing at least three cycles apart, which the list writer and the single-port banks need.
+
+
+Fetch and candidate validity
+----------------------------
+
+The window start ``w`` of layer ``l`` names buckets ``w`` and ``(w + 1) mod 8``. Word A, at
+address {road tag [3:0], ``w``}, is read from each layer's buffer at edge ``a+1``. Word B, at
+{road tag [3:0], ``(w + 1) mod 8``}, is read at edge ``a+2``. The 32 candidate slots are numbered
+``s = 4l + 2k + way``, with ``k`` = 0 for word A and 1 for word B.
+
+A way of a word read at edge ``r`` is a valid candidate if and only if, with the hit store's state
+just before edge ``r`` (after each beat whose effect edge is before ``r``):
+
+- ``N`` is known and ``(N - road tag) mod 256 <= 15``,
+- the way's fill bit is set,
+- the way is not the one written at edge ``r`` by the beat whose effect edge is ``r``.
+
+The other way of a word that is written at the read edge keeps its candidate. A slot cleared at
+edge ``r`` is still read with its fill bits from before ``r``. It follows that a beat sampled at
+edge ``h`` is visible to word A if and only if ``h + 2 < a + 1``, and to word B if and only if
+``h + 2 < a + 2``. For a road accepted at edge 100:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Beat sampled at
+     - Effect edge
+     - Word A, read at 101
+     - Word B, read at 102
+   * - 98
+     - 100
+     - visible
+     - visible
+   * - 99
+     - 101
+     - not visible, and a way it writes in word A is rejected
+     - visible
+   * - 100
+     - 102
+     - not visible
+     - not visible, and a way it writes in word B is rejected
+
+Hits in tubes 16 apart share a bucket. They are candidates like any other and are rejected by
+their score.
+
+
+Crossbar and lanes
+------------------
+
+The crossbar is a registered broadcast bus with a write enable per lane. It has two register
+stages, one beside the hit buffers and one in the middle of the die. Word A lands in the chosen
+lane's candidate buffer at edge ``a+4`` and word B at edge ``a+5``. The road's crossing tag,
+intercept, slope and sequence number travel with word A, and each pipeline stage carries the road
+fields that its slot needs.
+
+Slot ``s`` is selected in the cycle that starts at edge ``a+5+s``. The drift times and valid bits
+of the four slots of the partner layer (``l XOR 1``) are latched when slot ``4l`` is selected.
+Word A of the lane's next road may therefore land at the edge that starts slot 31 of the current
+road, because slots 30 and 31 are in word B.
+
+Each lane has one clock gate. It is enabled while a road or a table access is in the lane, and it
+is forced on while the core is in reset.
+
+
+Scoring
+-------
+
+The scoring parameters are core-domain registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Register
+     - Width
+     - Unit
+   * - ``Z[l]``
+     - 10, unsigned
+     - height of layer ``l`` in sixteenths of a tube
+   * - ``OFFSET[l]``
+     - 8, signed
+     - tube offset of layer ``l`` in sixteenths of a tube
+   * - ``SPEED``
+     - 10, unsigned
+     - TDC counts per sixteenth of a tube, with 2 fraction bits
+   * - ``MAX_DRIFT``
+     - 10, unsigned
+     - TDC counts
+   * - ``WINDOW``
+     - 10, unsigned
+     - TDC counts
+   * - ``BONUS``
+     - 9, unsigned
+     - score units
+
+A valid candidate hit with layer ``l``, tube ``t`` and drift time ``D``, of a road with intercept
+``I`` and slope ``S``, is scored as follows.
+
+1. ``p = S * Z[l]`` is a signed 12-bit by unsigned 10-bit product (23 bits, signed).
+   ``e = floor(p / 1024)``, an arithmetic shift right by 10, and ``x = I + e`` (signed, 18 bits).
+2. ``ref = 16*t + 8 + OFFSET[l]`` (signed) and ``d = min(abs(x - ref), 255)``.
+3. ``q = d * SPEED`` (18 bits) and ``expected = min(floor(q / 4), 2047)`` (11 bits).
+4. ``r = D - expected``, saturated to -128 to 127, and ``bin = (r + 128) >> 1`` (0 to 127).
+5. The lane's table word at address {``l`` [2:0], ``bin`` [6:2]} is read, and the likelihood
+   ``ll`` is its byte ``bin`` [1:0], where byte ``k`` is bits [8k+7 : 8k].
+6. The bonus applies if some valid partner candidate (the four slots of layer ``l XOR 1`` of the
+   same road) with drift time ``Dp`` has ``abs(D + Dp - MAX_DRIFT) <= WINDOW``, computed as 12-bit
+   signed values without saturation. The score is ``min(ll + BONUS, 511)`` if the bonus applies
+   and ``ll`` otherwise.
+
+The expected drift time is carried at 11 bits and saturated at 2047. Since ``D`` is at most 1023
+and the residual saturates at -128, any saturation value of 1151 (1023 + 128) or more leaves the
+saturated residual exact. A saturation at the 10-bit 1023 does not. With a speed of 125 counts per
+sixteenth (register value 500), a road through the centre of tube 5 and a pileup hit in tube 7
+with drift time 1000 give ``d`` = 32 and an expected 4000. Saturated at 1023 the residual would be
+-23 (bin 52, near the centre bin 64), while the correct residual of -3000 saturates to -128
+(bin 0).
+
+The lane pipeline has these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Stage
+     - Cycles
+     - Work
+   * - select
+     - 1
+     - slot ``s`` from the candidate buffer, with the latched partner drift times and valid bits
+   * - extrapolate
+     - 2
+     - ``p``, ``e`` and ``x``
+   * - distance
+     - 1
+     - ``ref`` and ``d``
+   * - drift
+     - 2
+     - ``q`` and ``expected``
+   * - residual
+     - 1
+     - ``r``, ``bin`` and the table address
+   * - table read
+     - 1
+     - one read of the lane's fakeram7_256x32
+   * - score
+     - 1
+     - byte select, bonus and saturation
+   * - insert
+     - 1
+     - top-8 insertion
+
+The two multipliers (12 by 10 and 8 by 10 bits) may use any structure that gives the exact
+product. Radix-4 Booth recoding halves the partial products, and a Wallace tree reduces them in
+logarithmic depth (*Very-Large-Scale Integration (VLSI) Implementation and Performance Comparison
+of Multiplier Topologies for Fixed- and Floating-Point Numbers*, Applied Sciences 15(9), 2025,
+sections 3.2 and 3.3).
+
+
+Insertion
+---------
+
+Each lane's insertion unit holds eight entries sorted by score, best first, each with a valid bit.
+It starts empty for each road and takes one candidate per cycle.
+
+- An invalid candidate changes nothing.
+- ``m`` is the valid entry with the same layer and tube as the new hit, if there is one. At most
+  one such entry exists.
+- If ``m`` exists and its score is at least the new score, the new hit is dropped.
+- Otherwise ``rank`` is the number of valid entries whose score is at least the new score. The new
+  hit is inserted at ``rank``, the entries from ``rank`` down to ``m`` (or to the last entry if
+  there is no ``m``) move down one place, and ``m`` (or the last entry) falls out.
+
+An entry with an equal score therefore stays ahead of the new hit, because it came from an earlier
+slot. The compare with all eight entries, the tube match and the shift take one cycle by
+architecture, and the loop carries no timing exception.
+
+
+List banks and fitter port
+--------------------------
+
+After the insertion of slot 31, in the cycle that starts at edge ``a+46``, the lane hands its
+record to the list writer. The writer puts beat 0 into bank 0 and beat 1 into bank 1, two
+single-port fakeram_256x128, at the road's slot. A write has priority over a read of the same bank
+in the same cycle. The reader reads the oldest record that is written and not yet sent, beat 0
+then beat 1, into a skid buffer that holds ``fit_valid``, ``fit_last`` and ``fit_data`` while
+``fit_ready`` is low. ``fit_valid`` comes from a flip-flop, gated only by the core reset. A slot is
+freed when its beat 1 is taken.
+
+``STATUS`` bit 0 (busy) is set from a road's acceptance edge until its record is written into the
+banks. The outstanding count in ``STATUS`` holds the roads accepted and not yet sent (beat 1 not
+yet taken).
+
+
+Latency
+-------
+
+The latency ``L`` is defined without contention, that is with ``fit_ready`` high and no earlier
+record waiting at the port. Beat 0 of a road accepted at edge ``a`` is then valid at the port in
+the cycle that starts at edge ``a+L``, and a ready fitter takes it at edge ``a+L+1``. The planned
+``L`` is 50 and the specification's limit is 52. The same ``L`` holds for each road of a burst,
+since acceptances are at least three cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Step
+     - Cycles
+     - Ends at edge
+   * - road register and buffer address
+     - 1
+     - ``a+1``
+   * - buffer reads of words A and B
+     - 2
+     - ``a+3``
+   * - crossbar, two register stages
+     - 2
+     - ``a+5``
+   * - slots 0 to 31 enter the lane
+     - 32
+     - ``a+37``
+   * - lane pipeline after select
+     - 9
+     - ``a+46``
+   * - hand-over, bank write, bank read and output register
+     - 4
+     - ``a+50``
+
+The testbench reports the lane count (``lanes``), the sustained cycles per accepted road with the
+fitter always ready (``road_interval_cycles``), and the worst ``L`` over isolated roads and bursts
+(``road_latency_cycles``). The product of interval and lanes must not exceed 32.
+
+
+Register map
+------------
+
+The control port is an AXI4-Lite slave with 32-bit data and 16-bit byte addresses on ``clk_ctrl``.
+The slave is in the control domain. The registers, counters and table access logic are in the core
+domain, which uses them, and each access is handed across with a one-bit toggle tag. Parameter
+writes, ``LANE_MASK`` writes and table accesses are guarded: they are carried out only while
+``ENABLE`` is 0 and the block is not busy, so no road is scored with a value that changes under
+it. Access rules, bit fields and reset values are listed in *Potes-HSEL interface*, section
+Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Address
+     - Register
+     - Use
+   * - 0x0000
+     - ``LANES``
+     - lane count built
+   * - 0x0004
+     - ``ENABLE``
+     - road acceptance on
+   * - 0x0008
+     - ``LANE_MASK``
+     - lanes that take roads
+   * - 0x000C
+     - ``STATUS``
+     - busy and outstanding roads
+   * - 0x0010
+     - ``ROADS_ACCEPTED``
+     - road handshakes
+   * - 0x0014
+     - ``LISTS_SENT``
+     - beat 1 handshakes
+   * - 0x0018
+     - ``HITS_STORED``
+     - hits written into the buffers
+   * - 0x001C
+     - ``HITS_DROPPED``
+     - valid hits dropped
+   * - 0x0020
+     - ``MAX_DRIFT``
+     - target of the drift-time sum
+   * - 0x0024
+     - ``WINDOW``
+     - tolerance of the drift-time sum
+   * - 0x0028
+     - ``BONUS``
+     - score added for a matching pair
+   * - 0x002C
+     - ``SPEED``
+     - drift speed
+   * - 0x0040 + 4l
+     - ``Z[l]``
+     - layer height
+   * - 0x0060 + 4l
+     - ``OFFSET[l]``
+     - layer offset
+   * - 0x1000 + 0x400i + 4j
+     - table of lane ``i``, word ``j``
+     - likelihoods of layer ``j`` [7:5], bins 4 ``j`` [4:0] to 4 ``j`` [4:0] + 3
+   * - 0x4000 + 4j
+     - all tables, word ``j``
+     - write to word ``j`` of each lane's table
+
+
+Resets
+------
+
+There are two asynchronous, active-low resets. Each passes through a two-flop synchronizer that
+asserts at once and releases on the second edge of its domain's clock. In test mode the synchronizer
+output is the pin itself. All other flip-flops are reset synchronously from the synchronizer
+output, and flip-flops that need no reset (data paths, memory address and data registers, request
+address and data) have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - Core reset (``rst_n``)
+     - Control reset (``ctrl_rst_n``)
+   * - synchronized on
+     - ``clk_core``
+     - ``clk_ctrl``
+   * - resets
+     - newest tag, known flag and fill bits, dispatcher and round robin, sequence number, lanes,
+       list writer and reader, outstanding count, counters, ``ENABLE``, ``LANE_MASK`` and the
+       scoring parameters
+     - the AXI slave
+   * - keeps
+     - hit buffer, table and bank contents, the AXI slave
+     - the whole core, whose road, hit and fitter traffic goes on
+   * - outputs held low
+     - ``road_ready``, ``fit_valid``
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+   * - control accesses
+     - answered with SLVERR, and an access outstanding in the core is ended with SLVERR
+     - an unanswered access is abandoned, and the core drops its late response
+
+Scan flip-flops have no asynchronous reset, so three rules make the synchronous reset safe. The
+outputs that accept or offer a transfer are ANDed with the synchronizer output of their domain and
+fall as soon as the pin falls. The lane clock-gate enables are forced on while the core is in reset,
+so gated logic sees the reset edges. A reset pulse lasts at least four cycles of its domain's clock
+(3.8 ns for the core and 7.6 ns for the control domain), so that all registers see it. Neither reset
+touches the phase register or the control clock gate.
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Mode
+     - Held
+     - Clocks
+     - Use
+   * - ``func``
+     - ``scan_en`` 0, ``test_mode`` 0
+     - ``clk_core`` 0.952 ns, ``clk_ctrl`` 1.904 ns
+     - normal operation
+   * - ``shift``
+     - ``scan_en`` 1, ``test_mode`` 1
+     - ``clk_core`` 10 ns, ``clk_ctrl`` equal to it
+     - scan shift at 100 MHz
+
+All clock gates take ``scan_en`` on their test enable, so all gated clocks run during shift and
+``clk_ctrl`` equals ``clk_core``.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 16 16
+
+   * - Clock
+     - Source
+     - Period
+     - Insertion limit
+     - Skew limit
+   * - ``clk_core``
+     - port ``clk`` at the southwest corner
+     - 0.952 ns
+     - 380 ps
+     - 60 ps
+   * - ``clk_ctrl``
+     - clock gate on ``clk`` behind the first root buffer
+     - 1.904 ns
+     - 450 ps
+     - 60 ps
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The clocks are synchronous,
+every path between them is timed, and no data synchronizer sits between them.
+
+The processor divides the same spine clock for its control side and sends the phase on
+``ctrl_phase``, a core-clock input that is high in the core cycle before each processor control
+edge. A flip-flop without reset (``phase_q``) samples it on each core edge, and the gate's enable
+is the inverse of ``phase_q``. The gate then passes the core edges that are the processor's control
+edges. With processor control edges at core edges E0, E2 and E4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Core cycle
+     - E0 to E1
+     - E1 to E2
+     - E2 to E3
+     - E3 to E4
+   * - ``ctrl_phase``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``phase_q``
+     - 1
+     - 0
+     - 1
+     - 0
+   * - gate enable
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``clk_ctrl`` rises at the end
+     - no (E1)
+     - yes (E2)
+     - no (E3)
+     - yes (E4)
+
+Driving the enable from ``phase_q`` directly would put ``clk_ctrl`` on E1 and E3, one core cycle
+(952 ps) away from the processor's edges. ``clk_ctrl`` is high for half a core cycle (476 ps) and
+low for 1,428 ps. ``ctrl_phase`` must alternate from one core cycle to the next, because held high it stops
+``clk_ctrl`` and held low it lets ``clk_ctrl`` run at the core rate, for which the control logic is
+not timed.
+
+
+Size and floorplan
+------------------
+
+The macro area follows from the LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 22 10 18
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - hit buffer
+     - fakeregfile_128x64
+     - 8.36 x 33.60
+     - 8
+     - 2,247
+   * - likelihood table
+     - fakeram7_256x32
+     - 8.36 x 42.00
+     - ``LANES``
+     - 2,809 at 8
+   * - list bank
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - 2
+     - 2,809
+   * - total
+     -
+     -
+     - 10 + ``LANES``
+     - 7,865 at 8
+
+At other lane counts the macro area is 5,056 + 351 x ``LANES`` um2 (14 macros at 4 lanes and 20 at
+10). The standard cells are estimated at about 80,000, 22,000 of them scan flip-flops. At
+0.3645 um2 for the kit's SDFHx1 the flip-flops take 8,020 um2, and the other 58,000 cells about
+4,500 um2, so about 12,500 um2 in all. At 62% utilization (cells and macros over the core area) the
+core needs (7,865 + 12,500) / 0.62 = 32,850 um2, which at 3:2 gives 222 x 148 um. The standard
+cells then fill 50% of the area beside the macros. This outline is an estimate. It is fixed from
+the first full synthesis with scan at RTL freeze, which also sets ``LANES`` within 4 to 10 to come
+nearest 80,000 cells. A trial synthesis above about 110,000 cells, the most that sign-off can run
+in one ASAP7 level on the build machine, lowers ``LANES``.
+
+The floorplan follows the data flow from west to east. Its width divides as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Region
+     - Width (um)
+     - Contents
+   * - west strip
+     - 14
+     - road and hit port registers between the west pins and the hit buffer wall
+   * - hit buffer wall
+     - 46.7
+     - two columns of four hit buffers (8.36 um each) facing each other across a 30 um channel
+   * - lane array
+     - 112
+     - lanes 0 to 3 in a north row and 4 to 7 in a south row, each a column 28 um wide
+   * - east region
+     - 49.3
+     - the two list banks (33.4 um back to back), the list writer and reader, and the fitter port
+       registers
+
+The west strip is at least 14 um wide because rows narrower than that beside a macro get no tap
+cells. A buffer column is 4 x 33.60 = 134.4 um tall, leaving 13.6 um of the 148 um height. The
+buffers' pins (M4, on one edge) face the channel, so the west column is mirrored. The channel holds
+the hit writer with its fill bits, the dispatcher and the first crossbar stage. At 20 um it would
+have 20 x 134.4 = 2,690 um2 for 3,264 flip-flops (2,048 fill bits, 640 state bits and 576 crossbar
+flops, 1,190 um2 as scan flip-flops) and about 340 um2 of hold buffers for the 1,152 macro inputs.
+That is 57% before any logic and about 75% (2,020 um2) at synthesis, between two walls of 840 pins.
+At 30 um the same 2,020 um2 fill 50% of 4,030 um2. The 10 um come from the east region. Nets from
+the west strip cross the west column on M5 to M7, since the macros block only M1 to M4.
+
+Each lane's table stands at the die edge at the end of its column, with its pins facing the lane's
+logic, and each insertion unit is kept compact in the middle of its lane. In the east region the
+banks stand back to back in the middle of the east side (84 um of the 148 um height). Bank 0 faces
+west toward the lanes and bank 1, mirrored, faces east toward the fitter port registers. The list
+writer and reader fill the 32 um above and below the banks, and the bus that crosses a bank runs
+over it on M5 to M7. The control slave and registers are in the south, near the AXI pins and the
+clock root.
+
+Signals use M1 to M7, and M8 and M9 carry the power grid. The pins sit on these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - southwest corner
+     - ``clk``, ``ctrl_phase``, ``rst_n``
+     - 3
+   * - west
+     - roads and hits
+     - 195
+   * - east
+     - fitter
+     - 131
+   * - south
+     - ``ctrl_rst_n``, the AXI4-Lite channels and the scan ports
+     - 149
+
+
+Timing budgets
+--------------
+
+The budgets below are for the 0.952 ns core period at SS with 5% derates on cells and nets, 30 ps
+of setup uncertainty and the 60 ps skew limit taken in full. The kit's SDFHx1 (LVT) has about 80 ps
+of clock-to-output and 25 ps of setup at SS. The three memories have a clock-to-output of 218 ps and
+a setup of 50 ps in their Liberty. These views are typical only and are derated by 10% in sign-off,
+so the figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ps
+     - Flop to flop
+     - Memory output to flop
+     - Flop to memory input
+   * - period less uncertainty and skew
+     - 862
+     - 862
+     - 862
+   * - launch, derated
+     - 84
+     - 240
+     - 84
+   * - capture setup
+     - 25
+     - 25
+     - 55
+   * - left for logic and wire
+     - 753
+     - 597
+     - 723
+   * - usable logic delay after the 5% derate
+     - 717
+     - 569
+     - 689
+
+The table read into the score add is the longest memory-fed path, with 569 ps for the byte select,
+the bonus add and the saturation. Paths between the two clocks are timed over one core period,
+because the capturing edge can follow the launching one by a single core cycle, so they get the
+flop-to-flop budget. This holds only if the control tree arrives within 60 ps of the core tree at
+the registers that pass requests and responses. SLVT cells may be at most 35% of the cells, and LVT
+is unrestricted.
+
+The clock root is at the southwest pin. A trunk on M6 and M7, with wide spacing and LVT buffers,
+carries the core clock to the middle of the die, and a balanced tree feeds the hit buffer wall, the
+eight lane clock gates, the east region and the port registers. The farthest port registers, on the
+east edge, are about 222 + 148 = 370 um of wire from the pin. The insertion there is estimated at
+about 330 ps, leaving about 50 ps of the 380 ps limit. The first clock tree run gives the figure.
+The control clock gate sits next to the root, and the control tree, balanced to the core tree's
+arrival, has about 120 ps of margin to its 450 ps limit.
+
+Port budgets count from the mean clock arrival at the registers. What the budget outside the block
+leaves inside covers the pin buffer, the wire between pin and register, the register's setup or
+clock-to-output, and the register's offset from the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Interface
+     - Period (ps)
+     - Outside (ps)
+     - Inside (ps)
+   * - roads, in and out
+     - 952
+     - 380
+     - 542
+   * - hits and ``ctrl_phase``, in
+     - 952
+     - 475
+     - 447
+   * - fitter, in and out
+     - 952
+     - 430
+     - 492
+   * - AXI4-Lite, in and out, on ``clk_ctrl``
+     - 1,904
+     - 950
+     - 924
+   * - scan, in and out, in shift mode
+     - 10,000
+     - 4,000
+     - 5,970
+
+
+
+Power grid and IR drop
+----------------------
+
+The grid has followpin rails, straps that connect the macros' M4 supply pins, and the main straps
+on M8 and M9. The static drop may be at most 3% of the supply on each rail, 21 mV at the 0.7 V of
+the typical corner at which power is analysed.
+
+The macros are taken at 1.5 mW per table, 2 mW per hit buffer and 4 mW per list bank, which gives
+8 x 1.5 + 8 x 2 + 2 x 4 = 36 mW, or 1.1 W/mm2 over the 32,850 um2 core. Clocking about 22,000
+flip-flops adds about 1 W/mm2, and the block is estimated at 2 to 3 W/mm2 in all, 66 to 99 mW or
+94 to 141 mA per rail. Each rail's bumps are taken 50 um apart, about 13 over the block, so each
+carries about 11 mA at the upper estimate.
+
+On ASAP7, a grid up to M9 at 1.6 W/mm2 with bumps 50 um apart drops 2.7% when each bump feeds it at
+one point, and 1.3% when each bump feeds several points along the M9 straps under its 16 um pad.
+Scaled to 2 to 3 W/mm2, one point per bump gives 3.4 to 5.1%, over the limit, and the spread feed
+gives 1.6 to 2.4%, which is the estimate for this block. The sign-off IR check, with those feed
+points as its power sources, gives the figure. The hit buffer wall carries 16 mW in 46.7 x 134.4 um
+(6,280 um2), 2.5 W/mm2 from the macros alone, so the M8 and M9 strap pitch is tightened over it.
+
+
+Scan
+----
+
+Scan is full scan in 16 chains of equal length. All flip-flops are on chains except the four of the
+two reset synchronizers, so with about 22,000 flip-flops a chain holds about 1,375, and one load
+takes about 13.8 us at 100 MHz. The flip-flops are replaced by scan flip-flops after the floorplan,
+and the chains are stitched by location after the first global placement. The scan ports are in
+the RTL, with ``scan_out`` tied low until stitching. In test mode the internal resets come straight
+from their pins. The kit's scan flip-flop has only an inverted output, so a chain may invert its
+data, and the stitched netlist gives each chain's length and polarity.
