@@ -7,25 +7,72 @@
     "rtl/hsel_list_ram.sv",
     "rtl/hsel_clock_gate.sv",
     "rtl/hsel_reset_sync.sv",
+    "rtl/hsel_insert.sv",
+    "rtl/hsel_extrapolate.sv",
+    "rtl/hsel_drift.sv",
+    "rtl/hsel_candidate_buffer.sv",
+    "rtl/hsel_lane.sv",
+    "rtl/hsel_hit_writer.sv",
+    "rtl/hsel_dispatcher.sv",
+    "rtl/hsel_crossbar.sv",
+    "rtl/hsel_list_store.sv",
+    "rtl/hsel_regs.sv",
+    "rtl/hsel_axi_slave.sv",
     "rtl/hsel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hsel_tb",
-    "files": ["model/hsel_model_pkg.sv", "tb/hsel_tb.sv"],
+    "files": [
+      "model/hsel_model_pkg.sv",
+      "tb/hsel_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hsel_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hsel_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hsel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

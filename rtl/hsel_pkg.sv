@@ -2,9 +2,7 @@ package hsel_pkg;
 
   // sizes
   localparam int NUM_LAYERS = 8;
-  localparam int NUM_SLOTS = 32;
   localparam int LIST_DEPTH = 8;
-  localparam int ROAD_SLOTS = 256;
 
   // hit fields
   localparam int HIT_BITS = 32;
@@ -52,7 +50,6 @@ package hsel_pkg;
   localparam logic [15:0] REG_Z_BASE = 16'h0040;
   localparam logic [15:0] REG_OFFSET_BASE = 16'h0060;
   localparam logic [15:0] TABLE_BASE = 16'h1000;
-  localparam logic [15:0] TABLE_STRIDE = 16'h0400;
   localparam logic [15:0] TABLE_BROADCAST = 16'h4000;
 
   // axi responses
