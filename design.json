@@ -50,8 +50,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=backpressure",
+      "+test=hit_store",
+      "+test=registers",
+      "+test=scoring",
+      "+test=lane_mask",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/hsel_model_pkg.sv",

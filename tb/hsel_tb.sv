@@ -1,0 +1,2453 @@
+module hsel_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hsel_model_pkg::*;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         ctrl_phase = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ctrl_rst_n = 1'b0;
+  logic         road_valid = 1'b0;
+  logic         road_ready;
+  logic [63:0]  road_data = '0;
+  logic         hit_valid = 1'b0;
+  logic [127:0] hit_data = '0;
+  logic         fit_valid;
+  logic         fit_last;
+  logic [127:0] fit_data;
+  logic         fit_ready = 1'b0;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  hsel dut (
+    .clk         (clk),
+    .ctrl_phase  (ctrl_phase),
+    .rst_n       (rst_n),
+    .ctrl_rst_n  (ctrl_rst_n),
+    .road_valid  (road_valid),
+    .road_ready  (road_ready),
+    .road_data   (road_data),
+    .hit_valid   (hit_valid),
+    .hit_data    (hit_data),
+    .fit_valid   (fit_valid),
+    .fit_last    (fit_last),
+    .fit_data    (fit_data),
+    .fit_ready   (fit_ready),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.952;
+  real step = 0.119;
+  longint watchdog_edges = 60000;
+
+  // edges, processor clock and results
+  logic clk_proc = 1'b1;
+  logic axi_sample_clk = 1'b0;
+  longint edge_count = 0;
+  realtime edge_time = 0.0;
+  bit control_edge = 1'b0;
+  bit bench_started = 1'b0;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  hsel_model model = null;
+  int lanes = 0;
+
+  // register map
+  localparam int REG_LANES = 'h0000;
+  localparam int REG_ENABLE = 'h0004;
+  localparam int REG_LANE_MASK = 'h0008;
+  localparam int REG_STATUS = 'h000C;
+  localparam int REG_ROADS_ACCEPTED = 'h0010;
+  localparam int REG_LISTS_SENT = 'h0014;
+  localparam int REG_HITS_STORED = 'h0018;
+  localparam int REG_HITS_DROPPED = 'h001C;
+  localparam int REG_MAX_DRIFT = 'h0020;
+  localparam int REG_WINDOW = 'h0024;
+  localparam int REG_BONUS = 'h0028;
+  localparam int REG_SPEED = 'h002C;
+  localparam int REG_Z_BASE = 'h0040;
+  localparam int REG_OFFSET_BASE = 'h0060;
+  localparam int TABLE_BASE = 'h1000;
+  localparam int TABLE_STRIDE = 'h0400;
+  localparam int TABLE_BROADCAST = 'h4000;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // response codes and predictions
+  localparam int EXPECT_OKAY = 0;
+  localparam int EXPECT_SLVERR = 2;
+  localparam int EXPECT_EITHER = -1;
+
+  localparam int KIND_LANES = 0;
+  localparam int KIND_ENABLE = 1;
+  localparam int KIND_LANE_MASK = 2;
+  localparam int KIND_STATUS = 3;
+  localparam int KIND_COUNTER = 4;
+  localparam int KIND_PARAMETER = 5;
+  localparam int KIND_TABLE = 6;
+  localparam int KIND_BAD_LANE = 7;
+  localparam int KIND_BROADCAST = 8;
+  localparam int KIND_UNMAPPED = 9;
+
+  localparam int TABLE_PEAKED = 0;
+  localparam int TABLE_BIN = 1;
+  localparam int TABLE_RANDOM = 2;
+
+  // reset state
+  bit core_in_reset = 1'b1;
+  bit ctrl_in_reset = 1'b1;
+  longint core_release_edge = -1;
+  int ctrl_release_edges = -1;
+  longint core_reset_edge = -1;
+  longint ctrl_reset_edge = -1;
+  int unsigned ctrl_epoch = 0;
+
+  // road bookkeeping
+  longint road_fire_edge = -1;
+  longint last_accept_edge = -1000;
+  int road_index_next = 0;
+  int pending_index [$];
+  longint accept_edge_of [int];
+  bit [63:0] road_of [int];
+  bit [255:0] record_of [int];
+  longint roads_accepted_count = 0;
+  longint lists_sent_count = 0;
+  longint records_lost = 0;
+  longint records_checked = 0;
+  longint entries_checked = 0;
+
+  // fitter bookkeeping
+  int fit_beat = 0;
+  bit [127:0] fit_beat0 = '0;
+  bit fit_first_seen = 1'b0;
+  longint fit_first_edge = -1;
+  longint last_record_edge = -1000;
+  longint last_fit_stall_edge = -1000;
+  bit fit_stalled = 1'b0;
+  bit [127:0] fit_stalled_data = '0;
+  logic fit_stalled_last = 1'b0;
+  int latency_worst = -1;
+  int latency_count = 0;
+  int latency_contended = 0;
+  int latency_contended_worst = -1;
+
+  // control port bookkeeping
+  longint aw_fire_edge = -1;
+  longint ar_fire_edge = -1;
+  longint b_fire_edge = -1;
+  longint r_fire_edge = -1;
+  logic [1:0] b_fire_resp = '0;
+  logic [1:0] r_fire_resp = '0;
+  logic [31:0] r_fire_data = '0;
+  int write_outstanding = 0;
+  int read_outstanding = 0;
+  bit last_served_write = 1'b0;
+  longint aw_wait_since = -1;
+  longint ar_wait_since = -1;
+  int ready_percent = 100;
+  bit [4:0] odd_flags = '0;
+  logic [1:0] odd_bresp = '0;
+  logic [1:0] odd_rresp = '0;
+  logic [31:0] odd_rdata = '0;
+  bit [72:0] odd_inputs = '0;
+  longint odd_edge = -1;
+
+  // counter brackets for reads
+  longint counter_now [4] = '{0, 0, 0, 0};
+  longint counter_previous [4] = '{0, 0, 0, 0};
+  longint counter_low [4] = '{0, 0, 0, 0};
+  longint counter_high [4] = '{0, 0, 0, 0};
+  longint outstanding_low = 0;
+  longint outstanding_high = 0;
+  longint outstanding_previous = 0;
+
+  // register mirror
+  bit enable_mirror = 1'b0;
+  longint enable_change_edge = -1000;
+  int param_z [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int param_offset [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int param_speed = 0;
+  int param_max_drift = 0;
+  int param_window = 0;
+  int param_bonus = 0;
+
+  // traffic
+  typedef struct {
+    bit valid;
+    int intercept;
+    int slope;
+    int tube [8];
+  } track_t;
+
+  typedef struct {
+    bit [127:0] beat;
+    bit closes;
+    int tag;
+  } beat_item_t;
+
+  track_t tracks [256];
+  beat_item_t beat_queue [$];
+  bit [63:0] road_queue [$];
+  bit road_used [bit [63:0]];
+  bit hits_auto = 1'b0;
+  bit roads_auto = 1'b0;
+  bit random_traffic = 1'b0;
+  bit fit_hold = 1'b0;
+  int hit_gap_percent = 0;
+  int road_gap_percent = 0;
+  int fit_ready_percent = 100;
+  int next_crossing = 0;
+  int complete_crossing = -1;
+  longint beats_sent = 0;
+
+  // messages
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR edge %0d: %s", edge_count, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE edge %0d: %s", edge_count, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("NOTE %0d roads, %0d records checked (%0d entries), %0d lost to resets, %0d hit beats", road_index_next,
+             records_checked, entries_checked, records_lost, beats_sent);
+    $display("FIGURE cycles %0d", edge_count);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in test=%s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic string entry_text(bit [29:0] entry);
+    return $sformatf("(score %0d layer %0d tube %0d drift %0d)", entry[29:21], entry[20:18], entry[17:10],
+                     entry[9:0]);
+  endfunction
+
+  function automatic string record_difference(bit [255:0] expected, bit [255:0] actual);
+    string text;
+    text = $sformatf("header expected tag %02h count %0d seq %0d, got tag %02h count %0d seq %0d",
+                     expected[255:248], expected[247:244], expected[243:240],
+                     actual[255:248], actual[247:244], actual[243:240]);
+    for (int k = 0; k < 8; k++) begin
+      if (expected[239 - 30 * k -: 30] !== actual[239 - 30 * k -: 30]) begin
+        text = {text, $sformatf("; first differing entry %0d expected %s got %s", k,
+                                entry_text(expected[239 - 30 * k -: 30]), entry_text(actual[239 - 30 * k -: 30]))};
+        break;
+      end
+    end
+    return text;
+  endfunction
+
+  // formats
+
+  function automatic bit [31:0] make_hit(int layer, int tube, int drift, int tag);
+    return {1'b1, 3'(layer), 8'(tube), 10'(drift), 8'(tag), 2'b00};
+  endfunction
+
+  function automatic bit [63:0] make_road(int tag, int intercept, int slope, int windows [8]);
+    bit [63:0] road;
+    road = '0;
+    road[63:56] = 8'(tag);
+    road[55:40] = 16'(intercept);
+    road[39:28] = 12'(slope);
+    for (int l = 0; l < 8; l++)
+      road[4 + 3 * l +: 3] = 3'(windows[l]);
+    return road;
+  endfunction
+
+  function automatic int record_count(bit [255:0] record);
+    return int'(record[247:244]);
+  endfunction
+
+  function automatic int record_score(bit [255:0] record, int layer, int tube, int drift);
+    for (int k = 0; k < 8; k++) begin
+      bit [29:0] entry;
+      entry = record[239 - 30 * k -: 30];
+      if (k < record_count(record) && int'(entry[20:18]) == layer && int'(entry[17:10]) == tube &&
+          int'(entry[9:0]) == drift)
+        return int'(entry[29:21]);
+    end
+    return -1;
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  function automatic int bucket_of(int tube);
+    return (tube >> 1) & 7;
+  endfunction
+
+  // core reset side effects on the bench and the model
+  function automatic void note_core_reset();
+    if (model != null) begin
+      while (model.records_ready() > 0)
+        void'(model.pop_record());
+      model.core_reset();
+    end
+    records_lost += pending_index.size();
+    pending_index.delete();
+    fit_beat = 0;
+    fit_first_seen = 1'b0;
+    fit_stalled = 1'b0;
+    roads_accepted_count = 0;
+    lists_sent_count = 0;
+    last_accept_edge = -1000;
+    enable_mirror = 1'b0;
+    enable_change_edge = -1000;
+    for (int l = 0; l < 8; l++) begin
+      param_z[l] = 0;
+      param_offset[l] = 0;
+    end
+    param_speed = 0;
+    param_max_drift = 0;
+    param_window = 0;
+    param_bonus = 0;
+    beat_queue.delete();
+    complete_crossing = -1;
+    for (int t = 0; t < 256; t++)
+      tracks[t].valid = 1'b0;
+  endfunction
+
+  function automatic void note_ctrl_reset();
+    ctrl_epoch++;
+    write_outstanding = 0;
+    read_outstanding = 0;
+    last_served_write = 1'b0;
+    aw_wait_since = -1;
+    ar_wait_since = -1;
+  endfunction
+
+  // sampling at each edge, with the values the dut sees there
+
+  function automatic void sample_core(longint e);
+    if (hit_valid === 1'b1) begin
+      beats_sent++;
+      if (model != null && !core_in_reset)
+        model.hit_beat(e, hit_data);
+    end
+
+    if (road_valid === 1'b1 && road_ready === 1'b1) begin
+      if (core_in_reset)
+        fail("road handshake while the core is in reset");
+      road_fire_edge = e;
+      last_accept_edge = e;
+      roads_accepted_count++;
+      accept_edge_of[road_index_next] = e;
+      road_of[road_index_next] = road_data;
+      pending_index.push_back(road_index_next);
+      road_index_next++;
+      if (model != null)
+        model.road_accept(e, road_data);
+    end
+
+    if (model != null)
+      model.advance(e);
+
+    if (bench_started && core_in_reset && (road_ready !== 1'b0 || fit_valid !== 1'b0))
+      fail($sformatf("road_ready %b fit_valid %b while the core is in reset", road_ready, fit_valid));
+
+    // fitter port
+    if (fit_stalled && rst_n === 1'b1 && core_reset_edge != e - 1) begin
+      if (fit_valid !== 1'b1 || fit_data !== fit_stalled_data || fit_last !== fit_stalled_last)
+        fail("fitter output changed while fit_ready was low");
+    end
+    if (fit_ready !== 1'b1)
+      last_fit_stall_edge = e;
+
+    if (fit_valid === 1'b1 && !core_in_reset) begin
+      if (fit_beat == 0 && !fit_first_seen) begin
+        fit_first_seen = 1'b1;
+        fit_first_edge = e;
+      end
+      if (fit_ready === 1'b1) begin
+        if (fit_last !== (fit_beat == 1))
+          fail($sformatf("fit_last %b on beat %0d", fit_last, fit_beat));
+        if (fit_beat == 0) begin
+          fit_beat0 = fit_data;
+          fit_beat = 1;
+        end else begin
+          take_record(e, {fit_beat0, fit_data});
+          fit_beat = 0;
+          fit_first_seen = 1'b0;
+        end
+      end
+    end
+    fit_stalled = (fit_valid === 1'b1) && (fit_ready !== 1'b1) && !core_in_reset;
+    fit_stalled_data = fit_data;
+    fit_stalled_last = fit_last;
+  endfunction
+
+  function automatic void take_record(longint e, bit [255:0] record);
+    int index;
+    bit [255:0] expected;
+    int latency;
+    bit contended;
+
+    lists_sent_count++;
+    if (pending_index.size() == 0) begin
+      fail($sformatf("record with no road outstanding: tag %02h", record[255:248]));
+      return;
+    end
+    index = pending_index.pop_front();
+    record_of[index] = record;
+
+    if (model.records_ready() == 0) begin
+      fail($sformatf("record for road %0d (accepted at edge %0d) before the model has one", index,
+                     accept_edge_of[index]));
+    end else begin
+      expected = model.pop_record();
+      records_checked++;
+      entries_checked += record_count(expected);
+      if (record !== expected)
+        fail($sformatf("road %0d (%h) accepted at edge %0d: %s", index, road_of[index], accept_edge_of[index],
+                       record_difference(expected, record)));
+    end
+
+    // latency of beat 0
+    latency = int'(fit_first_edge - accept_edge_of[index] - 1);
+    contended = (last_fit_stall_edge >= accept_edge_of[index]) || (last_record_edge >= fit_first_edge - 1);
+    if (contended) begin
+      latency_contended++;
+      if (latency > latency_contended_worst)
+        latency_contended_worst = latency;
+    end else begin
+      latency_count++;
+      if (latency > latency_worst)
+        latency_worst = latency;
+    end
+    last_record_edge = e;
+  endfunction
+
+  function automatic void sample_control(longint e);
+    bit [4:0] flags;
+    bit [72:0] inputs;
+    bit aw_fire;
+    bit ar_fire;
+
+    flags = {axi_awready === 1'b1, axi_wready === 1'b1, axi_arready === 1'b1, axi_bvalid === 1'b1,
+             axi_rvalid === 1'b1};
+    inputs = {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready, axi_arvalid, axi_araddr,
+              axi_rready};
+
+    if (bench_started && (ctrl_in_reset || ctrl_rst_n !== 1'b1) && flags != 5'd0)
+      fail($sformatf("control outputs ready/valid %b during the control reset", flags));
+
+    if (!control_edge) begin
+      odd_flags = flags;
+      odd_bresp = axi_bresp;
+      odd_rresp = axi_rresp;
+      odd_rdata = axi_rdata;
+      odd_inputs = inputs;
+      odd_edge = e;
+      return;
+    end
+
+    // the processor sees the slave only here, so nothing may move between its edges
+    if (bench_started && odd_edge == e - 1 && ctrl_reset_edge != e - 1 && ctrl_reset_edge != e - 2) begin
+      if (flags != odd_flags || (flags[1] && axi_bresp !== odd_bresp) ||
+          (flags[0] && (axi_rresp !== odd_rresp || axi_rdata !== odd_rdata)))
+        fail($sformatf("control outputs changed between core edges %0d and %0d, off the processor control edges (ready/valid %b then %b)",
+                       e - 1, e, odd_flags, flags));
+      if (inputs != odd_inputs)
+        fail("bench drove a control input off a processor control edge");
+    end
+
+    if (!bench_started || ctrl_in_reset)
+      return;
+
+    // responses with nothing outstanding are stale
+    if (flags[1] && write_outstanding == 0)
+      fail("write response with no write outstanding");
+    if (flags[0] && read_outstanding == 0)
+      fail($sformatf("read response with no read outstanding (rdata %h)", axi_rdata));
+    if (flags[4] != flags[3])
+      fail($sformatf("awready %b and wready %b differ", flags[4], flags[3]));
+    if (flags[4] && !(axi_awvalid && axi_wvalid))
+      fail("awready without awvalid and wvalid");
+    if (flags[2] && !axi_arvalid)
+      fail("arready without arvalid");
+
+    aw_fire = axi_awvalid && flags[4];
+    ar_fire = axi_arvalid && flags[2];
+
+    // one access at a time, alternating when both wait
+    if (aw_fire || ar_fire) begin
+      if (aw_fire && ar_fire)
+        fail("write and read accepted at the same edge");
+      if (write_outstanding + read_outstanding != 0)
+        fail("access accepted while another is outstanding");
+      if (aw_wait_since >= 0 && ar_wait_since >= 0 && aw_wait_since <= e - 2 && ar_wait_since <= e - 2 &&
+          aw_fire == last_served_write)
+        fail($sformatf("%s served first although the %s was served last", aw_fire ? "write" : "read",
+                       aw_fire ? "write" : "read"));
+    end
+
+    if (aw_fire) begin
+      aw_fire_edge = e;
+      write_outstanding++;
+      last_served_write = 1'b1;
+    end
+    if (ar_fire) begin
+      ar_fire_edge = e;
+      read_outstanding++;
+      last_served_write = 1'b0;
+      for (int i = 0; i < 4; i++)
+        counter_low[i] = counter_previous[i];
+      outstanding_low = outstanding_previous;
+      outstanding_high = outstanding_previous;
+    end
+    if (flags[1] && axi_bready) begin
+      b_fire_edge = e;
+      b_fire_resp = axi_bresp;
+      write_outstanding--;
+    end
+    if (flags[0] && axi_rready) begin
+      r_fire_edge = e;
+      r_fire_resp = axi_rresp;
+      r_fire_data = axi_rdata;
+      read_outstanding--;
+      for (int i = 0; i < 4; i++)
+        counter_high[i] = counter_now[i];
+      if (axi_rresp == RESP_SLVERR && axi_rdata !== 32'd0)
+        fail($sformatf("read answered SLVERR with rdata %h", axi_rdata));
+    end
+
+    aw_wait_since = (axi_awvalid && axi_wvalid && !aw_fire) ? ((aw_wait_since < 0) ? e : aw_wait_since) : -1;
+    ar_wait_since = (axi_arvalid && !ar_fire) ? ((ar_wait_since < 0) ? e : ar_wait_since) : -1;
+  endfunction
+
+  function automatic void sample_edge();
+    longint e;
+    e = edge_count;
+    sample_core(e);
+
+    counter_now[0] = roads_accepted_count;
+    counter_now[1] = lists_sent_count;
+    counter_now[2] = (model != null) ? model.hits_stored : 0;
+    counter_now[3] = (model != null) ? model.hits_dropped : 0;
+    if (roads_accepted_count - lists_sent_count < outstanding_low)
+      outstanding_low = roads_accepted_count - lists_sent_count;
+    if (roads_accepted_count - lists_sent_count > outstanding_high)
+      outstanding_high = roads_accepted_count - lists_sent_count;
+
+    sample_control(e);
+
+    if (control_edge) begin
+      for (int i = 0; i < 4; i++)
+        counter_previous[i] = counter_now[i];
+      outstanding_previous = roads_accepted_count - lists_sent_count;
+    end
+
+    // reset releases as the synchronizers see them
+    if (core_in_reset && rst_n === 1'b1 && core_release_edge >= 0 && e >= core_release_edge + 1)
+      core_in_reset = 1'b0;
+    if (ctrl_in_reset && ctrl_rst_n === 1'b1 && control_edge) begin
+      ctrl_release_edges++;
+      if (ctrl_release_edges >= 2)
+        ctrl_in_reset = 1'b0;
+    end
+  endfunction
+
+  // traffic generators
+
+  function automatic int position_of(int intercept, int slope, int layer);
+    return intercept + ((slope * param_z[layer]) >>> 10);
+  endfunction
+
+  function automatic int expected_drift(int position, int tube, int layer);
+    int distance;
+    distance = position - (16 * tube + 8 + param_offset[layer]);
+    if (distance < 0)
+      distance = -distance;
+    if (distance > 255)
+      distance = 255;
+    return clamp(distance * param_speed / 4, 0, 2047);
+  endfunction
+
+  function automatic void push_beat(bit [31:0] hits [4], bit closes, int tag);
+    beat_item_t item;
+    item.beat = {hits[3], hits[2], hits[1], hits[0]};
+    item.closes = closes;
+    item.tag = tag;
+    beat_queue.push_back(item);
+  endfunction
+
+  function automatic void shuffle(ref bit [31:0] hits [4]);
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      bit [31:0] held;
+      j = int'($urandom_range(i));
+      held = hits[i];
+      hits[i] = hits[j];
+      hits[j] = held;
+    end
+  endfunction
+
+  // one crossing: the track's eight hits, then neighbours and mean-timer partners
+  function automatic void generate_crossing();
+    int tag;
+    track_t track;
+    int drift [8];
+    bit [31:0] hits [4];
+    int layers [8];
+    int beats;
+
+    tag = next_crossing;
+    track.valid = 1'b1;
+    track.intercept = random_between(16 * 24, 16 * 230);
+    track.slope = random_between(-300, 300);
+    for (int l = 0; l < 8; l++) begin
+      int position;
+      position = position_of(track.intercept, track.slope, l);
+      track.tube[l] = clamp(position / 16, 0, 255);
+      drift[l] = clamp(expected_drift(position, track.tube[l], l) + random_between(-12, 12), 0, 1023);
+    end
+    drift[7] = clamp(param_max_drift - drift[6] + random_between(-param_window - 3, param_window + 3), 0, 1023);
+    drift[1] = clamp(param_max_drift - drift[0] + random_between(-param_window - 3, param_window + 3), 0, 1023);
+    tracks[tag] = track;
+
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 4; i++)
+        hits[i] = make_hit(4 * b + i, track.tube[4 * b + i], drift[4 * b + i], tag);
+      shuffle(hits);
+      push_beat(hits, 1'b0, tag);
+    end
+
+    beats = random_traffic ? random_between(1, 3) : 2;
+    for (int b = 0; b < beats; b++) begin
+      for (int l = 0; l < 8; l++)
+        layers[l] = l;
+      for (int i = 7; i > 0; i--) begin
+        int j;
+        int held;
+        j = int'($urandom_range(i));
+        held = layers[i];
+        layers[i] = layers[j];
+        layers[j] = held;
+      end
+      for (int i = 0; i < 4; i++) begin
+        int l;
+        int tube;
+        int hit_drift;
+        l = layers[i];
+        tube = clamp(track.tube[l] + random_between(-3, 3), 0, 255);
+        if ($urandom_range(3) == 0)
+          tube = (tube + 16) & 255;
+        hit_drift = int'($urandom_range(1023));
+        if (l >= 6 && $urandom_range(1) == 0)
+          hit_drift = clamp(param_max_drift - drift[l ^ 1] + random_between(-param_window - 2, param_window + 2),
+                            0, 1023);
+        hits[i] = make_hit(l, tube, hit_drift, tag);
+        if ($urandom_range(7) == 0)
+          hits[i][31] = 1'b0;
+        if (random_traffic) begin
+          if ($urandom_range(15) == 0)
+            hits[i][30:28] = hits[(i + 1) % 4][30:28];
+          if ($urandom_range(15) == 0)
+            hits[i][9:2] = 8'(tag - random_between(10, 24));
+          if ($urandom_range(63) == 0)
+            hits[i][9:2] = 8'(tag + random_between(1, 200));
+          if ($urandom_range(7) == 0)
+            hits[i][1:0] = 2'($urandom_range(3));
+          if (!hits[i][31])
+            hits[i][30:0] = 31'($urandom);
+        end
+      end
+      push_beat(hits, b == beats - 1, tag);
+    end
+
+    if (random_traffic) begin
+      case ($urandom_range(19))
+        0:       next_crossing = (tag + random_between(17, 60)) & 255;
+        1, 2:    next_crossing = (tag + random_between(2, 5)) & 255;
+        3:       next_crossing = tag;
+        default: next_crossing = (tag + 1) & 255;
+      endcase
+    end else begin
+      next_crossing = (tag + 1) & 255;
+    end
+  endfunction
+
+  function automatic bit [63:0] generate_road();
+    int tag;
+    int intercept;
+    int slope;
+    int windows [8];
+    bit [63:0] road;
+
+    if (complete_crossing < 0)
+      tag = next_crossing;
+    else
+      tag = (complete_crossing - random_between(1, 5)) & 255;
+    if (random_traffic && $urandom_range(9) == 0)
+      tag = (complete_crossing + random_between(-20, 3)) & 255;
+
+    if (tracks[tag].valid && !(random_traffic && $urandom_range(7) == 0)) begin
+      intercept = tracks[tag].intercept + random_between(-6, 6);
+      slope = clamp(tracks[tag].slope + random_between(-10, 10), -2048, 2047);
+      for (int l = 0; l < 8; l++)
+        windows[l] = (bucket_of(tracks[tag].tube[l]) - random_between(0, 1)) & 7;
+    end else begin
+      intercept = ($urandom_range(3) == 0) ? int'($urandom_range(65535)) : int'($urandom_range(4095));
+      slope = random_between(-2048, 2047);
+      for (int l = 0; l < 8; l++)
+        windows[l] = int'($urandom_range(7));
+    end
+
+    road = make_road(tag, intercept, slope, windows);
+    while (road_used.exists(road))
+      road[55:40] = road[55:40] + 16'd1;
+    road_used[road] = 1'b1;
+    if (random_traffic && $urandom_range(7) == 0)
+      road[3:0] = 4'($urandom_range(15));
+    return road;
+  endfunction
+
+  // pins of the core ports move here, a quarter period after the edge
+  function automatic void drive_core();
+    ctrl_phase = !clk_proc;
+
+    if (road_valid && road_fire_edge == edge_count)
+      road_valid = 1'b0;
+    if (!road_valid && int'($urandom_range(99)) >= road_gap_percent) begin
+      if (road_queue.size() == 0 && roads_auto)
+        road_queue.push_back(generate_road());
+      if (road_queue.size() > 0) begin
+        road_data = road_queue.pop_front();
+        road_valid = 1'b1;
+      end
+    end
+    if (!road_valid && random_traffic)
+      road_data = {$urandom, $urandom};
+
+    hit_valid = 1'b0;
+    if (!core_in_reset && int'($urandom_range(99)) >= hit_gap_percent) begin
+      if (beat_queue.size() == 0 && hits_auto)
+        generate_crossing();
+      if (beat_queue.size() > 0) begin
+        beat_item_t item;
+        item = beat_queue.pop_front();
+        hit_data = item.beat;
+        hit_valid = 1'b1;
+        if (item.closes)
+          complete_crossing = item.tag;
+      end
+    end
+    if (!hit_valid && random_traffic)
+      hit_data = {$urandom, $urandom, $urandom, $urandom};
+
+    fit_ready = !fit_hold && int'($urandom_range(99)) < fit_ready_percent;
+  endfunction
+
+  // clock, edge sampling and drive points
+  task automatic run_clock();
+    forever begin
+      #(4 * step);
+      edge_count++;
+      edge_time = $realtime;
+      control_edge = !clk_proc;
+      sample_edge();
+      clk_proc = control_edge;
+      clk = 1'b1;
+      if (errors > 20 || edge_count > watchdog_edges) begin
+        if (edge_count > watchdog_edges)
+          fail($sformatf("watchdog: test=%s still running", test_name));
+        finish_run();
+      end
+      #(2 * step);
+      drive_core();
+      #(2 * step);
+      clk = 1'b0;
+      axi_sample_clk = !clk_proc;
+    end
+  endtask
+
+  // tasks live in a class so that each is compiled once, because expanding them at every call
+  // made the bench build take over half an hour
+  class bench_sequences;
+
+    // address classes
+
+    function automatic int address_kind(logic [15:0] address);
+      int a;
+      a = int'({address[15:2], 2'b00});
+      if (a == REG_LANES)
+        return KIND_LANES;
+      if (a == REG_ENABLE)
+        return KIND_ENABLE;
+      if (a == REG_LANE_MASK)
+        return KIND_LANE_MASK;
+      if (a == REG_STATUS)
+        return KIND_STATUS;
+      if (a >= REG_ROADS_ACCEPTED && a <= REG_HITS_DROPPED)
+        return KIND_COUNTER;
+      if (a >= REG_MAX_DRIFT && a <= REG_SPEED)
+        return KIND_PARAMETER;
+      if (a >= REG_Z_BASE && a < REG_Z_BASE + 32)
+        return KIND_PARAMETER;
+      if (a >= REG_OFFSET_BASE && a < REG_OFFSET_BASE + 32)
+        return KIND_PARAMETER;
+      if (a >= TABLE_BASE && a < TABLE_BROADCAST)
+        return ((a - TABLE_BASE) / TABLE_STRIDE < lanes) ? KIND_TABLE : KIND_BAD_LANE;
+      if (a >= TABLE_BROADCAST && a < TABLE_BROADCAST + 'h400)
+        return KIND_BROADCAST;
+      return KIND_UNMAPPED;
+    endfunction
+
+    function automatic logic [31:0] field_mask(logic [15:0] address);
+      int a;
+      a = int'({address[15:2], 2'b00});
+      case (address_kind(address))
+        KIND_ENABLE:    return 32'h1;
+        KIND_LANE_MASK: return (32'd1 << lanes) - 1;
+        KIND_TABLE:     return 32'hFFFF_FFFF;
+        KIND_PARAMETER: begin
+          if (a == REG_BONUS)
+            return 32'h1FF;
+          if (a >= REG_OFFSET_BASE)
+            return 32'hFF;
+          return 32'h3FF;
+        end
+        default:        return 32'h0;
+      endcase
+    endfunction
+
+    // guarded accesses are certain to pass only when disabled and long idle
+    function automatic int guard_state();
+      if (enable_mirror)
+        return EXPECT_SLVERR;
+      if (edge_count - last_accept_edge >= 80 && edge_count - enable_change_edge >= 10)
+        return EXPECT_OKAY;
+      return EXPECT_EITHER;
+    endfunction
+
+    function automatic int predict_write(logic [15:0] address, logic [3:0] strobe);
+      if (core_in_reset)
+        return EXPECT_SLVERR;
+      if (strobe != 4'hF)
+        return EXPECT_SLVERR;
+      case (address_kind(address))
+        KIND_ENABLE:    return EXPECT_OKAY;
+        KIND_LANE_MASK,
+        KIND_PARAMETER,
+        KIND_TABLE,
+        KIND_BROADCAST: return guard_state();
+        default:        return EXPECT_SLVERR;
+      endcase
+    endfunction
+
+    function automatic int predict_read(logic [15:0] address);
+      if (core_in_reset)
+        return EXPECT_SLVERR;
+      case (address_kind(address))
+        KIND_LANES,
+        KIND_ENABLE,
+        KIND_LANE_MASK,
+        KIND_STATUS,
+        KIND_COUNTER,
+        KIND_PARAMETER: return EXPECT_OKAY;
+        KIND_TABLE:     return guard_state();
+        default:        return EXPECT_SLVERR;
+      endcase
+    endfunction
+
+    function automatic logic [31:0] expected_read_data(logic [15:0] address);
+      logic [15:0] a;
+      a = {address[15:2], 2'b00};
+      case (address_kind(address))
+        KIND_LANES:  return 32'(lanes);
+        KIND_ENABLE: return {31'd0, enable_mirror};
+        default:     return model.reg_read(a);
+      endcase
+    endfunction
+
+    // model side of an accepted write
+    function automatic void apply_write(logic [15:0] address, logic [31:0] data);
+      logic [15:0] a;
+      a = {address[15:2], 2'b00};
+      model.reg_write(a, data);
+      if (a == REG_ENABLE) begin
+        if (enable_mirror != data[0])
+          enable_change_edge = edge_count;
+        enable_mirror = data[0];
+      end
+      if (a == REG_MAX_DRIFT)
+        param_max_drift = int'(data[9:0]);
+      if (a == REG_WINDOW)
+        param_window = int'(data[9:0]);
+      if (a == REG_BONUS)
+        param_bonus = int'(data[8:0]);
+      if (a == REG_SPEED)
+        param_speed = int'(data[9:0]);
+      if (a >= REG_Z_BASE && a < REG_Z_BASE + 32)
+        param_z[(a - REG_Z_BASE) / 4] = int'(data[9:0]);
+      if (a >= REG_OFFSET_BASE && a < REG_OFFSET_BASE + 32)
+        param_offset[(a - REG_OFFSET_BASE) / 4] = int'(signed'(data[7:0]));
+    endfunction
+
+    // test points are an eighth of a period after each edge
+    task automatic next_cycle();
+      @(posedge clk);
+      #(step);
+    endtask
+
+    task automatic wait_cycles(int count);
+      repeat (count) next_cycle();
+    endtask
+
+    task automatic next_control();
+      do
+        next_cycle();
+      while (!control_edge);
+    endtask
+
+    function automatic bit at_control_point();
+      return control_edge && ($realtime - edge_time) > 0.5 * step && ($realtime - edge_time) < 1.5 * step;
+    endfunction
+
+    task automatic to_control();
+      if (!at_control_point())
+        next_control();
+    endtask
+
+    // control port master
+
+    task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response, output bit aborted);
+      int unsigned epoch;
+      bit accepted;
+      longint start;
+
+      to_control();
+      epoch = ctrl_epoch;
+      aborted = 1'b0;
+      response = 2'b11;
+      accepted = 1'b0;
+      axi_awaddr = address;
+      axi_wdata = data;
+      axi_wstrb = strobe;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      start = edge_count;
+      while (!accepted) begin
+        next_control();
+        if (epoch != ctrl_epoch || edge_count - start > 4000) begin
+          if (epoch == ctrl_epoch)
+            fail($sformatf("write to %h not accepted", address));
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (aw_fire_edge == edge_count) begin
+          accepted = 1'b1;
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+        end
+      end
+      forever begin
+        axi_bready = int'($urandom_range(99)) < ready_percent;
+        next_control();
+        if (epoch != ctrl_epoch || edge_count - start > 4000) begin
+          if (epoch == ctrl_epoch)
+            fail($sformatf("write to %h not answered", address));
+          axi_bready = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (b_fire_edge == edge_count)
+          break;
+      end
+      axi_bready = 1'b0;
+      response = b_fire_resp;
+    endtask
+
+    task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                            output bit aborted);
+      int unsigned epoch;
+      bit accepted;
+      longint start;
+
+      to_control();
+      epoch = ctrl_epoch;
+      aborted = 1'b0;
+      response = 2'b11;
+      data = '0;
+      accepted = 1'b0;
+      axi_araddr = address;
+      axi_arvalid = 1'b1;
+      start = edge_count;
+      while (!accepted) begin
+        next_control();
+        if (epoch != ctrl_epoch || edge_count - start > 4000) begin
+          if (epoch == ctrl_epoch)
+            fail($sformatf("read of %h not accepted", address));
+          axi_arvalid = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (ar_fire_edge == edge_count) begin
+          accepted = 1'b1;
+          axi_arvalid = 1'b0;
+        end
+      end
+      forever begin
+        axi_rready = int'($urandom_range(99)) < ready_percent;
+        next_control();
+        if (epoch != ctrl_epoch || edge_count - start > 4000) begin
+          if (epoch == ctrl_epoch)
+            fail($sformatf("read of %h not answered", address));
+          axi_rready = 1'b0;
+          aborted = 1'b1;
+          return;
+        end
+        if (r_fire_edge == edge_count)
+          break;
+      end
+      axi_rready = 1'b0;
+      response = r_fire_resp;
+      data = r_fire_data;
+    endtask
+
+    function automatic string response_text(int response);
+      case (response)
+        EXPECT_OKAY:   return "OKAY";
+        EXPECT_SLVERR: return "SLVERR";
+        default:       return "OKAY or SLVERR";
+      endcase
+    endfunction
+
+    function automatic bit response_matches(logic [1:0] response, int predicted, int settled);
+      if (predicted == EXPECT_EITHER || settled == EXPECT_EITHER || predicted != settled)
+        return response == RESP_OKAY || response == RESP_SLVERR;
+      return int'(response) == predicted;
+    endfunction
+
+    task automatic wait_guard_open();
+      longint start;
+      start = edge_count;
+      if (enable_mirror)
+        fail("guarded access needs ENABLE = 0");
+      while (guard_state() != EXPECT_OKAY && edge_count - start < 2000)
+        next_cycle();
+      if (guard_state() != EXPECT_OKAY)
+        fail("block never idle for a guarded access");
+    endtask
+
+    task automatic do_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+      int predicted;
+      int settled;
+      logic [1:0] response;
+      bit aborted;
+
+      predicted = predict_write(address, strobe);
+      if (predicted == EXPECT_EITHER && !enable_mirror) begin
+        wait_guard_open();
+        predicted = predict_write(address, strobe);
+      end
+      axi_write(address, data, strobe, response, aborted);
+      if (aborted)
+        return;
+      settled = predict_write(address, strobe);
+      if (!response_matches(response, predicted, settled))
+        fail($sformatf("write %h to %h strobe %b: response %b, expected %s", data, address, strobe, response,
+                       response_text(predicted)));
+      else if (response == RESP_OKAY)
+        apply_write(address, data);
+    endtask
+
+    task automatic do_read(input logic [15:0] address, output logic [31:0] data, input bit check = 1'b1);
+      int predicted;
+      int settled;
+      logic [1:0] response;
+      bit aborted;
+
+      predicted = predict_read(address);
+      if (predicted == EXPECT_EITHER && !enable_mirror) begin
+        wait_guard_open();
+        predicted = predict_read(address);
+      end
+      axi_read(address, data, response, aborted);
+      if (aborted)
+        return;
+      settled = predict_read(address);
+      if (!response_matches(response, predicted, settled)) begin
+        fail($sformatf("read of %h: response %b, expected %s", address, response, response_text(predicted)));
+      end else if (response == RESP_OKAY && check && model != null) begin
+        logic [31:0] expected;
+        expected = expected_read_data(address);
+        if (data !== expected)
+          fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+      end
+    endtask
+
+    // a counter read lies between its value before the request and at the response
+    task automatic check_counter(input logic [15:0] address);
+      int index;
+      logic [31:0] data;
+      index = (int'(address) - REG_ROADS_ACCEPTED) / 4;
+      do_read(address, data, 1'b0);
+      if (longint'(data) < counter_low[index] || longint'(data) > counter_high[index])
+        fail($sformatf("counter %h reads %0d, expected %0d to %0d", address, data, counter_low[index],
+                       counter_high[index]));
+    endtask
+
+    task automatic check_counters();
+      check_counter(REG_ROADS_ACCEPTED);
+      check_counter(REG_LISTS_SENT);
+      check_counter(REG_HITS_STORED);
+      check_counter(REG_HITS_DROPPED);
+    endtask
+
+    task automatic check_status(input int busy, input bit check_outstanding = 1'b1);
+      logic [31:0] data;
+      do_read(REG_STATUS, data, 1'b0);
+      if (busy >= 0 && data[0] !== busy[0])
+        fail($sformatf("STATUS busy %b, expected %0d", data[0], busy));
+      if (check_outstanding && (longint'(data[24:16]) < outstanding_low || longint'(data[24:16]) > outstanding_high))
+        fail($sformatf("STATUS outstanding %0d, expected %0d to %0d", data[24:16], outstanding_low, outstanding_high));
+      if (data[15:1] !== '0 || data[31:25] !== '0)
+        fail($sformatf("STATUS unused bits set: %h", data));
+    endtask
+
+    // resets, asserted and released between edges
+    task automatic assert_core_reset();
+      #(2 * step);
+      rst_n = 1'b0;
+      core_reset_edge = edge_count;
+      core_in_reset = 1'b1;
+      core_release_edge = -1;
+      note_core_reset();
+      #(0.001);
+      if (road_ready !== 1'b0 || fit_valid !== 1'b0)
+        fail($sformatf("road_ready %b fit_valid %b just after rst_n fell", road_ready, fit_valid));
+    endtask
+
+    task automatic release_core_reset();
+      #(2 * step);
+      rst_n = 1'b1;
+      core_release_edge = edge_count + 1;
+    endtask
+
+    task automatic assert_ctrl_reset();
+      #(2 * step);
+      ctrl_rst_n = 1'b0;
+      ctrl_reset_edge = edge_count;
+      ctrl_in_reset = 1'b1;
+      ctrl_release_edges = -1;
+      note_ctrl_reset();
+      #(0.001);
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
+          axi_rvalid !== 1'b0)
+        fail("control ready/valid outputs not low just after ctrl_rst_n fell");
+    endtask
+
+    task automatic release_ctrl_reset();
+      #(2 * step);
+      ctrl_rst_n = 1'b1;
+      ctrl_release_edges = 0;
+    endtask
+
+    task automatic wait_core_out_of_reset();
+      while (core_in_reset)
+        next_cycle();
+    endtask
+
+    task automatic wait_ctrl_out_of_reset();
+      while (ctrl_in_reset)
+        next_cycle();
+    endtask
+
+    // common start: both resets, then the lane count and the model
+    task automatic bring_up();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+
+      wait_cycles(10);
+      fork
+        release_core_reset();
+        release_ctrl_reset();
+      join
+      wait_core_out_of_reset();
+      wait_ctrl_out_of_reset();
+      bench_started = 1'b1;
+
+      axi_read(REG_LANES, data, response, aborted);
+      if (aborted || response !== RESP_OKAY || data[31:4] !== '0 || data[3:0] < 4 || data[3:0] > 10) begin
+        fail($sformatf("LANES read %h response %b", data, response));
+        finish_run();
+      end
+      lanes = int'(data[3:0]);
+      model = new(lanes);
+      $display("NOTE lanes %0d", lanes);
+    endtask
+
+    // tables and parameters
+
+    function automatic logic [31:0] table_word(int kind, int lane, int word);
+      logic [31:0] value;
+      for (int k = 0; k < 4; k++) begin
+        int bin;
+        int layer;
+        int byte_value;
+        bin = 4 * (word % 32) + k;
+        layer = word / 32;
+        case (kind)
+          TABLE_PEAKED: begin
+            byte_value = 200 - 3 * ((bin > 64) ? bin - 64 : 64 - bin);
+            byte_value = (byte_value < 0 ? 0 : byte_value) + layer;
+            if (lane >= 0 && bin >= 64 && bin < 72)
+              byte_value = 10 + 20 * lane + (bin - 64) + layer;
+          end
+          TABLE_BIN: byte_value = 2 * bin + 1;
+          default:   byte_value = int'($urandom_range(255));
+        endcase
+        value[8 * k +: 8] = 8'(byte_value);
+      end
+      return value;
+    endfunction
+
+    task automatic load_tables(input int kind);
+      for (int word = 0; word < 256; word++)
+        do_write(TABLE_BROADCAST + 16'(4 * word), table_word(kind, -1, word));
+    endtask
+
+    task automatic write_lane_word(input int lane, input int word, input logic [31:0] value);
+      do_write(TABLE_BASE + 16'(TABLE_STRIDE * lane) + 16'(4 * word), value);
+    endtask
+
+    task automatic program_parameters(input int z [8], input int offset [8], input int speed, input int max_drift,
+                                      input int window, input int bonus);
+      do_write(REG_MAX_DRIFT, 32'(max_drift));
+      do_write(REG_WINDOW, 32'(window));
+      do_write(REG_BONUS, 32'(bonus));
+      do_write(REG_SPEED, 32'(speed));
+      for (int l = 0; l < 8; l++) begin
+        do_write(REG_Z_BASE + 16'(4 * l), 32'(z[l]));
+        do_write(REG_OFFSET_BASE + 16'(4 * l), 32'(offset[l] & 'hFF));
+      end
+    endtask
+
+    task automatic program_workload_parameters();
+      int z [8];
+      int offset [8];
+      for (int l = 0; l < 8; l++) begin
+        z[l] = 40 + 64 * l;
+        offset[l] = (l % 3 - 1) * 4;
+      end
+      program_parameters(z, offset, 400, 800, 24, 40);
+    endtask
+
+    task automatic set_enable(input bit value);
+      do_write(REG_ENABLE, {31'd0, value});
+    endtask
+
+    task automatic disable_and_settle();
+      set_enable(1'b0);
+      wait_guard_open();
+    endtask
+
+    // road helpers
+
+    task automatic wait_accepted(input longint count);
+      longint start;
+      start = edge_count;
+      while (roads_accepted_count < count && edge_count - start < 20000)
+        next_cycle();
+      if (roads_accepted_count < count)
+        fail($sformatf("only %0d of %0d roads accepted", roads_accepted_count, count));
+    endtask
+
+    task automatic wait_records();
+      longint start;
+      start = edge_count;
+      while ((pending_index.size() > 0 || road_queue.size() > 0 || road_valid) && edge_count - start < 20000)
+        next_cycle();
+      if (pending_index.size() > 0 || road_queue.size() > 0 || road_valid)
+        fail($sformatf("%0d roads without a record", pending_index.size() + road_queue.size()));
+    endtask
+
+    task automatic wait_record(input int index, output bit [255:0] record);
+      longint start;
+      start = edge_count;
+      while (!record_of.exists(index) && edge_count - start < 2000)
+        next_cycle();
+      if (record_of.exists(index)) begin
+        record = record_of[index];
+      end else begin
+        fail($sformatf("no record for road %0d", index));
+        record = '0;
+      end
+    endtask
+
+    task automatic wait_road_ready();
+      longint start;
+      start = edge_count;
+      next_cycle();
+      while (road_ready !== 1'b1 && edge_count - start < 2000)
+        next_cycle();
+      if (road_ready !== 1'b1)
+        fail("road_ready stays low on an idle enabled block");
+    endtask
+
+    // at a test point with road_ready high, the road is taken at the next edge
+    task automatic road_now(input bit [63:0] road, output int index);
+      longint planned;
+      if (road_ready !== 1'b1)
+        fail("road_now without road_ready");
+      road_queue.push_back(road);
+      planned = edge_count + 1;
+      index = road_index_next;
+      next_cycle();
+      if (road_fire_edge != planned)
+        fail($sformatf("road planned for edge %0d taken at %0d", planned, road_fire_edge));
+    endtask
+
+    function automatic void beat_now(bit [31:0] hit0, bit [31:0] hit1 = 32'd0, bit [31:0] hit2 = 32'd0,
+                                     bit [31:0] hit3 = 32'd0);
+      beat_item_t item;
+      item.beat = {hit3, hit2, hit1, hit0};
+      item.closes = 1'b0;
+      item.tag = 0;
+      beat_queue.push_back(item);
+    endfunction
+
+    task automatic expect_hit(input string what, input bit [255:0] record, input int layer, input int tube,
+                              input int drift, input bit present);
+      if ((record_score(record, layer, tube, drift) >= 0) != present) begin
+        fail($sformatf("%s: hit layer %0d tube %0d drift %0d %s in the list (%0d entries)", what, layer, tube,
+                       drift, present ? "missing" : "present", record_count(record)));
+        for (int k = 0; k < record_count(record); k++)
+          note($sformatf("entry %0d %s", k, entry_text(record[239 - 30 * k -: 30])));
+      end
+    endtask
+
+    task automatic expect_score(input string what, input bit [255:0] record, input int layer, input int tube,
+                                input int drift, input int score);
+      int found;
+      found = record_score(record, layer, tube, drift);
+      if (found != score)
+        fail($sformatf("%s: hit layer %0d tube %0d drift %0d scores %0d, expected %0d", what, layer, tube, drift,
+                       found, score));
+    endtask
+
+    // end of a run: drain, then counters and status against the model
+    task automatic finish_traffic();
+      roads_auto = 1'b0;
+      fit_hold = 1'b0;
+      fit_ready_percent = 100;
+      wait_records();
+      hits_auto = 1'b0;
+      while (beat_queue.size() > 0)
+        next_cycle();
+      wait_cycles(8);
+      if (model.records_ready() != 0)
+        fail($sformatf("%0d expected records never sent", model.records_ready()));
+      if (model.roads_accepted != roads_accepted_count)
+        fail($sformatf("model counts %0d roads, bench %0d", model.roads_accepted, roads_accepted_count));
+      check_counters();
+      if (!enable_mirror || roads_accepted_count == 0)
+        wait_guard_open();
+      else
+        wait_cycles(80);
+      check_status(0);
+    endtask
+
+    // sustained workload
+    task automatic test_workload();
+      longint first;
+      longint last;
+      real interval;
+      int window;
+
+      bring_up();
+      program_workload_parameters();
+      load_tables(TABLE_PEAKED);
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+      wait_cycles(40);
+      roads_auto = 1'b1;
+      fit_ready_percent = 100;
+
+      wait_accepted(24);
+      first = road_index_next - 1;
+      window = 64;
+      last = first + window;
+      while (road_index_next <= last) begin
+        check_counter(REG_ROADS_ACCEPTED);
+        check_counter(REG_HITS_STORED);
+      end
+      interval = real'(accept_edge_of[last] - accept_edge_of[first]) / real'(window);
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE road_interval_cycles %.3f", interval);
+      if ((accept_edge_of[last] - accept_edge_of[first]) * lanes > 32 * window)
+        fail($sformatf("sustained interval %.3f cycles x %0d lanes exceeds 32", interval, lanes));
+      finish_traffic();
+    endtask
+
+    // latency of isolated roads and bursts
+    task automatic test_latency();
+      int burst [3];
+      bring_up();
+      program_workload_parameters();
+      load_tables(TABLE_PEAKED);
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+      hit_gap_percent = 50;
+      wait_cycles(60);
+
+      for (int i = 0; i < 6; i++) begin
+        road_queue.push_back(generate_road());
+        wait_records();
+        wait_cycles(10 + i);
+      end
+      note($sformatf("isolated roads: worst latency %0d", latency_worst));
+
+      burst = '{8, 12, lanes + 3};
+      for (int b = 0; b < 3; b++) begin
+        for (int i = 0; i < burst[b]; i++)
+          road_queue.push_back(generate_road());
+        wait_records();
+        wait_cycles(60);
+      end
+
+      note($sformatf("%0d roads without contention, %0d with (worst %0d)", latency_count, latency_contended,
+                     latency_contended_worst));
+      $display("FIGURE road_latency_cycles %0d", latency_worst);
+      if (latency_count == 0)
+        fail("no road measured");
+      if (latency_worst > 52)
+        fail($sformatf("latency %0d exceeds 52 cycles", latency_worst));
+      finish_traffic();
+    endtask
+
+    // an access kept in the core while a reset asserts, with a second one waiting behind it
+    task automatic access_in_flight(input bit first_is_read, input logic [15:0] first_address,
+                                    input logic [15:0] second_address, output logic [1:0] first_response,
+                                    output bit first_aborted, output logic [1:0] second_response,
+                                    output bit second_aborted, input bit core);
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      longint issued;
+      issued = edge_count;
+      fork
+        begin
+          if (first_is_read)
+            axi_read(first_address, first_data, first_response, first_aborted);
+          else
+            axi_write(first_address, 32'h1, 4'hF, first_response, first_aborted);
+        end
+        begin
+          if (first_is_read)
+            wait (ar_fire_edge > issued);
+          else
+            wait (aw_fire_edge > issued);
+          #(step);
+          if (first_is_read)
+            axi_write(second_address, 32'h0000_0155, 4'hF, second_response, second_aborted);
+          else
+            axi_read(second_address, second_data, second_response, second_aborted);
+        end
+        begin
+          if (first_is_read)
+            wait (ar_fire_edge > issued);
+          else
+            wait (aw_fire_edge > issued);
+          #(step);
+          if (core) begin
+            road_queue.push_back(generate_road());
+            note($sformatf("core reset with road_ready %b fit_valid %b", road_ready, fit_valid));
+            assert_core_reset();
+          end else begin
+            assert_ctrl_reset();
+          end
+        end
+      join
+    endtask
+
+    // core reset alone in mid-traffic
+    task automatic test_core_reset();
+      logic [1:0] first_response;
+      logic [1:0] second_response;
+      bit first_aborted;
+      bit second_aborted;
+      logic [31:0] data;
+      int first_index;
+      bit seen;
+      bit [255:0] record;
+
+      bring_up();
+      program_workload_parameters();
+      load_tables(TABLE_PEAKED);
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+      roads_auto = 1'b1;
+      wait_cycles(150);
+
+      // records held at the fitter port, road port idle and ready
+      fit_hold = 1'b1;
+      wait_cycles(60);
+      roads_auto = 1'b0;
+      while (road_queue.size() > 0 || road_valid)
+        next_cycle();
+      wait_road_ready();
+      if (fit_valid !== 1'b1)
+        note("no record waiting at the fitter port");
+
+      // register read in the core, table write waiting
+      access_in_flight(1'b1, REG_ROADS_ACCEPTED, TABLE_BASE + 16'h0400 + 16'h001C, first_response, first_aborted,
+                       second_response, second_aborted, 1'b1);
+      if (first_aborted || first_response !== RESP_SLVERR)
+        fail($sformatf("register read in flight at core reset answered %b", first_response));
+      if (second_aborted || second_response !== RESP_SLVERR)
+        fail($sformatf("table write waiting at core reset answered %b", second_response));
+      do_read(REG_ENABLE, data);
+      do_write(REG_MAX_DRIFT, 32'h155);
+      do_read(REG_LANES, data);
+      wait_cycles(2);
+      release_core_reset();
+
+      // the front end goes on far from tag zero
+      next_crossing = 140;
+      fit_hold = 1'b0;
+      wait_core_out_of_reset();
+      to_control();
+      do_read(REG_MAX_DRIFT, data);
+      do_read(REG_LANE_MASK, data);
+      do_read(REG_ENABLE, data);
+      do_read(REG_BONUS, data);
+      do_read(REG_SPEED, data);
+      do_read(REG_WINDOW, data);
+      check_counter(REG_ROADS_ACCEPTED);
+      check_counter(REG_LISTS_SENT);
+      check_status(0);
+      for (int l = 0; l < 8; l++) begin
+        do_read(REG_Z_BASE + 16'(4 * l), data);
+        do_read(REG_OFFSET_BASE + 16'(4 * l), data);
+      end
+      program_workload_parameters();
+      first_index = road_index_next;
+      set_enable(1'b1);
+      roads_auto = 1'b1;
+      wait_cycles(200);
+      check_counters();
+
+      seen = 1'b0;
+      for (int i = first_index; i < road_index_next; i++)
+        if (record_of.exists(i) && record_count(record_of[i]) > 0 && int'(record_of[i][255:248]) >= 140)
+          seen = 1'b1;
+      if (!seen)
+        fail("no hit of the crossings from 140 on appears in a list after the core reset");
+
+      // second reset: disabled and idle, so the table read in flight would have passed
+      fit_hold = 1'b1;
+      wait_cycles(40);
+      roads_auto = 1'b0;
+      while (road_queue.size() > 0 || road_valid)
+        next_cycle();
+      disable_and_settle();
+      access_in_flight(1'b1, TABLE_BASE + 16'h0024, REG_BONUS, first_response, first_aborted, second_response,
+                       second_aborted, 1'b1);
+      if (first_aborted || first_response !== RESP_SLVERR)
+        fail($sformatf("table read in flight at core reset answered %b", first_response));
+      if (second_aborted || second_response !== RESP_SLVERR)
+        fail($sformatf("register write waiting at core reset answered %b", second_response));
+      wait_cycles(4);
+      release_core_reset();
+      wait_core_out_of_reset();
+      to_control();
+      do_write(REG_Z_BASE + 16'h000C, 32'h0000_0123);
+      do_read(REG_Z_BASE + 16'h000C, data);
+      next_crossing = 7;
+      fit_hold = 1'b0;
+      program_workload_parameters();
+      set_enable(1'b1);
+      roads_auto = 1'b1;
+      wait_cycles(150);
+      finish_traffic();
+      if (records_lost == 0)
+        note("no record was in flight at the core resets");
+    endtask
+
+    // control reset alone in mid-traffic
+    task automatic control_reset_round(input bit first_is_read, input logic [15:0] first_address,
+                                       input logic [15:0] second_address, input logic [15:0] check_address);
+      logic [1:0] first_response;
+      logic [1:0] second_response;
+      bit first_aborted;
+      bit second_aborted;
+      logic [31:0] data;
+
+      access_in_flight(first_is_read, first_address, second_address, first_response, first_aborted,
+                       second_response, second_aborted, 1'b0);
+      if (!first_aborted)
+        fail($sformatf("access in flight at control reset answered %b", first_response));
+      if (!second_aborted)
+        fail($sformatf("access waiting at control reset answered %b", second_response));
+      wait_cycles(12);
+      to_control();
+      release_ctrl_reset();
+      wait_ctrl_out_of_reset();
+      if (!at_control_point())
+        fail("control reset released off a control edge");
+      if (check_address == REG_ROADS_ACCEPTED)
+        check_counter(check_address);
+      else
+        do_read(check_address, data);
+    endtask
+
+    task automatic test_ctrl_reset();
+      logic [31:0] data;
+      bring_up();
+      program_workload_parameters();
+      load_tables(TABLE_PEAKED);
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+      roads_auto = 1'b1;
+      fit_ready_percent = 70;
+      ready_percent = 60;
+      wait_cycles(100);
+
+      control_reset_round(1'b1, REG_ROADS_ACCEPTED, TABLE_BASE + 16'h0408, REG_ENABLE);
+      wait_cycles(20);
+      control_reset_round(1'b0, REG_ENABLE, REG_HITS_STORED, REG_LANES);
+      do_read(REG_SPEED, data);
+      control_reset_round(1'b1, REG_HITS_DROPPED, REG_ENABLE, REG_ROADS_ACCEPTED);
+      check_counters();
+      wait_cycles(100);
+      finish_traffic();
+    endtask
+
+    // fitter held until 256 roads are outstanding
+    task automatic test_backpressure();
+      longint full_edge;
+      bring_up();
+      program_workload_parameters();
+      load_tables(TABLE_PEAKED);
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+      hit_gap_percent = 30;
+      fit_hold = 1'b1;
+      wait_cycles(30);
+      roads_auto = 1'b1;
+
+      wait_accepted(256);
+      full_edge = edge_count;
+      for (int i = 0; i < 150; i++) begin
+        next_cycle();
+        if (road_ready !== 1'b0)
+          fail($sformatf("road_ready %b with 256 roads outstanding", road_ready));
+      end
+      if (roads_accepted_count != 256)
+        fail($sformatf("%0d roads accepted with the fitter held", roads_accepted_count));
+      check_status(0);
+
+      fit_hold = 1'b0;
+      fit_ready_percent = 45;
+      wait_accepted(300);
+      note($sformatf("released at edge %0d, %0d records so far", full_edge, lists_sent_count));
+      finish_traffic();
+    endtask
+
+    // hit store corner cases with exact edge timing
+    task automatic test_hit_store();
+      int windows [8];
+      int index;
+      bit [255:0] record;
+      int tag;
+
+      bring_up();
+      begin
+        int z [8];
+        int offset [8];
+        for (int l = 0; l < 8; l++) begin
+          z[l] = 0;
+          offset[l] = 0;
+        end
+        program_parameters(z, offset, 0, 500, 10, 7);
+      end
+      load_tables(TABLE_BIN);
+      set_enable(1'b1);
+      for (int l = 0; l < 8; l++)
+        windows[l] = 0;
+
+      // the first hit after reset sets the newest tag
+      tag = 8'h30;
+      beat_now(make_hit(2, 20, 11, tag), make_hit(0, 3, 12, tag), 32'd0, make_hit(5, 40, 13, tag));
+      next_cycle();
+      beat_now(make_hit(2, 21, 14, tag), 32'd0, 32'd0, 32'd0);
+      next_cycle();
+      // third hit for one word, and one layer twice in a beat (lower kept)
+      beat_now(make_hit(2, 20, 15, tag), make_hit(1, 8, 16, tag), make_hit(1, 9, 17, tag), 32'd0);
+      next_cycle();
+      beat_now(make_hit(6, 30, 18, tag), make_hit(6, 31, 19, tag), make_hit(6, 32, 20, tag), make_hit(6, 33, 21, tag));
+      wait_cycles(4);
+      windows[2] = 2;
+      windows[0] = 1;
+      windows[5] = 4;
+      windows[1] = 4;
+      windows[6] = 7;
+      wait_road_ready();
+      road_now(make_road(tag, 16 * 20, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("third hit", record, 2, 20, 11, 1'b1);
+      expect_hit("third hit", record, 2, 21, 14, 1'b1);
+      expect_hit("third hit", record, 2, 20, 15, 1'b0);
+      expect_hit("same layer", record, 1, 8, 16, 1'b1);
+      expect_hit("same layer", record, 1, 9, 17, 1'b0);
+      expect_hit("same layer", record, 6, 30, 18, 1'b1);
+      expect_hit("same layer", record, 6, 31, 19, 1'b0);
+      check_counters();
+
+      // stale and not yet arrived
+      beat_now(make_hit(0, 50, 30, 8'h40), 32'd0, 32'd0, 32'd0);
+      next_cycle();
+      beat_now(make_hit(3, 50, 31, 8'h31), make_hit(4, 50, 32, 8'h30), make_hit(5, 50, 33, 8'h40 + 8'd200), 32'd0);
+      wait_cycles(4);
+      for (int l = 0; l < 8; l++)
+        windows[l] = bucket_of(50);
+      wait_road_ready();
+      road_now(make_road(8'h31, 16 * 50, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("tag 15 behind", record, 3, 50, 31, 1'b1);
+      wait_road_ready();
+      road_now(make_road(8'h30, 16 * 50, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("tag 16 behind", record, 4, 50, 32, 1'b0);
+      if (record_count(record) != 0)
+        fail("road 16 behind the newest tag has entries");
+      wait_road_ready();
+      road_now(make_road(8'h41, 16 * 50, 0, windows), index);
+      wait_record(index, record);
+      if (record_count(record) != 0)
+        fail("road for a crossing not yet seen has entries");
+      check_counters();
+
+      // a fetch meets a write of the same word, word A at a+1 and word B at a+2
+      tag = 8'h41;
+      beat_now(make_hit(3, 10, 40, tag), make_hit(4, 20, 41, tag), 32'd0, 32'd0);
+      wait_cycles(4);
+      for (int l = 0; l < 8; l++)
+        windows[l] = 0;
+      windows[3] = 5;
+      windows[4] = 1;
+      wait_road_ready();
+      beat_now(make_hit(3, 11, 42, tag), 32'd0, 32'd0, 32'd0);
+      next_cycle();
+      beat_now(make_hit(4, 21, 43, tag), 32'd0, 32'd0, 32'd0);
+      road_now(make_road(tag, 16 * 10, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("word A written at its read", record, 3, 10, 40, 1'b1);
+      expect_hit("word A written at its read", record, 3, 11, 42, 1'b0);
+      expect_hit("word B written at its read", record, 4, 20, 41, 1'b1);
+      expect_hit("word B written at its read", record, 4, 21, 43, 1'b0);
+      wait_road_ready();
+      road_now(make_road(tag, 16 * 10 + 1, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("later road", record, 3, 11, 42, 1'b1);
+      expect_hit("later road", record, 4, 21, 43, 1'b1);
+
+      // the same with the crossing 16 later taking the slot
+      wait_road_ready();
+      beat_now(make_hit(3, 10, 44, tag + 16), make_hit(2, 0, 45, tag), 32'd0, 32'd0);
+      next_cycle();
+      road_now(make_road(tag, 16 * 10 + 2, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("slot taken by tag+16, written way", record, 3, 10, 40, 1'b0);
+      expect_hit("slot taken by tag+16, other way", record, 3, 11, 42, 1'b1);
+      expect_hit("slot taken by tag+16, new hit", record, 3, 10, 44, 1'b0);
+      expect_hit("slot taken by tag+16, word B", record, 4, 20, 41, 1'b0);
+
+      tag = tag + 16;
+      beat_now(make_hit(4, 20, 46, tag), 32'd0, 32'd0, 32'd0);
+      next_cycle();
+      beat_now(make_hit(4, 21, 47, tag), 32'd0, 32'd0, 32'd0);
+      wait_cycles(4);
+      wait_road_ready();
+      beat_now(make_hit(4, 20, 48, tag + 16), 32'd0, 32'd0, 32'd0);
+      road_now(make_road(tag, 16 * 10, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("word B slot taken by tag+16, written way", record, 4, 20, 46, 1'b0);
+      expect_hit("word B slot taken by tag+16, other way", record, 4, 21, 47, 1'b1);
+      check_counters();
+
+      // one layer silent for more than 256 crossings, then the wrapped tag
+      tag = tag + 16 + 3;
+      beat_now(make_hit(6, 50, 60, tag), make_hit(0, 50, 61, tag), 32'd0, 32'd0);
+      next_cycle();
+      begin
+        int position;
+        position = tag;
+        for (int i = 0; i < 19; i++) begin
+          position = position + ((i == 4) ? 20 : 13);
+          beat_now(make_hit(0, 50, 62, position & 255), 32'd0, 32'd0, 32'd0);
+          next_cycle();
+        end
+        position = tag + 256;
+        beat_now(make_hit(1, 50, 63, position & 255), make_hit(7, 50, 64, position & 255), 32'd0, 32'd0);
+        wait_cycles(4);
+      end
+      for (int l = 0; l < 8; l++)
+        windows[l] = bucket_of(50);
+      wait_road_ready();
+      road_now(make_road(tag, 16 * 50, 0, windows), index);
+      wait_record(index, record);
+      expect_hit("wrapped tag, silent layer", record, 6, 50, 60, 1'b0);
+      expect_hit("wrapped tag, silent layer", record, 0, 50, 61, 1'b0);
+      expect_hit("wrapped tag, fresh hit", record, 1, 50, 63, 1'b1);
+      check_counters();
+      finish_traffic();
+    endtask
+
+    // registers
+    task automatic check_reset_values();
+      logic [31:0] data;
+      logic [15:0] address;
+      logic [31:0] expected;
+      for (int i = 0; i < 32; i++) begin
+        address = 16'(4 * i);
+        if (i > 11 && i < 16)
+          continue;
+        if (address_kind(address) == KIND_UNMAPPED)
+          continue;
+        do_read(address, data, 1'b0);
+        case (address_kind(address))
+          KIND_LANES:     expected = 32'(lanes);
+          KIND_LANE_MASK: expected = (32'd1 << lanes) - 1;
+          default:        expected = 32'd0;
+        endcase
+        if (data !== expected)
+          fail($sformatf("reset value of %h is %h, expected %h", address, data, expected));
+        if (address_kind(address) != KIND_STATUS && address_kind(address) != KIND_COUNTER &&
+            model.reg_read(address) !== expected)
+          fail($sformatf("model reset value of %h is %h, expected %h", address, model.reg_read(address), expected));
+      end
+    endtask
+
+    task automatic test_registers();
+      logic [31:0] data;
+      logic [31:0] patterns [3];
+      logic [15:0] address;
+      int index;
+      bit [255:0] record;
+      int windows [8];
+      longint accepted_edge;
+
+      bring_up();
+      check_reset_values();
+
+      // read and write of every writable register
+      patterns[0] = 32'hFFFF_FFFF;
+      patterns[1] = 32'h5A5A_A5A5;
+      patterns[2] = $urandom;
+      for (int i = 2; i < 32; i++) begin
+        address = 16'(4 * i);
+        if (address_kind(address) != KIND_LANE_MASK && address_kind(address) != KIND_PARAMETER)
+          continue;
+        for (int p = 0; p < 3; p++) begin
+          do_write(address, patterns[p]);
+          do_read(address, data, 1'b0);
+          if (data !== (patterns[p] & field_mask(address)))
+            fail($sformatf("%h reads %h after writing %h", address, data, patterns[p]));
+          if (data !== model.reg_read(address))
+            fail($sformatf("model reads %h at %h, dut %h", model.reg_read(address), address, data));
+        end
+      end
+      do_write(REG_LANE_MASK, 32'hFFFF_FFFF);
+      do_write(REG_ENABLE, 32'hFFFF_FFFE);
+      do_read(REG_ENABLE, data);
+      do_write(REG_ENABLE, 32'h0000_0001);
+      do_read(REG_ENABLE, data);
+      do_write(REG_ENABLE, 32'h0000_0000);
+      do_read(REG_ENABLE, data);
+
+      // low address bits are ignored
+      do_write(REG_MAX_DRIFT + 16'd2, 32'h0000_0123);
+      do_read(REG_MAX_DRIFT, data);
+      do_read(REG_MAX_DRIFT + 16'd3, data);
+
+      // read-only registers, partial strobes and holes in the map
+      do_write(REG_LANES, 32'h0000_0007);
+      do_write(REG_STATUS, 32'hFFFF_FFFF);
+      do_write(REG_ROADS_ACCEPTED, 32'h1234);
+      do_write(REG_HITS_DROPPED, 32'h1234);
+      do_write(TABLE_BASE, 32'h600D_F00D);
+      do_write(REG_MAX_DRIFT, 32'h0000_03FF, 4'b0111);
+      do_write(REG_MAX_DRIFT, 32'h0000_03FF, 4'b0000);
+      do_write(REG_ENABLE, 32'h0000_0001, 4'b1110);
+      do_write(TABLE_BASE, 32'hDEAD_BEEF, 4'b1011);
+      do_read(REG_MAX_DRIFT, data);
+      do_read(REG_ENABLE, data);
+      do_read(TABLE_BASE, data);
+      for (int i = 0; i < 11; i++) begin
+        int holes [11];
+        holes = '{'h0030, 'h003C, 'h0080, 'h00FC, 'h0100, 'h0FFC, 'h4400, 'h4FFC, 'h8000, 'hC004, 'hFFFC};
+        do_read(holes[i], data);
+        do_write(holes[i], 32'hFFFF_FFFF);
+      end
+
+      // tables per lane, broadcast, and lanes that are not built
+      for (int lane = 0; lane < lanes; lane++) begin
+        write_lane_word(lane, 0, 32'h0101_0101 * (lane + 1));
+        write_lane_word(lane, 255, ~(32'h0101_0101 * (lane + 1)));
+        write_lane_word(lane, 77, $urandom);
+      end
+      for (int lane = 0; lane < lanes; lane++) begin
+        do_read(TABLE_BASE + 16'(TABLE_STRIDE * lane), data);
+        do_read(TABLE_BASE + 16'(TABLE_STRIDE * lane) + 16'(4 * 255), data);
+        do_read(TABLE_BASE + 16'(TABLE_STRIDE * lane) + 16'(4 * 77), data);
+      end
+      do_write(TABLE_BROADCAST + 16'(4 * 77), 32'hC0FF_EE00);
+      for (int lane = 0; lane < lanes; lane++)
+        do_read(TABLE_BASE + 16'(TABLE_STRIDE * lane) + 16'(4 * 77), data);
+      do_read(TABLE_BROADCAST + 16'(4 * 77), data);
+      do_read(TABLE_BROADCAST, data);
+      for (int lane = lanes; lane < 12; lane++) begin
+        do_write(TABLE_BASE + 16'(TABLE_STRIDE * lane) + 16'(4 * 3), 32'h1111_1111);
+        do_read(TABLE_BASE + 16'(TABLE_STRIDE * lane) + 16'(4 * 3), data);
+      end
+      load_tables(TABLE_BIN);
+
+      // guarded accesses while enabled
+      do_write(REG_BONUS, 32'h0000_0033);
+      set_enable(1'b1);
+      do_write(REG_BONUS, 32'h0000_0044);
+      do_write(REG_LANE_MASK, 32'h0000_0001);
+      do_write(REG_Z_BASE + 16'h0008, 32'h0000_0011);
+      do_write(REG_OFFSET_BASE + 16'h001C, 32'h0000_0011);
+      do_write(TABLE_BASE + 16'h0010, 32'h0000_0011);
+      do_write(TABLE_BROADCAST + 16'h0010, 32'h0000_0011);
+      do_read(TABLE_BASE + 16'h0010, data);
+      do_read(REG_BONUS, data);
+      do_read(REG_LANE_MASK, data);
+      do_read(REG_Z_BASE + 16'h0008, data);
+
+      // guarded accesses while a road is between acceptance and list write
+      for (int l = 0; l < 8; l++)
+        windows[l] = 0;
+      wait_road_ready();
+      road_now(make_road(3, 100, 0, windows), index);
+      accepted_edge = accept_edge_of[index];
+      do_write(REG_ENABLE, 32'd0);
+      begin
+        logic [1:0] response;
+        bit aborted;
+        axi_write(REG_BONUS, 32'h0000_0055, 4'hF, response, aborted);
+        if (b_fire_edge <= accepted_edge + 40 && response !== RESP_SLVERR)
+          fail($sformatf("guarded write while busy answered %b", response));
+        if (b_fire_edge > accepted_edge + 40)
+          note("guarded write while busy answered after the list may have been written");
+        if (response === RESP_OKAY)
+          apply_write(REG_BONUS, 32'h0000_0055);
+        axi_read(TABLE_BASE + 16'h0020, data, response, aborted);
+        if (r_fire_edge <= accepted_edge + 40 && response !== RESP_SLVERR)
+          fail($sformatf("table read while busy answered %b", response));
+        axi_read(REG_STATUS, data, response, aborted);
+        if (r_fire_edge <= accepted_edge + 40 && (response !== RESP_OKAY || data[0] !== 1'b1))
+          fail($sformatf("STATUS %h (%b) while a road is in flight", data, response));
+      end
+      wait_record(index, record);
+      wait_guard_open();
+      check_status(0);
+      do_read(REG_BONUS, data);
+      do_write(REG_BONUS, 32'h0000_0066);
+      do_read(REG_BONUS, data);
+
+      // a read and a write presented together alternate, the write first after a control reset
+      for (int round = 0; round < 4; round++) begin
+        longint write_edge;
+        longint read_edge;
+        bit write_expected_first;
+        if (round == 2) begin
+          to_control();
+          assert_ctrl_reset();
+          wait_cycles(10);
+          to_control();
+          release_ctrl_reset();
+          wait_ctrl_out_of_reset();
+        end
+        to_control();
+        write_expected_first = !last_served_write;
+        fork
+          begin
+            do_write(REG_WINDOW, 32'(round + 5));
+            write_edge = aw_fire_edge;
+          end
+          begin
+            do_read(REG_MAX_DRIFT, data);
+            read_edge = ar_fire_edge;
+          end
+        join
+        if ((write_edge < read_edge) != write_expected_first)
+          fail($sformatf("round %0d: %s served first, expected the %s", round,
+                         write_edge < read_edge ? "write" : "read", write_expected_first ? "write" : "read"));
+      end
+
+      // back-to-back accesses, each starting at the control edge of the previous response
+      ready_percent = 100;
+      for (int i = 0; i < 8; i++) begin
+        do_write(REG_Z_BASE + 16'(4 * i), 32'(7 * i + 1));
+        do_read(REG_Z_BASE + 16'(4 * i), data);
+      end
+      ready_percent = 40;
+      for (int i = 0; i < 8; i++) begin
+        do_write(REG_OFFSET_BASE + 16'(4 * i), 32'(200 + i));
+        do_read(REG_OFFSET_BASE + 16'(4 * i), data);
+      end
+      ready_percent = 100;
+
+      // counters after a little traffic
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+      roads_auto = 1'b1;
+      wait_cycles(120);
+      do_write(REG_ENABLE, 32'd1);
+      do_read(REG_ENABLE, data);
+      finish_traffic();
+    endtask
+
+    // scoring corner cases
+    task automatic scoring_road(input int tag, input int intercept, input int slope, input int windows [8],
+                                output bit [255:0] record);
+      int index;
+      wait_road_ready();
+      road_now(make_road(tag, intercept, slope, windows), index);
+      wait_record(index, record);
+    endtask
+
+    task automatic scoring_parameters(input int z [8], input int offset [8], input int speed, input int max_drift,
+                                      input int window, input int bonus);
+      disable_and_settle();
+      program_parameters(z, offset, speed, max_drift, window, bonus);
+      set_enable(1'b1);
+    endtask
+
+    task automatic send_hits(input bit [31:0] list [$]);
+      bit [31:0] hits [4];
+      while (list.size() > 0) begin
+        for (int i = 0; i < 4; i++)
+          hits[i] = (list.size() > 0) ? list.pop_front() : 32'd0;
+        beat_now(hits[0], hits[1], hits[2], hits[3]);
+        next_cycle();
+      end
+      wait_cycles(4);
+    endtask
+
+    task automatic test_scoring();
+      int z [8];
+      int offset [8];
+      int windows [8];
+      bit [31:0] list [$];
+      bit [255:0] record;
+      int tag;
+
+      bring_up();
+      load_tables(TABLE_BIN);
+      for (int l = 0; l < 8; l++) begin
+        z[l] = 0;
+        offset[l] = 0;
+        windows[l] = 2;
+      end
+      program_parameters(z, offset, 500, 1000, 0, 0);
+      set_enable(1'b1);
+
+      // distances and residuals that saturate
+      tag = 8'h10;
+      list = '{make_hit(0, 7, 1000, tag), make_hit(1, 21, 0, tag), make_hit(2, 5, 1023, tag), make_hit(3, 6, 100, tag),
+               make_hit(0, 5, 0, tag), make_hit(4, 5, 50, tag), make_hit(5, 37, 1023, tag), make_hit(6, 4, 500, tag)};
+      send_hits(list);
+      scoring_road(tag, 88, 0, windows, record);
+      expect_score("max drift 1000, speed 500, tube 7 from the centre of tube 5", record, 0, 7, 1000, 1);
+      expect_score("centre of the tube", record, 0, 5, 0, 2 * 64 + 1);
+      expect_score("aliased tube, distance 256", record, 1, 21, 0, 1);
+      expect_score("residual above 127", record, 2, 5, 1023, 255);
+      expect_score("residual below -128", record, 3, 6, 100, 1);
+      expect_score("residual 50", record, 4, 5, 50, 2 * 89 + 1);
+
+      // slopes of both signs, offsets, extrapolation far outside the chamber
+      for (int l = 0; l < 8; l++)
+        z[l] = 100 * l + 37;
+      offset = '{-128, -5, 0, 7, 127, -1, 64, -64};
+      scoring_parameters(z, offset, 37, 600, 10, 100);
+      tag = 8'h11;
+      for (int s = 0; s < 6; s++) begin
+        int slopes [6];
+        int intercept;
+        slopes = '{-2048, -1, -513, 2047, 1, 0};
+        intercept = (s == 5) ? 3 : 16 * 60 + 5 * s;
+        list.delete();
+        for (int l = 0; l < 8; l++) begin
+          int position;
+          int tube;
+          position = intercept + ((slopes[s] * z[l]) >>> 10);
+          tube = clamp(position / 16, 0, 255);
+          windows[l] = bucket_of(tube);
+          list.push_back(make_hit(l, tube, 20 * l + s, tag));
+        end
+        for (int l = 0; l < 8; l++)
+          list.push_back(make_hit(l, (list[l][27:20] + 1) & 255, 300 - 20 * l, tag));
+        send_hits(list);
+        scoring_road(tag, intercept, slopes[s], windows, record);
+        tag++;
+      end
+
+      // mean-timer bonus just inside and just outside the window
+      for (int l = 0; l < 8; l++) begin
+        z[l] = 0;
+        offset[l] = 0;
+        windows[l] = 3;
+      end
+      scoring_parameters(z, offset, 0, 600, 10, 100);
+      tag = 8'h20;
+      list = '{make_hit(6, 6, 300, tag), make_hit(7, 6, 310, tag), make_hit(0, 6, 100, tag), make_hit(1, 6, 511, tag),
+               make_hit(2, 6, 200, tag), make_hit(3, 7, 390, tag), make_hit(4, 6, 0, tag), make_hit(5, 6, 590, tag)};
+      send_hits(list);
+      scoring_road(tag, 16 * 6 + 8, 0, windows, record);
+      expect_score("bonus at the window edge", record, 6, 6, 300, 100 + 2 * 127 + 1);
+      expect_score("bonus at the window edge", record, 7, 6, 310, 100 + 2 * 127 + 1);
+      expect_score("one outside the window", record, 0, 6, 100, 2 * 114 + 1);
+      expect_score("bonus inside", record, 2, 6, 200, 100 + 2 * 127 + 1);
+      expect_score("bonus with drift 0", record, 4, 6, 0, 100 + 2 * 64 + 1);
+
+      // score saturating at 511
+      scoring_parameters(z, offset, 0, 600, 10, 511);
+      tag = 8'h21;
+      list = '{make_hit(6, 6, 300, tag), make_hit(7, 6, 300, tag), make_hit(0, 6, 0, tag), make_hit(1, 6, 600, tag)};
+      send_hits(list);
+      scoring_road(tag, 16 * 6 + 8, 0, windows, record);
+      expect_score("saturated score", record, 6, 6, 300, 511);
+      expect_score("saturated score", record, 0, 6, 0, 511);
+      scoring_parameters(z, offset, 0, 600, 10, 400);
+      tag = 8'h22;
+      send_hits('{make_hit(6, 6, 300, tag), make_hit(7, 6, 300, tag), make_hit(2, 6, 1, tag)});
+      scoring_road(tag, 16 * 6 + 8, 0, windows, record);
+      expect_score("saturated score", record, 6, 6, 300, 511);
+      expect_score("no partner", record, 2, 6, 1, 2 * 64 + 1);
+
+      // ties, same tube both ways, more than eight, fewer than eight, none
+      scoring_parameters(z, offset, 0, 600, 0, 0);
+      tag = 8'h23;
+      send_hits('{make_hit(0, 6, 10, tag), make_hit(1, 6, 10, tag), make_hit(2, 6, 11, tag), make_hit(3, 6, 30, tag)});
+      send_hits('{make_hit(0, 7, 11, tag), make_hit(1, 7, 11, tag), make_hit(2, 6, 40, tag), make_hit(3, 6, 20, tag)});
+      send_hits('{make_hit(4, 6, 20, tag), make_hit(5, 6, 20, tag), 32'd0, 32'd0});
+      send_hits('{make_hit(4, 6, 20, tag), make_hit(5, 6, 60, tag), 32'd0, 32'd0});
+      scoring_road(tag, 16 * 6 + 8, 0, windows, record);
+      expect_score("same tube, better second", record, 2, 6, 40, 2 * 84 + 1);
+      expect_hit("same tube, better second", record, 2, 6, 11, 1'b0);
+      expect_score("same tube, worse second", record, 3, 6, 30, 2 * 79 + 1);
+      expect_hit("same tube, worse second", record, 3, 6, 20, 1'b0);
+      expect_hit("same tube, equal second", record, 4, 6, 20, 1'b1);
+      if (record[239 -: 30] !== {9'(2 * 94 + 1), 3'd5, 8'd6, 10'd60})
+        fail($sformatf("best entry %s, expected layer 5 tube 6 drift 60", entry_text(record[239 -: 30])));
+      if (record[209 -: 30] !== {9'(2 * 84 + 1), 3'd2, 8'd6, 10'd40})
+        fail($sformatf("second entry %s, expected layer 2 tube 6 drift 40", entry_text(record[209 -: 30])));
+      tag = 8'h24;
+      send_hits('{make_hit(0, 6, 10, tag), make_hit(1, 6, 10, tag), make_hit(2, 6, 10, tag)});
+      scoring_road(tag, 16 * 6 + 8, 0, windows, record);
+      if (record_count(record) != 3 || record[149:0] !== '0)
+        fail($sformatf("three candidates: count %0d, unused entries %h", record_count(record), record[149:0]));
+      if (record[239 -: 30] !== {9'(2 * 69 + 1), 3'd0, 8'd6, 10'd10} ||
+          record[209 -: 30] !== {9'(2 * 69 + 1), 3'd1, 8'd6, 10'd10})
+        fail("equal scores not in slot order");
+      tag = 8'h25;
+      for (int b = 0; b < 8; b++)
+        send_hits('{make_hit(0, 6 + (b & 1), b, tag), make_hit(1, 6 + (b & 1), 8 + b, tag),
+                    make_hit(2, 6 + (b & 1), 16 + b, tag), make_hit(3, 6 + (b & 1), 24 + b, tag)});
+      scoring_road(tag, 16 * 6 + 8, 0, windows, record);
+      if (record_count(record) != 8)
+        fail($sformatf("eight or more candidates: count %0d", record_count(record)));
+      scoring_road(8'h26, 16 * 6 + 8, 0, windows, record);
+      if (record_count(record) != 0 || record[239:0] !== '0)
+        fail("road with no hits has entries");
+      for (int l = 0; l < 8; l++)
+        windows[l] = 5;
+      scoring_road(8'h25, 16 * 6 + 8, 0, windows, record);
+      if (record_count(record) != 0)
+        fail("road through empty buckets has entries");
+      check_counters();
+      finish_traffic();
+    endtask
+
+    // lane mask and per-lane tables
+    task automatic wait_index(input int index);
+      longint start;
+      start = edge_count;
+      while (road_index_next <= index && edge_count - start < 20000)
+        next_cycle();
+      if (road_index_next <= index)
+        fail($sformatf("road %0d never accepted", index));
+    endtask
+
+    task automatic measure_interval(input int count, output real interval);
+      int first;
+      wait_index(road_index_next + 3);
+      first = road_index_next - 1;
+      wait_index(first + count);
+      interval = real'(accept_edge_of[first + count] - accept_edge_of[first]) / real'(count);
+    endtask
+
+    task automatic test_lane_mask();
+      int z [8];
+      int offset [8];
+      logic [31:0] mask;
+      int enabled;
+      real interval;
+      int lane_of_road [$];
+
+      bring_up();
+      load_tables(TABLE_PEAKED);
+      for (int lane = 0; lane < lanes; lane++)
+        for (int l = 0; l < 8; l++) begin
+          write_lane_word(lane, 32 * l + 16, table_word(TABLE_PEAKED, lane, 32 * l + 16));
+          write_lane_word(lane, 32 * l + 17, table_word(TABLE_PEAKED, lane, 32 * l + 17));
+        end
+      for (int l = 0; l < 8; l++) begin
+        z[l] = 40 + 64 * l;
+        offset[l] = 0;
+      end
+      program_parameters(z, offset, 0, 800, 24, 0);
+
+      // drifts below 16 keep every residual in the per-lane words
+      begin
+        int masks [2];
+        masks = '{0, 0};
+        masks[0] = 32'h1 | 32'h4 | 32'h8 | (32'h1 << (lanes - 1));
+        masks[1] = 32'h2;
+        for (int m = 0; m < 2; m++) begin
+          if (m > 0) begin
+            roads_auto = 1'b0;
+            wait_records();
+            disable_and_settle();
+          end
+          mask = 32'(masks[m]);
+          do_write(REG_LANE_MASK, mask);
+          do_read(REG_LANE_MASK, mask);
+          enabled = $countones(mask);
+          set_enable(1'b1);
+          hits_auto = 1'b1;
+          roads_auto = 1'b1;
+          measure_interval(m == 0 ? 24 : 5, interval);
+          $display("FIGURE lane_mask_%0d_lanes %0d", m, enabled);
+          $display("FIGURE lane_mask_%0d_interval_cycles %.3f", m, interval);
+          if (interval * enabled > 32.0001 || interval < 2.9999)
+            fail($sformatf("%0d lanes give %.3f cycles per road", enabled, interval));
+        end
+      end
+
+      // mask zero takes no road
+      roads_auto = 1'b0;
+      wait_records();
+      disable_and_settle();
+      do_write(REG_LANE_MASK, 32'd0);
+      set_enable(1'b1);
+      road_queue.push_back(generate_road());
+      for (int i = 0; i < 100; i++) begin
+        next_cycle();
+        if (road_ready !== 1'b0)
+          fail("road_ready with lane mask 0");
+      end
+      set_enable(1'b0);
+      wait_guard_open();
+      do_write(REG_LANE_MASK, 32'hFFFF_FFFF);
+      set_enable(1'b1);
+      roads_auto = 1'b1;
+      wait_cycles(100);
+      finish_traffic();
+    endtask
+
+    // random traffic, backpressure and parameters
+    task automatic randomize_parameters();
+      int z [8];
+      int offset [8];
+      for (int l = 0; l < 8; l++) begin
+        z[l] = int'($urandom_range(1023));
+        offset[l] = random_between(-128, 127);
+      end
+      program_parameters(z, offset, ($urandom_range(3) == 0) ? int'($urandom_range(1023)) : int'($urandom_range(400)),
+                         int'($urandom_range(1023)), ($urandom_range(1) == 0) ? int'($urandom_range(40)) :
+                         int'($urandom_range(1023)), int'($urandom_range(511)));
+      do_write(REG_LANE_MASK, {$urandom} | (32'd1 << $urandom_range(lanes - 1)));
+    endtask
+
+    task automatic test_random();
+      random_traffic = 1'b1;
+      bring_up();
+      load_tables(TABLE_RANDOM);
+      for (int lane = 0; lane < lanes; lane++)
+        for (int i = 0; i < 6; i++)
+          write_lane_word(lane, int'($urandom_range(255)), $urandom);
+      randomize_parameters();
+      ready_percent = 60;
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+      roads_auto = 1'b1;
+
+      for (int phase = 0; phase < 12; phase++) begin
+        hit_gap_percent = int'($urandom_range(40));
+        road_gap_percent = int'($urandom_range(60));
+        fit_ready_percent = random_between(20, 100);
+        fit_hold = ($urandom_range(4) == 0);
+        for (int i = 0; i < 4; i++) begin
+          check_counter(REG_ROADS_ACCEPTED + 4 * int'($urandom_range(3)));
+          wait_cycles(random_between(10, 60));
+        end
+        fit_hold = 1'b0;
+
+        // acceptance paused and resumed with roads waiting
+        if (phase % 4 == 1) begin
+          set_enable(1'b0);
+          wait_cycles(random_between(5, 80));
+          check_status(-1);
+          set_enable(1'b1);
+        end
+
+        // new parameters, mask and table words between bursts
+        if (phase % 4 == 3) begin
+          roads_auto = 1'b0;
+          wait_records();
+          disable_and_settle();
+          randomize_parameters();
+          for (int i = 0; i < 8; i++)
+            do_write(TABLE_BROADCAST + 4 * int'($urandom_range(255)), $urandom);
+          write_lane_word(int'($urandom_range(lanes - 1)), int'($urandom_range(255)), $urandom);
+          set_enable(1'b1);
+          roads_auto = 1'b1;
+        end
+      end
+      finish_traffic();
+    endtask
+
+  endclass
+
+  bench_sequences sequences = null;
+
+  // protocol assertions, sampled half a period before the edge that uses the values
+  assert property (@(negedge clk) disable iff (!bench_started) (road_valid && !road_ready) |=>
+                   (road_valid && $stable(road_data)))
+    else fail("road_valid dropped or road_data changed before road_ready");
+  assert property (@(negedge clk) disable iff (!bench_started) !rst_n |-> (!road_ready && !fit_valid))
+    else fail("road_ready or fit_valid high during the core reset");
+  assert property (@(negedge clk) disable iff (!bench_started || !rst_n) (fit_valid && !fit_ready) |=>
+                   (fit_valid && $stable(fit_data) && $stable(fit_last)))
+    else fail("fit_valid dropped or fit_data changed while fit_ready was low");
+  assert property (@(negedge clk) disable iff (!bench_started) !ctrl_rst_n |->
+                   !(axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+    else fail("control handshake output high during the control reset");
+  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
+                   (axi_bvalid && !axi_bready) |=> (axi_bvalid && $stable(axi_bresp)))
+    else fail("bvalid dropped or bresp changed before bready");
+  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
+                   (axi_rvalid && !axi_rready) |=> (axi_rvalid && $stable(axi_rdata) && $stable(axi_rresp)))
+    else fail("rvalid dropped or rdata changed before rready");
+  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
+                   (axi_awvalid && !axi_awready) |=> (axi_awvalid && $stable(axi_awaddr)))
+    else fail("awvalid dropped before awready");
+  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
+                   (axi_arvalid && !axi_arready) |=> (axi_arvalid && $stable(axi_araddr)))
+    else fail("arvalid dropped before arready");
+
+  // run selection
+  initial begin
+    real requested;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", requested))
+      period_ns = requested;
+    step = real'($rtoi(period_ns * 125.0 + 0.5)) / 1000.0;
+    for (int t = 0; t < 256; t++)
+      tracks[t].valid = 1'b0;
+    void'($urandom(seed));
+    $display("NOTE test=%s seed %0d period %.3f ns", test_name, seed, 8.0 * step);
+
+    fork
+      run_clock();
+    join_none
+
+    sequences = new();
+    case (test_name)
+      "workload":     sequences.test_workload();
+      "latency":      sequences.test_latency();
+      "core_reset":   sequences.test_core_reset();
+      "ctrl_reset":   sequences.test_ctrl_reset();
+      "backpressure": sequences.test_backpressure();
+      "hit_store":    sequences.test_hit_store();
+      "registers":    sequences.test_registers();
+      "scoring":      sequences.test_scoring();
+      "lane_mask":    sequences.test_lane_mask();
+      "random":       sequences.test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
