@@ -1,0 +1,95 @@
+LANES ?= 8
+BUILD = build/$(DESIGN_NAME)
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/config.mk
+include $(sort $(wildcard tools/*.mk))
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC = constraints/hsel_func.sdc
+LAYOUT_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/config.mk $(FUNC_SDC) tools/tools.mk
+
+export LANES
+export FLOW_DIR = flow
+export RESULTS_DIR = $(BUILD)
+export REPORTS_DIR = $(BUILD)/reports
+export SDC_FILE = $(FUNC_SDC)
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place cts route final gds views eco check-floorplan image versions FORCE
+all: gds
+
+# A stage is redone when the sha256 of its inputs changes, whatever the dates
+# of the files: the checkout may be laid anew while build/ stays.
+define stage_key
+$(BUILD)/$(1)/inputs.sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3); echo "LANES=$(LANES)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_key,synth,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,))
+$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SCRIPTS),$(BUILD)/synth/$(DESIGN_NAME).v))
+$(eval $(call stage_key,place,flow/place.tcl $(LAYOUT_SCRIPTS),$(BUILD)/floorplan/inputs.sha256))
+$(eval $(call stage_key,cts,flow/cts.tcl $(LAYOUT_SCRIPTS),$(BUILD)/place/inputs.sha256))
+$(eval $(call stage_key,route,flow/route.tcl $(LAYOUT_SCRIPTS),$(BUILD)/cts/inputs.sha256))
+$(eval $(call stage_key,final,flow/final.tcl $(LAYOUT_SCRIPTS),$(BUILD)/route/inputs.sha256))
+$(eval $(call stage_key,views,flow/views.tcl $(LAYOUT_SCRIPTS),$(BUILD)/final/inputs.sha256))
+$(eval $(call stage_key,gds,flow/def2gds.py flow/config.mk,$(BUILD)/final/inputs.sha256))
+
+# synthesis
+synth: $(BUILD)/synth/$(DESIGN_NAME).v
+$(BUILD)/synth/$(DESIGN_NAME).v: $(BUILD)/synth/inputs.sha256
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) $(@D) $(FUNC_SDC) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# layout stages, each from the database of the one before
+floorplan: $(BUILD)/floorplan/$(DESIGN_NAME).odb
+place: $(BUILD)/place/$(DESIGN_NAME).odb
+cts: $(BUILD)/cts/$(DESIGN_NAME).odb
+route: $(BUILD)/route/$(DESIGN_NAME).odb
+final: $(BUILD)/final/$(DESIGN_NAME).odb
+
+$(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha256 $(BUILD)/synth/$(DESIGN_NAME).v
+$(BUILD)/place/$(DESIGN_NAME).odb: $(BUILD)/place/inputs.sha256 $(BUILD)/floorplan/$(DESIGN_NAME).odb
+$(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/place/$(DESIGN_NAME).odb
+$(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(DESIGN_NAME).odb
+$(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha256 $(BUILD)/route/$(DESIGN_NAME).odb
+
+$(BUILD)/%/$(DESIGN_NAME).odb:
+	@mkdir -p $(@D) $(REPORTS_DIR)
+	$(PNR_CMD) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+# a timing repair round on the routed design, outside the stage chain
+eco: $(BUILD)/final/$(DESIGN_NAME).odb flow/eco.tcl
+	@mkdir -p $(BUILD)/eco
+	$(PNR_CMD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+
+# GDS from the final DEF and the kit's cell layouts
+gds: $(BUILD)/final/$(DESIGN_NAME).gds
+$(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/gds/inputs.sha256 $(BUILD)/final/$(DESIGN_NAME).odb
+	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN_NAME).def -rd gds_file=$@ \
+	  -r flow/def2gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+# hand-off views, one session a corner
+views: $(BUILD)/views/$(DESIGN_NAME)_ss.lib $(BUILD)/views/$(DESIGN_NAME)_ff.lib
+$(BUILD)/views/$(DESIGN_NAME)_%.lib: $(BUILD)/views/inputs.sha256 $(BUILD)/final/$(DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	CORNERS=$* $(PNR_CMD) flow/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+# floorplan targets on the placed design, or on a later stage
+CHECK_STAGE ?= place
+check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
+	CHECK_DEF=$(BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# picture of a stage, from its DEF
+IMAGE_STAGE ?= place
+image: $(BUILD)/$(IMAGE_STAGE)/$(DESIGN_NAME).png
+$(BUILD)/%/$(DESIGN_NAME).png: $(BUILD)/%/$(DESIGN_NAME).odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/image.tcl > $(BUILD)/$*/image.log 2>&1
+
+versions:
+	@$(TOOL_VERSIONS_CMD)
+
+FORCE:

@@ -1,0 +1,43 @@
+export DESIGN_NAME = hsel
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export MACRO_NAMES = fakeregfile_128x64 fakeram7_256x32 fakeram_256x128
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2.16
+export WEST_STRIP = 16.2
+export BUFFER_CHANNEL = 30.24
+export FITTER_STRIP = 16.2
+export PIN_FACE_DEPTH = 3.24
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# power grid
+export CORE_STRAP_PITCH = 5.4
+export UPPER_STRAP_PITCH = 10.8
+export TOP_STRAP_PITCH = 21.6
+
+# scan
+export SCAN_CHAINS = 16
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.70
+export PLACE_PINS_HOR_LAYERS = M4 M6
+export PLACE_PINS_VER_LAYERS = M5 M7
+
+# clock tree
+export CTS_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_TRUNK_SPACING = 45
+export CTS_TRUNK_LAYERS = M6-M7
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MEMORY_BUFFER = BUFx6f_ASAP7_75t_L
+export HOLD_MARGIN = 5
+
+# routing
+export FILL_CELLS = FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*

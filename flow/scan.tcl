@@ -1,0 +1,140 @@
+# The kit's SDFH flops have QN only and no asynchronous reset, so each plain
+# DFFHQN becomes the SDFH of its drive and threshold, and the chains invert at
+# every stage. The reset synchronizers keep their asynchronous flops.
+set synchronizer_pattern *reset*
+
+proc scan_twin {master} {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    return ""
+  }
+  set name SDFHx${drive}_ASAP7_75t_$vt
+  foreach lib [[ord::get_db] getLibs] {
+    set twin [$lib findMaster $name]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  error "no scan twin $name for [$master getName]"
+}
+
+# swapMaster refuses a master with more pins, so the flop is built anew
+# under its own name and takes over its nets
+proc replace_master {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set twin [odb::dbInst_create $block $master "${name}_scan"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  $twin rename $name
+  return $twin
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set enable [port_net scan_en]
+  set swapped 0
+  set unscanned {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set twin [scan_twin $master]
+    if {$twin eq ""} {
+      lappend unscanned "[$inst getName] ([$master getName])"
+      continue
+    }
+    set scan_flop [replace_master $inst $twin]
+    [$scan_flop findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped, [llength $unscanned] left out"
+  foreach name $unscanned {
+    puts "scan: left out $name"
+  }
+  foreach name $unscanned {
+    if {![string match $::synchronizer_pattern $name]} {
+      error "flop outside the reset synchronizers has no scan twin: $name"
+    }
+  }
+  if {[llength $unscanned] != 4} {
+    error "expected the four flops of the two reset synchronizers outside the chains"
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops are cut into one vertical slice a chain, by x, with counts that differ
+# by one at most. Each chain runs up the west half of its slice and down the
+# east half, so that it starts and ends at its pins on the south edge.
+proc scan_stitch {chains} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [center $inst] x y
+      lappend flops [list $x $y $inst]
+    }
+  }
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set count [expr {($total - $start) / ($chains - $chain)}]
+    set slice [lrange $flops $start [expr {$start + $count - 1}]]
+    incr start $count
+    set half [expr {[llength $slice] / 2}]
+    set up [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $slice $half end]]
+    set order [lmap entry [concat $up $down] { lindex $entry 2 }]
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $output connect $previous
+      }
+    }
+
+    # the port's tie cell goes, and the port joins the last flop's output
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        if {![$iterm isOutputSignal]} {
+          error "scan_out\[$chain\] has a load inside the block: [[$iterm getInst] getName]"
+        }
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      $port disconnect
+      odb::dbNet_destroy $tied
+    }
+    $port connect $previous
+    puts "scan: chain $chain has [llength $order] flops"
+  }
+}
