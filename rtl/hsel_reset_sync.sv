@@ -6,6 +6,7 @@ module hsel_reset_sync (
 );
 
   logic [1:0] stages;
+  logic test_mode_n;
 
   // assert at once, release on this clock
   always_ff @(posedge clk or negedge reset_n_in) begin
@@ -16,7 +17,20 @@ module hsel_reset_sync (
     end
   end
 
-  // scan flops have no asynchronous reset, so test mode takes the pin directly
-  assign reset_n_out = test_mode ? reset_n_in : stages[1];
+  // Scan flops have no asynchronous reset, so test mode takes the pin directly. The bypass is
+  // built from kit cells so that synthesis cannot add a consensus term that keeps the raw pin
+  // on the output when test_mode is held low.
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(reset_n_in),
+    .B1(test_mode_n),
+    .B2(stages[1]),
+    .Y (reset_n_out)
+  );
 
 endmodule
