@@ -1,4 +1,5 @@
-LANES ?= 8
+# the lane count built is the top's default, so the bench and sign-off see the same design
+LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/hsel.sv)
 BUILD = build/$(DESIGN_NAME)
 FLOW_HOME ?= /opt/orfs/flow
 

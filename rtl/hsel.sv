@@ -1,5 +1,5 @@
 module hsel #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   // clock, phase and resets
   input  logic         clk,
