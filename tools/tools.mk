@@ -22,13 +22,10 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(foreach memory,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
-.PHONY: equiv
-equiv: $(BUILD)/synth/$(DESIGN_NAME).v
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_REF_CMD) -G LANES=$(LANES) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	cp $< $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+.PHONY: equiv equiv-final
+
+# job file of one check: $(1) is the folder
+define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -40,8 +37,31 @@ equiv: $(BUILD)/synth/$(DESIGN_NAME).v
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {rst_n: 0, ctrl_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
+	cd $(1) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+endef
+
+# the synthesized netlist
+equiv: $(BUILD)/synth/$(DESIGN_NAME).v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_CMD) -G LANES=$(LANES) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	cp $< $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_DIR))
+
+# the last netlist of the flow, with scan held off and the chains' outputs taken off both sides
+EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
+equiv-final: $(BUILD)/final/$(DESIGN_NAME).odb
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(EQUIV_REF_CMD) -G LANES=$(LANES) --remove-port scan_out $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
+	python3 scripts/netlist_for_equiv.py $(BUILD)/final/$(DESIGN_NAME).v $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
+	cp -r $(BUILD)/synth/stages $(EQUIV_FINAL_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_FINAL_DIR))
