@@ -1437,9 +1437,10 @@ module hsel_tb;
       roads_auto = 1'b1;
       fit_ready_percent = 100;
 
+      // a whole number of round-robin turns, so the mean is exact
       wait_accepted(24);
       first = road_index_next - 1;
-      window = 64;
+      window = 8 * lanes;
       last = first + window;
       while (road_index_next <= last) begin
         check_counter(REG_ROADS_ACCEPTED);
@@ -1531,6 +1532,34 @@ module hsel_tb;
           end
         end
       join
+    endtask
+
+    // waits until the last LANES roads have all landed in their lanes, so every lane holds one
+    task automatic reset_with_lanes_full();
+      int held;
+      longint start;
+
+      start = edge_count;
+      do begin
+        next_cycle();
+        held = 0;
+        for (int i = road_index_next - 1; i >= 0 && accept_edge_of[i] >= edge_count - 40; i--)
+          if (accept_edge_of[i] <= edge_count - 5)
+            held++;
+      end while (held < lanes && edge_count - start < 400);
+      if (held < lanes)
+        fail($sformatf("only %0d lanes hold a road before the core reset", held));
+      note($sformatf("core reset with %0d roads in the lanes", held));
+
+      assert_core_reset();
+      wait_cycles(4);
+      release_core_reset();
+      wait_core_out_of_reset();
+      to_control();
+      check_counters();
+      check_status(0);
+      program_workload_parameters();
+      set_enable(1'b1);
     endtask
 
     // core reset alone in mid-traffic
@@ -1632,6 +1661,10 @@ module hsel_tb;
       set_enable(1'b1);
       roads_auto = 1'b1;
       wait_cycles(150);
+
+      // third reset with a road in every lane, then traffic again
+      reset_with_lanes_full();
+      wait_cycles(150);
       finish_traffic();
       if (records_lost == 0)
         note("no record was in flight at the core resets");
@@ -1664,6 +1697,30 @@ module hsel_tb;
         do_read(check_address, data);
     endtask
 
+    // A write and a read are offered as ctrl_rst_n rises. The slave is still reset at the second
+    // control edge after the rise, so its ready can first be high in the control cycle after that
+    // edge, and the write goes first.
+    task automatic access_at_release();
+      longint release_edge;
+      logic [31:0] data;
+
+      to_control();
+      assert_ctrl_reset();
+      wait_cycles(8);
+      to_control();
+      release_edge = edge_count + 4;
+      fork
+        release_ctrl_reset();
+        do_write(REG_ENABLE, 32'd1);
+        do_read(REG_SPEED, data);
+      join
+      if (aw_fire_edge != release_edge + 4)
+        fail($sformatf("write offered at the control reset release taken at edge %0d, expected %0d", aw_fire_edge,
+                       release_edge + 4));
+      if (ar_fire_edge <= aw_fire_edge)
+        fail("read offered at the control reset release served before the write");
+    endtask
+
     task automatic test_ctrl_reset();
       logic [31:0] data;
       bring_up();
@@ -1682,6 +1739,7 @@ module hsel_tb;
       do_read(REG_SPEED, data);
       control_reset_round(1'b1, REG_HITS_DROPPED, REG_ENABLE, REG_ROADS_ACCEPTED);
       check_counters();
+      access_at_release();
       wait_cycles(100);
       finish_traffic();
     endtask
@@ -1892,6 +1950,39 @@ module hsel_tb;
       end
     endtask
 
+    // addresses one bit away from a register, so that a decoder that ignores an address bit shows
+    task automatic neighbour_addresses();
+      int registers [$];
+      logic [31:0] data;
+
+      for (int i = 0; i < 12; i++)
+        registers.push_back(4 * i);
+      registers.push_back(REG_Z_BASE);
+      registers.push_back(REG_Z_BASE + 28);
+      registers.push_back(REG_OFFSET_BASE);
+      registers.push_back(REG_OFFSET_BASE + 28);
+
+      foreach (registers[r]) begin
+        for (int bit_index = 2; bit_index < 16; bit_index++) begin
+          logic [15:0] address;
+          int kind;
+          address = 16'(registers[r]) ^ (16'd1 << bit_index);
+          kind = address_kind(address);
+          do_read(address, data, kind != KIND_STATUS && kind != KIND_COUNTER);
+          if (predict_write(address, 4'hF) == EXPECT_SLVERR)
+            do_write(address, 32'hFFFF_FFFF);
+        end
+      end
+
+      // refused writes changed nothing
+      for (int i = 1; i < 32; i++) begin
+        logic [15:0] address;
+        address = 16'(4 * i);
+        if (address_kind(address) inside {KIND_ENABLE, KIND_LANE_MASK, KIND_PARAMETER})
+          do_read(address, data);
+      end
+    endtask
+
     task automatic test_registers();
       logic [31:0] data;
       logic [31:0] patterns [3];
@@ -1975,6 +2066,7 @@ module hsel_tb;
         do_read(TABLE_BASE + 16'(TABLE_STRIDE * lane) + 16'(4 * 3), data);
       end
       load_tables(TABLE_BIN);
+      neighbour_addresses();
 
       // guarded accesses while enabled
       do_write(REG_BONUS, 32'h0000_0033);
@@ -2108,6 +2200,7 @@ module hsel_tb;
       bit [31:0] list [$];
       bit [255:0] record;
       int tag;
+      int first;
 
       bring_up();
       load_tables(TABLE_BIN);
@@ -2232,6 +2325,41 @@ module hsel_tb;
       scoring_road(8'h25, 16 * 6 + 8, 0, windows, record);
       if (record_count(record) != 0)
         fail("road through empty buckets has entries");
+
+      // every slot and partner of every lane
+      // Crossing T+r pairs slot r of each layer with slot r of its partner layer at exactly the
+      // target sum, and the other slots hold small drift times, so the eight slots r carry the
+      // bonus and fill the list. One road of each crossing goes to each lane.
+      for (int l = 0; l < 8; l++)
+        windows[l] = 3;
+      scoring_parameters(z, offset, 0, 600, 0, 200);
+      tag = 8'h28;
+      for (int r = 0; r < 4; r++) begin
+        list.delete();
+        for (int slot = 0; slot < 4; slot++)
+          for (int l = 0; l < 8; l++) begin
+            int drift;
+            drift = 2 * l + slot;
+            if (slot == r)
+              drift = (l % 2 == 0) ? 300 + 20 * l + r : 300 - 20 * (l - 1) - r;
+            list.push_back(make_hit(l, 6 + slot, drift, tag + r));
+          end
+        send_hits(list);
+      end
+      first = road_index_next;
+      for (int r = 0; r < 4; r++)
+        for (int lane = 0; lane < lanes; lane++)
+          road_queue.push_back(make_road(tag + r, 16 * 6 + 8, 0, windows));
+      wait_records();
+      for (int i = first; i < road_index_next; i++) begin
+        record = record_of[i];
+        if (record_count(record) != 8)
+          fail($sformatf("road %0d: %0d entries, expected the eight paired slots", i, record_count(record)));
+        for (int k = 0; k < 8; k++)
+          if (record[239 - 30 * k -: 9] != 9'd455)
+            fail($sformatf("road %0d: entry %0d %s without the bonus", i, k, entry_text(record[239 - 30 * k -: 30])));
+      end
+
       check_counters();
       finish_traffic();
     endtask
@@ -2294,7 +2422,7 @@ module hsel_tb;
           set_enable(1'b1);
           hits_auto = 1'b1;
           roads_auto = 1'b1;
-          measure_interval(m == 0 ? 24 : 5, interval);
+          measure_interval((m == 0 ? 6 : 5) * enabled, interval);
           $display("FIGURE lane_mask_%0d_lanes %0d", m, enabled);
           $display("FIGURE lane_mask_%0d_interval_cycles %.3f", m, interval);
           if (interval * enabled > 32.0001 || interval < 2.9999)
