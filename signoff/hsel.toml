@@ -51,3 +51,11 @@ scheme = "reset"
 from = ["ctrl_rst_n"]
 modes = ["func"]
 reason = "asynchronous control reset, asserted at once and released through its own two-flop synchronizer on the control clock"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+         "hit_data[0]", "hit_data[1]", "hit_data[32]", "hit_data[33]",
+         "hit_data[64]", "hit_data[65]", "hit_data[96]", "hit_data[97]",
+         "road_data[0]", "road_data[1]", "road_data[2]", "road_data[3]"]
+reason = "the byte offset of a 32-bit register address and the zero bits of hits and roads are ignored on input by the specification"

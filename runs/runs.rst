@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack is in ps at SS for setup and FF for hold,
+from sign-off's timing where the run reached it and from the flow's own report otherwise.
+Overflow is global-route overflow. Area is the standard-cell area (um2) without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - f0d2852
+     - 8
+     - synthesis
+     - (estimate -55)
+     -
+     -
+     -
+     -
+     - 9,694
+     - :doc:`001-lane-count`
+   * - trial synthesis
+     - f0d2852
+     - 10
+     - synthesis
+     - (estimate -77)
+     -
+     -
+     -
+     -
+     - 11,517
+     - :doc:`001-lane-count`
+   * - first placement
+     - dd8055c
+     - 8
+     - placement
+     - -11.8
+     - -22.5
+     - not taken
+     - 0
+     -
+     - 11,136 (estimate with scan)
+     - :doc:`002-first-placement`
+   * - first route
+     - dd8055c
+     - 8
+     - detailed route
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 1,110
+     -
+     - :doc:`003-first-route`
+   * - pins on tracks
+     - dd8055c
+     - 8
+     - GDS
+     - +37.7
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 12,294
+     - :doc:`003-first-route`
+   * - first whole sign-off
+     - 249b215
+     - 10
+     - GDS, whole sign-off
+     - +29.4
+     - 0
+     - -4.3
+     - 0
+     - 0
+     - 14,684
+     - :doc:`004-first-signoff`
