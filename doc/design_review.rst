@@ -8,7 +8,9 @@ first plan and S1 to S4 in the plan as revised after them. The fixes are part of
 specification*.
 
 Testbench runs are named by their arguments (``test=NAME``, and ``seed=N`` for the random runs).
-None of the runs listed here has been made yet. runs/ records each flow run when it is made.
+Every testbench run listed here passes at ``LANES`` = 10 (commit ad7fd1a, in the simulator and in
+the sign-off command's bench check). runs/ records each flow run, and the status of the IR drop,
+which is still over its limit, stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,9 @@ None of the runs listed here has been made yet. runs/ records each flow run when
      - serious
      - Each rail's bumps 50 um apart, each fed as several points along the M9 straps under its
        16 um pad (1.3% at 1.6 W/mm2), and a tighter M8 and M9 strap pitch over the hit buffer wall.
-     - The sign-off configuration's power sources, judged by the IR check
+     - The sign-off configuration's power sources, judged by the IR check. The first whole run read
+       5.3% with the grid fed over its top straps (runs/004-first-signoff.rst), and the item is
+       pending
    * - R9
      - A 20 um channel (20 x 134 um) would hold 3,264 flip-flops (about 1,190 um2 as scan
        flip-flops) and about 340 um2 of hold buffers for the macro inputs. It is 57% full before
@@ -101,7 +105,8 @@ None of the runs listed here has been made yet. runs/ records each flow run when
      - serious
      - A channel of about 30 um, 50% full, with the width taken from the east region beside the
        list banks.
-     - The first placement run recorded in runs/, with the channel density and the congestion map
+     - The first placement run (runs/002-first-placement.rst): the channel was 45.7% full and
+       global routing had no overflow
    * - R10
      - The crossbar carried only hits, so the road fields had no path to the lane. A per-lane road
        register written with the next road's word A would change under slots 29 to 31 of the
@@ -116,7 +121,8 @@ None of the runs listed here has been made yet. runs/ records each flow run when
      - minor
      - None in the lock, which guards against the swing that synthesis settings alone cause. A
        trial synthesis above about 110,000 cells lowers ``LANES`` instead.
-     - The first synthesis's cell count recorded in runs/, for each lane count tried
+     - The first synthesis (runs/001-lane-count.rst): 63,807 cells at eight lanes and 75,512 at
+       ten, so ``LANES`` is 10
    * - S1
      - Processor control edges are at core edges E0, E2 and E4, and ``ctrl_phase`` is high from E1
        to E2. The block's register samples that 1 at E2, the gate's enable is high from E2 to E3
