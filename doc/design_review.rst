@@ -130,7 +130,9 @@ which is still over its limit, stands in signoff/pending.
        processor's.
      - serious
      - The gate's enable is the inverse of the sampled phase, so the gate passes E2 and E4.
-     - Every run's phase check
+     - ``test=ctrl_reset``, which expects the first write after a control reset four core edges
+       after the release as counted on the processor's control edges, and the phase check of every
+       run
    * - S2
      - Maximum drift 1000 counts over half a tube (8 sixteenths) gives a speed of 125 counts per
        sixteenth (register value 500). For a road through the centre of tube 5 with offset 0, a
@@ -157,4 +159,4 @@ which is still over its limit, stands in signoff/pending.
      - ``test=core_reset``, ``test=hit_store``
 
 The other runs (``test=backpressure``, ``test=registers``, ``test=lane_mask``,
-``test=random,seed=1`` and ``test=random,seed=2``) cover no row of this table.
+``test=random,seed=1`` and ``test=random,seed=2``) cover only R5 and S1, which every run checks.

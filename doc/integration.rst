@@ -11,29 +11,63 @@ and registers in *Potes-HSEL interface*.
 Hand-off views
 --------------
 
-The Makefile builds each view from the final layout of the block.
+The views are built from the final layout of the block by these make targets.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
+   * - Target
+     - Result
+   * - ``make``
+     - synthesis, every layout stage and the GDS, one database per stage under build/hsel/
+   * - ``make views``
+     - the Liberty views and the LEF abstract in build/hsel/views/
+   * - ``make signoff``
+     - the whole sign-off of the block
+   * - ``make ci``
+     - the testbench and the checks of the routed block that the README lists
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
    * - View
+     - File
      - Contents
    * - GDS
+     - build/hsel/final/hsel.gds
      - the block's layout. The kit has no layout for its three memories, so they stay as
        references to cells of their names, which the chip's merge must supply.
-   * - LEF abstract
-     - outline, pins on their edges, routing obstructions on M1 to M9, supply pins on M8 and M9
-   * - Liberty
-     - timing views at the slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast
-       (FF, 0.77 V, 0 C) corners, written from the routed block with its parasitics, one corner at
-       a time
+   * - DEF
+     - build/hsel/final/hsel.def
+     - the placed and routed block
    * - netlist
+     - build/hsel/final/hsel.v
      - the routed Verilog netlist with the scan chains stitched
    * - SPEF
+     - build/hsel/final/hsel.spef
      - the block's extracted parasitics (the kit has one set of RC rules)
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - build/hsel/final/hsel.sdc
+     - the ``func`` constraints as the layout read them. The ``shift`` constraints are
+       constraints/hsel_shift.sdc in the repository.
+   * - Liberty
+     - build/hsel/views/hsel_ss.lib and hsel_ff.lib
+     - timing at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners, written one
+       corner at a time from the routed block with its parasitics, in ``func`` mode, from a copy of
+       the constraints without their driving cells
+   * - LEF abstract
+     - build/hsel/views/hsel.lef
+     - outline, pins on their edges, routing obstructions, and supply pins on M9
+
+Not every view has been checked. In the first whole sign-off (runs/004-first-signoff.rst) the GDS
+passed DRC and LVS, and sign-off read the DEF for its layout checks. ``make ci`` compares the
+netlist with the RTL by equivalence checking and shifts its chains in simulation. The Liberty views
+and the LEF abstract have been written but not checked against anything, neither against the layout
+nor against sign-off's timing. The SPEF and the SDC copy have not been checked either, because
+sign-off extracts its own parasitics and reads the constraints from the repository. No Liberty view
+is made at the typical corner.
 
 The block uses M1 to M7 for signals and M8 and M9 for its grid, so no chip-level signal can cross
 it. Timing figures in the views rest partly on the memories' typical-only Liberty, derated by 10%,
@@ -43,10 +77,8 @@ and are estimates to that extent.
 Lane count
 ----------
 
-The lane count is planned at eight, which gives 18 memories. The first full synthesis may set it
-anywhere from 4 to 10 to come nearest 80,000 cells, and it is fixed with the outline at RTL freeze.
-The hand-off states the count built, and register ``LANES`` (0x0000) returns it. The block has
-10 + ``LANES`` memories.
+``LANES`` is 10, the top's default, as set from the first synthesis (runs/001-lane-count.rst). The
+block therefore has 20 memories, and register ``LANES`` (0x0000) returns the count.
 
 
 Clock, phase and neighbours
@@ -61,9 +93,8 @@ bus is then timed on the processor's control edges.
 The road finder and the fitter hang on the same spine, and their interface registers need edges
 matched to the block's. The block's port budgets count from the mean arrival of ``clk`` at its port
 registers, so the spine taps of the three blocks must be balanced against the block's insertion
-delay. That delay is limited to 380 ps for ``clk_core`` and 450 ps for ``clk_ctrl``, with at most
-60 ps of skew. The core figure is estimated at about 330 ps, and the Liberty view carries the
-measured one once the clock tree is built.
+delay. Its limits are given in *Potes-HSEL specification*, section Clocking, and the delay
+measured on the routed block in section Timing budgets.
 
 The time that each port leaves to the neighbouring block is in the port table of *Potes-HSEL
 interface*, with the drivers and loads that the block was timed with. The neighbours must launch
@@ -105,9 +136,15 @@ IR drop
 -------
 
 Static drop adds up through the levels of a chip, so the allowance is shared between them. The
-block takes 3% of the supply per rail for itself, measured from the feed points under its bumps,
-and is estimated at 1.6 to 2.4%. The chip's drop up to those points comes on top, and the
-chip's budget must leave room for both. The block's figure holds only for the bump plan it was
-analysed with: each rail's bumps at most 50 um apart over the block, 16 um pads, and each bump
-feeding the M9 straps at several points under its pad. The block is estimated at 66 to 99 mW in
-all, 36 mW of it in the memories. The sign-off power and IR checks give the figures.
+block takes 3% of the supply per rail for itself, measured from the feed points under its bumps.
+The chip's drop up to those points comes on top, and the chip's budget must leave room for both.
+The block's figure holds only for the bump plan that it is analysed with:
+
+- each rail's bumps at most 50 um apart over the block,
+- pads 16 um wide,
+- each bump feeding the M9 straps at several points under its pad.
+
+The block does not meet its share yet. The first whole sign-off fed the grid over all of its top
+straps, since no bump map was given, and read more than 3% on both rails. The analysis with feed
+points under the bumps is pending. The figures and the estimate are in *Potes-HSEL
+specification*, section Power grid and IR drop.

@@ -268,8 +268,8 @@ the address and data steady, until the handshake, as AXI requires.
 - Responses are OKAY (2'b00) or SLVERR (2'b10). A read answered with SLVERR returns ``axi_rdata``
   of 0.
 
-Each access that reaches the core is carried out at one core edge between its address handshake
-and its response. A read returns the register's value at one core edge in that window, so a testbench
+Each access that reaches the core is carried out at one core edge between its address handshake and
+its response. A read returns the register's value at one core edge in that window, so a testbench
 that reads a counter or ``STATUS`` while it changes must allow any value of that window.
 
 
@@ -371,10 +371,10 @@ in bits [7:0] without sign extension.
 
 A guarded access is carried out only if ``ENABLE`` is 0 and busy is 0 at the core edge at which it
 is carried out. Otherwise it is answered with SLVERR and changes nothing. Parameter and
-``LANE_MASK`` reads are not guarded. Table reads and writes are. A broadcast write writes word
-``j`` of each lane's table. ``ENABLE`` only governs road acceptance, and hits are stored and
-records sent whatever its value. Table contents are unknown after power-up until written, and a
-core reset leaves them as they are.
+``LANE_MASK`` reads are allowed at any time, while table reads and writes are guarded like the
+parameter and ``LANE_MASK`` writes. A broadcast write writes word ``j`` of each lane's table.
+``ENABLE`` only governs road acceptance, and hits are stored and records sent whatever its value.
+Table contents are unknown after power-up until written, and a core reset leaves them as they are.
 
 These accesses are answered with SLVERR and change nothing:
 
@@ -395,10 +395,10 @@ cycles of its domain's clock. ``clk`` must run during a core reset, and ``clk`` 
 during a control reset, because each synchronizer releases on its domain's clock. What each reset
 clears is listed in *Potes-HSEL specification*, section Resets.
 
-The core is in reset at a core edge if ``rst_n`` fell before that edge and the edge is not later
-than ``R``, the second rising edge of ``clk`` after ``rst_n`` rises. The core's flip-flops are
-still reset at ``R``. Likewise the control domain is in reset up to ``C``, the second rising edge of
-``clk_ctrl`` after ``ctrl_rst_n`` rises.
+A reset ends when its synchronizer releases, at the second rising edge of the domain's own clock
+after the pin rises. That edge is called ``R`` for the core, on ``clk``, and ``C`` for the control
+domain, on ``clk_ctrl``. A domain is in reset at each of its edges from the fall of its pin up to
+and including that edge, so its flip-flops are still reset at ``R`` or ``C``.
 
 In simulation of the RTL, no road, fitter or AXI handshake completes at an edge at which its
 domain's reset pin is low. In the chip, the reset must fall at least one cycle of its domain's
@@ -434,14 +434,15 @@ outputs reach the neighbours in time.
      - A beat sampled at ``R+1`` is the first one taken, with its effect at ``R+3``. ``road_ready``
        stays low until ``ENABLE`` is written with 1. The first record is that of the first road
        accepted after the reset, with sequence number 0.
-     - The slave is idle after ``C`` and takes an access whose valid is high in the first control
-       cycle after ``C``. If a read and a write both wait, the write goes first.
+     - The slave can raise a ready output at the first control edge after ``C`` at the earliest,
+       so the earliest address handshake is at the second control edge after ``C``, four core
+       edges after ``C``. If a read and a write both wait, the write goes first.
 
 The slave samples the core's reset state at each control edge. An access whose address handshake
 is at control edge ``E`` is answered with SLVERR, without reaching the core, if the core was in
-reset at the control edge before ``E``. An access whose handshake is at the second control edge
-after ``R`` or later reaches the core. A core reset and a control reset at the same time each act
-as they would alone.
+reset at the control edge before ``E``. This holds for every access, a read of ``LANES``
+included. An access whose handshake is at the second control edge after ``R`` or later reaches the
+core. A core reset and a control reset at the same time each act as they would alone.
 
 
 Requests that meet
@@ -462,8 +463,8 @@ Requests that meet
    * - A read of a counter or ``STATUS`` while it changes
      - The value at one core edge between the address handshake and the response.
    * - A write of ``ENABLE`` against road acceptance
-     - The write takes effect at one core edge ``x`` before its response and governs acceptance
-       from ``x+2``. After the response of a write of 0, no road is accepted.
+     - The write takes effect at one core edge before its response (see Roads). After the response
+       of a write of 0, no road is accepted.
    * - A guarded access (table, parameter or ``LANE_MASK`` write, table read) while a road is in
        flight or ``ENABLE`` is 1
      - SLVERR and no change. The access succeeds once ``ENABLE`` is 0 and ``STATUS`` shows busy

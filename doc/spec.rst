@@ -4,9 +4,9 @@ Potes-HSEL specification
 Potes-HSEL is the hit selector of one sector slice of a muon trigger processor. It stores
 drift-tube hits by layer and crossing. For each road from the road finder it gathers 32 candidate
 hits, scores them against the road and sends the eight best, ranked, to the track fitter. The
-block is flat, its top module is ``hsel``, and it is closed on ASAP7 at 1.05 GHz (0.952 ns) at SS,
+block is flat, its top module is ``hsel``, and it is timed on ASAP7 at 1.05 GHz (0.952 ns) at SS,
 0.63 V and 100 C with 5% on-chip variation. The number of scoring lanes is the parameter ``LANES``,
-planned at 8 and allowed from 4 to 10. Port timing, handshakes and register access are given in
+which may be 4 to 10 and is 10 as built. Port timing, handshakes and register access are given in
 *Potes-HSEL interface*.
 
 
@@ -23,7 +23,7 @@ the banks in road order, two beats per road. The control port on the south edge 
 parameters and loads the lanes' likelihood tables.
 
 A lane spends 32 cycles on a road and starts the next one without an idle cycle, so ``LANES``
-lanes sustain one road every 32/``LANES`` cycles (4 cycles at eight lanes).
+lanes sustain one road every 32/``LANES`` cycles (3.2 cycles at ten lanes).
 
 
 Formats
@@ -326,8 +326,8 @@ Latency
 
 The latency ``L`` is defined without contention, that is with ``fit_ready`` high and no earlier
 record waiting at the port. Beat 0 of a road accepted at edge ``a`` is then valid at the port in
-the cycle that starts at edge ``a+L``, and a ready fitter takes it at edge ``a+L+1``. The planned
-``L`` is 50 and the specification's limit is 52. The same ``L`` holds for each road of a burst,
+the cycle that starts at edge ``a+L``, and a ready fitter takes it at edge ``a+L+1``. ``L`` is 50
+by design and the specification's limit is 52. The same ``L`` holds for each road of a burst,
 since acceptances are at least three cycles apart.
 
 .. list-table::
@@ -358,7 +358,9 @@ since acceptances are at least three cycles apart.
 
 The testbench reports the lane count (``lanes``), the sustained cycles per accepted road with the
 fitter always ready (``road_interval_cycles``), and the worst ``L`` over isolated roads and bursts
-(``road_latency_cycles``). The product of interval and lanes must not exceed 32.
+(``road_latency_cycles``). The product of interval and lanes must not exceed 32. The bench check of
+the first whole sign-off reported an interval of 3.2 cycles and an ``L`` of 50 at ten lanes
+(runs/004-first-signoff.rst).
 
 
 Register map
@@ -559,9 +561,9 @@ edges. With processor control edges at core edges E0, E2 and E4:
 
 Driving the enable from ``phase_q`` directly would put ``clk_ctrl`` on E1 and E3, one core cycle
 (952 ps) away from the processor's edges. ``clk_ctrl`` is high for half a core cycle (476 ps) and
-low for 1,428 ps. ``ctrl_phase`` must alternate from one core cycle to the next, because held high it stops
-``clk_ctrl`` and held low it lets ``clk_ctrl`` run at the core rate, for which the control logic is
-not timed.
+low for 1,428 ps. ``ctrl_phase`` must alternate from one core cycle to the next, because held high
+it stops ``clk_ctrl`` and held low it lets ``clk_ctrl`` run at the core rate, for which the control
+logic is not timed.
 
 
 Size and floorplan
@@ -586,8 +588,8 @@ The macro area follows from the LEF sizes.
    * - likelihood table
      - fakeram7_256x32
      - 8.36 x 42.00
-     - ``LANES``
-     - 2,809 at 8
+     - 10
+     - 3,511
    * - list bank
      - fakeram_256x128
      - 16.72 x 84.00
@@ -596,20 +598,21 @@ The macro area follows from the LEF sizes.
    * - total
      -
      -
-     - 10 + ``LANES``
-     - 7,865 at 8
+     - 20
+     - 8,567
 
-At other lane counts the macro area is 5,056 + 351 x ``LANES`` um2 (14 macros at 4 lanes and 20 at
-10). The standard cells are estimated at about 80,000, 22,000 of them scan flip-flops. At
-0.3645 um2 for the kit's SDFHx1 the flip-flops take 8,020 um2, and the other 58,000 cells about
-4,500 um2, so about 12,500 um2 in all. At 62% utilization (cells and macros over the core area) the
-core needs (7,865 + 12,500) / 0.62 = 32,850 um2, which at 3:2 gives 222 x 148 um. The standard
-cells then fill 50% of the area beside the macros. This outline is an estimate. It is fixed from
-the first full synthesis with scan at RTL freeze, which also sets ``LANES`` within 4 to 10 to come
-nearest 80,000 cells. A trial synthesis above about 110,000 cells, the most that sign-off can run
-in one ASAP7 level on the build machine, lowers ``LANES``.
+``LANES`` is chosen to come nearest the 80,000 cells planned. The first synthesis gave 63,807 cells
+at eight lanes and 75,512 at ten (runs/001-lane-count.rst), so the top's default is 10.
 
-The floorplan follows the data flow from west to east. Its width divides as follows.
+The RTL is frozen as of commit ad7fd1a and has not changed since. The outline is fixed from its
+synthesis, with each flip-flop counted at the area of its scan flip-flop, and the standard cells
+then take 13,336 um2. At 62% utilization (cells and macros over the core area) the core needs
+(13,336 + 8,567) / 0.62 = 35,327 um2. At 3:2, rounded up to whole sites (0.054 um) and rows
+(0.27 um), the core is 230.20 x 153.63 um, or 35,366 um2. A margin of 1.08 um on each side gives a
+die of 232.36 x 155.79 um (36,200 um2, runs/004-first-signoff.rst). The standard cells fill 50% of
+the core area beside the macros.
+
+The floorplan follows the data flow from west to east. The core width divides as follows.
 
 .. list-table::
    :header-rows: 1
@@ -619,36 +622,39 @@ The floorplan follows the data flow from west to east. Its width divides as foll
      - Width (um)
      - Contents
    * - west strip
-     - 14
+     - 16.20
      - road and hit port registers between the west pins and the hit buffer wall
    * - hit buffer wall
-     - 46.7
-     - two columns of four hit buffers (8.36 um each) facing each other across a 30 um channel
+     - 46.96
+     - two columns of four hit buffers (8.36 um each) facing each other across a 30.24 um channel
    * - lane array
-     - 112
-     - lanes 0 to 3 in a north row and 4 to 7 in a south row, each a column 28 um wide
+     - 117.40
+     - lanes 0 to 4 in a north row and 5 to 9 in a south row, each a column 22.62 um wide, between
+       macro halos of 2.16 um
    * - east region
-     - 49.3
-     - the two list banks (33.4 um back to back), the list writer and reader, and the fitter port
-       registers
+     - 49.64
+     - the two list banks (33.44 um back to back), the list writer and reader, and a 16.20 um strip
+       of fitter port registers
 
-The west strip is at least 14 um wide because rows narrower than that beside a macro get no tap
-cells. A buffer column is 4 x 33.60 = 134.4 um tall, leaving 13.6 um of the 148 um height. The
-buffers' pins (M4, on one edge) face the channel, so the west column is mirrored. The channel holds
-the hit writer with its fill bits, the dispatcher and the first crossbar stage. At 20 um it would
-have 20 x 134.4 = 2,690 um2 for 3,264 flip-flops (2,048 fill bits, 640 state bits and 576 crossbar
-flops, 1,190 um2 as scan flip-flops) and about 340 um2 of hold buffers for the 1,152 macro inputs.
-That is 57% before any logic and about 75% (2,020 um2) at synthesis, between two walls of 840 pins.
-At 30 um the same 2,020 um2 fill 50% of 4,030 um2. The 10 um come from the east region. Nets from
-the west strip cross the west column on M5 to M7, since the macros block only M1 to M4.
+The west strip must be at least 14 um wide because rows narrower than that beside a macro get no
+tap cells. A buffer column is 4 x 33.60 = 134.4 um tall, leaving 19.23 um of the 153.63 um core
+height, half above and half below. The buffers' pins (M4, on one edge) face the channel, so the
+west column is mirrored. The channel holds the hit writer with its fill bits, the dispatcher and
+the first crossbar stage. At 20 um it would have 20 x 134.4 = 2,690 um2 for 3,264 flip-flops
+(2,048 fill bits, 640 state bits and 576 crossbar flops, 1,190 um2 as scan flip-flops) and about
+340 um2 of hold buffers for the 1,152 macro inputs. That is 57% before any logic and about 75%
+(2,020 um2) at synthesis, between two walls of 840 pins. At 30.24 um the same 2,020 um2 fill 50% of
+4,064 um2, and the first placement put the channel at 45.7% (runs/002-first-placement.rst, eight
+lanes). Nets from the west strip cross the west column on M5 to M7, since the macros block only M1
+to M4.
 
 Each lane's table stands at the die edge at the end of its column, with its pins facing the lane's
 logic, and each insertion unit is kept compact in the middle of its lane. In the east region the
-banks stand back to back in the middle of the east side (84 um of the 148 um height). Bank 0 faces
-west toward the lanes and bank 1, mirrored, faces east toward the fitter port registers. The list
-writer and reader fill the 32 um above and below the banks, and the bus that crosses a bank runs
-over it on M5 to M7. The control slave and registers are in the south, near the AXI pins and the
-clock root.
+banks abut back to back in the middle of the east side (84 um of the 153.63 um core height). Bank 0
+faces west toward the lanes and bank 1, mirrored, faces east toward the fitter port registers. The
+list writer and reader fill the 34.8 um above and below the banks, and the bus that crosses a bank
+runs over it on M5 to M7. The control slave and registers are in the south, near the AXI pins and
+the clock root.
 
 Signals use M1 to M7, and M8 and M9 carry the power grid. The pins sit on these edges.
 
@@ -720,11 +726,17 @@ is unrestricted.
 
 The clock root is at the southwest pin. A trunk on M6 and M7, with wide spacing and LVT buffers,
 carries the core clock to the middle of the die, and a balanced tree feeds the hit buffer wall, the
-eight lane clock gates, the east region and the port registers. The farthest port registers, on the
-east edge, are about 222 + 148 = 370 um of wire from the pin. The insertion there is estimated at
-about 330 ps, leaving about 50 ps of the 380 ps limit. The first clock tree run gives the figure.
-The control clock gate sits next to the root, and the control tree, balanced to the core tree's
-arrival, has about 120 ps of margin to its 450 ps limit.
+ten lane clock gates, the east region and the port registers. The farthest port registers, on the
+east edge, are about 230 + 154 = 384 um of wire from the pin. The control clock gate sits next to
+the root, and the control tree is balanced to the core tree's arrival. The first whole sign-off
+measured an insertion delay of 361 ps at SS on both clocks and a skew of 26.5 ps
+(runs/004-first-signoff.rst). That leaves 19 ps of the 380 ps core limit and 89 ps of the 450 ps
+control limit.
+
+In the same run setup was met with 29.4 ps of slack at the worst mode and corner. Hold missed by
+4.3 ps at FF, in both modes, on a single path from the table write-data register to the write-data
+input of lane 5's table. This miss is pending, and an ECO stage on the routed design is being added
+to close it.
 
 Port budgets count from the mean clock arrival at the registers. What the budget outside the block
 leaves inside covers the pin buffer, the wire between pin and register, the register's setup or
@@ -764,31 +776,36 @@ clock-to-output, and the register's offset from the mean arrival.
 Power grid and IR drop
 ----------------------
 
-The grid has followpin rails, straps that connect the macros' M4 supply pins, and the main straps
-on M8 and M9. The static drop may be at most 3% of the supply on each rail, 21 mV at the 0.7 V of
-the typical corner at which power is analysed.
+The grid has followpin rails on M1 and M2, straps on M5 to M7, of which those on M5 take the
+macros' M4 supply pins, and the main straps on M8 and M9. The static drop may be at most 3% of the
+supply on each rail, 21 mV at the 0.7 V of the typical corner at which power is analysed.
 
 The macros are taken at 1.5 mW per table, 2 mW per hit buffer and 4 mW per list bank, which gives
-8 x 1.5 + 8 x 2 + 2 x 4 = 36 mW, or 1.1 W/mm2 over the 32,850 um2 core. Clocking about 22,000
-flip-flops adds about 1 W/mm2, and the block is estimated at 2 to 3 W/mm2 in all, 66 to 99 mW or
-94 to 141 mA per rail. Each rail's bumps are taken 50 um apart, about 13 over the block, so each
-carries about 11 mA at the upper estimate.
+10 x 1.5 + 8 x 2 + 2 x 4 = 39 mW, or 1.1 W/mm2 over the 35,366 um2 core. The first whole sign-off
+measured 114.5 mW for the workload, 3.2 W/mm2 over the core and 164 mA per rail
+(runs/004-first-signoff.rst). The macros account for 97.8 mW of it, because sign-off adds the
+figures above to the power that the memories' Liberty already gives. Each rail's bumps are taken
+50 um apart, about 15 over the 36,200 um2 die, so each carries about 11 mA.
 
 On ASAP7, a grid up to M9 at 1.6 W/mm2 with bumps 50 um apart drops 2.7% when each bump feeds it at
 one point, and 1.3% when each bump feeds several points along the M9 straps under its 16 um pad.
-Scaled to 2 to 3 W/mm2, one point per bump gives 3.4 to 5.1%, over the limit, and the spread feed
-gives 1.6 to 2.4%, which is the estimate for this block. The sign-off IR check, with those feed
-points as its power sources, gives the figure. The hit buffer wall carries 16 mW in 46.7 x 134.4 um
-(6,280 um2), 2.5 W/mm2 from the macros alone, so the M8 and M9 strap pitch is tightened over it.
+Scaled to 3.2 W/mm2, one point per bump gives 5.5%, over the limit, and the spread feed gives
+2.6%, which is the estimate for this block. The hit buffer wall carries 16 mW in 46.96 x 134.4 um
+(6,311 um2), 2.5 W/mm2 from the macro figures alone, so the M9 straps over it are doubled.
+
+The first whole sign-off read 5.29% on VDD and 4.51% on VSS, both worst at the hit buffer wall,
+with the grid fed over all of its top straps because no bump map was given
+(runs/004-first-signoff.rst). The drop is pending. Feed points that follow the bump plan come
+next, and until they are analysed the 2.6% remains an estimate.
 
 
 Scan
 ----
 
-Scan is full scan in 16 chains of equal length. All flip-flops are on chains except the four of the
-two reset synchronizers, so with about 22,000 flip-flops a chain holds about 1,375, and one load
-takes about 13.8 us at 100 MHz. The flip-flops are replaced by scan flip-flops after the floorplan,
-and the chains are stitched by location after the first global placement. The scan ports are in
-the RTL, with ``scan_out`` tied low until stitching. In test mode the internal resets come straight
-from their pins. The kit's scan flip-flop has only an inverted output, so a chain may invert its
-data, and the stitched netlist gives each chain's length and polarity.
+Scan is full scan in 16 balanced chains. All flip-flops are on chains except the four of the two
+reset synchronizers. The stitched netlist has chains of 1,303 to 1,304 flip-flops, so one load takes
+1,304 shift cycles, 13.04 us at 100 MHz. The flip-flops are replaced by scan flip-flops at the
+floorplan, and the chains are stitched by location after the first global placement. The scan ports
+are in the RTL, with ``scan_out`` tied low until stitching. In test mode the internal resets come
+straight from their pins. The kit's scan flip-flop has only an inverted output, so a chain may
+invert its data, and the stitched netlist gives each chain's length and polarity.
