@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
 include $(sort $(wildcard tools/*.mk))
+include flow/checks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC = constraints/hsel_func.sdc
@@ -17,7 +18,7 @@ export REPORTS_DIR = $(BUILD)/reports
 export SDC_FILE = $(FUNC_SDC)
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route final gds views eco check-floorplan image versions FORCE
+.PHONY: all synth floorplan place cts route eco final gds views check-floorplan image versions FORCE
 all: gds
 
 # A stage is redone when the sha256 of its inputs changes, whatever the dates
@@ -34,7 +35,8 @@ $(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SCRIP
 $(eval $(call stage_key,place,flow/place.tcl $(LAYOUT_SCRIPTS),$(BUILD)/floorplan/inputs.sha256))
 $(eval $(call stage_key,cts,flow/cts.tcl $(LAYOUT_SCRIPTS),$(BUILD)/place/inputs.sha256))
 $(eval $(call stage_key,route,flow/route.tcl $(LAYOUT_SCRIPTS),$(BUILD)/cts/inputs.sha256))
-$(eval $(call stage_key,final,flow/final.tcl $(LAYOUT_SCRIPTS),$(BUILD)/route/inputs.sha256))
+$(eval $(call stage_key,eco,flow/eco.tcl $(LAYOUT_SCRIPTS),$(BUILD)/route/inputs.sha256))
+$(eval $(call stage_key,final,flow/final.tcl $(LAYOUT_SCRIPTS),$(BUILD)/eco/inputs.sha256))
 $(eval $(call stage_key,views,flow/views.tcl $(LAYOUT_SCRIPTS),$(BUILD)/final/inputs.sha256))
 $(eval $(call stage_key,gds,flow/def2gds.py flow/config.mk,$(BUILD)/final/inputs.sha256))
 
@@ -49,22 +51,19 @@ floorplan: $(BUILD)/floorplan/$(DESIGN_NAME).odb
 place: $(BUILD)/place/$(DESIGN_NAME).odb
 cts: $(BUILD)/cts/$(DESIGN_NAME).odb
 route: $(BUILD)/route/$(DESIGN_NAME).odb
+eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 final: $(BUILD)/final/$(DESIGN_NAME).odb
 
 $(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha256 $(BUILD)/synth/$(DESIGN_NAME).v
 $(BUILD)/place/$(DESIGN_NAME).odb: $(BUILD)/place/inputs.sha256 $(BUILD)/floorplan/$(DESIGN_NAME).odb
 $(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/place/$(DESIGN_NAME).odb
 $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(DESIGN_NAME).odb
-$(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha256 $(BUILD)/route/$(DESIGN_NAME).odb
+$(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha256 $(BUILD)/route/$(DESIGN_NAME).odb
+$(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha256 $(BUILD)/eco/$(DESIGN_NAME).odb
 
 $(BUILD)/%/$(DESIGN_NAME).odb:
 	@mkdir -p $(@D) $(REPORTS_DIR)
 	$(PNR_CMD) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-
-# a timing repair round on the routed design, outside the stage chain
-eco: $(BUILD)/final/$(DESIGN_NAME).odb flow/eco.tcl
-	@mkdir -p $(BUILD)/eco
-	$(PNR_CMD) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 
 # GDS from the final DEF and the kit's cell layouts
 gds: $(BUILD)/final/$(DESIGN_NAME).gds
@@ -94,3 +93,30 @@ versions:
 	@$(TOOL_VERSIONS_CMD)
 
 FORCE:
+
+# sign-off groups, each in a folder of its own
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_JOBS ?= 8
+.PHONY: ci signoff whole-signoff function-checks layout-checks early-check
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early-check: $(BUILD)/place/$(DESIGN_NAME).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_NAME).def --out build/signoff/early
+
+layout-checks: $(BUILD)/final/$(DESIGN_NAME).odb
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/layout
+
+# the whole sign-off, then the project's own checks
+whole-signoff: $(BUILD)/final/$(DESIGN_NAME).gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_NAME)
+
+signoff: gds
+	scripts/run_steps.sh whole-signoff scan-shift xcheck model-check check-clocks check-insert-loops \
+	  check-vt check-utilization "check-floorplan CHECK_STAGE=final"
+
+# continuous integration: the function, the flow at full size through routing, and the netlist
+ci:
+	scripts/run_steps.sh function-checks model-check final early-check layout-checks \
+	  "check-floorplan CHECK_STAGE=final" equiv-final scan-shift xcheck

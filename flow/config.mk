@@ -41,3 +41,9 @@ export HOLD_MARGIN = 5
 
 # routing
 export FILL_CELLS = FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
+
+# eco on the routed design
+export ECO_HOLD_MARGIN = 5
+export ECO_MEMORY_HOLD_MARGIN = 8
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export ECO_ROUNDS = 3

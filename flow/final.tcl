@@ -1,12 +1,12 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_design route
+load_design eco
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)/final
 file mkdir $reports
 set final $results/final/$::env(DESIGN_NAME)
 
-# the routed design, written before extraction
+# the design after the eco, written before extraction
 write_db $final.odb
 write_def $final.def
 write_verilog $final.v
