@@ -14,30 +14,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $upper_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $top_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $upper_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $top_pitch -offset 1.0
 
-# The hit buffer wall carries the densest macro power, so the M9 straps over
-# it are doubled by a second set halfway between the first.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set wall_left {}
-set wall_right {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    lappend wall_left [expr {[$box xMin] / double($dbu)}]
-    lappend wall_right [expr {[$box xMax] / double($dbu)}]
-  }
-}
-set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set wall_offset [expr {1.0 + $top_pitch / 2}]
-set first [expr {int(ceil(([tcl::mathfunc::min {*}$wall_left] - $core_left - $wall_offset) / $top_pitch))}]
-set last [expr {int(floor(([tcl::mathfunc::max {*}$wall_right] - $core_left - $wall_offset - 4.8) / $top_pitch))}]
-if {$last >= $first} {
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $top_pitch \
-    -offset [expr {$wall_offset + $first * $top_pitch}] -number_of_straps [expr {$last - $first + 1}]
-}
+# M8 carries the current from the bump columns sideways, most of all to the
+# west strip, which is 25 um farther from a VSS bump than from a VDD one. Its
+# straps are therefore at the layer's widest and closer than the others.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
+
+# The M9 straps of each net stand closer than a 16 um bump pad is wide, so
+# every pad has a strap of its net under it wherever the bump map falls.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $upper_pitch -offset 1.0
 
 # The V6 and V8 arrays that pdngen makes by default break the deck's cut
 # spacing, so both get a wider cut pitch.
@@ -48,7 +33,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# memories join the M5 straps from their M4 supply pins
+# memories by kind
+set block [ord::get_db_block]
 set memory_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -56,7 +42,25 @@ foreach inst [$block getInsts] {
     lappend memory_cells [$master getName]
   }
 }
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_cells -halo $::env(MACRO_HALO)
+set halo $::env(MACRO_HALO)
+
+# A memory draws its current through its M4 supply pins, so M5 straps run
+# over it at a fine pitch, to keep each pin's run to a via short.
+define_pdn_grid -name memories -voltage_domains CORE -macro -halo $halo \
+  -cells [lsearch -all -inline -not $memory_cells fakeregfile_128x64]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+# The hit buffers take 7.8 mW each in the power analysis, and the core grid
+# has no M7 strap over some of them, which left their current a run of 4 um
+# or more on M6. They get M7 straps of their own.
+define_pdn_grid -name hit_buffers -voltage_domains CORE -macro -halo $halo -cells fakeregfile_128x64
+add_pdn_stripe -grid hit_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid hit_buffers -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 0.5
+add_pdn_connect -grid hit_buffers -layers {M4 M5}
+add_pdn_connect -grid hit_buffers -layers {M5 M6}
+add_pdn_connect -grid hit_buffers -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid hit_buffers -layers {M7 M8}
 
 pdngen

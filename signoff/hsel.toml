@@ -1,4 +1,4 @@
-include = "signoff/hsel.limits.toml"
+include = ["signoff/hsel.limits.toml", "signoff/hsel.power.toml"]
 design = "design.json"
 
 [files]

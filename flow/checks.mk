@@ -1,0 +1,36 @@
+# These read what the flow has built and never start it, so a missing file
+# stops them: run them after the layout.
+FINAL = $(BUILD)/final/$(DESIGN_NAME)
+CHECK_THREADS ?= 4
+CHECK_SESSION = openroad -exit -no_splash -threads $(CHECK_THREADS)
+
+.PHONY: checks check-clocks check-insert-loops check-vt check-utilization power-sources
+checks: check-clocks check-insert-loops check-vt check-utilization
+
+# clock insertion and skew at SS, from the clock pin
+check-clocks: $(FINAL).def $(FINAL).spef
+	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) \
+	  $(CHECK_SESSION) scripts/check_clock_tree.tcl
+
+# insertion loop of each lane, setup at SS and hold at FF
+check-insert-loops: $(FINAL).def $(FINAL).spef
+	@status=0; for corner in ss ff; do \
+	  echo "CHECK_CORNER=$$corner $(CHECK_SESSION) scripts/check_insert_loops.tcl"; \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) \
+	    $(CHECK_SESSION) scripts/check_insert_loops.tcl || status=1; \
+	done; exit $$status
+
+# SLVT share of the routed cells
+check-vt: $(FINAL).def
+	CHECK_DEF=$(FINAL).def $(CHECK_SESSION) scripts/check_vt_share.tcl
+
+# outline and utilization, placed and from the netlist
+check-utilization: $(BUILD)/place/$(DESIGN_NAME).def
+	CHECK_DEF=$(BUILD)/place/$(DESIGN_NAME).def CHECK_NETLIST=$(BUILD)/synth/$(DESIGN_NAME).v \
+	  $(CHECK_SESSION) scripts/check_utilization.tcl
+
+# IR feed points for sign-off
+# The slice's bump map is not given, so it is taken centred on the die.
+BUMP_SHIFT = 0 0
+power-sources: $(FINAL).def
+	python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN_NAME).power.toml --shift $(BUMP_SHIFT)
