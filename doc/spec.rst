@@ -729,14 +729,17 @@ carries the core clock to the middle of the die, and a balanced tree feeds the h
 ten lane clock gates, the east region and the port registers. The farthest port registers, on the
 east edge, are about 230 + 154 = 384 um of wire from the pin. The control clock gate sits next to
 the root, and the control tree is balanced to the core tree's arrival. The first whole sign-off
-measured an insertion delay of 361 ps at SS on both clocks and a skew of 26.5 ps
-(runs/004-first-signoff.rst). That leaves 19 ps of the 380 ps core limit and 89 ps of the 450 ps
-control limit.
+gave 361 ps as the clocks' arrival at SS on both clocks and a skew of 26.5 ps
+(runs/004-first-signoff.rst). Insertion delay is judged on the latest register, not the mean:
+the project's clock check (``make check-clocks``) reads the latest arrival at SS with the 5% late
+derate, and found 372.6 to 401.1 ps on ``clk_core`` (about 382 ps without the derate), over the
+380 ps limit at the north-east lane registers, and 384 to 389 ps on ``clk_ctrl``. The core clock's
+insertion is pending.
 
 In the same run setup was met with 29.4 ps of slack at the worst mode and corner. Hold missed by
 4.3 ps at FF, in both modes, on a single path from the table write-data register to the write-data
-input of lane 5's table. This miss is pending, and an ECO stage on the routed design is being added
-to close it.
+input of lane 5's table. An ECO stage on the routed design now puts a delay cell in front of every
+endpoint under its hold margin, and that path then read +28.1 ps (runs/005-hold-eco.rst).
 
 Port budgets count from the mean clock arrival at the registers. What the budget outside the block
 leaves inside covers the pin buffer, the wire between pin and register, the register's setup or
@@ -776,27 +779,24 @@ clock-to-output, and the register's offset from the mean arrival.
 Power grid and IR drop
 ----------------------
 
-The grid has followpin rails on M1 and M2, straps on M5 to M7, of which those on M5 take the
-macros' M4 supply pins, and the main straps on M8 and M9. The static drop may be at most 3% of the
+The grid has followpin rails on M1 and M2, M5 straps at a 1.08 um pitch over every memory that
+take the macros' M4 supply pins, M7 straps over the hit buffers, and the main straps on M8 (2.0 um
+wide at a 7.2 um pitch) and M9 (at a 10.8 um pitch). The static drop may be at most 3% of the
 supply on each rail, 21 mV at the 0.7 V of the typical corner at which power is analysed.
 
 The macros are taken at 1.5 mW per table, 2 mW per hit buffer and 4 mW per list bank, which gives
 10 x 1.5 + 8 x 2 + 2 x 4 = 39 mW, or 1.1 W/mm2 over the 35,366 um2 core. The first whole sign-off
-measured 114.5 mW for the workload, 3.2 W/mm2 over the core and 164 mA per rail
-(runs/004-first-signoff.rst). The macros account for 97.8 mW of it, because sign-off adds the
-figures above to the power that the memories' Liberty already gives. Each rail's bumps are taken
-50 um apart, about 15 over the 36,200 um2 die, so each carries about 11 mA.
+measured 114.5 mW for the workload, 3.2 W/mm2 over the core (runs/004-first-signoff.rst). The
+macros account for 97.8 mW of it, because sign-off adds the figures above to the power that the
+memories' Liberty already gives, so each hit buffer counts as 7.78 mW and the wall as 62 mW.
 
-On ASAP7, a grid up to M9 at 1.6 W/mm2 with bumps 50 um apart drops 2.7% when each bump feeds it at
-one point, and 1.3% when each bump feeds several points along the M9 straps under its 16 um pad.
-Scaled to 3.2 W/mm2, one point per bump gives 5.5%, over the limit, and the spread feed gives
-2.6%, which is the estimate for this block. The hit buffer wall carries 16 mW in 46.96 x 134.4 um
-(6,311 um2), 2.5 W/mm2 from the macro figures alone, so the M9 straps over it are doubled.
-
-The first whole sign-off read 5.29% on VDD and 4.51% on VSS, both worst at the hit buffer wall,
-with the grid fed over all of its top straps because no bump map was given
-(runs/004-first-signoff.rst). The drop is pending. Feed points that follow the bump plan come
-next, and until they are analysed the 2.6% remains an estimate.
+Each rail's bumps are 50 um apart, VSS offset from VDD by half a pitch in both directions, and
+each bump feeds the grid at several points along the M9 straps of its net under its 16 um pad.
+``scripts/power_sources.py`` writes these feed points for sign-off from the final DEF. The first
+grid read 6.39% on VDD and 6.17% on VSS with these feed points, because each hit buffer's current
+rose through one narrow M5 strap with no M7 strap above it. With the grid above, a routed trial
+read 2.61% and 2.77% (runs/006-ir-grid.rst). These figures rest on the bump plan stated here,
+since the slice's real bump map is not known, and on the memories' typical-only views.
 
 
 Scan

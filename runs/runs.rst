@@ -85,3 +85,25 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 14,684
      - :doc:`004-first-signoff`
+   * - hold ECO stage
+     - da91f0c
+     - 10
+     - GDS, slack and routing checks
+     - +29.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 14,684
+     - :doc:`005-hold-eco`
+   * - strengthened grid, routed trial
+     - 7edbf7a
+     - 10
+     - detailed route, IR check
+     - (flow +12.0)
+     -
+     - (flow +7.0)
+     - 0
+     - 0
+     -
+     - :doc:`006-ir-grid`
