@@ -604,7 +604,7 @@ The macro area follows from the LEF sizes.
 ``LANES`` is chosen to come nearest the 80,000 cells planned. The first synthesis gave 63,807 cells
 at eight lanes and 75,512 at ten (runs/001-lane-count.rst), so the top's default is 10.
 
-The RTL is frozen as of commit ad7fd1a and has not changed since. The outline is fixed from its
+The RTL is frozen as of commit 249b215 and has not changed since (runs/007-rtl-freeze.rst). The outline is fixed from its
 synthesis, with each flip-flop counted at the area of its scan flip-flop, and the standard cells
 then take 13,336 um2. At 62% utilization (cells and macros over the core area) the core needs
 (13,336 + 8,567) / 0.62 = 35,327 um2. At 3:2, rounded up to whole sites (0.054 um) and rows

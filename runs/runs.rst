@@ -1,6 +1,8 @@
 Runs
 ====
 
+The RTL is frozen as of commit 249b215, with the outline of :doc:`007-rtl-freeze`.
+
 Each row is one run of the flow or of sign-off. Slack is in ps at SS for setup and FF for hold,
 from sign-off's timing where the run reached it and from the flow's own report otherwise.
 Overflow is global-route overflow. Area is the standard-cell area (um2) without macros.

@@ -13,6 +13,12 @@ The design is **not signed off**. The last whole sign-off run, on commit 249b215
 [runs/004-first-signoff.rst](runs/004-first-signoff.rst)), ended SIGNOFF FAIL with the misses
 that `signoff/pending` lists.
 
+## RTL freeze
+
+The RTL is frozen as of commit 249b215 at `LANES` = 10. The outline is fixed from that synthesis
+with scan flip-flops counted: core 230.20 x 153.63 um at 62% and 3:2, die 232.36 x 155.79 um
+([runs/007-rtl-freeze.rst](runs/007-rtl-freeze.rst)).
+
 ## Targets and results
 
 Figures are from the sign-off command's whole run on commit 249b215 unless the row says
@@ -21,14 +27,14 @@ otherwise.
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns | setup slack +29.4 ps | met |
-| hold at FF, 8 ps uncertainty | slack at least 0 | -4.3 ps on one macro input | miss, pending |
+| hold at FF, 8 ps uncertainty | slack at least 0 | -4.3 ps on one macro input; +6.2 ps after the ECO stage (slack check on commit da91f0c, [runs/005](runs/005-hold-eco.rst)) | met after the ECO |
 | control clock | 1.904 ns, divided and synchronous | included in the slack above | met |
-| core clock insertion delay | at most 380 ps | 361 ps at SS | met |
-| control clock insertion delay | at most 450 ps | 361 ps at SS | met |
-| clock skew | at most 60 ps | 26.5 ps | met |
+| core clock insertion delay | at most 380 ps | 361 ps mean at SS; latest register 401.1 ps with the 5% late derate (`make check-clocks`) | miss, pending |
+| control clock insertion delay | at most 450 ps | latest register 389.1 ps at SS with the derate | met |
+| clock skew | at most 60 ps | 26.5 ps (sign-off), 28.5 ps on `clk_core` and 4.9 ps on `clk_ctrl` (`make check-clocks`) | met |
 | port budgets, drivers and loads | as the specification's limits | sdc check passes | met |
 | SLVT share | at most 35% of cells | 2.3% after the clock tree (flow report) | met |
-| static IR drop per rail | at most 3% | VDD 5.29%, VSS 4.51% (grid fed over its top straps) | miss, pending |
+| static IR drop per rail | at most 3% | VDD 5.29%, VSS 4.51% fed over the top straps; 6.39% and 6.17% at the bump points; 2.61% and 2.77% with the strengthened grid in a routed trial ([runs/006](runs/006-ir-grid.rst)) | miss, pending |
 | sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes (interval x lanes = 32) | met |
 | road acceptance to first list beat | at most 52 cycles | 50 cycles | met |
 | lane count | 4 to 10 | 10 | met |
