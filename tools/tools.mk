@@ -37,10 +37,7 @@ define equiv_job
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: ['clk']"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "reset: {rst_n: 0, ctrl_rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "hints: ['in/stages']"; \
+$(2)	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
@@ -54,7 +51,7 @@ equiv: $(BUILD)/synth/$(DESIGN_NAME).v
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp $< $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	$(call equiv_job,$(EQUIV_DIR))
+	$(call equiv_job,$(EQUIV_DIR),)
 
 # the last netlist of the flow, with scan held off and the chains' outputs taken off both sides
 EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
@@ -64,4 +61,4 @@ equiv-final: $(BUILD)/final/$(DESIGN_NAME).odb
 	  -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
 	python3 scripts/netlist_for_equiv.py $(BUILD)/final/$(DESIGN_NAME).v $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIV_FINAL_DIR)/in/stages
-	$(call equiv_job,$(EQUIV_FINAL_DIR))
+	$(call equiv_job,$(EQUIV_FINAL_DIR),echo "constants: {scan_en: 0, test_mode: 0}"; )
