@@ -85,7 +85,7 @@ From ``make check-clocks`` on the routed design:
 
    * - figure
      - commit 7edbf7a
-     - now
+     - commit 341af17
    * - ``clk_core`` register arrival, SS, late derate (ps)
      - 377.2 to 405.3
      - 291.4 to 313.3

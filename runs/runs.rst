@@ -109,3 +109,25 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      - :doc:`006-ir-grid`
+   * - second whole sign-off
+     - a6c38ce
+     - 10
+     - GDS, whole sign-off
+     - +16.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 14,720
+     - :doc:`009-second-signoff`
+   * - clock trunk of two segments
+     - 341af17
+     - 10
+     - GDS, clocks and slack checks
+     - +30.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     -
+     - :doc:`008-clock-insertion`
