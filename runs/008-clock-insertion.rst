@@ -149,3 +149,24 @@ Not tried: a wider rule with double spacing on the trunk nets, which would take 
 95 um segment, and a stronger memory clock buffer. The memory clock pins now come 22 ps after the
 latest register (16 ps before). Not run on this design: the rest of the whole sign-off, the
 equivalence of the routed netlist, the scan shift check and the project's other checks.
+
+Taken back
+----------
+
+The whole sign-off on the layout with the shorter trunk (commit 341af17) passed slack, clocks,
+routing, equiv and rtl, but every gate-level run of the routed netlist failed, from every start
+state, while the same runs passed on the synthesized netlist:
+
+.. code-block:: text
+
+   FAIL  gatesim      11 of 22 items passed
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL,
+           after: ERROR edge 4026: write to 0020 not accepted
+   ERROR power        the workload test=workload fails on the final netlist
+
+Register reads worked and every AXI write went unanswered. The rtl check, which compares the
+routed netlist with the RTL by proof and 20,000 random cycles, passed, so the fault is likely an
+ordering race of the zero-delay simulation at the control clock gate rather than a change of
+function, but that was not shown. The change was taken back (commit f01d77f), the layout of
+runs/009-second-signoff.rst was rebuilt, and the insertion miss stands in ``signoff/pending``
+again. The sign-off run was stopped before its drc and mutants checks.
