@@ -120,10 +120,10 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 14,720
      - :doc:`009-second-signoff`
-   * - clock trunk of two segments
+   * - clock trunk of two segments, taken back
      - 341af17
      - 10
-     - GDS, clocks and slack checks
+     - GDS, whole sign-off stopped; gatesim failed
      - +30.1
      - 0
      - +5.5
