@@ -55,10 +55,11 @@ equiv: $(BUILD)/synth/$(DESIGN_NAME).v
 
 # the last netlist of the flow, with scan held off and the chains' outputs taken off both sides
 EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
+EQUIV_SCAN_OFF = echo "constants: {scan_en: 0$(comma) test_mode: 0}";
 equiv-final: $(BUILD)/final/$(DESIGN_NAME).odb
 	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
 	$(EQUIV_REF_CMD) -G LANES=$(LANES) --remove-port scan_out $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
 	python3 scripts/netlist_for_equiv.py $(BUILD)/final/$(DESIGN_NAME).v $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIV_FINAL_DIR)/in/stages
-	$(call equiv_job,$(EQUIV_FINAL_DIR),echo "constants: {scan_en: 0, test_mode: 0}"; )
+	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_OFF))
