@@ -9,8 +9,7 @@ specification*.
 
 Testbench runs are named by their arguments (``test=NAME``, and ``seed=N`` for the random runs).
 Every testbench run listed here passes at ``LANES`` = 10 (commit ad7fd1a, in the simulator and in
-the sign-off command's bench check). runs/ records each flow run, and the status of the IR drop,
-which is still over its limit, stands in signoff/pending.
+the sign-off command's bench check). runs/ records each flow run.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +95,8 @@ which is still over its limit, stands in signoff/pending.
      - Each rail's bumps 50 um apart, each fed as several points along the M9 straps under its
        16 um pad (1.3% at 1.6 W/mm2), and a tighter M8 and M9 strap pitch over the hit buffer wall.
      - The sign-off configuration's power sources, judged by the IR check. The first whole run read
-       5.3% with the grid fed over its top straps (runs/004-first-signoff.rst), and the item is
-       pending
+       5.3% with the grid fed over its top straps (runs/004-first-signoff.rst). With the bump
+       points and a stronger grid over the wall it passes at 2.77% (runs/010-signoff-pass.rst)
    * - R9
      - A 20 um channel (20 x 134 um) would hold 3,264 flip-flops (about 1,190 um2 as scan
        flip-flops) and about 340 um2 of hold buffers for the macro inputs. It is 57% full before

@@ -144,7 +144,7 @@ The block's figure holds only for the bump plan that it is analysed with:
 - pads 16 um wide,
 - each bump feeding the M9 straps at several points under its pad.
 
-The block does not meet its share yet. The first whole sign-off fed the grid over all of its top
-straps, since no bump map was given, and read more than 3% on both rails. The analysis with feed
-points under the bumps is pending. The figures and the estimate are in *Potes-HSEL
-specification*, section Power grid and IR drop.
+With the bump plan of the specification the whole sign-off reads 2.77% on the worst rail
+(runs/010-signoff-pass.rst), so the block uses nearly all of the 3% on its own. A chip that adds
+its own drop above the block must either give the block a denser bump map or take a smaller share
+for its own levels. The figures are in *Potes-HSEL specification*, section Power grid and IR drop.

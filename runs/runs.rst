@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen as of commit 249b215, with the outline of :doc:`007-rtl-freeze`.
+The RTL is frozen as of commit 249b215, with the outline of 007-rtl-freeze.rst.
 
 Each row is one run of the flow or of sign-off. Slack is in ps at SS for setup and FF for hold,
 from sign-off's timing where the run reached it and from the flow's own report otherwise.
@@ -31,7 +31,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      -
      -
      - 9,694
-     - :doc:`001-lane-count`
+     - 001-lane-count.rst
    * - trial synthesis
      - f0d2852
      - 10
@@ -42,7 +42,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      -
      -
      - 11,517
-     - :doc:`001-lane-count`
+     - 001-lane-count.rst
    * - first placement
      - dd8055c
      - 8
@@ -53,7 +53,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      - 11,136 (estimate with scan)
-     - :doc:`002-first-placement`
+     - 002-first-placement.rst
    * - first route
      - dd8055c
      - 8
@@ -64,7 +64,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 1,110
      -
-     - :doc:`003-first-route`
+     - 003-first-route.rst
    * - pins on tracks
      - dd8055c
      - 8
@@ -75,7 +75,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 12,294
-     - :doc:`003-first-route`
+     - 003-first-route.rst
    * - first whole sign-off
      - 249b215
      - 10
@@ -86,7 +86,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 14,684
-     - :doc:`004-first-signoff`
+     - 004-first-signoff.rst
    * - hold ECO stage
      - da91f0c
      - 10
@@ -97,7 +97,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 14,684
-     - :doc:`005-hold-eco`
+     - 005-hold-eco.rst
    * - strengthened grid, routed trial
      - 7edbf7a
      - 10
@@ -108,7 +108,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      -
-     - :doc:`006-ir-grid`
+     - 006-ir-grid.rst
    * - second whole sign-off
      - a6c38ce
      - 10
@@ -119,7 +119,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 14,720
-     - :doc:`009-second-signoff`
+     - 009-second-signoff.rst
    * - clock trunk of two segments, taken back
      - 341af17
      - 10
@@ -130,4 +130,15 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      -
-     - :doc:`008-clock-insertion`
+     - 008-clock-insertion.rst
+   * - whole sign-off passes
+     - 70ff2f4
+     - 10
+     - GDS, whole sign-off, own checks
+     - +16.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 14,720
+     - 010-signoff-pass.rst

@@ -9,9 +9,10 @@ and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block 
 
 ![layout](runs/hsel-layout.png)
 
-The design is **not signed off**. The last whole sign-off run, on commit 249b215 (record
-[runs/004-first-signoff.rst](runs/004-first-signoff.rst)), ended SIGNOFF FAIL with the misses
-that `signoff/pending` lists.
+The design is **not signed off**. The sign-off command's whole run on the layout of commit 70ff2f4
+ends SIGNOFF PASS ([runs/010-signoff-pass.rst](runs/010-signoff-pass.rst)), but two of the
+project's own checks are open in `signoff/pending`: the core clock's insertion delay on its latest
+register, and the equivalence checker's proof of the routed netlist against the RTL.
 
 ## RTL freeze
 
@@ -21,25 +22,27 @@ with scan flip-flops counted: core 230.20 x 153.63 um at 62% and 3:2, die 232.36
 
 ## Targets and results
 
-Figures are from the sign-off command's whole run on commit 249b215 unless the row says
-otherwise.
+Figures are from the whole sign-off run and the project's checks on the layout of commit 70ff2f4
+([runs/010-signoff-pass.rst](runs/010-signoff-pass.rst)).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns | setup slack +29.4 ps | met |
-| hold at FF, 8 ps uncertainty | slack at least 0 | -4.3 ps on one macro input; +6.2 ps after the ECO stage (slack check on commit da91f0c, [runs/005](runs/005-hold-eco.rst)) | met after the ECO |
+| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns | setup slack +16.1 ps | met |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +6.3 ps | met |
 | control clock | 1.904 ns, divided and synchronous | included in the slack above | met |
-| core clock insertion delay | at most 380 ps | 361 ps mean at SS; latest register 401.1 ps with the 5% late derate (`make check-clocks`) | miss, pending |
-| control clock insertion delay | at most 450 ps | latest register 389.1 ps at SS with the derate | met |
-| clock skew | at most 60 ps | 26.5 ps (sign-off), 28.5 ps on `clk_core` and 4.9 ps on `clk_ctrl` (`make check-clocks`) | met |
-| port budgets, drivers and loads | as the specification's limits | sdc check passes | met |
-| SLVT share | at most 35% of cells | 2.3% after the clock tree (flow report) | met |
-| static IR drop per rail | at most 3% | VDD 5.29%, VSS 4.51% fed over the top straps; 6.39% and 6.17% at the bump points; 2.61% and 2.77% with the strengthened grid in a routed trial ([runs/006](runs/006-ir-grid.rst)) | miss, pending |
+| insertion loop, per lane, no exception | slack at least 0 | setup +80.2 ps (lane 6) to +155.3 ps, hold +10.2 ps to +14.3 ps | met |
+| core clock insertion delay, from the corner pin | at most 380 ps | latest register 405.3 ps with the 5% late derate (mean 363 ps) | miss, pending |
+| control clock insertion delay | at most 450 ps | latest register 392.6 ps | met |
+| clock skew | at most 60 ps | 28.1 ps on `clk_core`, 5.6 ps on `clk_ctrl` | met |
+| port budgets, drivers and loads | as the specification's limits | sdc check passes; port skew 10.1 ps | met |
+| SLVT share | at most 35% of cells | 2.67% | met |
+| static IR drop per rail | at most 3% | 2.77% (VSS) at the bump points; estimate, memories have typical views only | met |
 | sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes (interval x lanes = 32) | met |
 | road acceptance to first list beat | at most 52 cycles | 50 cycles | met |
-| lane count | 4 to 10 | 10 | met |
-| scan | 16 balanced chains | 16 chains of 1,303 to 1,304 flops (scan shift check) | met |
+| lane count | 4 to 10 | 10 (77,094 synthesized cells, 20 macros) | met |
+| scan | 16 balanced chains | 16 chains of 1,303 to 1,304 flops, shift simulated | met |
 | DRC, LVS, routing | no violation | pass, 0 router violations | met |
+| equivalence of the routed netlist with the RTL | proved | undecided by the equivalence checker; sign-off's equiv and rtl checks pass | open, pending |
 
 ## Building and testing
 
