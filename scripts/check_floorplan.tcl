@@ -1,12 +1,5 @@
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach memory $::env(MACRO_NAMES) {
-  read_lef $platform/lef/$memory.lef
-}
-read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] read_def.tcl]
+read_placed_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] read_def.tcl]
 # one corner a session, as sign-off times it
 proc read_layout {corner def_file {spef_file ""} {sdc_file ""}} {
   set platform $::env(PLATFORM_DIR)
@@ -16,14 +17,7 @@ proc read_layout {corner def_file {spef_file ""} {sdc_file ""}} {
     read_liberty $lib_dir/$memory.lib
   }
 
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach memory $::env(MACRO_NAMES) {
-    read_lef $platform/lef/$memory.lef
-  }
-  read_def $def_file
+  read_placed_def $def_file
 
   if {$spef_file ne ""} {
     read_spef $spef_file
