@@ -1315,7 +1315,7 @@ module hsel_tb;
       wait_guard_open();
     endtask
 
-    // road helpers
+    // road tasks
 
     task automatic wait_accepted(input longint count);
       longint start;
