@@ -1,5 +1,5 @@
 # Potes-HSEL hit selector, flat block on ASAP7: the specification's limits.
-# The die outline joins these at RTL freeze.
+# The die outline was added at RTL freeze.
 kind = "block"
 kit = "asap7"
 cells = 160000                     # ceiling: twice the 80,000-cell estimate at eight lanes
@@ -93,3 +93,9 @@ max = 10
 [[goal]]
 figure = "bench_road_latency_cycles"
 max = 52
+
+# outline fixed at RTL freeze: core 230.20 x 153.63 um at 62% and 3:2, die 232.36 x 155.79 um
+[[goal]]
+figure = "die_area_um2"
+min = 36150.0
+max = 36250.0
