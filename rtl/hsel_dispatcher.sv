@@ -55,6 +55,7 @@ module hsel_dispatcher
   logic                                    next_found;
   logic [LANES-1:0][4:0]                   lane_wait;
   logic [LANES-1:0]                        lane_free;
+  logic                                    next_free;
   logic                                    ready_next;
   logic [SEQ_BITS-1:0]                     sequence_count;
   logic [5:0]                              in_flight;
@@ -107,9 +108,14 @@ module hsel_dispatcher
     end
   end
 
+  // a lane index past LANES selects no lane, so the index never reads past the array
   always_comb begin
+    next_free = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       lane_free[k] = lane_wait[k] == '0;
+      if (next_lane == LANE_BITS'(k)) begin
+        next_free = lane_free[k];
+      end
     end
   end
 
@@ -119,7 +125,7 @@ module hsel_dispatcher
   assign ready_next = enable
                     & (outstanding < 9'd256)
                     & next_found
-                    & lane_free[next_lane]
+                    & next_free
                     & ~handshake
                     & ~accepted;
 
