@@ -216,7 +216,7 @@ Roads
 
 A road is taken at a rising edge of ``clk`` at which ``road_valid`` and ``road_ready`` are both
 high. The road finder holds ``road_valid`` high and ``road_data`` steady until that edge.
-``road_ready`` comes from a flip-flop gated by the core reset, so it does not depend on
+``road_ready`` comes from a flip-flop gated by the synchronized core reset, so it does not depend on
 ``road_valid`` or ``road_data`` in the same cycle. It may be high while ``road_valid`` is low, and
 it may fall without a handshake. It is high in the cycle before edge ``a`` exactly when the
 conditions of *Potes-HSEL specification*, section Road acceptance, hold for ``a``. Each handshake
@@ -231,7 +231,7 @@ Hits
 ----
 
 The hit port has no back-pressure. A beat is taken at each ``clk`` edge at which ``hit_valid`` is
-high and the core is out of reset, and ``hit_data`` is ignored in other cycles. Each beat carries
+high, except during a core reset (see Resets), and ``hit_data`` is ignored in other cycles. Each beat carries
 four hits, and a hit with bit 31 clear is ignored. The front end sends the hits of one beat from
 four different layers. A beat sampled at edge ``h`` takes effect at edge ``h+2``.
 
@@ -240,7 +240,7 @@ Fitter
 ------
 
 A beat is taken at a rising edge of ``clk`` at which ``fit_valid`` and ``fit_ready`` are both high.
-``fit_valid`` comes from a flip-flop gated by the core reset, and ``fit_valid``, ``fit_last`` and
+``fit_valid`` comes from a flip-flop gated by the synchronized core reset, and ``fit_valid``, ``fit_last`` and
 ``fit_data`` do not depend on ``fit_ready`` in the same cycle. While ``fit_valid`` is high and
 ``fit_ready`` low, all three hold. Records leave in acceptance order, beat 0 (``fit_last`` low)
 then beat 1 (``fit_last`` high) of the same road. ``fit_valid`` may be low for some cycles between
@@ -392,18 +392,21 @@ Resets
 
 ``rst_n`` and ``ctrl_rst_n`` are asynchronous and active low. Each must stay low for at least four
 cycles of its domain's clock. ``clk`` must run during a core reset, and ``clk`` with ``ctrl_phase``
-during a control reset, because each synchronizer releases on its domain's clock. What each reset
-clears is listed in *Potes-HSEL specification*, section Resets.
+during a control reset, because each synchronizer samples its pin on its domain's clock. What each
+reset clears is listed in *Potes-HSEL specification*, section Resets.
 
-A reset ends when its synchronizer releases, at the second rising edge of the domain's own clock
-after the pin rises. That edge is called ``R`` for the core, on ``clk``, and ``C`` for the control
-domain, on ``clk_ctrl``. A domain is in reset at each of its edges from the fall of its pin up to
-and including that edge, so its flip-flops are still reset at ``R`` or ``C``.
+Each pin is sampled at every rising edge of its domain's clock, ``clk`` for the core and
+``clk_ctrl`` for the control domain. Let ``e`` be the first edge at which the pin is sampled low
+and ``f`` the first edge at which it is sampled high again. The domain is in reset at edges
+``e+2`` to ``f+1``, and its flip-flops are reset at each of them. The last of these edges, the
+second rising edge of the domain's clock after the pin rises, is called ``R`` for the core and
+``C`` for the control domain.
 
-In simulation of the RTL, no road, fitter or AXI handshake completes at an edge at which its
-domain's reset pin is low. In the chip, the reset must fall at least one cycle of its domain's
-clock before the first edge at which no transfer may complete, so that the closed ready and valid
-outputs reach the neighbours in time.
+``road_ready`` and ``fit_valid``, or the AXI ready and valid outputs, fall just after edge ``e+1``
+of their domain and stay low until after ``R`` or ``C``. Like all outputs, they change only at
+edges of their own clock, the AXI outputs at control edges. A road, fitter or AXI handshake at edge
+``e+1`` or earlier completes normally, and the reset then flushes it as the table below says. No
+handshake of the domain completes at edges ``e+2`` to ``R`` or ``C``.
 
 .. list-table::
    :header-rows: 1
@@ -413,19 +416,20 @@ outputs reach the neighbours in time.
      - Core reset (``rst_n``)
      - Control reset (``ctrl_rst_n``)
    * - while in reset
-     - ``road_ready`` and ``fit_valid`` are low, falling with the pin. Beats on the hit port are
-       ignored and not counted. The lane clock gates are on. ``clk_ctrl`` and the AXI slave run on.
+     - ``road_ready`` and ``fit_valid`` are low. Beats on the hit port sampled at edges ``e`` to
+       ``R`` are ignored and not counted. The lane clock gates are on. ``clk_ctrl`` and the AXI
+       slave run on.
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low,
-       falling with the pin, and no access is taken. Roads, hits and records go on, and the
-       registers keep their values.
+       and no access is taken. Roads, hits and records go on, and the registers keep their values.
    * - transfer in progress
-     - A road offered and not yet taken stays offered. Roads taken before the reset produce no
-       record. A record whose beat 0 was taken and beat 1 was not is lost, and its beat 1 does not
-       follow.
-     - A response waiting on ``axi_bvalid`` or ``axi_rvalid`` is withdrawn and lost.
+     - A road offered and not yet taken stays offered. Roads taken before edge ``e+2`` whose
+       records are not yet sent produce no record. A record whose beat 0 was taken and beat 1 was
+       not is lost, and its beat 1 does not follow.
+     - A response waiting on ``axi_bvalid`` or ``axi_rvalid`` that is not taken by edge ``e+1`` is
+       withdrawn and lost.
    * - AXI access in the core
      - An access that the core has not answered when the slave sees the reset ends with SLVERR.
-       One already answered gets its normal response. A table write ended with SLVERR this way
+       One answered before gets its normal response. A table write ended with SLVERR this way
        may have been carried out. Registers are back at their reset values anyway.
      - An unanswered access is abandoned. A write already handed to the core may or may not have
        been carried out, and only a read-back tells. The core drops its late response, so it cannot
@@ -438,11 +442,15 @@ outputs reach the neighbours in time.
        so the earliest address handshake is at the second control edge after ``C``, four core
        edges after ``C``. If a read and a write both wait, the write goes first.
 
-The slave samples the core's reset state at each control edge. An access whose address handshake
-is at control edge ``E`` is answered with SLVERR, without reaching the core, if the core was in
-reset at the control edge before ``E``. This holds for every access, a read of ``LANES``
-included. An access whose handshake is at the second control edge after ``R`` or later reaches the
-core. A core reset and a control reset at the same time each act as they would alone.
+The slave sees the core reset through a core-clock register that samples the synchronized core
+reset at each core edge that is not a control edge, so the register holds still at control edges.
+At control edge ``E`` the slave therefore sees the core in reset if and only if the core is in
+reset at core edge ``E-1``. Then an access whose address handshake is at ``E`` is answered with
+SLVERR without reaching the core, and an access outstanding in the core is ended with SLVERR at
+``E``. This holds for every access, a read of ``LANES`` included. An access whose handshake is at
+core edge ``R+2`` or later reaches the core, which is the first control edge after ``R`` if ``R``
+is a control edge and the second otherwise. A core reset and a control reset at the same time each
+act as they would alone.
 
 
 Requests that meet

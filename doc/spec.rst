@@ -112,7 +112,7 @@ A road is accepted at edge ``a`` when ``road_valid`` and ``road_ready`` are both
 ``road_ready`` comes from a flip-flop, gated only by the core reset, and is high in the cycle that
 ends at edge ``a`` when all of these hold:
 
-- the core is out of reset (see *Potes-HSEL interface*, section Resets),
+- the synchronized core reset is high (section Resets),
 - ``ENABLE`` was 1 in the cycle that ends at edge ``a-1``,
 - under ``LANE_MASK`` as it was in that cycle, the next lane in round-robin order accepted no
   road at edges ``a-31`` to ``a-1``,
@@ -169,8 +169,12 @@ edge ``h`` is visible to word A if and only if ``h + 2 < a + 1``, and to word B 
      - not visible
      - not visible, and a way it writes in word B is rejected
 
-Hits in tubes 16 apart share a bucket. They are candidates like any other and are rejected by
-their score.
+Hits in tubes 16 apart share a bucket, so a word can hold a hit far from the road. A way that is
+valid by the rules above is still not a candidate if its distance from the road before any limit,
+``abs(x - ref)`` in sixteenths of a tube (section Scoring), is 128 or more, that is eight tubes or
+more. Such a slot passes the lane pipeline like an invalid one and has no effect on the list. The
+partner bonus uses the validity above, without the distance, and takes a partner's tube instead
+(section Scoring).
 
 
 Crossbar and lanes
@@ -182,13 +186,13 @@ lane's candidate buffer at edge ``a+4`` and word B at edge ``a+5``. The road's c
 intercept, slope and sequence number travel with word A, and each pipeline stage carries the road
 fields that its slot needs.
 
-Slot ``s`` is selected in the cycle that starts at edge ``a+5+s``. The drift times and valid bits
-of the four slots of the partner layer (``l XOR 1``) are latched when slot ``4l`` is selected.
+Slot ``s`` is selected in the cycle that starts at edge ``a+5+s``. The tubes, drift times and valid
+bits of the four slots of the partner layer (``l XOR 1``) are latched when slot ``4l`` is selected.
 Word A of the lane's next road may therefore land at the edge that starts slot 31 of the current
 road, because slots 30 and 31 are in word B.
 
 Each lane has one clock gate. It is enabled while a road or a table access is in the lane, and it
-is forced on while the core is in reset.
+is forced on while the synchronized core reset is low.
 
 
 Scoring
@@ -227,15 +231,21 @@ A valid candidate hit with layer ``l``, tube ``t`` and drift time ``D``, of a ro
 
 1. ``p = S * Z[l]`` is a signed 12-bit by unsigned 10-bit product (23 bits, signed).
    ``e = floor(p / 1024)``, an arithmetic shift right by 10, and ``x = I + e`` (signed, 18 bits).
-2. ``ref = 16*t + 8 + OFFSET[l]`` (signed) and ``d = min(abs(x - ref), 255)``.
-3. ``q = d * SPEED`` (18 bits) and ``expected = min(floor(q / 4), 2047)`` (11 bits).
+2. ``ref = 16*t + 8 + OFFSET[l]`` (signed) and ``d = abs(x - ref)``. A hit with ``d`` of 128 or
+   more is not a candidate (section Fetch and candidate validity), so ``d`` is at most 127 for
+   every hit scored.
+3. ``q = d * SPEED`` (17 bits) and ``expected = min(floor(q / 4), 2047)`` (11 bits).
 4. ``r = D - expected``, saturated to -128 to 127, and ``bin = (r + 128) >> 1`` (0 to 127).
 5. The lane's table word at address {``l`` [2:0], ``bin`` [6:2]} is read, and the likelihood
    ``ll`` is its byte ``bin`` [1:0], where byte ``k`` is bits [8k+7 : 8k].
 6. The bonus applies if some valid partner candidate (the four slots of layer ``l XOR 1`` of the
-   same road) with drift time ``Dp`` has ``abs(D + Dp - MAX_DRIFT) <= WINDOW``, computed as 12-bit
-   signed values without saturation. The score is ``min(ll + BONUS, 511)`` if the bonus applies
-   and ``ll`` otherwise.
+   same road) with tube ``tp`` and drift time ``Dp`` has ``abs(t - tp) < 8`` and
+   ``abs(D + Dp - MAX_DRIFT) <= WINDOW``, the sum computed as 12-bit signed values without
+   saturation. A partner counts by its fetch validity, whatever its own distance from the road.
+   The score is ``min(ll + BONUS, 511)`` if the bonus applies and ``ll`` otherwise.
+
+The tube condition keeps a partner hit 16 tubes away, which shares the bucket, from giving a
+bonus to a hit near the road.
 
 The expected drift time is carried at 11 bits and saturated at 2047. Since ``D`` is at most 1023
 and the residual saturates at -128, any saturation value of 1151 (1023 + 128) or more leaves the
@@ -256,13 +266,14 @@ The lane pipeline has these stages.
      - Work
    * - select
      - 1
-     - slot ``s`` from the candidate buffer, with the latched partner drift times and valid bits
+     - slot ``s`` from the candidate buffer, with the latched partner tubes, drift times and valid
+       bits, and the partner condition
    * - extrapolate
      - 2
      - ``p``, ``e`` and ``x``
    * - distance
      - 1
-     - ``ref`` and ``d``
+     - ``ref``, ``d``, and the slot's valid bit cleared if ``d`` is 128 or more
    * - drift
      - 2
      - ``q`` and ``expected``
@@ -279,7 +290,7 @@ The lane pipeline has these stages.
      - 1
      - top-8 insertion
 
-The two multipliers (12 by 10 and 8 by 10 bits) may use any structure that gives the exact
+The two multipliers (12 by 10 and 7 by 10 bits) may use any structure that gives the exact
 product. Radix-4 Booth recoding halves the partial products, and a Wallace tree reduces them in
 logarithmic depth (*Very-Large-Scale Integration (VLSI) Implementation and Performance Comparison
 of Multiplier Topologies for Fixed- and Floating-Point Numbers*, Applied Sciences 15(9), 2025,
@@ -434,11 +445,18 @@ Registers.
 Resets
 ------
 
-There are two asynchronous, active-low resets. Each passes through a two-flop synchronizer that
-asserts at once and releases on the second edge of its domain's clock. In test mode the synchronizer
-output is the pin itself. All other flip-flops are reset synchronously from the synchronizer
-output, and flip-flops that need no reset (data paths, memory address and data registers, request
-address and data) have none.
+There are two asynchronous, active-low resets. Each pin passes through a two-flop synchronizer
+whose flip-flops have no reset. The first flip-flop samples the pin at every rising edge of its
+domain's clock and the second samples the first, so the pin reaches only the first flip-flop's D
+input. The synchronized reset is the second flip-flop's output, and in test mode it is the pin
+itself. All other flip-flops are reset synchronously from the synchronized reset, and flip-flops
+that need no reset (data paths, memory address and data registers, request address and data) have
+none.
+
+Assertion and release take the same two edges. If the pin is sampled low at edge ``e``, the
+synchronized reset falls just after edge ``e+1``, and the domain's flip-flops are reset at edge
+``e+2`` and at every later edge while it stays low. If the pin is sampled high at edge ``f``, the
+synchronized reset rises just after edge ``f+1``, the last edge at which the flip-flops are reset.
 
 .. list-table::
    :header-rows: 1
@@ -465,12 +483,25 @@ address and data) have none.
      - answered with SLVERR, and an access outstanding in the core is ended with SLVERR
      - an unanswered access is abandoned, and the core drops its late response
 
-Scan flip-flops have no asynchronous reset, so three rules make the synchronous reset safe. The
-outputs that accept or offer a transfer are ANDed with the synchronizer output of their domain and
-fall as soon as the pin falls. The lane clock-gate enables are forced on while the core is in reset,
-so gated logic sees the reset edges. A reset pulse lasts at least four cycles of its domain's clock
-(3.8 ns for the core and 7.6 ns for the control domain), so that all registers see it. Neither reset
-touches the phase register or the control clock gate.
+Scan flip-flops have no asynchronous reset, so a reset acts only at clock edges. These rules make
+that safe.
+
+- The outputs that accept or offer a transfer are ANDed with the synchronized reset of their
+  domain. They fall just after edge ``e+1`` and change only at edges of their own clock. A
+  transfer that completes at the port at edge ``e+1`` or earlier completes normally, and the reset
+  then flushes it with the rest of the domain's state.
+- Every other use of a reset by running logic starts from a register output. The lane clock-gate
+  enables are forced on while the synchronized core reset is low, so gated logic sees the reset
+  edges.
+- The AXI slave sees the core reset through ``core_running``, a core-clock register that samples
+  the synchronized core reset at each core edge at which ``phase_q`` is 1. These are the core edges
+  that are not control edges (section Clocking), so ``core_running`` never changes at an edge at
+  which the slave samples it. The slave uses it to end an access outstanding in the core with
+  SLVERR and to answer SLVERR while the core is in reset.
+- A reset pulse lasts at least four cycles of its domain's clock (3.8 ns for the core and 7.6 ns
+  for the control domain), so that all registers see it.
+
+Neither reset touches the phase register or the control clock gate.
 
 
 Modes
@@ -604,8 +635,7 @@ The macro area follows from the LEF sizes.
 ``LANES`` is chosen to come nearest the 80,000 cells planned. The first synthesis gave 63,807 cells
 at eight lanes and 75,512 at ten (runs/001-lane-count.rst), so the top's default is 10.
 
-The RTL is frozen as of commit 249b215 and has not changed since (runs/007-rtl-freeze.rst). The outline is fixed from its
-synthesis, with each flip-flop counted at the area of its scan flip-flop, and the standard cells
+The outline is fixed from the synthesis of the RTL frozen at commit 249b215 (runs/007-rtl-freeze.rst), with each flip-flop counted at the area of its scan flip-flop, and the standard cells
 then take 13,336 um2. At 62% utilization (cells and macros over the core area) the core needs
 (13,336 + 8,567) / 0.62 = 35,327 um2. At 3:2, rounded up to whole sites (0.054 um) and rows
 (0.27 um), the core is 230.20 x 153.63 um, or 35,366 um2. A margin of 1.08 um on each side gives a

@@ -436,27 +436,18 @@ package hsel_model_pkg;
 
     // scoring and top-8 insertion
 
-    function int score_hit(hsel_model_road road, int slot);
+    // distance from the road to the hit's tube centre, in sixteenths of a tube, without a limit
+    function longint distance_to_road(hsel_model_road road, int slot);
       longint intercept;
       longint slope;
       longint product;
       longint extrapolated;
       longint centre;
       longint distance;
-      longint expected;
-      longint residual;
-      longint drift;
-      longint tube;
       longint offset_value;
       int layer;
-      int bin;
-      int likelihood;
-      int score;
-      bit bonus_applies;
 
       layer = slot / 4;
-      tube = longint'(road.candidate[slot][27:20]);
-      drift = longint'(road.candidate[slot][19:10]);
 
       // extrapolate, flooring toward minus infinity
       intercept = longint'(road.road[55:40]);
@@ -469,16 +460,38 @@ package hsel_model_pkg;
       else
         extrapolated = intercept - (1023 - product) / 1024;
 
-      // distance to the tube centre
+      // tube centre
       offset_value = longint'(road.offset[layer]);
       if (road.offset[layer][7])
         offset_value = offset_value - 256;
-      centre = 16 * tube + 8 + offset_value;
+      centre = 16 * longint'(road.candidate[slot][27:20]) + 8 + offset_value;
       distance = extrapolated - centre;
       if (distance < 0)
         distance = -distance;
-      if (distance > 255)
-        distance = 255;
+      return distance;
+    endfunction
+
+    // hits 16 tubes apart share a bucket, so a hit eight tubes or more from the road is no candidate
+    function bit candidate_near(hsel_model_road road, int slot);
+      return road.candidate_valid[slot] && distance_to_road(road, slot) < 128;
+    endfunction
+
+    function int score_hit(hsel_model_road road, int slot);
+      longint distance;
+      longint expected;
+      longint residual;
+      longint drift;
+      longint tube;
+      int layer;
+      int bin;
+      int likelihood;
+      int score;
+      bit bonus_applies;
+
+      layer = slot / 4;
+      tube = longint'(road.candidate[slot][27:20]);
+      drift = longint'(road.candidate[slot][19:10]);
+      distance = distance_to_road(road, slot);
 
       // expected drift and residual
       expected = distance * longint'(road.speed) / 4;
@@ -493,13 +506,15 @@ package hsel_model_pkg;
 
       likelihood = int'(road.table_words[layer * 32 + bin / 4][8 * (bin % 4) +: 8]);
 
-      // partner layer bonus
+      // partner layer bonus, from partners within seven tubes whatever their own distance
       bonus_applies = 1'b0;
       for (int partner = 0; partner < 4; partner++) begin
         int partner_slot;
+        longint partner_tube;
         longint sum;
         partner_slot = 4 * (layer ^ 1) + partner;
-        if (road.candidate_valid[partner_slot]) begin
+        partner_tube = longint'(road.candidate[partner_slot][27:20]);
+        if (road.candidate_valid[partner_slot] && partner_tube - tube <= 7 && tube - partner_tube <= 7) begin
           sum = drift + longint'(road.candidate[partner_slot][19:10]) - longint'(road.max_drift);
           if (sum < 0)
             sum = -sum;
@@ -537,7 +552,7 @@ package hsel_model_pkg;
         int last;
         bit [7:0] tube;
 
-        if (!road.candidate_valid[slot])
+        if (!candidate_near(road, slot))
           continue;
         layer = slot / 4;
         tube = road.candidate[slot][27:20];

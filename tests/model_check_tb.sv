@@ -144,15 +144,22 @@ module model_check_tb;
                  record('h40, 2, 2, entry(197, 1, 7, 20), entry(69, 0, 7, 10)));
   endfunction
 
-  function automatic void case_offset_and_distance();
+  // offsets put layers 2 and 6 at 127 sixteenths from the road, above and below it, and
+  // layers 4 and 7 at 128, which leave no entry although drift time 0 would score
+  function automatic void case_offset_and_reach();
     fresh_start();
     model.reg_write(SPEED, 4);
     model.reg_write(OFFSET + 0, 32'hFFFF_FFF8);
-    send_hits(hit(0, 7, 0, 'h44), hit(2, 100, 255, 'h44));
+    model.reg_write(OFFSET + 8, 7);
+    model.reg_write(OFFSET + 16, 8);
+    model.reg_write(OFFSET + 24, 32'hFFFF_FFE9);
+    model.reg_write(OFFSET + 28, 32'hFFFF_FFE8);
+    send_hits(hit(0, 7, 0, 'h44), hit(2, 14, 127, 'h44), hit(4, 14, 0, 'h44), hit(6, 0, 127, 'h44));
+    send_hits(hit(7, 0, 0, 'h44));
     idle(2);
-    run_road(road('h44, 112, 0, windows(3, 0, 2)));
-    check_record("negative offset and distance saturation",
-                 record('h44, 0, 2, entry(64, 0, 7, 0), entry(64, 2, 100, 255)));
+    run_road(road('h44, 112, 0, windows(3, 0, 7, 0, 7, 0, 0, 0)));
+    check_record("negative offset, and a distance of 127 kept and 128 out of reach",
+                 record('h44, 0, 3, entry(64, 0, 7, 0), entry(64, 2, 14, 127), entry(64, 6, 0, 127)));
   endfunction
 
   function automatic void case_ties();
@@ -264,7 +271,7 @@ module model_check_tb;
     idle(2);
     check_value("word full: hits stored", model.hits_stored, 2);
     check_value("word full: hits dropped", model.hits_dropped, 1);
-    run_road(road(60, 0, 0, windows(0, 0, 0, 0, 0, 4)));
+    run_road(road(60, 144, 0, windows(0, 0, 0, 0, 0, 4)));
     check_record("third hit of a word dropped",
                  record(60, 0, 2, entry(247, 5, 9, 110), entry(242, 5, 8, 100)));
   endfunction
@@ -326,7 +333,7 @@ module model_check_tb;
     send_hits(hit(5, 0, 0, 47));
     idle(1);
     send_hits(hit(4, 8, 30, 48));
-    run_road(road(32, 0, 0, windows(0, 0, 0, 0, 4)));
+    run_road(road(32, 144, 0, windows(0, 0, 0, 0, 4)));
     check_record("takeover by crossing 16 later rejects only the written way",
                  record(32, 0, 1, entry(69, 4, 9, 10)));
   endfunction
@@ -338,24 +345,23 @@ module model_check_tb;
     send_hits(hit(2, 1, 20, 'h70));
     send_hits(hit(2, 2, 40, 'h70));
     idle(2);
-    run_road(road('h70, 0, 0, windows(0, 0, 7)));
-    check_record("window wraps from bucket 7 to 0",
-                 record('h70, 0, 3, entry(74, 2, 1, 20), entry(69, 2, 16, 10),
-                        entry(64, 2, 15, 0)));
+    run_road(road('h70, 256, 0, windows(0, 0, 7)));
+    check_record("window wraps from bucket 7 to 0, where tube 1 is out of reach",
+                 record('h70, 0, 2, entry(69, 2, 16, 10), entry(64, 2, 15, 0)));
   endfunction
 
   function automatic void case_tag_wrap();
     fresh_start();
     send_hits(hit(6, 10, 0, 'h25));
     idle(2);
-    run_road(road('h25, 0, 0, windows(0, 0, 0, 0, 0, 0, 5)));
+    run_road(road('h25, 88, 0, windows(0, 0, 0, 0, 0, 0, 5)));
     check_record("silent layer hit before the wrap", record('h25, 0, 1, entry(64, 6, 10, 0)));
 
     for (int step_count = 1; step_count <= 257; step_count++)
       send_hits(hit(0, 0, 0, 'h25 + step_count));
     idle(2);
     check_value("tag wrap: hits stored", model.hits_stored, 258);
-    run_road(road('h25, 0, 0, windows(0, 0, 0, 0, 0, 0, 5)));
+    run_road(road('h25, 88, 0, windows(0, 0, 0, 0, 0, 0, 5)));
     check_record("wrapped tag finds no old hit", record('h25, 1, 1, entry(64, 0, 0, 0)));
   endfunction
 
@@ -374,6 +380,39 @@ module model_check_tb;
                  record('h33, 0, 7, entry(511, 1, 0, 202), entry(511, 7, 0, 195),
                         entry(427, 0, 0, 203), entry(427, 6, 0, 200), entry(255, 3, 0, 194),
                         entry(127, 2, 0, 200), entry(114, 4, 0, 100)));
+  endfunction
+
+  // tubes 23 and 22 share the buckets of tubes 7 and 6, and each would give the other layer's
+  // near hit a bonus
+  function automatic void case_tubes_sixteen_apart();
+    fresh_start();
+    model.reg_write(MAX_DRIFT, 400);
+    model.reg_write(WINDOW, 5);
+    model.reg_write(BONUS, 300);
+    send_hits(hit(0, 7, 200, 'h35), hit(1, 6, 190, 'h35));
+    send_hits(hit(0, 23, 210, 'h35), hit(1, 22, 200, 'h35));
+    idle(2);
+    run_road(road('h35, 120, 0, windows(3, 3)));
+    check_record("hits 16 tubes away: no entry and no bonus",
+                 record('h35, 0, 2, entry(255, 1, 6, 190), entry(127, 0, 7, 200)));
+  endfunction
+
+  // partners 7 tubes apart pair and 8 apart do not, in both directions, and the layer-7 hit
+  // pairs although it is out of reach of its own layer
+  function automatic void case_partner_reach();
+    fresh_start();
+    model.reg_write(MAX_DRIFT, 400);
+    model.reg_write(WINDOW, 5);
+    model.reg_write(BONUS, 100);
+    model.reg_write(OFFSET + 28, 120);
+    send_hits(hit(2, 8, 200, 'h36), hit(3, 15, 200, 'h36), hit(4, 8, 200, 'h36), hit(5, 16, 200, 'h36));
+    send_hits(hit(3, 16, 200, 'h36), hit(6, 12, 200, 'h36), hit(7, 12, 200, 'h36));
+    idle(2);
+    run_road(road('h36, 192, 0, windows(0, 0, 4, 7, 4, 0, 6, 6)));
+    check_record("partner within seven tubes",
+                 record('h36, 0, 6, entry(355, 3, 15, 200), entry(255, 3, 16, 200),
+                        entry(255, 5, 16, 200), entry(227, 2, 8, 200), entry(227, 6, 12, 200),
+                        entry(127, 4, 8, 200)));
   endfunction
 
   function automatic void case_lanes_and_registers();
@@ -456,7 +495,7 @@ module model_check_tb;
 
     case_expected_drift_saturation();
     case_negative_slope();
-    case_offset_and_distance();
+    case_offset_and_reach();
     case_ties();
     case_same_tube();
     case_slot_clear();
@@ -469,6 +508,8 @@ module model_check_tb;
     case_window_wrap();
     case_tag_wrap();
     case_bonus();
+    case_tubes_sixteen_apart();
+    case_partner_reach();
     case_lanes_and_registers();
     case_parameters_held();
 
