@@ -82,12 +82,16 @@ CHECK_STAGE ?= place
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
 	CHECK_DEF=$(BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# picture of a stage, from its DEF
+# pictures of a stage from its DEF: the units with the macros, and the routing
 IMAGE_STAGE ?= place
 image: $(BUILD)/$(IMAGE_STAGE)/$(DESIGN_NAME).png
-$(BUILD)/%/$(DESIGN_NAME).png: $(BUILD)/%/$(DESIGN_NAME).odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/image.tcl > $(BUILD)/$*/image.log 2>&1
+$(BUILD)/%/$(DESIGN_NAME).png: $(BUILD)/%/$(DESIGN_NAME).odb flow/image.tcl flow/image.py
+	IMAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def IMAGE_CELLS=$(BUILD)/$*/cells.tsv \
+	  IMAGE_ROUTED=$(abspath $(BUILD)/$*/$(DESIGN_NAME)-routed.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads 2 flow/image.tcl > $(BUILD)/$*/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
+	IMAGE_CELLS=$(BUILD)/$*/cells.tsv IMAGE_FILE=$@ klayout -zz -r flow/image.py >> $(BUILD)/$*/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
 
 versions:
 	@$(TOOL_VERSIONS_CMD)
