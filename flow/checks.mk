@@ -34,3 +34,9 @@ check-utilization: $(BUILD)/place/$(DESIGN_NAME).def
 BUMP_SHIFT = 0 0
 power-sources: $(FINAL).def
 	python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN_NAME).power.toml --shift $(BUMP_SHIFT)
+
+# worst path of each path group, setup at SS and hold at FF, from the whole sign-off's own reports
+.PHONY: path-report
+PATH_TIMING ?= build/signoff/$(DESIGN_NAME)/timing/func
+path-report:
+	@python3 scripts/report_worst_paths.py $(PATH_TIMING)

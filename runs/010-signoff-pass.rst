@@ -55,3 +55,56 @@ is over its limit, and the equivalence checker has not decided the routed netlis
 RTL. Both stand in ``signoff/pending``. The equivalence of the routed netlist rests meanwhile on
 the sign-off command's equiv check (routed against synthesized netlist) and its rtl check (45
 of 64,653 compare points by 20,000 random cycles, the rest proved).
+
+Worst paths
+-----------
+
+The worst path of each path group, read from the whole run's own timing reports (functional
+mode) on the layout of commit 70ff2f4 by ``make path-report``. Setup is taken at SS and hold at
+FF. The path delay group holds the two reset inputs, whose bound carries no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - path group
+     - slack (ps)
+     - startpoint
+     - unit
+     - endpoint
+     - unit
+   * - setup at SS
+     - clk_core
+     - +16.1
+     - ``lanes[2].u_lane.window[0]$_DFF_P_``
+     - lane 2
+     - ``lanes[2].u_lane.near_partner[2]$_DFF_P_``
+     - lane 2
+   * - setup at SS
+     - clk_ctrl
+     - +316.6
+     - ``scan_in[10]``
+     - port
+     - ``u_axi_slave.request_address[2]$_DFFE_PP_``
+     - AXI slave
+   * - recovery at SS
+     - path delay
+     - +736.1
+     - ``rst_n``
+     - port
+     - ``u_core_reset.stages[1]$_DFF_PN0_``
+     - core reset synchronizer
+   * - hold at FF
+     - clk_core
+     - +6.3
+     - ``u_regs.table_write_data[25]$_DFF_P_``
+     - registers
+     - ``lanes[9].u_lane.u_table.u_macro``
+     - lane 9 table
+   * - hold at FF
+     - clk_ctrl
+     - +12.8
+     - ``lanes[8].u_lane.u_buffer.road_b_intercept[13]$_DFFE_PP_``
+     - lane 8
+     - ``u_axi_slave.axi_rdata[16]$_DFFE_PP_``
+     - AXI slave
