@@ -168,8 +168,7 @@ show(text_layer, "#000000", "#000000")
 
 view.max_hier()
 area = pya.DBox(-4, -4, legend_x * layout.dbu + 72, die[3] * layout.dbu + 4)
-width = int(os.environ.get("IMAGE_WIDTH", "1200"))
-view.save_image_with_options(os.environ["IMAGE_FILE"], width, int(width * area.height() / area.width()),
+view.save_image_with_options(os.environ["IMAGE_FILE"], 1200, int(1200 * area.height() / area.width()),
                              0, 1, 0, area, False)
 
 counts = Counter(unit_of.get(name, OTHER[0]) for name in cells)
