@@ -54,6 +54,7 @@ module hsel #(
   logic                                   ctrl_rst_n_sync;
   logic                                   phase_q;
   logic                                   clk_ctrl;
+  logic                                   core_running;
 
   logic                                   road_ready_flop;
   logic                                   fit_valid_flop;
@@ -151,7 +152,16 @@ module hsel #(
     .gated_clk  (clk_ctrl)
   );
 
-  // ports that take or offer a transfer fall with the reset pin
+  // The slave's view of the core reset changes only at core edges that are not control edges
+  // (phase_q high), so the slave never samples it at an edge at which it changes. It needs no
+  // reset of its own, since it follows the core reset from the first such edge.
+  always_ff @(posedge clk) begin
+    if (phase_q) begin
+      core_running <= core_rst_n;
+    end
+  end
+
+  // ports that take or offer a transfer close with the synchronized reset
   assign road_ready = road_ready_flop & core_rst_n;
   assign fit_valid = fit_valid_flop & core_rst_n;
   assign axi_awready = slave_awready & ctrl_rst_n_sync;
@@ -331,7 +341,7 @@ module hsel #(
   hsel_axi_slave u_axi_slave (
     .clk               (clk_ctrl),
     .ctrl_rst_n        (ctrl_rst_n_sync),
-    .core_rst_n        (core_rst_n),
+    .core_running      (core_running),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (slave_awready),
     .axi_awaddr        (axi_awaddr),

@@ -1,7 +1,7 @@
 module hsel_axi_slave (
   input  logic        clk,
   input  logic        ctrl_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_running,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   input  logic [15:0] axi_awaddr,
@@ -29,14 +29,6 @@ module hsel_axi_slave (
   input  logic        response_error,
   input  logic [31:0] response_read_data
 );
-
-  // the core reset asserts at any time, so it is sampled into one flop before any decision
-  // uses it, and that flop has no reset because it is valid after the first control edge
-  logic core_running;
-
-  always_ff @(posedge clk) begin
-    core_running <= core_rst_n;
-  end
 
   // arbitration
   logic idle;

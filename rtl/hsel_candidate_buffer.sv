@@ -27,6 +27,7 @@ module hsel_candidate_buffer
   output logic signed [SLOPE_BITS-1:0]                select_slope,
   output logic [SEQ_BITS-1:0]                         select_sequence,
   output logic [3:0]                                  partner_valid,
+  output logic [3:0][TUBE_BITS-1:0]                   partner_tube,
   output logic [3:0][DRIFT_BITS-1:0]                  partner_drift
 );
 
@@ -134,8 +135,8 @@ module hsel_candidate_buffer
   end
 
   // word B follows word A, and word A of the next road comes no earlier than slot 30
-  assert property (@(posedge clk) disable iff (!core_rst_n) write_b |-> waiting);
-  assert property (@(posedge clk) disable iff (!core_rst_n) write_a |-> !waiting && (!selecting || slot >= 5'd30));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) write_b |-> waiting);
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) write_a |-> !waiting && (!selecting || slot >= 5'd30));
 
   assign occupied = waiting | selecting;
   assign slot_layer = slot[4:2];
@@ -179,6 +180,10 @@ module hsel_candidate_buffer
 
   always_ff @(posedge clk) begin
     if (selecting && slot[1:0] == 2'd0) begin
+      partner_tube[0] <= word_a_tube[partner_layer][0];
+      partner_tube[1] <= word_a_tube[partner_layer][1];
+      partner_tube[2] <= word_b_tube[partner_layer][0];
+      partner_tube[3] <= word_b_tube[partner_layer][1];
       partner_drift[0] <= word_a_drift[partner_layer][0];
       partner_drift[1] <= word_a_drift[partner_layer][1];
       partner_drift[2] <= word_b_drift[partner_layer][0];

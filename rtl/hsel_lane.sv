@@ -35,6 +35,8 @@ module hsel_lane
   localparam int REFERENCE_BITS = TUBE_BITS + 6;
   localparam int DIFFERENCE_BITS = POSITION_BITS + 1;
   localparam int PARTNER_SUM_BITS = DRIFT_BITS + 2;
+  localparam int TUBE_DIFFERENCE_BITS = TUBE_BITS + 1;
+  localparam int PARTNER_REACH = 7;
   localparam int RESIDUAL_FULL_BITS = EXPECTED_BITS + 1;
 
   typedef struct packed {
@@ -65,6 +67,7 @@ module hsel_lane
   logic [Z_BITS-1:0]                          select_z;
   logic signed [OFFSET_BITS-1:0]              select_offset;
   logic [3:0]                                 partner_valid;
+  logic [3:0][TUBE_BITS-1:0]                  partner_tube;
   logic [3:0][DRIFT_BITS-1:0]                 partner_drift;
   logic [SPEED_BITS-1:0]                      speed;
   logic [DRIFT_BITS-1:0]                      max_drift;
@@ -75,6 +78,7 @@ module hsel_lane
   logic [7:2]                                 near_partner;
 
   logic signed [3:0][PARTNER_SUM_BITS-1:0]    partner_excess;
+  logic signed [3:0][TUBE_DIFFERENCE_BITS-1:0] partner_offset;
   logic [3:0]                                 partner_within;
   logic signed [REFERENCE_BITS-1:0]           reference_2;
   logic signed [REFERENCE_BITS-1:0]           reference_3;
@@ -82,6 +86,7 @@ module hsel_lane
   logic signed [DIFFERENCE_BITS-1:0]          difference_above;
   logic signed [DIFFERENCE_BITS-1:0]          difference_below;
   logic [DIFFERENCE_BITS-1:0]                 magnitude;
+  logic                                       within_reach;
   logic [DISTANCE_BITS-1:0]                   distance_4;
   logic [EXPECTED_BITS-1:0]                   expected_6;
   logic signed [RESIDUAL_FULL_BITS-1:0]       residual_full;
@@ -147,6 +152,7 @@ module hsel_lane
     .select_slope       (select_slope),
     .select_sequence    (select_fields.road_sequence),
     .partner_valid      (partner_valid),
+    .partner_tube       (partner_tube),
     .partner_drift      (partner_drift)
   );
 
@@ -174,6 +180,7 @@ module hsel_lane
       for (int k = 3; k <= SCORE_STAGE; k++) begin
         control[k] <= control[k-1];
       end
+      control[4].valid <= control[3].valid & within_reach;
     end
   end
 
@@ -185,10 +192,17 @@ module hsel_lane
   end
 
   // partner window check
+  // Tubes 16 apart share a bucket, so a partner more than seven tubes away is one of those and
+  // does not count.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       partner_excess[i] = PARTNER_SUM_BITS'(select_fields.drift) + PARTNER_SUM_BITS'(partner_drift[i]) - PARTNER_SUM_BITS'(max_drift);
-      partner_within[i] = partner_valid[i] & ($signed(partner_excess[i]) <= $signed(PARTNER_SUM_BITS'(window))) & ($signed(partner_excess[i]) >= -$signed(PARTNER_SUM_BITS'(window)));
+      partner_offset[i] = TUBE_DIFFERENCE_BITS'(select_fields.tube) - TUBE_DIFFERENCE_BITS'(partner_tube[i]);
+      partner_within[i] = partner_valid[i]
+                        & ($signed(partner_excess[i]) <= $signed(PARTNER_SUM_BITS'(window)))
+                        & ($signed(partner_excess[i]) >= -$signed(PARTNER_SUM_BITS'(window)))
+                        & ($signed(partner_offset[i]) <= $signed(TUBE_DIFFERENCE_BITS'(PARTNER_REACH)))
+                        & ($signed(partner_offset[i]) >= -$signed(TUBE_DIFFERENCE_BITS'(PARTNER_REACH)));
     end
   end
 
@@ -219,12 +233,11 @@ module hsel_lane
   assign difference_below = DIFFERENCE_BITS'(reference_3) - DIFFERENCE_BITS'(position_3);
   assign magnitude = difference_above[DIFFERENCE_BITS-1] ? difference_below : difference_above;
 
+  // a hit eight tubes or more from the road leaves the list alone, like an invalid slot
+  assign within_reach = magnitude[DIFFERENCE_BITS-1:DISTANCE_BITS] == '0;
+
   always_ff @(posedge gated_clk) begin
-    if (magnitude > DIFFERENCE_BITS'(255)) begin
-      distance_4 <= '1;
-    end else begin
-      distance_4 <= magnitude[DISTANCE_BITS-1:0];
-    end
+    distance_4 <= magnitude[DISTANCE_BITS-1:0];
   end
 
   // expected drift time
@@ -259,7 +272,7 @@ module hsel_lane
   // The port is shared with control accesses, which only come while the lane is idle.
   assign lookup = control[7].valid;
 
-  assert property (@(posedge gated_clk) disable iff (!core_rst_n) table_enable |-> !busy);
+  assert property (@(posedge gated_clk) disable iff (core_rst_n !== 1'b1) table_enable |-> !busy);
 
   hsel_table_ram u_table (
     .clk         (gated_clk),

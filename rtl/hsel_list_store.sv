@@ -196,16 +196,18 @@ module hsel_list_store
   end
 
   // checks
+  // The reset synchronizer has no reset and is unknown for its first two edges in simulation, so
+  // the checks wait until the synchronized reset is known to be high.
   property skid_never_overflows;
-    @(posedge clk) disable iff (!core_rst_n) !(read_pending & skid_valid & !output_free);
+    @(posedge clk) disable iff (core_rst_n !== 1'b1) !(read_pending & skid_valid & !output_free);
   endproperty
 
   property one_list_at_a_time;
-    @(posedge clk) disable iff (!core_rst_n) (list_done & (list_done - 1'b1)) == '0;
+    @(posedge clk) disable iff (core_rst_n !== 1'b1) (list_done & (list_done - 1'b1)) == '0;
   endproperty
 
   property outstanding_in_range;
-    @(posedge clk) disable iff (!core_rst_n) !(road_accepted & !sent & (outstanding == 9'd256));
+    @(posedge clk) disable iff (core_rst_n !== 1'b1) !(road_accepted & !sent & (outstanding == 9'd256));
   endproperty
 
   assert property (skid_never_overflows);

@@ -22,7 +22,7 @@ package hsel_pkg;
   localparam int Z_BITS = 10;
   localparam int OFFSET_BITS = 8;
   localparam int SPEED_BITS = 10;
-  localparam int DISTANCE_BITS = 8;
+  localparam int DISTANCE_BITS = 7;
   localparam int EXPECTED_BITS = 11;
   localparam int RESIDUAL_BITS = 8;
   localparam int BIN_BITS = 7;

@@ -8,18 +8,14 @@ module hsel_reset_sync (
   logic [1:0] stages;
   logic test_mode_n;
 
-  // assert at once, release on this clock
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in) begin
-      stages <= 2'b00;
-    end else begin
-      stages <= {stages[0], 1'b1};
-    end
+  // the pin is sampled like any asynchronous input, so it asserts and releases on this clock
+  always_ff @(posedge clk) begin
+    stages <= {stages[0], reset_n_in};
   end
 
-  // Scan flops have no asynchronous reset, so test mode takes the pin directly. The bypass is
-  // built from kit cells so that synthesis cannot add a consensus term that keeps the raw pin
-  // on the output when test_mode is held low.
+  // The synchronizer flops stay off the scan chains, so test mode takes the pin directly. The
+  // bypass is built from kit cells so that synthesis cannot add a consensus term that keeps the
+  // raw pin on the output when test_mode is held low.
   INVx1_ASAP7_75t_R u_test_invert (
     .A(test_mode),
     .Y(test_mode_n)
