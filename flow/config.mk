@@ -4,9 +4,12 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export MACRO_NAMES = fakeregfile_128x64 fakeram7_256x32 fakeram_256x128
 
 # floorplan
+# The outline is frozen: 4,263 sites by 569 rows inside a 1.08 um margin. The
+# utilization and aspect that it was sized for stay for the checks.
+export DIE_AREA = 0 0 232.362 155.79
+export CORE_AREA = 1.08 1.08 231.282 154.71
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.16
 export WEST_STRIP = 16.2
 export BUFFER_CHANNEL = 30.24

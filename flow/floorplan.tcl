@@ -6,45 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
-# area with every flop as its scan twin
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set twin [scan_twin $master]
-  if {$twin ne ""} {
-    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
-
-# outline at the starting utilization, 3:2, on whole rows and sites
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite asap7sc7p5t]
-  if {$site ne "NULL"} break
-}
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set sites [expr {int(ceil(sqrt($core_area * $aspect) / $site_width))}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set margin $::env(CORE_MARGIN)
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $platform/openRoad/make_tracks.tcl
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 # core box
 set core_box [$block getCoreArea]
@@ -52,6 +15,10 @@ set core_left [microns [$core_box xMin]]
 set core_bottom [microns [$core_box yMin]]
 set core_right [microns [$core_box xMax]]
 set core_top [microns [$core_box yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height \
+  [microns [[$block getDieArea] dx]] [microns [[$block getDieArea] dy]]]
 
 # macros by kind, in index order
 proc instances_of {master_name} {

@@ -1,7 +1,8 @@
 # The kit's SDFH flops have QN only and no asynchronous reset, so each plain
 # DFFHQN becomes the SDFH of its drive and threshold, and the chains invert at
-# every stage. The reset synchronizers keep their asynchronous flops.
-set synchronizer_pattern *reset*
+# every stage. The reset synchronizers stay off the chains, so that no chain
+# ends on a synchronizer's first stage and test mode takes the pins directly.
+set synchronizer_pattern u_*_reset.stages*
 
 proc scan_twin {master} {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
@@ -59,7 +60,7 @@ proc scan_swap {} {
       continue
     }
     set twin [scan_twin $master]
-    if {$twin eq ""} {
+    if {$twin eq "" || [string match $::synchronizer_pattern [$inst getName]]} {
       lappend unscanned "[$inst getName] ([$master getName])"
       continue
     }

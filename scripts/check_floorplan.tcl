@@ -40,6 +40,34 @@ set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_h
 verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1 && $utilization <= 75}] \
   [format "utilization %.1f%% (start %s%%, at most 75%% placed)" $utilization $::env(CORE_UTILIZATION)]
 
+# starting utilization, from the floorplan of the same build
+set start_def [file join [file dirname [file dirname $::env(CHECK_DEF)]] floorplan [file tail $::env(CHECK_DEF)]]
+set def [open $start_def]
+set in_components 0
+set start_count 0
+set start_area 0.0
+while {[gets $def line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "$start_def: unknown cell $master_name"
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} continue
+    incr start_count
+    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+close $def
+if {$start_count == 0} {
+  error "$start_def: no cells read"
+}
+puts [format "starting utilization %.2f%%: %d cells and macros, %.0f um2 in a core of %.0f um2" \
+  [expr {100 * $start_area / ($core_width * $core_height)}] $start_count $start_area [expr {$core_width * $core_height}]]
+
 # side of an instance that its signal pins are on
 proc pin_side {inst} {
   set box [$inst getBBox]
@@ -218,7 +246,7 @@ verdict [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9
   "supply straps on [lsort [dict keys $supply_layers]]"
 
 # Scan chains are traced from each scan_in to its scan_out, through the
-# buffers and inverter pairs that repair puts on the way.
+# buffers and inverters, clock inverters among them, that repair puts on the way.
 proc successor {net} {
   set level [list $net]
   for {set depth 0} {$depth < 24 && [llength $level]} {incr depth} {
@@ -240,7 +268,7 @@ proc successor {net} {
     foreach net $level {
       foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master]} continue
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]
