@@ -139,13 +139,18 @@ module hsel_tb;
   localparam int TABLE_BIN = 1;
   localparam int TABLE_RANDOM = 2;
 
-  // reset state
+  // reset state, as each two-flop synchronizer sees its pin
   bit core_in_reset = 1'b1;
   bit ctrl_in_reset = 1'b1;
-  longint core_release_edge = -1;
-  int ctrl_release_edges = -1;
+  bit core_pin_sampled = 1'b0;
+  bit ctrl_pin_sampled = 1'b0;
   longint core_reset_edge = -1;
   longint ctrl_reset_edge = -1;
+  longint core_release_edge = -1;
+  longint ctrl_release_edge = -1;
+  bit [1:0] core_valid_at_reset = '0;
+  bit [4:0] ctrl_flags_now = '0;
+  bit [4:0] ctrl_flags_at_reset = '0;
   int unsigned ctrl_epoch = 0;
 
   // road bookkeeping
@@ -191,10 +196,6 @@ module hsel_tb;
   longint aw_wait_since = -1;
   longint ar_wait_since = -1;
   int ready_percent = 100;
-  bit [4:0] odd_flags = '0;
-  logic [1:0] odd_bresp = '0;
-  logic [1:0] odd_rresp = '0;
-  logic [31:0] odd_rdata = '0;
   bit [72:0] odd_inputs = '0;
   longint odd_edge = -1;
 
@@ -414,7 +415,7 @@ module hsel_tb;
       fail($sformatf("road_ready %b fit_valid %b while the core is in reset", road_ready, fit_valid));
 
     // fitter port
-    if (fit_stalled && rst_n === 1'b1 && core_reset_edge != e - 1) begin
+    if (fit_stalled && !core_in_reset && core_reset_edge != e - 1) begin
       if (fit_valid !== 1'b1 || fit_data !== fit_stalled_data || fit_last !== fit_stalled_last)
         fail("fitter output changed while fit_ready was low");
     end
@@ -496,28 +497,19 @@ module hsel_tb;
     inputs = {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready, axi_arvalid, axi_araddr,
               axi_rready};
 
-    if (bench_started && (ctrl_in_reset || ctrl_rst_n !== 1'b1) && flags != 5'd0)
+    if (bench_started && ctrl_in_reset && flags != 5'd0)
       fail($sformatf("control outputs ready/valid %b during the control reset", flags));
+    ctrl_flags_now = flags;
 
     if (!control_edge) begin
-      odd_flags = flags;
-      odd_bresp = axi_bresp;
-      odd_rresp = axi_rresp;
-      odd_rdata = axi_rdata;
       odd_inputs = inputs;
       odd_edge = e;
       return;
     end
 
-    // the processor sees the slave only here, so nothing may move between its edges
-    if (bench_started && odd_edge == e - 1 && ctrl_reset_edge != e - 1 && ctrl_reset_edge != e - 2) begin
-      if (flags != odd_flags || (flags[1] && axi_bresp !== odd_bresp) ||
-          (flags[0] && (axi_rresp !== odd_rresp || axi_rdata !== odd_rdata)))
-        fail($sformatf("control outputs changed between core edges %0d and %0d, off the processor control edges (ready/valid %b then %b)",
-                       e - 1, e, odd_flags, flags));
-      if (inputs != odd_inputs)
-        fail("bench drove a control input off a processor control edge");
-    end
+    // the processor drives the slave only at its edges
+    if (bench_started && odd_edge == e - 1 && inputs != odd_inputs)
+      fail("bench drove a control input off a processor control edge");
 
     if (!bench_started || ctrl_in_reset)
       return;
@@ -605,13 +597,32 @@ module hsel_tb;
       outstanding_previous = roads_accepted_count - lists_sent_count;
     end
 
-    // reset releases as the synchronizers see them
-    if (core_in_reset && rst_n === 1'b1 && core_release_edge >= 0 && e >= core_release_edge + 1)
-      core_in_reset = 1'b0;
-    if (ctrl_in_reset && ctrl_rst_n === 1'b1 && control_edge) begin
-      ctrl_release_edges++;
-      if (ctrl_release_edges >= 2)
-        ctrl_in_reset = 1'b0;
+    // The first flop samples the pin at every edge of its clock and the second one follows it,
+    // so transfers at the edge after the pin is sampled low still complete and are then flushed.
+    if (core_in_reset == core_pin_sampled) begin
+      core_in_reset = !core_pin_sampled;
+      if (core_in_reset) begin
+        core_reset_edge = e;
+        core_valid_at_reset = {road_ready === 1'b1, fit_valid === 1'b1};
+        note_core_reset();
+      end else begin
+        core_release_edge = e;
+      end
+    end
+    core_pin_sampled = (rst_n === 1'b1);
+
+    if (control_edge) begin
+      if (ctrl_in_reset == ctrl_pin_sampled) begin
+        ctrl_in_reset = !ctrl_pin_sampled;
+        if (ctrl_in_reset) begin
+          ctrl_reset_edge = e;
+          ctrl_flags_at_reset = ctrl_flags_now;
+          note_ctrl_reset();
+        end else begin
+          ctrl_release_edge = e;
+        end
+      end
+      ctrl_pin_sampled = (ctrl_rst_n === 1'b1);
     end
   endfunction
 
@@ -996,9 +1007,14 @@ module hsel_tb;
       axi_awvalid = 1'b1;
       axi_wvalid = 1'b1;
       start = edge_count;
+      // a handshake at the edge that closes the slave for a control reset still counts
       while (!accepted) begin
         next_control();
-        if (epoch != ctrl_epoch || edge_count - start > 4000) begin
+        if (aw_fire_edge == edge_count) begin
+          accepted = 1'b1;
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+        end else if (epoch != ctrl_epoch || edge_count - start > 4000) begin
           if (epoch == ctrl_epoch)
             fail($sformatf("write to %h not accepted", address));
           axi_awvalid = 1'b0;
@@ -1006,15 +1022,12 @@ module hsel_tb;
           aborted = 1'b1;
           return;
         end
-        if (aw_fire_edge == edge_count) begin
-          accepted = 1'b1;
-          axi_awvalid = 1'b0;
-          axi_wvalid = 1'b0;
-        end
       end
       forever begin
         axi_bready = int'($urandom_range(99)) < ready_percent;
         next_control();
+        if (b_fire_edge == edge_count)
+          break;
         if (epoch != ctrl_epoch || edge_count - start > 4000) begin
           if (epoch == ctrl_epoch)
             fail($sformatf("write to %h not answered", address));
@@ -1022,8 +1035,6 @@ module hsel_tb;
           aborted = 1'b1;
           return;
         end
-        if (b_fire_edge == edge_count)
-          break;
       end
       axi_bready = 1'b0;
       response = b_fire_resp;
@@ -1046,21 +1057,22 @@ module hsel_tb;
       start = edge_count;
       while (!accepted) begin
         next_control();
-        if (epoch != ctrl_epoch || edge_count - start > 4000) begin
+        if (ar_fire_edge == edge_count) begin
+          accepted = 1'b1;
+          axi_arvalid = 1'b0;
+        end else if (epoch != ctrl_epoch || edge_count - start > 4000) begin
           if (epoch == ctrl_epoch)
             fail($sformatf("read of %h not accepted", address));
           axi_arvalid = 1'b0;
           aborted = 1'b1;
           return;
         end
-        if (ar_fire_edge == edge_count) begin
-          accepted = 1'b1;
-          axi_arvalid = 1'b0;
-        end
       end
       forever begin
         axi_rready = int'($urandom_range(99)) < ready_percent;
         next_control();
+        if (r_fire_edge == edge_count)
+          break;
         if (epoch != ctrl_epoch || edge_count - start > 4000) begin
           if (epoch == ctrl_epoch)
             fail($sformatf("read of %h not answered", address));
@@ -1068,8 +1080,6 @@ module hsel_tb;
           aborted = 1'b1;
           return;
         end
-        if (r_fire_edge == edge_count)
-          break;
       end
       axi_rready = 1'b0;
       response = r_fire_resp;
@@ -1178,41 +1188,41 @@ module hsel_tb;
     endtask
 
     // resets, asserted and released between edges
+
+    // the pin falls at a time counted from the core edge that lies some edges after the latest one
+    task automatic drop_reset_pin(input bit core, input int ahead, input real offset);
+      realtime target;
+      target = edge_time + real'(ahead) * 8.0 * step + offset;
+      if (target > $realtime)
+        #(target - $realtime);
+      if (core)
+        rst_n = 1'b0;
+      else
+        ctrl_rst_n = 1'b0;
+      if (core)
+        note($sformatf("rst_n falls %.3f ns after the edge", $realtime - edge_time));
+      else
+        note($sformatf("ctrl_rst_n falls %.3f ns after the edge", $realtime - edge_time));
+    endtask
+
     task automatic assert_core_reset();
       #(2 * step);
       rst_n = 1'b0;
-      core_reset_edge = edge_count;
-      core_in_reset = 1'b1;
-      core_release_edge = -1;
-      note_core_reset();
-      #(0.001);
-      if (road_ready !== 1'b0 || fit_valid !== 1'b0)
-        fail($sformatf("road_ready %b fit_valid %b just after rst_n fell", road_ready, fit_valid));
     endtask
 
     task automatic release_core_reset();
       #(2 * step);
       rst_n = 1'b1;
-      core_release_edge = edge_count + 1;
     endtask
 
     task automatic assert_ctrl_reset();
       #(2 * step);
       ctrl_rst_n = 1'b0;
-      ctrl_reset_edge = edge_count;
-      ctrl_in_reset = 1'b1;
-      ctrl_release_edges = -1;
-      note_ctrl_reset();
-      #(0.001);
-      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
-          axi_rvalid !== 1'b0)
-        fail("control ready/valid outputs not low just after ctrl_rst_n fell");
     endtask
 
     task automatic release_ctrl_reset();
       #(2 * step);
       ctrl_rst_n = 1'b1;
-      ctrl_release_edges = 0;
     endtask
 
     task automatic wait_core_out_of_reset();
@@ -1390,6 +1400,19 @@ module hsel_tb;
       end
     endtask
 
+    // the whole list but its sequence number
+    task automatic expect_list(input string what, input bit [255:0] record, input int tag, input bit [29:0] entries [$]);
+      bit [255:0] expected;
+      expected = '0;
+      expected[255:248] = 8'(tag);
+      expected[247:244] = 4'(entries.size());
+      expected[243:240] = record[243:240];
+      foreach (entries[k])
+        expected[239 - 30 * k -: 30] = entries[k];
+      if (record !== expected)
+        fail($sformatf("%s: %s", what, record_difference(expected, record)));
+    endtask
+
     task automatic expect_score(input string what, input bit [255:0] record, input int layer, input int tube,
                                 input int drift, input int score);
       int found;
@@ -1490,48 +1513,108 @@ module hsel_tb;
       finish_traffic();
     endtask
 
-    // an access kept in the core while a reset asserts, with a second one waiting behind it
-    task automatic access_in_flight(input bit first_is_read, input logic [15:0] first_address,
-                                    input logic [15:0] second_address, output logic [1:0] first_response,
-                                    output bit first_aborted, output logic [1:0] second_response,
-                                    output bit second_aborted, input bit core);
-      logic [31:0] first_data;
-      logic [31:0] second_data;
+    // The first reset flop samples rst_n at edge e and the synchronized reset is low from just
+    // after e+1, so the core registers are reset from e+2 on. For a read taken at control edge E
+    // whose answer the slave takes from the core at control edge A, the answer is taken normally
+    // when e >= A-1, and is lost to the core reset when e <= A-3, which ends the read with SLVERR.
+    // A write offered behind the read is taken deep in the reset and is answered with SLVERR.
+    task automatic core_reset_under_read(input string what, input logic [15:0] address, input int ahead,
+                                         input real offset, input logic [1:0] expected_response,
+                                         input logic [31:0] expected_data);
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [1:0] behind_response;
+      bit aborted;
+      bit behind_aborted;
       longint issued;
+      longint read_edge;
+      longint behind_edge;
+
+      ready_percent = 100;
+      to_control();
       issued = edge_count;
       fork
+        axi_read(address, data, response, aborted);
         begin
-          if (first_is_read)
-            axi_read(first_address, first_data, first_response, first_aborted);
-          else
-            axi_write(first_address, 32'h1, 4'hF, first_response, first_aborted);
+          wait (ar_fire_edge > issued);
+          read_edge = ar_fire_edge;
+          drop_reset_pin(1'b1, ahead, offset);
         end
         begin
-          if (first_is_read)
-            wait (ar_fire_edge > issued);
-          else
-            wait (aw_fire_edge > issued);
+          wait (ar_fire_edge > issued);
           #(step);
-          if (first_is_read)
-            axi_write(second_address, 32'h0000_0155, 4'hF, second_response, second_aborted);
-          else
-            axi_read(second_address, second_data, second_response, second_aborted);
-        end
-        begin
-          if (first_is_read)
-            wait (ar_fire_edge > issued);
-          else
-            wait (aw_fire_edge > issued);
-          #(step);
-          if (core) begin
-            road_queue.push_back(generate_road());
-            note($sformatf("core reset with road_ready %b fit_valid %b", road_ready, fit_valid));
-            assert_core_reset();
-          end else begin
-            assert_ctrl_reset();
-          end
+          axi_write(REG_BONUS, 32'h0000_0077, 4'hF, behind_response, behind_aborted);
+          behind_edge = aw_fire_edge;
         end
       join
+      note($sformatf("%s: read taken at edge %0d, rst_n sampled low at %0d, core reset from %0d", what, read_edge,
+                     core_reset_edge - 1, core_reset_edge + 1));
+      if (core_reset_edge != read_edge + ahead + (offset > 0.0 ? 2 : 1))
+        fail($sformatf("%s: synchronized core reset after edge %0d, expected after %0d", what, core_reset_edge,
+                       read_edge + ahead + (offset > 0.0 ? 2 : 1)));
+      if (aborted || response !== expected_response || data !== expected_data)
+        fail($sformatf("%s: read of %h in the core at the core reset answered %b with %h, expected %b with %h", what,
+                       address, response, data, expected_response, expected_data));
+      if (behind_edge < core_reset_edge + 3)
+        fail($sformatf("%s: write behind the read taken at edge %0d, too close to the core reset", what,
+                       behind_edge));
+      else if (behind_aborted || behind_response !== RESP_SLVERR)
+        fail($sformatf("%s: write taken at edge %0d in the core reset answered %b", what, behind_edge,
+                       behind_response));
+    endtask
+
+    task automatic wait_edge(input longint edge_number);
+      while (edge_count < edge_number)
+        next_cycle();
+    endtask
+
+    // A read of LANES is raised at a control edge after an idle slave has taken one in the reset,
+    // so its handshake edge E is known. rst_n rises so that the core leaves reset at R = E-3, and
+    // the read reaches the core, or at R = E-1, and the slave, which sees the core in reset at
+    // E-1, answers SLVERR.
+    task automatic read_at_core_release(input bit pin_first);
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [1:0] expected_response;
+      logic [31:0] expected_data;
+      bit aborted;
+      longint start;
+      longint latency;
+      longint planned;
+      longint rise_edge;
+
+      ready_percent = 100;
+      wait_cycles(8);
+      to_control();
+      start = edge_count;
+      axi_read(REG_LANES, data, response, aborted);
+      if (aborted || response !== RESP_SLVERR)
+        fail($sformatf("read of LANES in the core reset answered %b", response));
+      latency = ar_fire_edge - start;
+      wait_cycles(8);
+      to_control();
+      planned = edge_count + 4 + latency;
+      rise_edge = planned - (pin_first ? 5 : 3);
+      fork
+        begin
+          wait_edge(planned - latency);
+          axi_read(REG_LANES, data, response, aborted);
+        end
+        begin
+          wait_edge(rise_edge);
+          rst_n = 1'b1;
+        end
+      join
+      expected_response = pin_first ? RESP_OKAY : RESP_SLVERR;
+      expected_data = pin_first ? 32'(lanes) : 32'd0;
+      note($sformatf("read of LANES taken at edge %0d, core reset released after edge %0d", ar_fire_edge,
+                     core_release_edge));
+      if (ar_fire_edge != planned || core_release_edge != planned - (pin_first ? 3 : 1))
+        fail($sformatf("read of LANES taken at edge %0d and core released after %0d, planned %0d and %0d",
+                       ar_fire_edge, core_release_edge, planned, planned - (pin_first ? 3 : 1)));
+      if (aborted || response !== expected_response || data !== expected_data)
+        fail($sformatf("read of LANES taken %0d core edges after the core reset ends answered %b with %h, expected %b with %h",
+                       ar_fire_edge - core_release_edge, response, data, expected_response, expected_data));
     endtask
 
     // waits until the last LANES roads have all landed in their lanes, so every lane holds one
@@ -1562,16 +1645,19 @@ module hsel_tb;
       set_enable(1'b1);
     endtask
 
-    // core reset alone in mid-traffic
+    task automatic resume_after_core_reset(input int crossing);
+      next_crossing = crossing;
+      program_workload_parameters();
+      set_enable(1'b1);
+      roads_auto = 1'b1;
+      fit_hold = 1'b0;
+    endtask
+
+    // core reset alone in mid-traffic, with roads queued, hits arriving and the fitter held back
     task automatic test_core_reset();
-      logic [1:0] first_response;
-      logic [1:0] second_response;
-      bit first_aborted;
-      bit second_aborted;
       logic [31:0] data;
       int first_index;
       bit seen;
-      bit [255:0] record;
 
       bring_up();
       program_workload_parameters();
@@ -1579,35 +1665,27 @@ module hsel_tb;
       set_enable(1'b1);
       hits_auto = 1'b1;
       roads_auto = 1'b1;
+      road_gap_percent = 20;
+      fit_ready_percent = 50;
       wait_cycles(150);
 
-      // records held at the fitter port, road port idle and ready
+      // Register read in the core with records held at the fitter port. rst_n is sampled low at
+      // E+1, just before the slave takes the answer at E+2, so MAX_DRIFT (800) comes back.
       fit_hold = 1'b1;
-      wait_cycles(60);
-      roads_auto = 1'b0;
-      while (road_queue.size() > 0 || road_valid)
-        next_cycle();
-      wait_road_ready();
+      wait_cycles(30);
       if (fit_valid !== 1'b1)
-        note("no record waiting at the fitter port");
-
-      // register read in the core, table write waiting
-      access_in_flight(1'b1, REG_ROADS_ACCEPTED, TABLE_BASE + 16'h0400 + 16'h001C, first_response, first_aborted,
-                       second_response, second_aborted, 1'b1);
-      if (first_aborted || first_response !== RESP_SLVERR)
-        fail($sformatf("register read in flight at core reset answered %b", first_response));
-      if (second_aborted || second_response !== RESP_SLVERR)
-        fail($sformatf("table write waiting at core reset answered %b", second_response));
+        fail("no record waiting at the fitter port before the core reset");
+      core_reset_under_read("register read", REG_MAX_DRIFT, 1, -0.3, RESP_OKAY, 32'd800);
+      if (core_valid_at_reset[0] !== 1'b1)
+        fail("fit_valid fell before the synchronized core reset");
       do_read(REG_ENABLE, data);
       do_write(REG_MAX_DRIFT, 32'h155);
-      do_read(REG_LANES, data);
-      wait_cycles(2);
-      release_core_reset();
+      read_at_core_release(1'b0);
+      wait_core_out_of_reset();
 
-      // the front end goes on far from tag zero
+      // registers back at reset values, and the front end goes on far from tag zero
       next_crossing = 140;
       fit_hold = 1'b0;
-      wait_core_out_of_reset();
       to_control();
       do_read(REG_MAX_DRIFT, data);
       do_read(REG_LANE_MASK, data);
@@ -1622,13 +1700,11 @@ module hsel_tb;
         do_read(REG_Z_BASE + 16'(4 * l), data);
         do_read(REG_OFFSET_BASE + 16'(4 * l), data);
       end
-      program_workload_parameters();
       first_index = road_index_next;
-      set_enable(1'b1);
-      roads_auto = 1'b1;
+      resume_after_core_reset(140);
+      fit_ready_percent = 50;
       wait_cycles(200);
       check_counters();
-
       seen = 1'b0;
       for (int i = first_index; i < road_index_next; i++)
         if (record_of.exists(i) && record_count(record_of[i]) > 0 && int'(record_of[i][255:248]) >= 140)
@@ -1636,33 +1712,39 @@ module hsel_tb;
       if (!seen)
         fail("no hit of the crossings from 140 on appears in a list after the core reset");
 
-      // second reset: disabled and idle, so the table read in flight would have passed
+      // Table read in the core while disabled and idle, roads waiting and the fitter draining. The
+      // core answers a table read at E+4. rst_n falls just after E, so the core registers are reset
+      // from E+3, the answer is lost and the read ends with SLVERR and data 0.
       fit_hold = 1'b1;
       wait_cycles(40);
-      roads_auto = 1'b0;
-      while (road_queue.size() > 0 || road_valid)
-        next_cycle();
       disable_and_settle();
-      access_in_flight(1'b1, TABLE_BASE + 16'h0024, REG_BONUS, first_response, first_aborted, second_response,
-                       second_aborted, 1'b1);
-      if (first_aborted || first_response !== RESP_SLVERR)
-        fail($sformatf("table read in flight at core reset answered %b", first_response));
-      if (second_aborted || second_response !== RESP_SLVERR)
-        fail($sformatf("register write waiting at core reset answered %b", second_response));
-      wait_cycles(4);
-      release_core_reset();
+      fit_hold = 1'b0;
+      core_reset_under_read("table read", TABLE_BASE + 16'h0C00 + 16'h00A0, 0, 0.01, RESP_SLVERR, 32'd0);
+      do_read(REG_ENABLE, data);
+      read_at_core_release(1'b1);
       wait_core_out_of_reset();
       to_control();
       do_write(REG_Z_BASE + 16'h000C, 32'h0000_0123);
       do_read(REG_Z_BASE + 16'h000C, data);
-      next_crossing = 7;
-      fit_hold = 1'b0;
-      program_workload_parameters();
-      set_enable(1'b1);
-      roads_auto = 1'b1;
+      resume_after_core_reset(7);
       wait_cycles(150);
 
-      // third reset with a road in every lane, then traffic again
+      // The same table read with rst_n falling 0.3 ns before E+4, at which the slave takes the
+      // answer, so the word written by the broadcast load comes back.
+      fit_hold = 1'b1;
+      wait_cycles(40);
+      disable_and_settle();
+      fit_hold = 1'b0;
+      core_reset_under_read("table read answered", TABLE_BASE + 16'h0C00 + 16'h00A0, 4, -0.3, RESP_OKAY,
+                            table_word(TABLE_PEAKED, -1, 40));
+      wait_cycles(4);
+      release_core_reset();
+      wait_core_out_of_reset();
+      to_control();
+      resume_after_core_reset(60);
+      wait_cycles(150);
+
+      // a road in every lane, rst_n falling mid-cycle
       reset_with_lanes_full();
       wait_cycles(150);
       finish_traffic();
@@ -1671,30 +1753,141 @@ module hsel_tb;
     endtask
 
     // control reset alone in mid-traffic
-    task automatic control_reset_round(input bit first_is_read, input logic [15:0] first_address,
-                                       input logic [15:0] second_address, input logic [15:0] check_address);
-      logic [1:0] first_response;
-      logic [1:0] second_response;
-      bit first_aborted;
-      bit second_aborted;
-      logic [31:0] data;
 
-      access_in_flight(first_is_read, first_address, second_address, first_response, first_aborted,
-                       second_response, second_aborted, 1'b0);
-      if (!first_aborted)
-        fail($sformatf("access in flight at control reset answered %b", first_response));
-      if (!second_aborted)
-        fail($sformatf("access waiting at control reset answered %b", second_response));
+    task automatic end_ctrl_reset();
       wait_cycles(12);
       to_control();
       release_ctrl_reset();
       wait_ctrl_out_of_reset();
       if (!at_control_point())
         fail("control reset released off a control edge");
-      if (check_address == REG_ROADS_ACCEPTED)
-        check_counter(check_address);
-      else
-        do_read(check_address, data);
+      ready_percent = 100;
+    endtask
+
+    function automatic void roads_in_core(string what);
+      if (last_accept_edge < edge_count - 40)
+        fail($sformatf("%s: no road in flight in the core at the control reset", what));
+    endfunction
+
+    // a read with ctrl_rst_n falling some edges after the slave takes it, roads in flight
+    task automatic read_under_ctrl_reset(input string what, input logic [15:0] address, input int percent,
+                                         input int ahead, input real offset, output logic [31:0] data,
+                                         output logic [1:0] response, output bit aborted);
+      longint issued;
+
+      ready_percent = percent;
+      to_control();
+      issued = edge_count;
+      fork
+        axi_read(address, data, response, aborted);
+        begin
+          wait (ar_fire_edge > issued);
+          drop_reset_pin(1'b0, ahead, offset);
+          roads_in_core(what);
+        end
+      join
+    endtask
+
+    // The first reset flop samples ctrl_rst_n at control edge c0 and the synchronized reset is low
+    // from just after the next control edge c1, so handshakes up to c1 complete and the slave's
+    // outputs fall just after c1.
+
+    // A read answered at E+2 and held with rready low, ctrl_rst_n falling 0.3 ns before the core
+    // edge E+3: c0 is E+4, rvalid stays high to c1 at E+6 and the read is abandoned.
+    task automatic ctrl_reset_holding_read();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+
+      read_under_ctrl_reset("held read", REG_MAX_DRIFT, 0, 3, -0.3, data, response, aborted);
+      if (!aborted)
+        fail($sformatf("read held with rready low answered %b through the control reset", response));
+      if (ctrl_reset_edge != ar_fire_edge + 6)
+        fail($sformatf("synchronized control reset after edge %0d, expected after %0d", ctrl_reset_edge,
+                       ar_fire_edge + 6));
+      if (ctrl_flags_at_reset !== 5'b00001)
+        fail($sformatf("control ready/valid %b in the cycle before the control reset closed them, expected rvalid alone",
+                       ctrl_flags_at_reset));
+      end_ctrl_reset();
+    endtask
+
+    // A write answered at E+2 and held until bready rises after c0, ctrl_rst_n falling just after
+    // the control edge E+2: c0 is E+4 and the response is taken at c1, E+6.
+    task automatic ctrl_reset_taking_write();
+      logic [1:0] response;
+      bit aborted;
+      longint issued;
+
+      ready_percent = 0;
+      to_control();
+      issued = edge_count;
+      fork
+        axi_write(REG_ENABLE, 32'd1, 4'hF, response, aborted);
+        begin
+          wait (aw_fire_edge > issued);
+          drop_reset_pin(1'b0, 2, 0.01);
+          roads_in_core("write response");
+          next_cycle();
+          next_cycle();
+          #(0.01);
+          axi_bready = 1'b1;
+        end
+      join
+      if (aborted || response !== RESP_OKAY)
+        fail($sformatf("write response at the edge that closes the slave: aborted %b, response %b", aborted, response));
+      if (b_fire_edge != aw_fire_edge + 6 || ctrl_reset_edge != b_fire_edge)
+        fail($sformatf("write response taken at edge %0d, control reset after edge %0d, both expected at %0d",
+                       b_fire_edge, ctrl_reset_edge, aw_fire_edge + 6));
+      end_ctrl_reset();
+    endtask
+
+    // A read of HITS_STORED is taken at control edge E = c0, with ctrl_rst_n falling 0.3 ns before
+    // it while arready is high. The core's answer would reach the port after c1, so the read is
+    // abandoned, and the read after the reset gets its own answer.
+    task automatic ctrl_reset_at_handshake();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+      longint issued;
+
+      ready_percent = 100;
+      to_control();
+      issued = edge_count;
+      fork
+        axi_read(REG_HITS_STORED, data, response, aborted);
+        begin
+          wait (axi_arready === 1'b1);
+          issued = edge_count;
+          drop_reset_pin(1'b0, 2, -0.3);
+          roads_in_core("read at handshake");
+        end
+      join
+      if (ar_fire_edge != issued + 2 || ctrl_reset_edge != issued + 4)
+        fail($sformatf("read taken at edge %0d and control reset after %0d, expected %0d and %0d", ar_fire_edge,
+                       ctrl_reset_edge, issued + 2, issued + 4));
+      if (!aborted)
+        fail($sformatf("read taken as ctrl_rst_n was sampled low answered %b", response));
+      end_ctrl_reset();
+      do_read(REG_MAX_DRIFT, data);
+      if (data !== 32'd800)
+        fail($sformatf("read of MAX_DRIFT after an abandoned read returned %h", data));
+    endtask
+
+    // A read of LANES answered at E+2 with rready high, ctrl_rst_n falling just after the core
+    // edge E+1: c0 is E+2 and the answer is taken at c1, E+4.
+    task automatic ctrl_reset_answer_at_close();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+
+      read_under_ctrl_reset("read answered at c1", REG_LANES, 100, 1, 0.01, data, response, aborted);
+      if (aborted || response !== RESP_OKAY || data !== 32'(lanes))
+        fail($sformatf("read of LANES answered at the edge that closes the slave: aborted %b, response %b with %h",
+                       aborted, response, data));
+      if (r_fire_edge != ar_fire_edge + 4 || ctrl_reset_edge != r_fire_edge)
+        fail($sformatf("read answer taken at edge %0d, control reset after edge %0d, both expected at %0d",
+                       r_fire_edge, ctrl_reset_edge, ar_fire_edge + 4));
+      end_ctrl_reset();
     endtask
 
     // A write and a read are offered as ctrl_rst_n rises. The slave is still reset at the second
@@ -1730,14 +1923,15 @@ module hsel_tb;
       hits_auto = 1'b1;
       roads_auto = 1'b1;
       fit_ready_percent = 70;
-      ready_percent = 60;
       wait_cycles(100);
 
-      control_reset_round(1'b1, REG_ROADS_ACCEPTED, TABLE_BASE + 16'h0408, REG_ENABLE);
-      wait_cycles(20);
-      control_reset_round(1'b0, REG_ENABLE, REG_HITS_STORED, REG_LANES);
+      ctrl_reset_holding_read();
+      do_read(REG_ENABLE, data);
+      ctrl_reset_taking_write();
       do_read(REG_SPEED, data);
-      control_reset_round(1'b1, REG_HITS_DROPPED, REG_ENABLE, REG_ROADS_ACCEPTED);
+      ctrl_reset_at_handshake();
+      ctrl_reset_answer_at_close();
+      check_counter(REG_ROADS_ACCEPTED);
       check_counters();
       access_at_release();
       wait_cycles(100);
@@ -1804,9 +1998,9 @@ module hsel_tb;
       beat_now(make_hit(2, 21, 14, tag), 32'd0, 32'd0, 32'd0);
       next_cycle();
       // third hit for one word, and one layer twice in a beat (lower kept)
-      beat_now(make_hit(2, 20, 15, tag), make_hit(1, 8, 16, tag), make_hit(1, 9, 17, tag), 32'd0);
+      beat_now(make_hit(2, 20, 15, tag), make_hit(1, 24, 16, tag), make_hit(1, 25, 17, tag), 32'd0);
       next_cycle();
-      beat_now(make_hit(6, 30, 18, tag), make_hit(6, 31, 19, tag), make_hit(6, 32, 20, tag), make_hit(6, 33, 21, tag));
+      beat_now(make_hit(6, 14, 18, tag), make_hit(6, 15, 19, tag), make_hit(6, 16, 20, tag), make_hit(6, 17, 21, tag));
       wait_cycles(4);
       windows[2] = 2;
       windows[0] = 1;
@@ -1819,10 +2013,10 @@ module hsel_tb;
       expect_hit("third hit", record, 2, 20, 11, 1'b1);
       expect_hit("third hit", record, 2, 21, 14, 1'b1);
       expect_hit("third hit", record, 2, 20, 15, 1'b0);
-      expect_hit("same layer", record, 1, 8, 16, 1'b1);
-      expect_hit("same layer", record, 1, 9, 17, 1'b0);
-      expect_hit("same layer", record, 6, 30, 18, 1'b1);
-      expect_hit("same layer", record, 6, 31, 19, 1'b0);
+      expect_hit("same layer", record, 1, 24, 16, 1'b1);
+      expect_hit("same layer", record, 1, 25, 17, 1'b0);
+      expect_hit("same layer", record, 6, 14, 18, 1'b1);
+      expect_hit("same layer", record, 6, 15, 19, 1'b0);
       check_counters();
 
       // stale and not yet arrived
@@ -1851,27 +2045,27 @@ module hsel_tb;
 
       // a fetch meets a write of the same word, word A at a+1 and word B at a+2
       tag = 8'h41;
-      beat_now(make_hit(3, 10, 40, tag), make_hit(4, 20, 41, tag), 32'd0, 32'd0);
+      beat_now(make_hit(3, 10, 40, tag), make_hit(4, 12, 41, tag), 32'd0, 32'd0);
       wait_cycles(4);
       for (int l = 0; l < 8; l++)
         windows[l] = 0;
       windows[3] = 5;
-      windows[4] = 1;
+      windows[4] = 5;
       wait_road_ready();
       beat_now(make_hit(3, 11, 42, tag), 32'd0, 32'd0, 32'd0);
       next_cycle();
-      beat_now(make_hit(4, 21, 43, tag), 32'd0, 32'd0, 32'd0);
+      beat_now(make_hit(4, 13, 43, tag), 32'd0, 32'd0, 32'd0);
       road_now(make_road(tag, 16 * 10, 0, windows), index);
       wait_record(index, record);
       expect_hit("word A written at its read", record, 3, 10, 40, 1'b1);
       expect_hit("word A written at its read", record, 3, 11, 42, 1'b0);
-      expect_hit("word B written at its read", record, 4, 20, 41, 1'b1);
-      expect_hit("word B written at its read", record, 4, 21, 43, 1'b0);
+      expect_hit("word B written at its read", record, 4, 12, 41, 1'b1);
+      expect_hit("word B written at its read", record, 4, 13, 43, 1'b0);
       wait_road_ready();
       road_now(make_road(tag, 16 * 10 + 1, 0, windows), index);
       wait_record(index, record);
       expect_hit("later road", record, 3, 11, 42, 1'b1);
-      expect_hit("later road", record, 4, 21, 43, 1'b1);
+      expect_hit("later road", record, 4, 13, 43, 1'b1);
 
       // the same with the crossing 16 later taking the slot
       wait_road_ready();
@@ -1882,19 +2076,19 @@ module hsel_tb;
       expect_hit("slot taken by tag+16, written way", record, 3, 10, 40, 1'b0);
       expect_hit("slot taken by tag+16, other way", record, 3, 11, 42, 1'b1);
       expect_hit("slot taken by tag+16, new hit", record, 3, 10, 44, 1'b0);
-      expect_hit("slot taken by tag+16, word B", record, 4, 20, 41, 1'b0);
+      expect_hit("slot taken by tag+16, word B", record, 4, 12, 41, 1'b0);
 
       tag = tag + 16;
-      beat_now(make_hit(4, 20, 46, tag), 32'd0, 32'd0, 32'd0);
+      beat_now(make_hit(4, 12, 46, tag), 32'd0, 32'd0, 32'd0);
       next_cycle();
-      beat_now(make_hit(4, 21, 47, tag), 32'd0, 32'd0, 32'd0);
+      beat_now(make_hit(4, 13, 47, tag), 32'd0, 32'd0, 32'd0);
       wait_cycles(4);
       wait_road_ready();
-      beat_now(make_hit(4, 20, 48, tag + 16), 32'd0, 32'd0, 32'd0);
+      beat_now(make_hit(4, 12, 48, tag + 16), 32'd0, 32'd0, 32'd0);
       road_now(make_road(tag, 16 * 10, 0, windows), index);
       wait_record(index, record);
-      expect_hit("word B slot taken by tag+16, written way", record, 4, 20, 46, 1'b0);
-      expect_hit("word B slot taken by tag+16, other way", record, 4, 21, 47, 1'b1);
+      expect_hit("word B slot taken by tag+16, written way", record, 4, 12, 46, 1'b0);
+      expect_hit("word B slot taken by tag+16, other way", record, 4, 13, 47, 1'b1);
       check_counters();
 
       // one layer silent for more than 256 crossings, then the wrapped tag
@@ -2220,7 +2414,7 @@ module hsel_tb;
       scoring_road(tag, 88, 0, windows, record);
       expect_score("max drift 1000, speed 500, tube 7 from the centre of tube 5", record, 0, 7, 1000, 1);
       expect_score("centre of the tube", record, 0, 5, 0, 2 * 64 + 1);
-      expect_score("aliased tube, distance 256", record, 1, 21, 0, 1);
+      expect_hit("aliased tube, distance 256", record, 1, 21, 0, 1'b0);
       expect_score("residual above 127", record, 2, 5, 1023, 255);
       expect_score("residual below -128", record, 3, 6, 100, 1);
       expect_score("residual 50", record, 4, 5, 50, 2 * 89 + 1);
@@ -2359,6 +2553,45 @@ module hsel_tb;
           if (record[239 - 30 * k -: 9] != 9'd455)
             fail($sformatf("road %0d: entry %0d %s without the bonus", i, k, entry_text(record[239 - 30 * k -: 30])));
       end
+
+      // Tubes 16 apart share a bucket. A hit 128 sixteenths or more from the road is no candidate,
+      // and a partner counts for the bonus only within seven tubes. The speed is 0, so each
+      // residual is the drift time saturated at 127 (bin 127, likelihood 255), and the bonus is 100.
+      for (int l = 0; l < 8; l++) begin
+        z[l] = 0;
+        offset[l] = 0;
+        windows[l] = 3;
+      end
+      scoring_parameters(z, offset, 0, 600, 10, 100);
+
+      // Road through the centre of tube 6. Tubes 22 and 23 are 256 and 272 away, so they are no
+      // candidates, and neither false pair counts: layer 0 tube 6 with layer 1 tube 22 (drift sum
+      // 600), and layer 1 tube 7 with layer 0 tube 22 (sum 600). Layer 0 tube 6 with layer 1 tube 7
+      // sums to 580, outside the window. Layer 2 tube 6 and layer 3 tube 7 pair one tube apart.
+      tag = 8'h2C;
+      send_hits('{make_hit(0, 6, 300, tag), make_hit(1, 22, 300, tag), make_hit(2, 6, 200, tag), make_hit(3, 7, 400, tag),
+                  make_hit(0, 22, 320, tag), make_hit(3, 23, 200, tag), make_hit(1, 7, 280, tag)});
+      scoring_road(tag, 16 * 6 + 8, 0, windows, record);
+      expect_list("aliased hits in the window's buckets", record, tag,
+                  '{{9'd355, 3'd2, 8'd6, 10'd200}, {9'd355, 3'd3, 8'd7, 10'd400}, {9'd255, 3'd0, 8'd6, 10'd300},
+                    {9'd255, 3'd1, 8'd7, 10'd280}});
+
+      // A slope of 1.0 puts layer l at 104 + Z[l] sixteenths, so each odd layer has a genuine hit
+      // at its own position: 7 tubes from its partner (bonus), 8 tubes (none) and 16 tubes (none).
+      // Layers 6 and 7 keep tube 14 at 127 and 128 sixteenths from the road by their offsets, so
+      // layer 7 is no candidate but still a partner by its fetch validity.
+      z = '{0, 112, 0, 128, 0, 256, 0, 0};
+      offset = '{0, 0, 0, 0, 0, 0, -1, 0};
+      windows = '{3, 6, 3, 7, 3, 3, 7, 7};
+      scoring_parameters(z, offset, 0, 600, 10, 100);
+      tag = 8'h2D;
+      send_hits('{make_hit(0, 6, 300, tag), make_hit(1, 13, 300, tag), make_hit(2, 6, 300, tag), make_hit(3, 14, 300, tag),
+                  make_hit(4, 6, 300, tag), make_hit(5, 22, 300, tag), make_hit(6, 14, 300, tag), make_hit(7, 14, 300, tag)});
+      scoring_road(tag, 16 * 6 + 8, 1024, windows, record);
+      expect_list("partners 7, 8 and 16 tubes apart", record, tag,
+                  '{{9'd355, 3'd0, 8'd6, 10'd300}, {9'd355, 3'd1, 8'd13, 10'd300}, {9'd355, 3'd6, 8'd14, 10'd300},
+                    {9'd255, 3'd2, 8'd6, 10'd300}, {9'd255, 3'd3, 8'd14, 10'd300}, {9'd255, 3'd4, 8'd6, 10'd300},
+                    {9'd255, 3'd5, 8'd22, 10'd300}});
 
       check_counters();
       finish_traffic();
@@ -2521,18 +2754,18 @@ module hsel_tb;
   assert property (@(negedge clk) disable iff (!bench_started) (road_valid && !road_ready) |=>
                    (road_valid && $stable(road_data)))
     else fail("road_valid dropped or road_data changed before road_ready");
-  assert property (@(negedge clk) disable iff (!bench_started) !rst_n |-> (!road_ready && !fit_valid))
+  assert property (@(negedge clk) disable iff (!bench_started) core_in_reset |-> (!road_ready && !fit_valid))
     else fail("road_ready or fit_valid high during the core reset");
-  assert property (@(negedge clk) disable iff (!bench_started || !rst_n) (fit_valid && !fit_ready) |=>
+  assert property (@(negedge clk) disable iff (!bench_started || core_in_reset) (fit_valid && !fit_ready) |=>
                    (fit_valid && $stable(fit_data) && $stable(fit_last)))
     else fail("fit_valid dropped or fit_data changed while fit_ready was low");
-  assert property (@(negedge clk) disable iff (!bench_started) !ctrl_rst_n |->
+  assert property (@(negedge clk) disable iff (!bench_started) ctrl_in_reset |->
                    !(axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
     else fail("control handshake output high during the control reset");
-  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
+  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || ctrl_in_reset)
                    (axi_bvalid && !axi_bready) |=> (axi_bvalid && $stable(axi_bresp)))
     else fail("bvalid dropped or bresp changed before bready");
-  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
+  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || ctrl_in_reset)
                    (axi_rvalid && !axi_rready) |=> (axi_rvalid && $stable(axi_rdata) && $stable(axi_rresp)))
     else fail("rvalid dropped or rdata changed before rready");
   assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
@@ -2541,6 +2774,20 @@ module hsel_tb;
   assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
                    (axi_arvalid && !axi_arready) |=> (axi_arvalid && $stable(axi_araddr)))
     else fail("arvalid dropped before arready");
+
+  // Every output comes from a register of its own domain, so it may change only in the time step
+  // of an edge of that clock, even while a reset pin falls or rises between edges.
+  always @(road_ready or fit_valid or fit_last or fit_data)
+    if (bench_started && $realtime != edge_time)
+      fail($sformatf("core output moved %.3f ns after core edge %0d (road_ready %b fit_valid %b fit_last %b)",
+                     $realtime - edge_time, edge_count, road_ready, fit_valid, fit_last));
+
+  always @(axi_awready or axi_wready or axi_bvalid or axi_bresp or axi_arready or axi_rvalid or axi_rdata or
+           axi_rresp)
+    if (bench_started && ($realtime != edge_time || !control_edge))
+      fail($sformatf("control output moved %.3f ns after core edge %0d, control edge %b (ready/valid %b%b%b%b%b)",
+                     $realtime - edge_time, edge_count, control_edge, axi_awready, axi_wready, axi_arready,
+                     axi_bvalid, axi_rvalid));
 
   // run selection
   initial begin
