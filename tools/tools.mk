@@ -12,9 +12,15 @@ EQUIV_CMD = eqcheck --config
 
 TOOL_VERSIONS_CMD = gatesyn --version; laypnr --version; eqcheck --version
 
-# equivalence of the synthesized netlist with the RTL; the checker refuses
-# links and inputs in its own folder, so it runs in the real build folder
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+# equivalence checks, each in a real folder with its inputs one folder below,
+# since the checker refuses links and inputs in its own folder; the netlists,
+# the synthesis folder and the check folders can be set to check a copy
+EQUIV_THREADS = 4
+EQUIV_SYNTH ?= $(BUILD)/synth
+EQUIV_NETLIST ?= $(EQUIV_SYNTH)/$(DESIGN_NAME).v
+EQUIV_FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN_NAME).v
+EQUIV_DIR ?= $(realpath $(BUILD))/equiv
+EQUIV_FINAL_DIR ?= $(realpath $(BUILD))/equiv_final
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -24,7 +30,17 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 
 .PHONY: equiv equiv-final
 
-# job file of one check: $(1) is the folder
+# reference and hints of one check: $(1) is the folder, $(2) more options of the reference
+define equiv_reference
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(EQUIV_REF_CMD) -G LANES=$(LANES) $(2) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --findings $(1)/findings.txt \
+	  -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/findings.txt || true
+	cp -r $(EQUIV_SYNTH)/stages $(1)/in/stages
+endef
+
+# an x of the reference counts as any value, as it does for synthesis
+# job file of one check and its run: $(1) is the folder, $(2) more lines
 define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -33,33 +49,27 @@ define equiv_job
 	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: ['clk']"; \
 $(2)	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
 	cd $(1) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
 
 # the synthesized netlist
-equiv: $(BUILD)/synth/$(DESIGN_NAME).v
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_REF_CMD) -G LANES=$(LANES) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+equiv: $(EQUIV_NETLIST)
+	$(call equiv_reference,$(EQUIV_DIR),)
 	cp $< $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	$(call equiv_job,$(EQUIV_DIR),)
 
 # the last netlist of the flow, with scan held off and the chains' outputs taken off both sides
-EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
 EQUIV_SCAN_OFF = echo "constants: {scan_en: 0$(comma) test_mode: 0}";
-equiv-final: $(BUILD)/final/$(DESIGN_NAME).odb
-	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	$(EQUIV_REF_CMD) -G LANES=$(LANES) --remove-port scan_out $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_FINAL_DIR)/ref.log 2>&1
-	python3 scripts/netlist_for_equiv.py $(BUILD)/final/$(DESIGN_NAME).v $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
-	cp -r $(BUILD)/synth/stages $(EQUIV_FINAL_DIR)/in/stages
+$(BUILD)/final/$(DESIGN_NAME).v: $(BUILD)/final/$(DESIGN_NAME).odb
+equiv-final: $(EQUIV_FINAL_NETLIST)
+	$(call equiv_reference,$(EQUIV_FINAL_DIR),--remove-port scan_out)
+	python3 scripts/netlist_for_equiv.py $< $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
 	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_OFF))
