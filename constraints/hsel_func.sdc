@@ -78,15 +78,15 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# rst_n is asynchronous. It reaches the clear pins of the core reset
-# synchronizer and, through their clear arcs or the test bypass, the gated
-# ready and valid outputs. Every such path is bounded to one core period.
+# rst_n is asynchronous and reaches only the D input of the first core reset
+# synchronizer flop. The path is bounded to one core period, so that the pin
+# is sampled at most one edge later than its arrival at the block.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer resolves a release near the edge, so rst_n has no hold check.
+# The synchronizer resolves a change near the edge, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# ctrl_rst_n belongs to the control domain, so its paths are bounded to one
-# control period, which leaves the AXI outputs their 950 ps outside.
+# ctrl_rst_n reaches only the D input of the first control reset synchronizer
+# flop, and its path is bounded to one control period for the same reason.
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports ctrl_rst_n]
-# The synchronizer resolves a release near the edge, so ctrl_rst_n has no hold check.
+# The synchronizer resolves a change near the edge, so ctrl_rst_n has no hold check.
 set_false_path -hold -from [get_ports ctrl_rst_n]

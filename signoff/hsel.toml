@@ -41,16 +41,18 @@ stage = "layout"
 reason = "scan chains are swapped in and stitched by location in the layout flow"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through its own two-flop synchronizer on clk"
+stages = 2
+reason = "asynchronous core reset pin, sampled into the D input of its two-flop synchronizer on clk, which asserts and releases the core reset"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["ctrl_rst_n"]
 modes = ["func"]
-reason = "asynchronous control reset, asserted at once and released through its own two-flop synchronizer on the control clock"
+stages = 2
+reason = "asynchronous control reset pin, sampled into the D input of its two-flop synchronizer on the control clock, which asserts and releases the control reset"
 
 [[allow]]
 what = "unread_input"
