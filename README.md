@@ -11,8 +11,9 @@ and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block 
 
 The design is **not signed off**. The sign-off command's whole run on the layout of commit 70ff2f4
 ends SIGNOFF PASS ([runs/010-signoff-pass.rst](runs/010-signoff-pass.rst)), but two of the
-project's own checks are open in `signoff/pending`: the core clock's insertion delay on its latest
-register, and the equivalence checker's proof of the routed netlist against the RTL.
+project's own checks was open in `signoff/pending` for it: the core clock's insertion delay on its latest
+register, which stays open, and the equivalence checker's proof of the routed netlist against the RTL,
+which is proved on the later layout of commit c061c9a, whose whole sign-off has not been run.
 
 ## RTL freeze
 
@@ -42,7 +43,7 @@ Figures are from the whole sign-off run and the project's checks on the layout o
 | lane count | 4 to 10 | 10 (77,094 synthesized cells, 20 macros) | met |
 | scan | 16 balanced chains | 16 chains of 1,303 to 1,304 flops, shift simulated | met |
 | DRC, LVS, routing | no violation | pass, 0 router violations | met |
-| equivalence of the routed netlist with the RTL | proved | undecided by the equivalence checker; sign-off's equiv and rtl checks pass | open, pending |
+| equivalence of the routed netlist with the RTL | proved | undecided on 70ff2f4; proved on the routed netlist of commit c061c9a (`make equiv-final`, exit 0), outside a whole sign-off run | met on c061c9a |
 
 ## Building and testing
 
