@@ -11,7 +11,7 @@ and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block 
 
 The design is **not signed off**. The sign-off command's whole run on the layout of commit 70ff2f4
 ends SIGNOFF PASS ([runs/010-signoff-pass.rst](runs/010-signoff-pass.rst)), but two of the
-project's own checks was open in `signoff/pending` for it: the core clock's insertion delay on its latest
+project's own checks were open in `signoff/pending` for it: the core clock's insertion delay on its latest
 register, which stays open, and the equivalence checker's proof of the routed netlist against the RTL,
 which is proved on the later layout of commit c061c9a, whose whole sign-off has not been run.
 
