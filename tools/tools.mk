@@ -16,6 +16,7 @@ TOOL_VERSIONS_CMD = gatesyn --version; laypnr --version; eqcheck --version
 # since the checker refuses links and inputs in its own folder; the netlists,
 # the synthesis folder and the check folders can be set to check a copy
 EQUIV_THREADS = 4
+EQUIV_BUDGET ?= 1800
 EQUIV_SYNTH ?= $(BUILD)/synth
 EQUIV_NETLIST ?= $(EQUIV_SYNTH)/$(DESIGN_NAME).v
 EQUIV_FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN_NAME).v
@@ -39,7 +40,6 @@ define equiv_reference
 	cp -r $(EQUIV_SYNTH)/stages $(1)/in/stages
 endef
 
-# an x of the reference counts as any value, as it does for synthesis
 # job file of one check and its run: $(1) is the folder, $(2) more lines
 define equiv_job
 	{ echo "input_paths:"; \
@@ -49,13 +49,13 @@ define equiv_job
 	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: ['clk']"; \
 $(2)	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
 	cd $(1) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
