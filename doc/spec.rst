@@ -379,7 +379,9 @@ Register map
 
 The control port is an AXI4-Lite slave with 32-bit data and 16-bit byte addresses on ``clk_ctrl``.
 The slave is in the control domain. The registers, counters and table access logic are in the core
-domain, which uses them, and each access is handed across with a one-bit toggle tag. Parameter
+domain, which uses them, and each access is handed across with a one-bit toggle tag. The core
+takes a request and changes its response only at core edges that are not control edges (section
+Clocking), so each side samples the other's flip-flops only while they hold still. Parameter
 writes, ``LANE_MASK`` writes and table accesses are guarded: they are carried out only while
 ``ENABLE`` is 0 and the block is not busy, so no road is scored with a value that changes under
 it. Access rules, bit fields and reset values are listed in *Potes-HSEL interface*, section
@@ -497,7 +499,8 @@ that safe.
   the synchronized core reset at each core edge at which ``phase_q`` is 1. These are the core edges
   that are not control edges (section Clocking), so ``core_running`` never changes at an edge at
   which the slave samples it. The slave uses it to end an access outstanding in the core with
-  SLVERR and to answer SLVERR while the core is in reset.
+  SLVERR and to answer SLVERR while the core is in reset. The core's response flip-flops are
+  likewise reset only at those edges.
 - A reset pulse lasts at least four cycles of its domain's clock (3.8 ns for the core and 7.6 ns
   for the control domain), so that all registers see it.
 
@@ -595,6 +598,40 @@ Driving the enable from ``phase_q`` directly would put ``clk_ctrl`` on E1 and E3
 low for 1,428 ps. ``ctrl_phase`` must alternate from one core cycle to the next, because held high
 it stops ``clk_ctrl`` and held low it lets ``clk_ctrl`` run at the core rate, for which the control
 logic is not timed.
+
+A path between a control flip-flop and a core flip-flop must not depend on the depth of the two
+clock paths. At a control edge both domains clock, and whether a flip-flop of one domain captures
+the old or the new value of the other then rests on which clock arrives first. Static timing
+settles this for the layout, but a zero-delay simulation of a routed netlist decides it by the
+number of cells in each clock path. Every crossing is therefore confined to the core edges at which
+``phase_q`` is 1, which are not control edges. The control flip-flops change only at control edges,
+so the core takes their outputs only at those other edges, and the core flip-flops that the slave
+samples change only at those edges too, their reset included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Signals
+     - Direction
+     - Handling
+   * - ``request_valid``, ``request_tag``, ``request_write``, ``request_address``,
+       ``request_write_data``
+     - slave to core
+     - Every load of a core flip-flop that depends on them is qualified by ``phase_q``.
+   * - ``response_valid``, ``response_tag``, ``response_error``, ``response_read_data``
+     - core to slave
+     - Change only at core edges at which ``phase_q`` is 1, reset included.
+   * - ``core_running``
+     - core to slave
+     - Samples the synchronized core reset only at core edges at which ``phase_q`` is 1.
+   * - control clock gate enable
+     - core to gate
+     - Not a crossing. ``phase_q`` and the gate's latch are both on ``clk_core``, and the path is
+       timed as a clock gating check.
+
+The synchronized control reset reaches only the slave and the AND gates of the AXI outputs, and no
+core flip-flop, so it needs no rule of its own.
 
 
 Size and floorplan

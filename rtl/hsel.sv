@@ -313,6 +313,7 @@ module hsel #(
   ) u_regs (
     .clk               (clk),
     .core_rst_n        (core_rst_n),
+    .handover          (phase_q),
     .request_valid     (request_valid),
     .request_tag       (request_tag),
     .request_write     (request_write),

@@ -5,6 +5,7 @@ module hsel_regs
 ) (
   input  logic                   clk,
   input  logic                   core_rst_n,
+  input  logic                   handover,
   input  logic                   request_valid,
   input  logic                   request_tag,
   input  logic                   request_write,
@@ -40,10 +41,11 @@ module hsel_regs
   logic served_tag;
   logic start;
 
-  // the request flops change only on control edges, so a request is seen on at least two core
-  // edges and is taken only when its tag differs from the last one served, or after the valid
-  // has been seen low (a control reset sets the tag back)
-  assign start = request_valid & (!served | (request_tag != served_tag));
+  // the slave's request flops change at control edges, and handover is high only before the
+  // other core edges, so the request is taken only there and never as it changes. it stays valid
+  // over several such edges and is taken when its tag differs from the last one served, or after
+  // the valid has been seen low (a control reset sets the tag back)
+  assign start = handover & request_valid & (!served | (request_tag != served_tag));
 
   // address decode
   logic [13:0] word;
@@ -255,11 +257,13 @@ module hsel_regs
     end
   end
 
-  // the request holds its fields until its response is taken, so these follow it every cycle
+  // the request holds its fields until its response is taken, so these follow it
   always_ff @(posedge clk) begin
-    table_address <= request_address[9:2];
-    table_write_data <= request_write_data;
-    read_lane <= table_lane;
+    if (handover) begin
+      table_address <= request_address[9:2];
+      table_write_data <= request_write_data;
+      read_lane <= table_lane;
+    end
   end
 
   // response
@@ -274,32 +278,36 @@ module hsel_regs
     end
   end
 
-  // a response is held while its request stays valid and dropped as soon as the valid is seen
-  // low, because the slave may have been reset and may no longer wait for it
+  // a table read starts at a handover edge, so its data is captured at the next one
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      served <= 1'b0;
-      served_tag <= 1'b0;
-      response_valid <= 1'b0;
-      response_tag <= 1'b0;
       read_access <= 1'b0;
-      read_capture <= 1'b0;
-    end else if (!request_valid) begin
-      served <= 1'b0;
-      response_valid <= 1'b0;
-      read_access <= 1'b0;
-      read_capture <= 1'b0;
-    end else if (start) begin
-      served <= 1'b1;
-      served_tag <= request_tag;
-      response_tag <= request_tag;
-      response_valid <= !table_read_start;
-      read_access <= table_read_start;
       read_capture <= 1'b0;
     end else begin
-      read_access <= 1'b0;
+      read_access <= table_read_start;
       read_capture <= read_access;
-      if (read_capture) begin
+    end
+  end
+
+  // the slave samples the response at control edges, so these flops change only at handover
+  // edges, reset included. a response is held while its request stays valid and dropped as soon
+  // as the valid is seen low, because the slave may have been reset and may no longer wait for it
+  always_ff @(posedge clk) begin
+    if (handover) begin
+      if (!core_rst_n) begin
+        served <= 1'b0;
+        served_tag <= 1'b0;
+        response_valid <= 1'b0;
+        response_tag <= 1'b0;
+      end else if (!request_valid) begin
+        served <= 1'b0;
+        response_valid <= 1'b0;
+      end else if (start) begin
+        served <= 1'b1;
+        served_tag <= request_tag;
+        response_tag <= request_tag;
+        response_valid <= !table_read_start;
+      end else if (read_capture) begin
         response_valid <= 1'b1;
       end
     end
@@ -309,7 +317,7 @@ module hsel_regs
     if (start) begin
       response_error <= !access_ok;
       response_read_data <= (!request_write & access_ok) ? register_read_data : 32'd0;
-    end else if (read_capture) begin
+    end else if (handover & read_capture) begin
       response_read_data <= selected_table_data;
     end
   end
