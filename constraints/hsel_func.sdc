@@ -78,15 +78,17 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# rst_n is asynchronous and reaches only the D input of the first core reset
+# rst_n is asynchronous. With test_mode held 0 the synchronizer's bypass is
+# closed, so the pin reaches only the D input of the first core reset
 # synchronizer flop. The path is bounded to one core period, so that the pin
-# is sampled at most one edge later than its arrival at the block.
+# is sampled at most one edge after it reaches the block. The shift mode opens
+# the bypass and times the pin as an input of its own clock instead.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves a change near the edge, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# ctrl_rst_n reaches only the D input of the first control reset synchronizer
-# flop, and its path is bounded to one control period for the same reason.
+# ctrl_rst_n likewise reaches only the D input of the first control reset
+# synchronizer flop, and its path is bounded to one control period.
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports ctrl_rst_n]
 # The synchronizer resolves a change near the edge, so ctrl_rst_n has no hold check.
 set_false_path -hold -from [get_ports ctrl_rst_n]
