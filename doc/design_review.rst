@@ -4,12 +4,14 @@ Potes-HSEL design review
 The plan was reviewed before design work by working concrete cases through it: sizes against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 design's hazards. Each fault below was shown with a failing case. R1 to R11 were found in the
-first plan and S1 to S4 in the plan as revised after them. The fixes are part of *Potes-HSEL
+first plan and S1 to S6 in the plan as revised after them. The fixes are part of *Potes-HSEL
 specification*.
 
 Testbench runs are named by their arguments (``test=NAME``, and ``seed=N`` for the random runs).
-Every testbench run listed here passes at ``LANES`` = 10 (commit ad7fd1a, in the simulator and in
-the sign-off command's bench check). runs/ records each flow run.
+Every testbench run listed here passes at ``LANES`` = 10 at commit 6a1f921, in the simulator and in
+the Verilator build that sign-off uses (``make bench`` and ``make bench-verilator``). The sign-off
+command's own bench check last passed at commit ad7fd1a, before S5 and S6. runs/ records each flow
+run.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +158,30 @@ the sign-off command's bench check). runs/ records each flow run.
      - A known flag, cleared by the core reset. While it is clear, the first valid hit (the lowest
        kept one in its beat) sets the newest tag.
      - ``test=core_reset``, ``test=hit_store``
+   * - S5
+     - The synchronizer flops were cleared by the pin, so the synchronized reset fell at once with
+       it. ``road_ready`` and ``fit_valid``, or the AXI ready and valid outputs, then fell between
+       edges, where a neighbour can sample them changing, and ``core_running``, a control-clock
+       register, sampled the core reset as it fell at any time in the control cycle.
+     - serious
+     - Each pin reaches only the D input of its synchronizer's first flop, which has no
+       asynchronous clear, so assertion takes two edges of the domain's clock like release.
+       ``core_running`` is a core-clock register loaded only at core edges that are not control
+       edges (*Potes-HSEL specification*, section Resets, of commit 3d93d49, and the RTL of commit
+       545786f).
+     - ``test=core_reset`` and ``test=ctrl_reset``, each with a reset pin falling and rising
+       between edges in mid-traffic and an access outstanding in the other domain. A monitor in
+       every run fails any output that changes other than at an edge of its own clock
+   * - S6
+     - Tubes 16 apart share a bucket, so a hit 16 tubes from the road was fetched as a valid
+       candidate and scored. A partner hit 16 tubes from a hit near the road could give that hit
+       a false bonus.
+     - serious
+     - A hit 128 sixteenths (eight tubes) or more from the road is not a candidate, and a partner
+       counts only within seven tubes of the hit (*Potes-HSEL specification*, section Scoring, and
+       the model, both of commit 3d93d49, and the RTL of commit 545786f).
+     - ``test=scoring``, with hits at 16 tubes from the road in layer 0 and in its partner layer,
+       and partners seven, eight and 16 tubes apart, against hand-worked lists
 
 The other runs (``test=backpressure``, ``test=registers``, ``test=lane_mask``,
 ``test=random,seed=1`` and ``test=random,seed=2``) cover only R5 and S1, which every run checks.
