@@ -90,6 +90,9 @@ module xcheck_tb;
   bit ctrl_checked = 1'b0;
   int core_rise_edges = 0;
   int ctrl_rise_edges = 0;
+  // edges of the domain's clock at which the synchronizer sampled the pin low
+  int core_low_edges = 0;
+  int ctrl_low_edges = 0;
 
   // traffic
   bit traffic = 1'b0;
@@ -161,8 +164,13 @@ module xcheck_tb;
     edge_number++;
     control_edge = (ctrl_phase === 1'b1);
 
+    // The synchronized reset falls just after edge e+1 when the pin is sampled low at edge e
+    // (specification, section Resets), so the outputs read before an edge are low from edge e+2.
     if (core_in_reset) begin
-      core_outputs_low();
+      if (core_low_edges >= 2)
+        core_outputs_low();
+      if (rst_n === 1'b0)
+        core_low_edges++;
       if (rst_n === 1'b1) begin
         core_rise_edges++;
         if (core_rise_edges == 2) begin
@@ -178,7 +186,10 @@ module xcheck_tb;
     end
 
     if (ctrl_in_reset) begin
-      ctrl_outputs_low();
+      if (ctrl_low_edges >= 2)
+        ctrl_outputs_low();
+      if (ctrl_rst_n === 1'b0 && control_edge)
+        ctrl_low_edges++;
       if (ctrl_rst_n === 1'b1 && control_edge) begin
         ctrl_rise_edges++;
         if (ctrl_rise_edges == 2) begin
@@ -221,19 +232,17 @@ module xcheck_tb;
     end
   end
 
-  // the ready and valid outputs fall with the pins
+  // a reset window opens when the pin falls; the outputs are checked from the synchronized edge on
   always @(negedge rst_n) begin
     core_in_reset = 1'b1;
     core_rise_edges = 0;
-    #(0.01);
-    core_outputs_low();
+    core_low_edges = 0;
   end
 
   always @(negedge ctrl_rst_n) begin
     ctrl_in_reset = 1'b1;
     ctrl_rise_edges = 0;
-    #(0.01);
-    ctrl_outputs_low();
+    ctrl_low_edges = 0;
   end
 
   // clock and processor phase
