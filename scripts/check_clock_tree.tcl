@@ -67,5 +67,125 @@ foreach {clock limit} $limits {
   }
 }
 
+# Every register and memory clock pin must be reached from the clock pin
+# through buffers, inverters and the named clock gates alone, with the clock
+# upright.
+set block [ord::get_db_block]
+set gate_pattern {^(u_ctrl_gate|lanes\\?\[[0-9]+\\?\]\.u_lane\.u_clock_gate)\.u_cell$}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp $gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    dict set gates [$inst getName] 0
+  }
+}
+set expected_gates [expr {1 + $::env(LANES)}]
+if {[dict size $gates] != $expected_gates} {
+  puts "MISS: [dict size $gates] named clock gates found, $expected_gates expected"
+  incr misses
+}
+
+proc clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return [regexp {clk$} [[$iterm getMTerm] getName]]
+  }
+  expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]}
+}
+
+set reached {}
+set strays {}
+set buffers 0
+set level [list [list [[$block findBTerm clk] getNet] 0 0 clk]]
+set seen {}
+while {[llength $level]} {
+  set next {}
+  foreach item $level {
+    lassign $item net depth inversions gate
+    if {[dict exists $seen [$net getName]]} {
+      lappend strays "[$net getName] reached twice"
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $gates $name] && $pin eq "CLK"} {
+        dict set gates $name 1
+        set output [$inst findITerm GCLK]
+        set below [list [expr {$depth + 1}] $inversions $name]
+      } elseif {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+        incr buffers
+        set output [$inst findITerm Y]
+        set below [list [expr {$depth + 1}] [expr {$inversions + [string match INV* $master]}] $gate]
+      } elseif {[clock_pin $iterm]} {
+        dict set reached "$name/$pin" [list $depth $inversions $gate]
+        continue
+      } else {
+        lappend strays "$name/$pin ($master)"
+        continue
+      }
+      if {[$output getNet] eq "NULL"} {
+        lappend strays "$name drives nothing"
+      } else {
+        lappend next [list [$output getNet] {*}$below]
+      }
+    }
+  }
+  set level $next
+}
+
+# every clock pin, traced or not
+set registers 0
+set memories 0
+set missing {}
+set inverted {}
+set depths {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![clock_pin $iterm]} continue
+    set key "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $reached $key]} {
+      lappend missing $key
+      continue
+    }
+    lassign [dict get $reached $key] depth inversions gate
+    if {$inversions % 2} {
+      lappend inverted $key
+    }
+    if {[[$inst getMaster] isBlock]} {
+      incr memories
+    } else {
+      incr registers
+      set group [expr {$gate eq "clk" ? "clk" : ([string match u_ctrl_gate* $gate] ? "control gate" : "lane gates")}]
+      dict lappend depths $group $depth
+    }
+  }
+}
+set unused [lmap {name used} $gates { if {$used} continue; set name }]
+puts "clock trace: $registers register and $memories memory clock pins through $buffers buffers and [llength [lsearch -all [dict values $gates] 1]] clock gates"
+foreach group {clk "control gate" "lane gates"} {
+  if {[dict exists $depths $group]} {
+    set counts [dict get $depths $group]
+    puts [format "  %s: %d registers, %d to %d cells from the pin" $group [llength $counts] \
+      [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
+  }
+}
+foreach {problem list} [list "clock pins not reached from clk" $missing \
+  "clock pins reached through an odd number of inverters" $inverted \
+  "pins or nets on the clock other than buffers, inverters, named gates and clock pins" $strays \
+  "named clock gates not reached" $unused] {
+  if {[llength $list]} {
+    puts "MISS: [llength $list] $problem: [lrange $list 0 4]"
+    incr misses
+  }
+}
+if {$registers == 0} {
+  puts "MISS: no register clock pin traced"
+  incr misses
+}
+
 puts "clock tree check: $misses missed"
 exit [expr {$misses > 0}]
