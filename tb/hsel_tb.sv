@@ -41,40 +41,90 @@ module hsel_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // Sequences in the class below write the port variables. The pins are copies written by a
+  // module process, because a gate-level build that read the variables directly never updated a
+  // gate fed only by axi_awvalid and axi_wvalid, so no write was taken.
+  logic         pin_ctrl_phase;
+  logic         pin_rst_n;
+  logic         pin_ctrl_rst_n;
+  logic         pin_road_valid;
+  logic [63:0]  pin_road_data;
+  logic         pin_hit_valid;
+  logic [127:0] pin_hit_data;
+  logic         pin_fit_ready;
+  logic         pin_axi_awvalid;
+  logic [15:0]  pin_axi_awaddr;
+  logic         pin_axi_wvalid;
+  logic [31:0]  pin_axi_wdata;
+  logic [3:0]   pin_axi_wstrb;
+  logic         pin_axi_bready;
+  logic         pin_axi_arvalid;
+  logic [15:0]  pin_axi_araddr;
+  logic         pin_axi_rready;
+  logic         pin_scan_en;
+  logic         pin_test_mode;
+  logic [15:0]  pin_scan_in;
+
+  initial forever begin
+    pin_ctrl_phase = ctrl_phase;
+    pin_rst_n = rst_n;
+    pin_ctrl_rst_n = ctrl_rst_n;
+    pin_road_valid = road_valid;
+    pin_road_data = road_data;
+    pin_hit_valid = hit_valid;
+    pin_hit_data = hit_data;
+    pin_fit_ready = fit_ready;
+    pin_axi_awvalid = axi_awvalid;
+    pin_axi_awaddr = axi_awaddr;
+    pin_axi_wvalid = axi_wvalid;
+    pin_axi_wdata = axi_wdata;
+    pin_axi_wstrb = axi_wstrb;
+    pin_axi_bready = axi_bready;
+    pin_axi_arvalid = axi_arvalid;
+    pin_axi_araddr = axi_araddr;
+    pin_axi_rready = axi_rready;
+    pin_scan_en = scan_en;
+    pin_test_mode = test_mode;
+    pin_scan_in = scan_in;
+    @(ctrl_phase or rst_n or ctrl_rst_n or road_valid or road_data or hit_valid or hit_data or
+      fit_ready or axi_awvalid or axi_awaddr or axi_wvalid or axi_wdata or axi_wstrb or
+      axi_bready or axi_arvalid or axi_araddr or axi_rready or scan_en or test_mode or scan_in);
+  end
+
   hsel dut (
     .clk         (clk),
-    .ctrl_phase  (ctrl_phase),
-    .rst_n       (rst_n),
-    .ctrl_rst_n  (ctrl_rst_n),
-    .road_valid  (road_valid),
+    .ctrl_phase  (pin_ctrl_phase),
+    .rst_n       (pin_rst_n),
+    .ctrl_rst_n  (pin_ctrl_rst_n),
+    .road_valid  (pin_road_valid),
     .road_ready  (road_ready),
-    .road_data   (road_data),
-    .hit_valid   (hit_valid),
-    .hit_data    (hit_data),
+    .road_data   (pin_road_data),
+    .hit_valid   (pin_hit_valid),
+    .hit_data    (pin_hit_data),
     .fit_valid   (fit_valid),
     .fit_last    (fit_last),
     .fit_data    (fit_data),
-    .fit_ready   (fit_ready),
-    .axi_awvalid (axi_awvalid),
+    .fit_ready   (pin_fit_ready),
+    .axi_awvalid (pin_axi_awvalid),
     .axi_awready (axi_awready),
-    .axi_awaddr  (axi_awaddr),
-    .axi_wvalid  (axi_wvalid),
+    .axi_awaddr  (pin_axi_awaddr),
+    .axi_wvalid  (pin_axi_wvalid),
     .axi_wready  (axi_wready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
+    .axi_wdata   (pin_axi_wdata),
+    .axi_wstrb   (pin_axi_wstrb),
     .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
+    .axi_bready  (pin_axi_bready),
     .axi_bresp   (axi_bresp),
-    .axi_arvalid (axi_arvalid),
+    .axi_arvalid (pin_axi_arvalid),
     .axi_arready (axi_arready),
-    .axi_araddr  (axi_araddr),
+    .axi_araddr  (pin_axi_araddr),
     .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready),
+    .axi_rready  (pin_axi_rready),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .scan_in     (scan_in),
+    .scan_en     (pin_scan_en),
+    .test_mode   (pin_test_mode),
+    .scan_in     (pin_scan_in),
     .scan_out    (scan_out)
   );
 
