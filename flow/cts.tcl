@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
 }
 
 # trunk from the clock pin at the southwest corner to the middle of the die
+# The tree builder puts its root buffer at the clock pin, so the trunk starts
+# one segment out and that root buffer drives the first segment. A trunk
+# buffer at the pin as well would add a stage of about 20 ps.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set core [$block getCoreArea]
@@ -48,7 +51,7 @@ set trunk_master [find_master $::env(CTS_TRUNK_BUFFER)]
 set sinks [$clock_net getITerms]
 set feed $clock_net
 set trunk_cells {}
-for {set index 0} {$index <= $segments} {incr index} {
+for {set index 1} {$index <= $segments} {incr index} {
   set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
   set x [expr {round($start_x + ($end_x - $start_x) * $index / double($segments))}]
   set y [expr {round($start_y + ($end_y - $start_y) * $index / double($segments))}]
