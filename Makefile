@@ -117,10 +117,10 @@ whole-signoff: $(BUILD)/final/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_NAME)
 
 signoff: gds
-	scripts/run_steps.sh whole-signoff scan-shift xcheck model-check check-clocks check-insert-loops \
-	  check-vt check-utilization "check-floorplan CHECK_STAGE=final"
+	scripts/run_steps.sh whole-signoff equiv-final check-lane-clocks scan-shift xcheck model-check \
+	  check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
 
 # continuous integration: the function, the flow at full size through routing, and the netlist
 ci:
 	scripts/run_steps.sh function-checks model-check final early-check layout-checks \
-	  "check-floorplan CHECK_STAGE=final" equiv-final scan-shift xcheck
+	  "check-floorplan CHECK_STAGE=final" equiv-final check-lane-clocks scan-shift xcheck
