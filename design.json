@@ -56,6 +56,8 @@
       "+test=ctrl_reset",
       "+test=backpressure",
       "+test=hit_store",
+      "+test=fill_bits",
+      "+test=test_mode",
       "+test=registers",
       "+test=scoring",
       "+test=lane_mask",

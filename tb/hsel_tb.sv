@@ -202,6 +202,8 @@ module hsel_tb;
   bit [4:0] ctrl_flags_now = '0;
   bit [4:0] ctrl_flags_at_reset = '0;
   int unsigned ctrl_epoch = 0;
+  realtime core_pin_time = -1.0;
+  realtime ctrl_pin_time = -1.0;
 
   // road bookkeeping
   longint road_fire_edge = -1;
@@ -628,6 +630,30 @@ module hsel_tb;
   function automatic void sample_edge();
     longint e;
     e = edge_count;
+
+    // In test mode each pin is its synchronized reset, so an edge resets its domain when the pin
+    // is low just before it, and the edge before is the last that runs normally.
+    if (test_mode === 1'b1 && core_in_reset != (rst_n !== 1'b1)) begin
+      core_in_reset = (rst_n !== 1'b1);
+      if (core_in_reset) begin
+        core_reset_edge = e - 1;
+        core_valid_at_reset = {road_ready === 1'b1, fit_valid === 1'b1};
+        note_core_reset();
+      end else begin
+        core_release_edge = e - 1;
+      end
+    end
+    if (test_mode === 1'b1 && control_edge && ctrl_in_reset != (ctrl_rst_n !== 1'b1)) begin
+      ctrl_in_reset = (ctrl_rst_n !== 1'b1);
+      if (ctrl_in_reset) begin
+        ctrl_reset_edge = e - 2;
+        ctrl_flags_at_reset = ctrl_flags_now;
+        note_ctrl_reset();
+      end else begin
+        ctrl_release_edge = e - 2;
+      end
+    end
+
     sample_core(e);
 
     counter_now[0] = roads_accepted_count;
@@ -649,7 +675,7 @@ module hsel_tb;
 
     // The first flop samples the pin at every edge of its clock and the second one follows it,
     // so transfers at the edge after the pin is sampled low still complete and are then flushed.
-    if (core_in_reset == core_pin_sampled) begin
+    if (test_mode !== 1'b1 && core_in_reset == core_pin_sampled) begin
       core_in_reset = !core_pin_sampled;
       if (core_in_reset) begin
         core_reset_edge = e;
@@ -662,7 +688,7 @@ module hsel_tb;
     core_pin_sampled = (rst_n === 1'b1);
 
     if (control_edge) begin
-      if (ctrl_in_reset == ctrl_pin_sampled) begin
+      if (test_mode !== 1'b1 && ctrl_in_reset == ctrl_pin_sampled) begin
         ctrl_in_reset = !ctrl_pin_sampled;
         if (ctrl_in_reset) begin
           ctrl_reset_edge = e;
@@ -1370,6 +1396,13 @@ module hsel_tb;
       do_write(REG_ENABLE, {31'd0, value});
     endtask
 
+    task automatic start_workload();
+      program_workload_parameters();
+      load_tables(TABLE_PEAKED);
+      set_enable(1'b1);
+      hits_auto = 1'b1;
+    endtask
+
     task automatic disable_and_settle();
       set_enable(1'b0);
       wait_guard_open();
@@ -1502,10 +1535,7 @@ module hsel_tb;
       int window;
 
       bring_up();
-      program_workload_parameters();
-      load_tables(TABLE_PEAKED);
-      set_enable(1'b1);
-      hits_auto = 1'b1;
+      start_workload();
       wait_cycles(40);
       roads_auto = 1'b1;
       fit_ready_percent = 100;
@@ -1531,10 +1561,7 @@ module hsel_tb;
     task automatic test_latency();
       int burst [3];
       bring_up();
-      program_workload_parameters();
-      load_tables(TABLE_PEAKED);
-      set_enable(1'b1);
-      hits_auto = 1'b1;
+      start_workload();
       hit_gap_percent = 50;
       wait_cycles(60);
 
@@ -1710,10 +1737,7 @@ module hsel_tb;
       bit seen;
 
       bring_up();
-      program_workload_parameters();
-      load_tables(TABLE_PEAKED);
-      set_enable(1'b1);
-      hits_auto = 1'b1;
+      start_workload();
       roads_auto = 1'b1;
       road_gap_percent = 20;
       fit_ready_percent = 50;
@@ -1967,10 +1991,7 @@ module hsel_tb;
     task automatic test_ctrl_reset();
       logic [31:0] data;
       bring_up();
-      program_workload_parameters();
-      load_tables(TABLE_PEAKED);
-      set_enable(1'b1);
-      hits_auto = 1'b1;
+      start_workload();
       roads_auto = 1'b1;
       fit_ready_percent = 70;
       wait_cycles(100);
@@ -1992,10 +2013,7 @@ module hsel_tb;
     task automatic test_backpressure();
       longint full_edge;
       bring_up();
-      program_workload_parameters();
-      load_tables(TABLE_PEAKED);
-      set_enable(1'b1);
-      hits_auto = 1'b1;
+      start_workload();
       hit_gap_percent = 30;
       fit_hold = 1'b1;
       wait_cycles(30);
@@ -2166,6 +2184,145 @@ module hsel_tb;
       expect_hit("wrapped tag, silent layer", record, 0, 50, 61, 1'b0);
       expect_hit("wrapped tag, fresh hit", record, 1, 50, 63, 1'b1);
       check_counters();
+      finish_traffic();
+    endtask
+
+    // fill bits
+
+    // three hits for every word of one crossing slot in all eight layers
+    function automatic void fill_crossing(int tag, int drift);
+      bit [31:0] hits [4];
+      for (int bucket = 0; bucket < 8; bucket++)
+        for (int copy = 0; copy < 3; copy++)
+          for (int half = 0; half < 2; half++) begin
+            for (int i = 0; i < 4; i++)
+              hits[i] = make_hit(4 * half + i, 16 * copy + 2 * bucket + (i & 1), drift + copy, tag);
+            push_beat(hits, 1'b0, tag);
+          end
+    endfunction
+
+    task automatic expect_hit_counts(input string what, input longint stored, input longint dropped);
+      logic [31:0] data;
+      while (beat_queue.size() > 0)
+        next_cycle();
+      wait_cycles(4);
+      to_control();
+      do_read(REG_HITS_STORED, data, 1'b0);
+      if (longint'(data) != stored)
+        fail($sformatf("%s: HITS_STORED %0d, expected %0d", what, data, stored));
+      do_read(REG_HITS_DROPPED, data, 1'b0);
+      if (longint'(data) != dropped)
+        fail($sformatf("%s: HITS_DROPPED %0d, expected %0d", what, data, dropped));
+      check_counters();
+    endtask
+
+    // Each word takes two hits and drops the third, so a fill bit that is stuck or left set by a
+    // slot entry moves a count. The store is filled three times: fresh from the reset, with the
+    // slots entered one crossing at a time, and after a jump that enters all 16 at once.
+    task automatic test_fill_bits();
+      bring_up();
+      hit_gap_percent = 0;
+
+      for (int offset = 15; offset >= 0; offset--)
+        fill_crossing(8'h20 + offset, 100);
+      expect_hit_counts("store filled after the reset", 2048, 1024);
+
+      for (int offset = 0; offset < 16; offset++)
+        fill_crossing(8'h30 + offset, 200);
+      expect_hit_counts("slots entered one at a time", 4096, 2048);
+
+      for (int offset = 15; offset >= 0; offset--)
+        fill_crossing(8'h50 + offset, 300);
+      expect_hit_counts("all slots entered by a jump of 32", 6144, 3072);
+      finish_traffic();
+    endtask
+
+    // test mode
+
+    task automatic move_reset_pin(input bit core, input bit value);
+      if (core) begin
+        core_pin_time = $realtime;
+        rst_n = value;
+      end else begin
+        ctrl_pin_time = $realtime;
+        ctrl_rst_n = value;
+      end
+      note($sformatf("%s %s %.3f ns after the edge in test mode", core ? "rst_n" : "ctrl_rst_n",
+                     value ? "rises" : "falls", $realtime - edge_time));
+    endtask
+
+    task automatic wait_ready_and_record();
+      longint start;
+      start = edge_count;
+      while ((road_ready !== 1'b1 || fit_valid !== 1'b1) && edge_count - start < 400)
+        next_cycle();
+      if (road_ready !== 1'b1 || fit_valid !== 1'b1)
+        fail("road_ready and fit_valid never high together before the reset");
+    endtask
+
+    // test_mode is static, so the whole run is in test mode with scan_en low
+    task automatic test_mode_reset();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+
+      test_mode = 1'b1;
+      bring_up();
+      start_workload();
+      roads_auto = 1'b1;
+      wait_cycles(150);
+
+      // a record held at the fitter port and an idle lane waiting
+      roads_auto = 1'b0;
+      hits_auto = 1'b0;
+      fit_hold = 1'b1;
+      wait_ready_and_record();
+
+      // Both outputs are gated by the pin itself, so they fall before the next edge, where the
+      // synchronizer would hold them until the second edge after it.
+      #(2 * step);
+      move_reset_pin(1'b1, 1'b0);
+      #(0.5 * step);
+      if (road_ready !== 1'b0 || fit_valid !== 1'b0)
+        fail($sformatf("road_ready %b fit_valid %b after rst_n fell in test mode, expected both low before the edge",
+                       road_ready, fit_valid));
+      wait_cycles(5);
+
+      // The first edge after the pin rises runs normally, so beats sampled there and at the next
+      // two edges are all stored. Behind a synchronizer the first two would be lost to the reset.
+      #(2 * step);
+      move_reset_pin(1'b1, 1'b1);
+      hit_data = {96'd0, make_hit(0, 10, 100, 8'h50)};
+      hit_valid = 1'b1;
+      beat_now(make_hit(1, 20, 101, 8'h50));
+      beat_now(make_hit(2, 30, 102, 8'h51));
+      wait_cycles(8);
+      to_control();
+      do_read(REG_ENABLE, data);
+      expect_hit_counts("beats from the first edge after the release", 3, 0);
+
+      // the control pin closes a held read answer in the same way
+      ready_percent = 0;
+      fork
+        axi_read(REG_MAX_DRIFT, data, response, aborted);
+        begin
+          wait (axi_rvalid === 1'b1);
+          @(posedge clk);
+          #(3 * step);
+          move_reset_pin(1'b0, 1'b0);
+          #(0.5 * step);
+          if (axi_rvalid !== 1'b0)
+            fail("axi_rvalid still high after ctrl_rst_n fell in test mode, expected low before the next edge");
+        end
+      join
+      if (!aborted)
+        fail($sformatf("read held with rready low answered %b through the control reset", response));
+      end_ctrl_reset();
+
+      fit_hold = 1'b0;
+      resume_after_core_reset(8'h60);
+      hits_auto = 1'b1;
+      wait_cycles(300);
       finish_traffic();
     endtask
 
@@ -2806,16 +2963,19 @@ module hsel_tb;
     else fail("road_valid dropped or road_data changed before road_ready");
   assert property (@(negedge clk) disable iff (!bench_started) core_in_reset |-> (!road_ready && !fit_valid))
     else fail("road_ready or fit_valid high during the core reset");
-  assert property (@(negedge clk) disable iff (!bench_started || core_in_reset) (fit_valid && !fit_ready) |=>
+  assert property (@(negedge clk) disable iff (!bench_started || core_in_reset || (test_mode && !rst_n))
+                   (fit_valid && !fit_ready) |=>
                    (fit_valid && $stable(fit_data) && $stable(fit_last)))
     else fail("fit_valid dropped or fit_data changed while fit_ready was low");
   assert property (@(negedge clk) disable iff (!bench_started) ctrl_in_reset |->
                    !(axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
     else fail("control handshake output high during the control reset");
-  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || ctrl_in_reset)
+  assert property (@(posedge axi_sample_clk)
+                   disable iff (!bench_started || ctrl_in_reset || (test_mode && !ctrl_rst_n))
                    (axi_bvalid && !axi_bready) |=> (axi_bvalid && $stable(axi_bresp)))
     else fail("bvalid dropped or bresp changed before bready");
-  assert property (@(posedge axi_sample_clk) disable iff (!bench_started || ctrl_in_reset)
+  assert property (@(posedge axi_sample_clk)
+                   disable iff (!bench_started || ctrl_in_reset || (test_mode && !ctrl_rst_n))
                    (axi_rvalid && !axi_rready) |=> (axi_rvalid && $stable(axi_rdata) && $stable(axi_rresp)))
     else fail("rvalid dropped or rdata changed before rready");
   assert property (@(posedge axi_sample_clk) disable iff (!bench_started || !ctrl_rst_n)
@@ -2826,15 +2986,17 @@ module hsel_tb;
     else fail("arvalid dropped before arready");
 
   // Every output comes from a register of its own domain, so it may change only in the time step
-  // of an edge of that clock, even while a reset pin falls or rises between edges.
+  // of an edge of that clock, even while a reset pin falls or rises between edges. Test mode is
+  // the exception, since each reset pin then reaches its output gates directly.
   always @(road_ready or fit_valid or fit_last or fit_data)
-    if (bench_started && $realtime != edge_time)
+    if (bench_started && $realtime != edge_time && !(test_mode === 1'b1 && $realtime == core_pin_time))
       fail($sformatf("core output moved %.3f ns after core edge %0d (road_ready %b fit_valid %b fit_last %b)",
                      $realtime - edge_time, edge_count, road_ready, fit_valid, fit_last));
 
   always @(axi_awready or axi_wready or axi_bvalid or axi_bresp or axi_arready or axi_rvalid or axi_rdata or
            axi_rresp)
-    if (bench_started && ($realtime != edge_time || !control_edge))
+    if (bench_started && ($realtime != edge_time || !control_edge) &&
+        !(test_mode === 1'b1 && $realtime == ctrl_pin_time))
       fail($sformatf("control output moved %.3f ns after core edge %0d, control edge %b (ready/valid %b%b%b%b%b)",
                      $realtime - edge_time, edge_count, control_edge, axi_awready, axi_wready, axi_arready,
                      axi_bvalid, axi_rvalid));
@@ -2866,6 +3028,8 @@ module hsel_tb;
       "ctrl_reset":   sequences.test_ctrl_reset();
       "backpressure": sequences.test_backpressure();
       "hit_store":    sequences.test_hit_store();
+      "fill_bits":    sequences.test_fill_bits();
+      "test_mode":    sequences.test_mode_reset();
       "registers":    sequences.test_registers();
       "scoring":      sequences.test_scoring();
       "lane_mask":    sequences.test_lane_mask();
