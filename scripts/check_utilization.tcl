@@ -96,9 +96,23 @@ puts [format "synthesized: %d instances, cells %.1f um2 (%.1f um2 with scan), ma
   $instances $cell_area $scan_area $macro_area]
 puts [format "starting utilization %.2f%% with scan, %.2f%% as synthesized, target %s%%" $start $plain $target]
 puts [format "FIGURE start_utilization_pct %.2f" $start]
+
+# The outline was sized at the target utilization on the netlist of the RTL
+# freeze and is fixed since, so a later netlist is held to the frozen core and
+# its starting utilization is reported, not judged.
+lassign $::env(CORE_AREA) frozen_x0 frozen_y0 frozen_x1 frozen_y1
+set placed_core [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach placed $placed_core frozen [list $frozen_x0 $frozen_y0 $frozen_x1 $frozen_y1] {
+  if {abs($placed - $frozen) > 0.005} {
+    puts "MISS: core $placed_core is not the frozen core $::env(CORE_AREA)"
+    incr misses
+    break
+  }
+}
 if {abs($start - $target) > 1.0} {
-  puts [format "MISS: starting utilization %.2f%% is more than 1 point from %s%%" $start $target]
-  incr misses
+  puts [format "note: starting utilization %.2f%% is %+.2f points from the %s%% at which the outline was frozen" \
+    $start [expr {$start - $target}] $target]
 }
 
 puts "utilization check: $misses missed"
