@@ -56,7 +56,6 @@
       "+test=ctrl_reset",
       "+test=backpressure",
       "+test=hit_store",
-      "+test=fill_bits",
       "+test=test_mode",
       "+test=registers",
       "+test=scoring",

@@ -2219,8 +2219,9 @@ module hsel_tb;
     // Each word takes two hits and drops the third, so a fill bit that is stuck or left set by a
     // slot entry moves a count. The store is filled three times: fresh from the reset, with the
     // slots entered one crossing at a time, and after a jump that enters all 16 at once.
-    task automatic test_fill_bits();
-      bring_up();
+    task automatic fill_store_three_times();
+      int gap;
+      gap = hit_gap_percent;
       hit_gap_percent = 0;
 
       for (int offset = 15; offset >= 0; offset--)
@@ -2234,7 +2235,7 @@ module hsel_tb;
       for (int offset = 15; offset >= 0; offset--)
         fill_crossing(8'h50 + offset, 300);
       expect_hit_counts("all slots entered by a jump of 32", 6144, 3072);
-      finish_traffic();
+      hit_gap_percent = gap;
     endtask
 
     // test mode
@@ -2268,6 +2269,11 @@ module hsel_tb;
 
       test_mode = 1'b1;
       bring_up();
+
+      // The fill bits are checked here, fresh from the reset, since the bench allows no run of
+      // their own. Test mode with scan_en low stores hits as in the functional mode.
+      fill_store_three_times();
+      next_crossing = 8'h60;
       start_workload();
       roads_auto = 1'b1;
       wait_cycles(150);
@@ -3028,7 +3034,6 @@ module hsel_tb;
       "ctrl_reset":   sequences.test_ctrl_reset();
       "backpressure": sequences.test_backpressure();
       "hit_store":    sequences.test_hit_store();
-      "fill_bits":    sequences.test_fill_bits();
       "test_mode":    sequences.test_mode_reset();
       "registers":    sequences.test_registers();
       "scoring":      sequences.test_scoring();
