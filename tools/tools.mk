@@ -5,6 +5,8 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 
 # layout: one stage script a run, logged beside its database
 PNR_CMD = laypnr -exit -no_splash -threads $(TOOL_THREADS)
+# timer settings for the hand-off views, so that they time like sign-off
+PNR_TIMER_SETTINGS = tools/timer.tcl
 
 # equivalence of a netlist with the RTL
 EQUIV_REF_CMD = gatesyn ref --top $(DESIGN_NAME)
