@@ -1,150 +1,366 @@
 Potes-HSEL integration notes
 ============================
 
-Potes-HSEL is a flat ASAP7 block, ``hsel``, that sits in one sector slice of the trigger
-processor between the road finder and hit receivers on its west side, the track fitter on its east
-side and the processor's control bus on its south side. It is clocked from the processor's clock
-spine at its southwest corner. Its behaviour is given in *Potes-HSEL specification* and its ports
-and registers in *Potes-HSEL interface*.
+The block ``hsel`` is a flat ASAP7 hard macro that is placed in one sector slice of the trigger
+processor. The road finder and the hit receivers are on its west side, the track fitter is on its
+east side and the processor's control bus is on its south side. It takes one clock from the
+processor's spine at its southwest corner and makes its control clock inside. It is built with
+``LANES`` at 10, the top's default, and holds 20 memories. Its behaviour is given in *Potes-HSEL
+specification* and its ports, budgets and registers in *Potes-HSEL interface*.
+
+
+Outline and pins
+----------------
+
+The die is 232.362 um by 155.79 um with its origin at the lower left corner. The core is inset by
+1.08 um on each side, from (1.08, 1.08) to (231.282, 154.71). Signals are routed on M2 to M7, and
+the abstract obstructs M1 to M7 over the whole outline, so no signal of the top can cross the block
+below M8. M8 and M9 carry the supply straps and are not obstructed between them.
+
+Every signal pin is a single shape on the die edge, on the layer where the layout placed it. The
+pin constraints of the floorplan set the edge and span of each group, and the pin placer sets the
+positions within them, so the LEF abstract of the delivered layout is the reference for each pin.
+The positions below are those of the layout of commit 2ccdf24, measured along the south edge from
+the southwest corner and along the west and east edges from the south end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 14 34
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position along the edge (um)
+   * - south
+     - ``clk``, ``ctrl_phase``, ``rst_n``
+     - M5, M7, M5
+     - 4.812, 4.880, 4.908
+   * - south
+     - ``ctrl_rst_n`` and the AXI4-Lite port (``axi_*``)
+     - M5, M7
+     - 6.03 to 116.17
+   * - south
+     - ``scan_en``, ``test_mode``
+     - M7, M5
+     - 116.24, 121.26
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5
+     - 7.31 to 225.04, a pair 1.92 um apart in the middle of each sixteenth of the core width
+   * - west
+     - ``road_*``, ``hit_*``
+     - M4, M6
+     - 0.78 to 154.19
+   * - east
+     - ``fit_*``
+     - M4, M6
+     - 39.37 to 72.49
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps. The M8 straps run east to
+west, 2.0 um wide, with the straps of each net at a 7.2 um pitch. The M9 straps run north to south,
+1.6 um wide, with the straps of each net at a 10.8 um pitch. ``VDD`` has 21 straps on each layer and
+``VSS`` 22. The top connects to these straps from its bumps on M9 or from its own grid.
+
+
+Clocks
+------
+
+``clk`` is the only clock pin. The block's tree starts at a root buffer next to the pin, so the
+spine must tap the slice at the southwest corner. A trunk of two buffered segments on M6 and M7
+carries the clock to the middle of the die, and every register is eight cells from the pin. The
+control clock ``clk_ctrl`` is made by the clock gate ``u_ctrl_gate`` behind the root buffer, so the
+top supplies one clock and the Liberty views have one clock pin.
+
+The port budgets count from the mean clock arrival at the block's port registers. The road finder,
+the fitter and the block hang on the same spine, so their taps must be balanced against the block's
+insertion delay. The Liberty views give it on ``clk`` as ``min_clock_tree_path``, the earliest
+register, and ``max_clock_tree_path``, the latest memory clock pin, which is later than any
+register. Both are without derate and without the driver of ``clk``. The values below are those of
+a rising ``clk`` with a 20 ps transition at the pin, from the views that ``make handoff`` wrote from
+the layout of commit 2ccdf24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Earliest register (ps)
+     - Latest memory clock pin (ps)
+   * - SS
+     - 258.1
+     - 323.0
+   * - TT
+     - 195.9
+     - 245.8
+   * - FF
+     - 158.9
+     - 201.8
+
+The clock limits of *Potes-HSEL specification*, section Clocking, are judged on the flat timing,
+with the 5% derates and with the port budgets' driver (BUFx4_ASAP7_75t_R) on ``clk``. In the
+check's flat timing at SS the earliest and latest registers are at 248.2 ps and 321.0 ps. Timed
+with the same derates but without the driver, as the views are written, they are at 239.7 ps and
+309.8 ps, so the driver adds 8.5 ps and 11.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Layout of commit 2ccdf24
+     - Release
+   * - ``clk_core``, latest of 21,155 registers (limit 380 ps)
+     - 320.0 ps
+     - (from the release run)
+   * - ``clk_core`` skew (limit 60 ps)
+     - 31.1 ps
+     - (from the release run)
+   * - ``clk_ctrl``, latest register (limit 450 ps)
+     - 306.7 ps
+     - (from the release run)
+   * - ``clk_ctrl`` skew (limit 60 ps)
+     - 13.0 ps
+     - (from the release run)
+   * - memory clock pins
+     - 307.5 to 338.0 ps
+     - (from the release run)
+   * - mean arrival at the port registers, ``clk_core`` and ``clk_ctrl``
+     - 281.2 ps, 279.4 ps
+     - (from the release run)
+   * - worst setup and hold slack
+     - +24.8 ps, +6.4 ps (flow estimate)
+     - (from the release run)
+
+Arrivals are at SS. The first five rows of the middle column come from ``make check-clocks``, with
+the late derate. The mean arrivals, midway between early and late, come from the clocks check of a
+sign-off run of that check alone, and the slacks from the flow's timing after its final stage,
+all on the layout of commit 2ccdf24. At TT and FF that sign-off run gave mean arrivals of 212.6 ps
+and 175.0 ps for ``clk_core`` and 211.3 ps and 174.5 ps for ``clk_ctrl``.
+
+The processor divides the same spine clock for its control side and tells the block its phase on
+``ctrl_phase``. This input is timed on ``clk_core`` like the hits, with 475 ps outside the block.
+It must be high in the core cycle before each of the processor's control edges and low in the
+others. The block samples it into ``phase_q`` and opens the gate on the inverse of ``phase_q``, so
+``clk_ctrl`` rises at the processor's control edges (*Potes-HSEL specification*, section Clocking).
+``ctrl_phase`` must alternate in every cycle, resets included. Held high it stops ``clk_ctrl``, and
+held low it runs ``clk_ctrl`` at the core rate, for which the control logic is not timed. The
+AXI4-Lite port is timed on ``clk_ctrl``, with 950 ps outside the block of its 1.904 ns period.
+
+
+Resets
+------
+
+Both resets are asynchronous and active low at the pins, and each domain can be reset alone. Each
+pin passes through a two-flop synchronizer on its own clock, for assertion and release alike. If
+the pin is sampled low at edge ``e``, the domain's flip-flops are reset from edge ``e+2``. If it is
+sampled high at edge ``f``, edge ``f+1`` is the last edge at which they are reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - ``rst_n``
+     - ``ctrl_rst_n``
+   * - synchronized on
+     - ``clk_core``
+     - ``clk_ctrl``
+   * - shortest pulse
+     - 4 core cycles (3.8 ns)
+     - 4 control cycles (7.6 ns)
+   * - bound from the pin
+     - one core period to the first synchronizer flop
+     - one control period to the first synchronizer flop
+   * - outputs held low in reset
+     - ``road_ready``, ``fit_valid``
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+   * - clocks that must run
+     - ``clk``
+     - ``clk`` with ``ctrl_phase`` alternating
+
+The bound from each pin is a ``set_max_delay`` without clock latency and without a hold check. The
+Liberty views turn it into a setup arc against ``clk``, which counts the clock insertion at the
+synchronizer's first flop as part of the period (259.6 ps for ``rst_n`` at SS in the check's flat
+timing), and into no hold arc. The arc is therefore looser than the block's bound by that insertion,
+and the top must constrain its reset nets to the block's bound itself.
+
+At power-up:
+
+1. Start ``clk`` and let ``ctrl_phase`` alternate.
+2. Assert ``rst_n`` and ``ctrl_rst_n`` for at least their shortest pulse.
+3. Release them in either order.
+4. Load the likelihood tables, the scoring parameters and ``LANE_MASK``, then write ``ENABLE``
+   with 1.
+
+A core reset alone returns ``ENABLE``, ``LANE_MASK`` and the parameters to their reset values but
+keeps the tables, so step 4 is repeated without the tables. While it lasts, control accesses are
+answered with SLVERR. A control reset alone abandons an unanswered access, which must be issued
+again, and the core runs on. In test mode each synchronized reset is the pin itself.
+
+
+Power
+-----
+
+The static drop of the block may be at most 3% of the supply on each rail, measured from the feed
+points under the bumps. The chip's drop up to those points comes on top of it. The analysis assumes
+each rail's bumps 50 um apart, with the VSS map offset from the VDD map by half a pitch in both
+directions and the map centred on the die. Each bump has a 16 um pad and feeds the M9 straps of its
+net at five points along each strap under the pad. That gives 15 VDD and 12 VSS bumps over the
+block. A chip with a sparser bump map over the block must analyse the drop again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - VDD
+     - VSS
+     - Source
+   * - static drop, routed trial of the present grid
+     - 2.61%
+     - 2.77%
+     - run record *Static IR drop at the bump points*
+   * - static drop, layout of commit 70ff2f4
+     -
+     - 2.77% (worst rail)
+     - run record *Whole sign-off passes*
+   * - static drop, released layout
+     - (from the release run)
+     - (from the release run)
+     - release run
+   * - power of the workload
+     - (from the release run)
+     -
+     - release run
+
+The grid has not changed since the layout of commit 70ff2f4, where the workload drew 114.6 mW, 97.8
+mW of it in the memories. The block uses most of the 3% on its own, so the top's share must come
+from a denser bump map or from a smaller share for the chip's levels.
+
+
+Memories with typical views only
+--------------------------------
+
+The kit gives the block's memories (fakeregfile_128x64, fakeram7_256x32 and fakeram_256x128) a
+typical Liberty view only. The flow and sign-off read that view at all corners and derate the
+memories' cell delays by 10% early and late, against 5% for the standard cells. The following are
+therefore estimates:
+
+- The timing at SS and FF of every path that starts or ends at a memory, and so the block's setup
+  and hold slack.
+- The block's power and its static drop, since sign-off takes the memories' power from the same
+  typical view with the specification's figures added.
+
+No arc of the Liberty views passes a memory (section Hand-off views). The views carry the estimate
+only in ``max_clock_tree_path``, which ends at a memory clock pin whose load comes from the
+typical view, and the top needs no extra derate for the memories.
 
 
 Hand-off views
 --------------
 
-The views are built from the final layout of the block by these make targets.
+``make handoff`` writes the views from the final database into build/hsel/handoff/. It runs no
+flow stage, so a changed script or constraint does not move the layout. It reads sign-off's
+parasitics and report from build/signoff/hsel/, so the whole sign-off of the same layout must have
+run first. ``HANDOFF_DIR`` and ``HANDOFF_SIGNOFF`` move the output and the sign-off folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 24 76
 
-   * - Target
-     - Result
-   * - ``make``
-     - synthesis, every layout stage and the GDS, one database per stage under build/hsel/
-   * - ``make views``
-     - the Liberty views and the LEF abstract in build/hsel/views/
-   * - ``make signoff``
-     - the whole sign-off of the block
-   * - ``make ci``
-     - the testbench and the checks of the routed block that the README lists
+   * - File
+     - Contents and how it is built
+   * - hsel.gds
+     - a copy of the flow's merged GDS of the final database. The memories stay as empty cells of
+       their names, which the chip's merge must fill.
+   * - hsel.lef
+     - the abstract of section Outline and pins, written by the layout tool from the final
+       database. Its signal pins are kept as the tool writes them, and its supply pins and
+       obstructions are rewritten from the database's M8 and M9 straps and its routing layers.
+   * - hsel_ss.lib, hsel_tt.lib, hsel_ff.lib
+     - timing models in ``func`` mode, each written in a separate layout session with that
+       corner's libraries and sign-off's parasitics of the corner, propagated clocks and the
+       ``func`` constraints without ``set_driving_cell``
+   * - hsel.v, hsel_physical.v
+     - the routed netlist without and with taps, fill and decap cells
+   * - hsel_ss.spef, hsel_ff.spef
+     - sign-off's parasitics at its slow and fast corners. The kit has one set of RC rules, so
+       the two files are equal, and the TT view is timed from the same parasitics.
+   * - hsel_func.sdc, hsel_shift.sdc
+     - the constraints of each mode as the block was closed. They source sign-off's port budget
+       helper, which must be present where they are read.
+   * - check.txt
+     - the result of the check below
+   * - manifest.txt
+     - the commit and whether the tree was clean, ``LANES``, the sign-off verdict, whether the
+       hand-off is signed off, and the sha256 of every file above
+
+Each timing view is written in a separate session, because with several corners loaded the fast
+view takes the slow delays and hides hold misses at the top. The constraints lose their driving
+cells because a driving cell on the clock port is counted into every arc. The view times a gate's
+inputs one at a time, as sign-off does, through the layout tool's timer settings in the tools
+folder (``PNR_TIMER_SETTINGS``). An SS view written without them on the layout of commit 2ccdf24 was
+5.5 to 14.4 ps stricter than the flat timing in 14 checks of eight inputs (``axi_awaddr[15:14]``,
+``axi_wstrb``, ``fit_ready`` and ``road_valid``), and the check failed on it.
+
+The setup and hold arcs of the views include the block's derates. The clock-to-output arcs do not,
+so the top must derate the block's instance by 5% early and late, as it derates its cells. Each
+port path starts or ends at a flip-flop, so no arc of the views passes a memory, and the memories'
+10% derate has no part in them.
+
+``make handoff`` then checks the views. It fails on any mismatch, and on a missing input, a line
+that it cannot read or a timing run that fails:
+
+- The LEF's signal pins equal the netlist's ports with their directions. Each has the shape and
+  layer of the placed pin in the final DEF and lies on the edge, span and layer that the floorplan
+  gives it.
+- The supply pins lie on M8 and M9, and the obstructions cover the outline on M1 to M7 and on no
+  other layer.
+- Each Liberty view has the netlist's pins and directions and gives the clock insertion.
+- The block read from each Liberty view in a small wrapper, under the budgets and derates of the
+  ``func`` constraints, gives every port slack, for a rising and for a falling data edge, within
+  5 ps of the flat timing of the final DEF with sign-off's parasitics at the same corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 16 28 28 28
 
-   * - View
-     - File
-     - Contents
-   * - GDS
-     - build/hsel/final/hsel.gds
-     - the block's layout. The kit has no layout for its three memories, so they stay as
-       references to cells of their names, which the chip's merge must supply.
-   * - DEF
-     - build/hsel/final/hsel.def
-     - the placed and routed block
-   * - netlist
-     - build/hsel/final/hsel.v
-     - the routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - build/hsel/final/hsel.spef
-     - the block's extracted parasitics (the kit has one set of RC rules)
-   * - SDC
-     - build/hsel/final/hsel.sdc
-     - the ``func`` constraints as the layout read them. The ``shift`` constraints are
-       constraints/hsel_shift.sdc in the repository.
-   * - Liberty
-     - build/hsel/views/hsel_ss.lib and hsel_ff.lib
-     - timing at the slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C) corners, written one
-       corner at a time from the routed block with its parasitics, in ``func`` mode, from a copy of
-       the constraints without their driving cells
-   * - LEF abstract
-     - build/hsel/views/hsel.lef
-     - outline, pins on their edges, routing obstructions, and supply pins on M9
+   * - Corner
+     - Most optimistic view (ps)
+     - Most pessimistic view (ps)
+     - Credit left out (ps)
+   * - SS
+     - 2.8
+     - 4.0
+     - 39.8
+   * - TT
+     - 2.6
+     - 3.1
+     - 29.6
+   * - FF
+     - 2.5
+     - 2.9
+     - 24.5
 
-Not every view has been checked. In the first whole sign-off (runs/004-first-signoff.rst) the GDS
-passed DRC and LVS, and sign-off read the DEF for its layout checks. ``make ci`` compares the
-netlist with the RTL by equivalence checking and shifts its chains in simulation. The Liberty views
-and the LEF abstract have been written but not checked against anything, neither against the layout
-nor against sign-off's timing. The SPEF and the SDC copy have not been checked either, because
-sign-off extracts its own parasitics and reads the constraints from the repository. No Liberty view
-is made at the typical corner.
+The table gives the largest differences that ``make handoff`` found on the layout of commit
+2ccdf24. Apart from the reset pins, which read up to 4.0 ps pessimistic, they are at
+``road_data[52]`` and ``road_data[55]``, whose wires inside the block give them pin loads of
+7.6 fF and 8.9 fF. A Liberty view lumps such a wire into the pin's capacitance, which the driver
+then sees whole, so the view puts the input's edge later than the flat timing does. That is on the
+safe side for setup and on the unsafe side for hold.
 
-The block uses M1 to M7 for signals and M8 and M9 for its grid, so no chip-level signal can cross
-it. Timing figures in the views rest partly on the memories' typical-only Liberty, derated by 10%,
-and are estimates to that extent.
+The flat timing is compared without clock reconvergence pessimism removal, since a model cannot
+share the clock buffers between a port's register and the reference register of its budget. That
+removal credits the flat run with the amount in the last column, which the views leave on the safe
+side. The reset pins are compared after the capture register's clock arrival is taken out, because
+their bound ignores clock latency. An output is held in the wrapper to the flat run's required
+time, so its comparison covers the view's clock-to-output arc and not the budget. The clock
+insertion in the views is checked for presence only.
 
+The manifest takes the verdict from sign-off's report.json, and only where that report judged the
+same DEF and constraints. ``make handoff`` fails unless the verdict is SIGNOFF PASS, or unless
+``HANDOFF_UNSIGNED=1`` is given, in which case the manifest says that the hand-off is not signed
+off.
 
-Lane count
-----------
-
-``LANES`` is 10, the top's default, as set from the first synthesis (runs/001-lane-count.rst). The
-block therefore has 20 memories, and register ``LANES`` (0x0000) returns the count.
-
-
-Clock, phase and neighbours
----------------------------
-
-``clk``, ``ctrl_phase`` and ``rst_n`` sit at the southwest corner, where the spine taps the slice.
-The control clock is made inside the block from ``clk``, so the chip supplies no second clock. The
-processor must drive ``ctrl_phase`` from the divider of its control clock, high in the core
-cycle before each of its control edges, and keep it alternating through both resets. The AXI4-Lite
-bus is then timed on the processor's control edges.
-
-The road finder and the fitter hang on the same spine, and their interface registers need edges
-matched to the block's. The block's port budgets count from the mean arrival of ``clk`` at its port
-registers, so the spine taps of the three blocks must be balanced against the block's insertion
-delay. Its limits are given in *Potes-HSEL specification*, section Clocking, and the delay
-measured on the routed block in section Timing budgets.
-
-The time that each port leaves to the neighbouring block is in the port table of *Potes-HSEL
-interface*, with the drivers and loads that the block was timed with. The neighbours must launch
-and capture within those budgets on the matched edges.
-
-
-Reset sequencing
-----------------
-
-Both resets are asynchronous and active low, and each domain can be reset alone.
-
-1. Start ``clk`` and let ``ctrl_phase`` alternate.
-2. Assert ``rst_n`` and ``ctrl_rst_n``. Hold ``rst_n`` low for at least four core cycles (3.8 ns)
-   and ``ctrl_rst_n`` for at least four control cycles (7.6 ns). Assert each at least one cycle of
-   its domain's clock before the first edge at which no transfer may complete.
-3. Release them in either order. The core leaves reset on the second ``clk`` edge after ``rst_n``
-   rises, and the control domain on the second ``clk_ctrl`` edge after ``ctrl_rst_n`` rises.
-4. Load the likelihood tables, the scoring parameters and ``LANE_MASK``, then write ``ENABLE``
-   with 1.
-
-A core reset alone returns ``ENABLE``, ``LANE_MASK`` and the parameters to their reset values, so
-step 4 must be repeated, but the tables keep their contents. Roads accepted before it produce no
-record. A control reset alone needs no reload, and an access that it abandoned must be issued
-again.
-
-
-Scan
-----
-
-The scan ports are ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``, on the
-south edge. In ``func`` both ``scan_en`` and ``test_mode`` are held at 0. In ``shift`` both are
-held at 1 and ``clk`` runs at 10 ns (100 MHz). ``scan_en`` also enables all clock gates, so
-``clk_ctrl`` then equals ``clk``, and ``test_mode`` routes both reset pins straight to the logic.
-There are 16 balanced chains covering all flip-flops except the reset synchronizers'. Each chain's
-length and polarity come from the stitched netlist.
-
-
-IR drop
--------
-
-Static drop adds up through the levels of a chip, so the allowance is shared between them. The
-block takes 3% of the supply per rail for itself, measured from the feed points under its bumps.
-The chip's drop up to those points comes on top, and the chip's budget must leave room for both.
-The block's figure holds only for the bump plan that it is analysed with:
-
-- each rail's bumps at most 50 um apart over the block,
-- pads 16 um wide,
-- each bump feeding the M9 straps at several points under its pad.
-
-With the bump plan of the specification the whole sign-off reads 2.77% on the worst rail
-(runs/010-signoff-pass.rst), so the block uses nearly all of the 3% on its own. A chip that adds
-its own drop above the block must either give the block a denser bump map or take a smaller share
-for its own levels. The figures are in *Potes-HSEL specification*, section Power grid and IR drop.
+The check does not compare the GDS with the LEF or the DEF, nor the SPEF and SDC copies with
+anything, and no view is made for the ``shift`` mode.
