@@ -108,34 +108,36 @@ with the same derates but without the driver, as the views are written, they are
 
    * - Figure
      - Layout of commit 2ccdf24
-     - Release
+     - Release 1.0 (commit 1b4894b)
    * - ``clk_core``, latest of 21,155 registers (limit 380 ps)
      - 320.0 ps
-     - (from the release run)
+     - 320.0 ps
    * - ``clk_core`` skew (limit 60 ps)
      - 31.1 ps
-     - (from the release run)
+     - 31.1 ps
    * - ``clk_ctrl``, latest register (limit 450 ps)
      - 306.7 ps
-     - (from the release run)
+     - 306.7 ps
    * - ``clk_ctrl`` skew (limit 60 ps)
      - 13.0 ps
-     - (from the release run)
+     - 13.0 ps
    * - memory clock pins
      - 307.5 to 338.0 ps
-     - (from the release run)
+     - 307.5 to 338.0 ps
    * - mean arrival at the port registers, ``clk_core`` and ``clk_ctrl``
      - 281.2 ps, 279.4 ps
-     - (from the release run)
+     - 281.2 ps, 279.4 ps
    * - worst setup and hold slack
      - +24.8 ps, +6.4 ps (flow estimate)
-     - (from the release run)
+     - +30.1 ps, +6.5 ps (sign-off)
 
 Arrivals are at SS. The first five rows of the middle column come from ``make check-clocks``, with
 the late derate. The mean arrivals, midway between early and late, come from the clocks check of a
 sign-off run of that check alone, and the slacks from the flow's timing after its final stage,
 all on the layout of commit 2ccdf24. At TT and FF that sign-off run gave mean arrivals of 212.6 ps
-and 175.0 ps for ``clk_core`` and 211.3 ps and 174.5 ps for ``clk_ctrl``.
+and 175.0 ps for ``clk_core`` and 211.3 ps and 174.5 ps for ``clk_ctrl``. The release column comes from
+the release run's project checks and sign-off (run record *Release 1.0*); its flow inputs are
+those of commit 2ccdf24 apart from the tools' timer setting, and it gave the same figures.
 
 The processor divides the same spine clock for its control side and tells the block its phase on
 ``ctrl_phase``. This input is timed on ``clk_core`` like the hits, with 475 ps outside the block.
@@ -225,13 +227,13 @@ block. A chip with a sparser bump map over the block must analyse the drop again
      - 2.77% (worst rail)
      - run record *Whole sign-off passes*
    * - static drop, released layout
-     - (from the release run)
-     - (from the release run)
-     - release run
-   * - power of the workload
-     - (from the release run)
+     - 2.57%
+     - 2.76%
+     - run record *Release 1.0*
+   * - power of the workload, released layout
+     - 116.5 mW, 98.8 mW of it in the memories
      -
-     - release run
+     - run record *Release 1.0*
 
 The grid has not changed since the layout of commit 70ff2f4, where the workload drew 114.6 mW, 97.8
 mW of it in the memories. The block uses most of the 3% on its own, so the top's share must come

@@ -109,3 +109,14 @@ Open
 A change of ``tools/tools.mk`` changes the input key of every stage, so the default
 ``make equiv-final`` in the main build folder would first run synthesis and layout again. These
 runs set the netlist and folder variables to copies for that reason.
+
+Later layouts
+-------------
+
+The routed netlist of the crossing change and the two-segment trunk is proved the same way. On
+the layout of commit 2ccdf24, ``make equiv-final`` ended equivalent with exit 0, with no
+difference found, under the same settings (registers free, scan held off, 20 boxes compared at
+their pins).
+
+``make signoff`` now runs ``equiv-final`` after the sign-off command, and the first whole run from
+a clean checkout (commit 5cc3c08) passed it in 58 s.

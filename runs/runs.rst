@@ -1,7 +1,9 @@
 Runs
 ====
 
-The RTL is frozen as of commit 249b215, with the outline of 007-rtl-freeze.rst.
+The RTL is frozen as of commit 249b215, with the outline of 007-rtl-freeze.rst. Since then it has
+changed only for the review findings S5 and S6 (commits 545786f and 3d93d49), the dispatcher's
+out-of-range read (07b921d) and the crossing rule of the register file (6a1f921).
 
 Each row is one run of the flow or of sign-off. Slack is in ps at SS for setup and FF for hold,
 from sign-off's timing where the run reached it and from the flow's own report otherwise.
@@ -142,3 +144,69 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 14,720
      - 010-signoff-pass.rst
+   * - equivalence of the routed netlist, golden unknowns free
+     - c061c9a
+     - 10
+     - GDS, equivalence proof
+     -
+     -
+     -
+     -
+     -
+     -
+     - 012-equivalence.rst
+   * - lane region trials
+     - ee3e3b8
+     - 10
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - 013-lane-regions.rst
+   * - two-segment trunk again, gate-level failure found in the bench
+     - 8db6d7b
+     - 10
+     - GDS, gate-level check failed on both netlists
+     - (flow +24.8)
+     -
+     - (flow +6.4)
+     - 0
+     -
+     -
+     - 011-trunk-gatesim.rst
+   * - clock closure
+     - 2ccdf24
+     - 10
+     - GDS, clocks and gate-level checks
+     - (flow +24.8)
+     -
+     - (flow +6.4)
+     - 0
+     -
+     -
+     - 014-clock-closure.rst
+   * - first whole sign-off from a clean checkout
+     - 5cc3c08
+     - 10
+     - GDS, whole sign-off, own checks; record and utilization checks failed
+     - +30.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 15,031
+     - 015-release.rst
+   * - release 1.0, whole sign-off and release bars from a clean checkout
+     - 1b4894b
+     - 10
+     - GDS, whole sign-off, release run, own checks, hand-off views
+     - +30.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 15,031
+     - 015-release.rst
