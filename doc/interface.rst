@@ -235,6 +235,10 @@ high, except during a core reset (see Resets), and ``hit_data`` is ignored in ot
 four hits, and a hit with bit 31 clear is ignored. The front end sends the hits of one beat from
 four different layers. A beat sampled at edge ``h`` takes effect at edge ``h+2``.
 
+A valid hit whose layer's bit in ``LAYER_MASK`` is 0 is not stored, and it counts in ``HITS_MASKED``
+alone. A write of ``LAYER_MASK`` that takes effect at core edge ``x`` governs the beats sampled at
+edge ``x+1`` and later. Each counter of the hit port shows a beat at the same edge as the other two.
+
 
 Fitter
 ------
@@ -347,6 +351,16 @@ in bits [7:0] without sign extension.
      - ``SPEED``
      - RW, guarded write
      - [9:0]
+     - 0
+   * - 0x0030
+     - ``LAYER_MASK``
+     - RW
+     - [7:0], bit ``l`` enables layer ``l``
+     - 8'hFF
+   * - 0x0034
+     - ``HITS_MASKED``
+     - RO
+     - [31:0]
      - 0
    * - 0x0040 + 4l
      - ``Z[l]``, l = 0 to 7
@@ -489,6 +503,9 @@ Requests that meet
      - Dropped and counted.
    * - Road acceptance when 256 roads are outstanding
      - Refused. A slot freed at edge ``e`` serves acceptances from ``e+2``.
+   * - A write of ``LAYER_MASK`` while hits arrive
+     - Not guarded, so it is carried out at once. A beat sampled at the edge at which the write takes
+       effect, or earlier, keeps the old mask, and later beats take the new one.
    * - A write whose ``axi_wstrb`` is not 4'b1111
      - SLVERR and no change, whatever the address.
    * - An unmapped address, a lane index of ``LANES`` or more, a read of the broadcast alias, or a

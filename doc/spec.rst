@@ -78,8 +78,9 @@ the slot clears, the fill bits, the buffer writes and the counters all take plac
 Beats are handled in order, one per edge, and each is handled in these steps with the state just
 before its effect edge.
 
-1. The valid hits are those with bit 31 set. If two or more of them name the same layer, the lowest
-   in the beat is kept and the others are dropped.
+1. The valid hits are those with bit 31 set whose layer is enabled in ``LAYER_MASK``. A hit with
+   bit 31 set whose layer's bit is 0 is masked, and it takes no part in the steps below. If two or
+   more valid hits name the same layer, the lowest in the beat is kept and the others are dropped.
 2. If ``N`` is not known and the beat has a kept hit, ``N_before`` is the tag of the lowest kept
    hit and ``N`` becomes known. Otherwise ``N_before`` is ``N``.
 3. A kept hit with tag ``t`` is ahead if ``(t - N_before) mod 256`` is between 1 and 127.
@@ -92,8 +93,15 @@ before its effect edge.
 6. Any other kept hit goes into the first free way of its word, judged by the fill bits after
    step 4. It is written with a 32-bit write mask and its fill bit is set. If both ways are full,
    the hit is dropped.
-7. ``HITS_STORED`` grows by the number of hits stored and ``HITS_DROPPED`` by the number of valid
-   hits dropped in steps 1, 5 and 6. Hits with bit 31 clear are not counted.
+7. ``HITS_STORED`` grows by the number of hits stored, ``HITS_DROPPED`` by the number of valid
+   hits dropped in steps 1, 5 and 6, and ``HITS_MASKED`` by the number of masked hits. Hits with
+   bit 31 clear are not counted.
+
+A beat sampled at edge ``h`` is judged with ``LAYER_MASK`` as it was in the cycle that ends at edge
+``h``. A write of ``LAYER_MASK`` that is carried out at core edge ``x`` therefore acts on the beats
+sampled at edge ``x+1`` and later, while a beat sampled at edge ``x`` or earlier, still in flight at
+edge ``x``, keeps the old mask for all its hits. The write is not guarded, so the mask may change
+while hits arrive. At its reset value 8'hFF every layer is enabled and no hit is masked.
 
 A core reset clears ``N``, its known flag and the fill bits. The first valid hit after the reset
 therefore sets the newest tag, whatever its value. The hit writer runs whether ``ENABLE`` is set or
@@ -430,6 +438,12 @@ Registers.
    * - 0x002C
      - ``SPEED``
      - drift speed
+   * - 0x0030
+     - ``LAYER_MASK``
+     - layers whose hits are stored
+   * - 0x0034
+     - ``HITS_MASKED``
+     - valid hits of masked layers
    * - 0x0040 + 4l
      - ``Z[l]``
      - layer height
@@ -472,8 +486,8 @@ synchronized reset rises just after edge ``f+1``, the last edge at which the fli
      - ``clk_ctrl``
    * - resets
      - newest tag, known flag and fill bits, dispatcher and round robin, sequence number, lanes,
-       list writer and reader, outstanding count, counters, ``ENABLE``, ``LANE_MASK`` and the
-       scoring parameters
+       list writer and reader, outstanding count, counters, ``ENABLE``, ``LANE_MASK``,
+       ``LAYER_MASK`` and the scoring parameters
      - the AXI slave
    * - keeps
      - hit buffer, table and bank contents, the AXI slave
@@ -526,9 +540,19 @@ Modes
      - ``scan_en`` 1, ``test_mode`` 1
      - ``clk_core`` 10 ns, ``clk_ctrl`` equal to it
      - scan shift at 100 MHz
+   * - ``test``
+     - ``scan_en`` 0, ``test_mode`` 1
+     - as in ``shift``
+     - scan capture, each synchronized reset taken from its pin
 
 All clock gates take ``scan_en`` on their test enable, so all gated clocks run during shift and
 ``clk_ctrl`` equals ``clk_core``.
+
+In ``test`` mode the reset synchronizers are bypassed, so that a tester sets and clears each domain's
+reset straight from its pin between shifts. The mode has no constraints of its own, because its
+paths are those of ``func`` timed at the slower test clock, apart from the reset pins, which the
+tester holds steady around each capture edge. The testbench runs it once at the functional clocks
+to check that each pin resets its domain at the next edge.
 
 
 Clocking
