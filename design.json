@@ -12,6 +12,7 @@
     "rtl/hsel_drift.sv",
     "rtl/hsel_candidate_buffer.sv",
     "rtl/hsel_lane.sv",
+    "rtl/hsel_layer_mask.sv",
     "rtl/hsel_hit_writer.sv",
     "rtl/hsel_dispatcher.sv",
     "rtl/hsel_crossbar.sv",

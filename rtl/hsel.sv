@@ -73,6 +73,10 @@ module hsel #(
   logic                                   response_tag;
   logic                                   response_error;
   logic [31:0]                            response_read_data;
+  logic                                   request_start;
+  logic                                   extension_ok;
+  logic [31:0]                            extension_read_data;
+  logic [127:0]                           hit_data_masked;
 
   logic                                   enable;
   logic [LANES-1:0]                       lane_mask;
@@ -171,11 +175,25 @@ module hsel #(
   assign axi_rvalid = slave_rvalid & ctrl_rst_n_sync;
 
   // hit store
-  hsel_hit_writer u_hit_writer (
+  hsel_layer_mask u_layer_mask (
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .hit_valid         (hit_valid),
     .hit_data          (hit_data),
+    .hit_data_masked   (hit_data_masked),
+    .request_start     (request_start),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .request_write_data(request_write_data),
+    .response_ok       (extension_ok),
+    .response_read_data(extension_read_data)
+  );
+
+  hsel_hit_writer u_hit_writer (
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .hit_valid         (hit_valid),
+    .hit_data          (hit_data_masked),
     .write_enable      (write_enable),
     .write_address     (write_address),
     .write_data        (write_data),
@@ -319,6 +337,9 @@ module hsel #(
     .request_write     (request_write),
     .request_address   (request_address),
     .request_write_data(request_write_data),
+    .request_start     (request_start),
+    .extension_ok      (extension_ok),
+    .extension_read_data(extension_read_data),
     .response_valid    (response_valid),
     .response_tag      (response_tag),
     .response_error    (response_error),

@@ -47,6 +47,8 @@ package hsel_pkg;
   localparam logic [15:0] REG_WINDOW = 16'h0024;
   localparam logic [15:0] REG_BONUS = 16'h0028;
   localparam logic [15:0] REG_SPEED = 16'h002C;
+  localparam logic [15:0] REG_LAYER_MASK = 16'h0030;
+  localparam logic [15:0] REG_HITS_MASKED = 16'h0034;
   localparam logic [15:0] REG_Z_BASE = 16'h0040;
   localparam logic [15:0] REG_OFFSET_BASE = 16'h0060;
   localparam logic [15:0] TABLE_BASE = 16'h1000;

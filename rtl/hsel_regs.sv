@@ -14,6 +14,9 @@ module hsel_regs
   input  logic [15:0]            request_address,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]            request_write_data,
+  output logic                   request_start,
+  input  logic                   extension_ok,
+  input  logic [31:0]            extension_read_data,
   output logic                   response_valid,
   output logic                   response_tag,
   output logic                   response_error,
@@ -46,6 +49,7 @@ module hsel_regs
   // over several such edges and is taken when its tag differs from the last one served, or after
   // the valid has been seen low (a control reset sets the tag back)
   assign start = handover & request_valid & (!served | (request_tag != served_tag));
+  assign request_start = start;
 
   // address decode
   logic [13:0] word;
@@ -315,8 +319,8 @@ module hsel_regs
 
   always_ff @(posedge clk) begin
     if (start) begin
-      response_error <= !access_ok;
-      response_read_data <= (!request_write & access_ok) ? register_read_data : 32'd0;
+      response_error <= !(access_ok | extension_ok);
+      response_read_data <= ((!request_write & access_ok) ? register_read_data : 32'd0) | extension_read_data;
     end else if (handover & read_capture) begin
       response_read_data <= selected_table_data;
     end
