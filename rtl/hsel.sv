@@ -76,7 +76,7 @@ module hsel #(
   logic                                   request_start;
   logic                                   extension_ok;
   logic [31:0]                            extension_read_data;
-  logic [127:0]                           hit_data_masked;
+  logic [3:0]                             hit_enabled;
 
   logic                                   enable;
   logic [LANES-1:0]                       lane_mask;
@@ -180,7 +180,7 @@ module hsel #(
     .core_rst_n        (core_rst_n),
     .hit_valid         (hit_valid),
     .hit_data          (hit_data),
-    .hit_data_masked   (hit_data_masked),
+    .hit_enabled       (hit_enabled),
     .request_start     (request_start),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -193,7 +193,8 @@ module hsel #(
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .hit_valid         (hit_valid),
-    .hit_data          (hit_data_masked),
+    .hit_data          (hit_data),
+    .hit_enabled       (hit_enabled),
     .write_enable      (write_enable),
     .write_address     (write_address),
     .write_data        (write_data),

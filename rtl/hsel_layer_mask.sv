@@ -5,7 +5,7 @@ module hsel_layer_mask
   input  logic                  core_rst_n,
   input  logic                  hit_valid,
   input  logic [4*HIT_BITS-1:0] hit_data,
-  output logic [4*HIT_BITS-1:0] hit_data_masked,
+  output logic [3:0]            hit_enabled,
   input  logic                  request_start,
   input  logic                  request_write,
   // byte offset bits [1:0] are ignored
@@ -28,15 +28,20 @@ module hsel_layer_mask
   logic [2:0]            masked_commit;
   logic [2:0]            masked_pending;
 
-  // masking at the port
-  // the mask acts as the beat is sampled, so a beat in flight keeps the mask it was sampled with
+  // masking as the beat is sampled
+  // each hit's layer is looked up as the hit writer samples the beat, so a beat in flight keeps the
+  // mask it was sampled with and the lookup stays off the hit writer's paths
   assign hits = hit_data;
 
   always_comb begin
-    hit_data_masked = hit_data;
     for (int i = 0; i < HITS; i++) begin
       masked[i] = hits[i].valid & !layer_mask[hits[i].layer];
-      hit_data_masked[i*HIT_BITS+HIT_BITS-1] = hits[i].valid & layer_mask[hits[i].layer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HITS; i++) begin
+      hit_enabled[i] <= layer_mask[hits[i].layer];
     end
   end
 
