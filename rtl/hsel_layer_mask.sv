@@ -22,22 +22,15 @@ module hsel_layer_mask
   logic [NUM_LAYERS-1:0] layer_mask;
   logic [31:0]           hits_masked;
   hit_t [HITS-1:0]       hits;
-  logic [HITS-1:0]       masked;
-  logic [HITS-1:0]       masked_sampled;
+  logic [HITS-1:0]       hit_flags;
   logic [2:0]            masked_count;
   logic [2:0]            masked_commit;
   logic [2:0]            masked_pending;
 
-  // masking as the beat is sampled
+  // lookup as the beat is sampled
   // each hit's layer is looked up as the hit writer samples the beat, so a beat in flight keeps the
   // mask it was sampled with and the lookup stays off the hit writer's paths
   assign hits = hit_data;
-
-  always_comb begin
-    for (int i = 0; i < HITS; i++) begin
-      masked[i] = hits[i].valid & !layer_mask[hits[i].layer];
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HITS; i++) begin
@@ -48,7 +41,7 @@ module hsel_layer_mask
   always_comb begin
     masked_count = '0;
     for (int i = 0; i < HITS; i++) begin
-      masked_count = masked_count + {2'd0, masked_sampled[i]};
+      masked_count = masked_count + {2'd0, hit_flags[i] & !hit_enabled[i]};
     end
   end
 
@@ -57,12 +50,14 @@ module hsel_layer_mask
   // beat reach theirs
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      masked_sampled <= '0;
+      hit_flags <= '0;
       masked_commit <= '0;
       masked_pending <= '0;
       hits_masked <= '0;
     end else begin
-      masked_sampled <= hit_valid ? masked : '0;
+      for (int i = 0; i < HITS; i++) begin
+        hit_flags[i] <= hit_valid & hits[i].valid;
+      end
       masked_commit <= masked_count;
       masked_pending <= masked_commit;
       hits_masked <= hits_masked + {29'd0, masked_pending};
