@@ -76,7 +76,7 @@ module hsel #(
   logic                                   request_start;
   logic                                   extension_ok;
   logic [31:0]                            extension_read_data;
-  logic [3:0]                             hit_enabled;
+  logic [127:0]                           hit_data_masked;
 
   logic                                   enable;
   logic [LANES-1:0]                       lane_mask;
@@ -180,7 +180,7 @@ module hsel #(
     .core_rst_n        (core_rst_n),
     .hit_valid         (hit_valid),
     .hit_data          (hit_data),
-    .hit_enabled       (hit_enabled),
+    .hit_data_masked   (hit_data_masked),
     .request_start     (request_start),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -193,8 +193,7 @@ module hsel #(
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .hit_valid         (hit_valid),
-    .hit_data          (hit_data),
-    .hit_enabled       (hit_enabled),
+    .hit_data          (hit_data_masked),
     .write_enable      (write_enable),
     .write_address     (write_address),
     .write_data        (write_data),

@@ -5,7 +5,6 @@ module hsel_hit_writer
   input  logic                                  core_rst_n,
   input  logic                                  hit_valid,
   input  logic [4*HIT_BITS-1:0]                 hit_data,
-  input  logic [3:0]                            hit_enabled,
   output logic [NUM_LAYERS-1:0]                 write_enable,
   output logic [NUM_LAYERS-1:0][6:0]            write_address,
   output logic [NUM_LAYERS-1:0][63:0]           write_data,
@@ -24,7 +23,6 @@ module hsel_hit_writer
 
   logic                          beat_valid;
   hit_t [HITS-1:0]               beat;
-  hit_t [HITS-1:0]               beat_in;
 
   logic [HITS-1:0]               valid;
   logic [HITS-1:0]               kept;
@@ -74,23 +72,15 @@ module hsel_hit_writer
     beat <= hit_data;
   end
 
-  // hits of masked layers go on as hits without their valid bit
-  always_comb begin
-    beat_in = beat;
-    for (int i = 0; i < HITS; i++) begin
-      beat_in[i].valid = beat[i].valid & hit_enabled[i];
-    end
-  end
-
   // valid hits, one per layer
   always_comb begin
     for (int i = 0; i < HITS; i++) begin
-      valid[i] = beat_valid & beat_in[i].valid;
+      valid[i] = beat_valid & beat[i].valid;
     end
     for (int i = 0; i < HITS; i++) begin
       kept[i] = valid[i];
       for (int j = 0; j < i; j++) begin
-        if (valid[j] && beat_in[j].layer == beat_in[i].layer) begin
+        if (valid[j] && beat[j].layer == beat[i].layer) begin
           kept[i] = 1'b0;
         end
       end
@@ -106,10 +96,10 @@ module hsel_hit_writer
 
   // newest tag before this beat
   always_comb begin
-    first_tag = beat_in[0].tag;
+    first_tag = beat[0].tag;
     for (int i = HITS - 1; i >= 0; i--) begin
       if (valid[i]) begin
-        first_tag = beat_in[i].tag;
+        first_tag = beat[i].tag;
       end
     end
   end
@@ -123,7 +113,7 @@ module hsel_hit_writer
     logic [TAG_BITS-1:0] difference;
     for (int m = 0; m < HITS; m++) begin
       for (int j = 0; j < HITS; j++) begin
-        difference = beat_in[m].tag - beat_in[j].tag;
+        difference = beat[m].tag - beat[j].tag;
         not_below[m][j] = ~difference[7];
         far_above[m][j] = difference > 8'd15;
       end
@@ -133,8 +123,8 @@ module hsel_hit_writer
   // advance of the newest tag
   always_comb begin
     for (int i = 0; i < HITS; i++) begin
-      ahead[i] = beat_in[i].tag - newest_before;
-      behind[i] = newest_before - beat_in[i].tag;
+      ahead[i] = beat[i].tag - newest_before;
+      behind[i] = newest_before - beat[i].tag;
       is_ahead[i] = kept[i] & (ahead[i] != '0) & ~ahead[i][7];
     end
     for (int m = 0; m < HITS; m++) begin
@@ -149,7 +139,7 @@ module hsel_hit_writer
     peak_tag = '0;
     advance = '0;
     for (int m = 0; m < HITS; m++) begin
-      peak_tag = peak_tag | ({TAG_BITS{maximal[m]}} & beat_in[m].tag);
+      peak_tag = peak_tag | ({TAG_BITS{maximal[m]}} & beat[m].tag);
       advance = advance | ({TAG_BITS{maximal[m]}} & ahead[m]);
     end
     newest_after = any_ahead ? peak_tag : newest_before;
@@ -186,10 +176,10 @@ module hsel_hit_writer
       layer_ahead[l] = 1'b0;
       layer_stale[l] = 1'b0;
       for (int i = 0; i < HITS; i++) begin
-        select = kept[i] & (beat_in[i].layer == 3'(l));
+        select = kept[i] & (beat[i].layer == 3'(l));
         layer_has_hit[l] = layer_has_hit[l] | select;
-        layer_word[l] = layer_word[l] | ({7{select}} & {beat_in[i].tag[3:0], beat_in[i].tube[3:1]});
-        layer_hit[l] = layer_hit[l] | ({32{select}} & {beat_in[i][31:2], 2'b00});
+        layer_word[l] = layer_word[l] | ({7{select}} & {beat[i].tag[3:0], beat[i].tube[3:1]});
+        layer_hit[l] = layer_hit[l] | ({32{select}} & {beat[i][31:2], 2'b00});
         layer_ahead[l] = layer_ahead[l] | (select & is_ahead[i]);
         layer_stale[l] = layer_stale[l] | (select & stale[i]);
       end

@@ -5,7 +5,7 @@ module hsel_layer_mask
   input  logic                  core_rst_n,
   input  logic                  hit_valid,
   input  logic [4*HIT_BITS-1:0] hit_data,
-  output logic [3:0]            hit_enabled,
+  output logic [4*HIT_BITS-1:0] hit_data_masked,
   input  logic                  request_start,
   input  logic                  request_write,
   // byte offset bits [1:0] are ignored
@@ -22,26 +22,28 @@ module hsel_layer_mask
   logic [NUM_LAYERS-1:0] layer_mask;
   logic [31:0]           hits_masked;
   hit_t [HITS-1:0]       hits;
-  logic [HITS-1:0]       hit_flags;
+  logic [HITS-1:0]       masked;
+  logic [HITS-1:0]       hit_masked;
   logic [2:0]            masked_count;
   logic [2:0]            masked_commit;
   logic [2:0]            masked_pending;
 
-  // lookup as the beat is sampled
-  // each hit's layer is looked up as the hit writer samples the beat, so a beat in flight keeps the
-  // mask it was sampled with and the lookup stays off the hit writer's paths
+  // masking at the port
+  // the mask acts as the beat is sampled, so a beat in flight keeps the mask it was sampled with
   assign hits = hit_data;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    hit_data_masked = hit_data;
     for (int i = 0; i < HITS; i++) begin
-      hit_enabled[i] <= layer_mask[hits[i].layer];
+      masked[i] = hits[i].valid & !layer_mask[hits[i].layer];
+      hit_data_masked[i*HIT_BITS+HIT_BITS-1] = hits[i].valid & layer_mask[hits[i].layer];
     end
   end
 
   always_comb begin
     masked_count = '0;
     for (int i = 0; i < HITS; i++) begin
-      masked_count = masked_count + {2'd0, hit_flags[i] & !hit_enabled[i]};
+      masked_count = masked_count + {2'd0, hit_masked[i]};
     end
   end
 
@@ -50,14 +52,12 @@ module hsel_layer_mask
   // beat reach theirs
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      hit_flags <= '0;
+      hit_masked <= '0;
       masked_commit <= '0;
       masked_pending <= '0;
       hits_masked <= '0;
     end else begin
-      for (int i = 0; i < HITS; i++) begin
-        hit_flags[i] <= hit_valid & hits[i].valid;
-      end
+      hit_masked <= hit_valid ? masked : '0;
       masked_commit <= masked_count;
       masked_pending <= masked_commit;
       hits_masked <= hits_masked + {29'd0, masked_pending};
