@@ -24,6 +24,7 @@ package hsel_model_pkg;
 
     longint hits_stored;
     longint hits_dropped;
+    longint hits_masked;
     longint roads_accepted;
 
     int lane_count;
@@ -38,6 +39,13 @@ package hsel_model_pkg;
     bit [9:0] window;
     bit [8:0] bonus;
     bit [31:0] table_words [];
+
+    // A write of the layer mask carried out at edge x acts on beats sampled after x, so each
+    // change is kept with its edge until every beat sampled before it has been handled.
+    bit [7:0] layer_mask;
+    bit [7:0] layer_mask_base;
+    bit [7:0] layer_mask_change [longint];
+    longint last_beat_handled;
 
     // hit store
     bit [7:0] newest;
@@ -78,6 +86,9 @@ package hsel_model_pkg;
       max_drift = 10'd0;
       window = 10'd0;
       bonus = 9'd0;
+      layer_mask = 8'hFF;
+      layer_mask_base = 8'hFF;
+      layer_mask_change.delete();
 
       newest = 8'd0;
       known = 1'b0;
@@ -91,18 +102,66 @@ package hsel_model_pkg;
       last_lane = -1;
       next_sequence = 0;
       last_advance = -1;
+      last_beat_handled = -1;
       hits_stored = 0;
       hits_dropped = 0;
+      hits_masked = 0;
       roads_accepted = 0;
     endfunction
 
     // register side
 
+    // the answer of the register map, before the guard that ENABLE and busy add
+    function bit [1:0] write_response(bit [15:0] addr, bit [3:0] strobe = 4'hF);
+      int word_address;
+      word_address = int'(addr) & 'hFFFC;
+
+      if (strobe != 4'hF)
+        return 2'b10;
+      if (word_address == 'h0004 || word_address == 'h0008 || word_address == 'h0030)
+        return 2'b00;
+      if (word_address >= 'h0020 && word_address <= 'h002C)
+        return 2'b00;
+      if (word_address >= 'h0040 && word_address < 'h0080)
+        return 2'b00;
+      if (word_address >= 'h1000 && word_address < 'h4000 && (word_address - 'h1000) / 'h400 < lane_count)
+        return 2'b00;
+      if (word_address >= 'h4000 && word_address < 'h4400)
+        return 2'b00;
+      return 2'b10;
+    endfunction
+
+    // the new mask governs the beats sampled after the edge at which the write is carried out
+    function void layer_mask_write(longint edge_number, bit [31:0] data);
+      if (edge_number < last_beat_handled)
+        $error("hsel_model: layer mask written at edge %0d after the beat of edge %0d was handled",
+               edge_number, last_beat_handled);
+      layer_mask_change[edge_number] = data[7:0];
+      layer_mask = data[7:0];
+    endfunction
+
+    function bit [7:0] layer_mask_for(longint sample_edge);
+      longint change_edge;
+      bit [7:0] mask;
+      mask = layer_mask_base;
+      if (layer_mask_change.first(change_edge))
+        do
+          if (change_edge < sample_edge)
+            mask = layer_mask_change[change_edge];
+        while (layer_mask_change.next(change_edge));
+      return mask;
+    endfunction
+
+    // without an edge, a write acts on the beats that the model has not been given yet
     function void reg_write(bit [15:0] addr, bit [31:0] data);
       int word_address;
       word_address = int'(addr) & 'hFFFC;
 
-      if (word_address == 'h0004)
+      if (write_response(addr) != 2'b00)
+        return;
+      if (word_address == 'h0030)
+        layer_mask_write(last_advance, data);
+      else if (word_address == 'h0004)
         enable = data[0];
       else if (word_address == 'h0008)
         lane_mask = data[15:0] & 16'((32'd1 << lane_count) - 1);
@@ -155,6 +214,10 @@ package hsel_model_pkg;
         return {23'd0, bonus};
       if (word_address == 'h002C)
         return {22'd0, speed};
+      if (word_address == 'h0030)
+        return {24'd0, layer_mask};
+      if (word_address == 'h0034)
+        return hits_masked[31:0];
       if (word_address >= 'h0040 && word_address < 'h0060)
         return {22'd0, z[(word_address - 'h0040) / 4]};
       if (word_address >= 'h0060 && word_address < 'h0080)
@@ -276,6 +339,8 @@ package hsel_model_pkg;
       bit clear_slot [16];
       longint stored;
       longint dropped;
+      longint masked;
+      longint change_edge;
       int index;
 
       for (int l = 0; l < 8; l++)
@@ -286,11 +351,13 @@ package hsel_model_pkg;
       known_after = known;
       stored = 0;
       dropped = 0;
+      masked = 0;
 
       have_beat = pending_beats.exists(edge_number - 2);
       if (have_beat) begin
         beat = pending_beats[edge_number - 2];
-        plan_beat(beat, newest_after, known_after, clear_slot, stored, dropped);
+        plan_beat(beat, layer_mask_for(edge_number - 2), newest_after, known_after, clear_slot, stored,
+                  dropped, masked);
       end
 
       foreach (in_flight[i])
@@ -312,7 +379,15 @@ package hsel_model_pkg;
           end
         hits_stored += stored;
         hits_dropped += dropped;
+        hits_masked += masked;
         pending_beats.delete(edge_number - 2);
+
+        // changes before this beat now hold for every later one
+        last_beat_handled = edge_number - 2;
+        while (layer_mask_change.first(change_edge) && change_edge < last_beat_handled) begin
+          layer_mask_base = layer_mask_change[change_edge];
+          layer_mask_change.delete(change_edge);
+        end
       end
 
       // finished roads leave in acceptance order
@@ -327,8 +402,9 @@ package hsel_model_pkg;
       end
     endfunction
 
-    function void plan_beat(bit [127:0] beat, ref bit [7:0] newest_after, ref bit known_after,
-                            ref bit clear_slot [16], ref longint stored, ref longint dropped);
+    function void plan_beat(bit [127:0] beat, bit [7:0] mask, ref bit [7:0] newest_after, ref bit known_after,
+                            ref bit clear_slot [16], ref longint stored, ref longint dropped,
+                            ref longint masked);
       bit [31:0] hit [4];
       bit kept [4];
       bit layer_taken [8];
@@ -339,11 +415,13 @@ package hsel_model_pkg;
       for (int l = 0; l < 8; l++)
         layer_taken[l] = 1'b0;
 
-      // one hit per layer, lowest position wins
+      // masked layers first, then one hit per layer, lowest position wins
       for (int i = 0; i < 4; i++) begin
         hit[i] = beat[32 * i +: 32];
         kept[i] = 1'b0;
-        if (hit[i][31]) begin
+        if (hit[i][31] && !mask[hit[i][30:28]])
+          masked++;
+        else if (hit[i][31]) begin
           if (layer_taken[hit[i][30:28]])
             dropped++;
           else begin

@@ -10,6 +10,8 @@ module model_check_tb;
   localparam bit [15:0] WINDOW = 16'h0024;
   localparam bit [15:0] BONUS = 16'h0028;
   localparam bit [15:0] SPEED = 16'h002C;
+  localparam bit [15:0] LAYER_MASK = 16'h0030;
+  localparam bit [15:0] HITS_MASKED = 16'h0034;
   localparam bit [15:0] Z = 16'h0040;
   localparam bit [15:0] OFFSET = 16'h0060;
   localparam bit [15:0] TABLE = 16'h1000;
@@ -487,6 +489,101 @@ module model_check_tb;
     check_value("no record left over", longint'(model.records_ready()), 0);
   endfunction
 
+  function automatic void case_layer_mask_register();
+    fresh_start();
+    check_value("LAYER_MASK after reset", longint'(model.reg_read(LAYER_MASK)), 'hFF);
+    check_value("HITS_MASKED after reset", longint'(model.reg_read(HITS_MASKED)), 0);
+    check_value("LAYER_MASK write answered OKAY", longint'(model.write_response(LAYER_MASK)), 0);
+    check_value("HITS_MASKED write answered SLVERR", longint'(model.write_response(HITS_MASKED)), 2);
+    check_value("partial strobe answered SLVERR", longint'(model.write_response(LAYER_MASK, 4'b0111)), 2);
+    model.reg_write(LAYER_MASK, 32'hFFFF_FF5A);
+    check_value("LAYER_MASK unused bits", longint'(model.reg_read(LAYER_MASK)), 'h5A);
+    send_hits(hit(0, 0, 0, 'h10), hit(1, 0, 0, 'h10), hit(2, 0, 0, 'h10));
+    idle(2);
+    model.reg_write(HITS_MASKED, 32'h0000_1234);
+    check_value("refused write leaves HITS_MASKED", longint'(model.reg_read(HITS_MASKED)), 2);
+    model.core_reset();
+    check_value("LAYER_MASK back to all layers", longint'(model.reg_read(LAYER_MASK)), 'hFF);
+    check_value("HITS_MASKED cleared by the core reset", longint'(model.reg_read(HITS_MASKED)), 0);
+  endfunction
+
+  // layers 3 and 5 masked, two layer-3 hits in one beat are both masked and neither is dropped
+  function automatic void case_masked_layers();
+    fresh_start();
+    model.reg_write(LAYER_MASK, 8'b1101_0111);
+    send_hits(hit(3, 2, 10, 'h20), hit(5, 0, 0, 'h20), hit(1, 0, 0, 'h20), hit(3, 4, 20, 'h20));
+    send_hits(hit(6, 0, 0, 'h20), hit(5, 1, 0, 'h20));
+    check_value("masked hits wait for the effect edge", model.hits_masked, 0);
+    idle(1);
+    check_value("masked hits counted with the stored ones", model.hits_masked * 10 + model.hits_stored, 31);
+    idle(1);
+    check_value("masked: HITS_MASKED", longint'(model.reg_read(HITS_MASKED)), 4);
+    check_value("masked: hits stored", model.hits_stored, 2);
+    check_value("masked: hits dropped", model.hits_dropped, 0);
+    run_road(road('h20, 0, 0, windows(0, 0, 0, 1)));
+    check_record("masked layers leave no entry", record('h20, 0, 2, entry(192, 1, 0, 0), entry(64, 6, 0, 0)));
+
+    model.reg_write(LAYER_MASK, 0);
+    send_hits(hit(0, 0, 0, 'h21), hit(7, 0, 0, 'h22));
+    idle(2);
+    check_value("mask 0: HITS_MASKED", model.hits_masked, 6);
+    check_value("mask 0: hits stored", model.hits_stored, 2);
+    model.reg_write(LAYER_MASK, 'hFF);
+    send_hits(hit(3, 6, 0, 'h20), hit(5, 6, 0, 'h20));
+    idle(2);
+    check_value("mask back to all: hits stored", model.hits_stored, 4);
+    check_value("mask back to all: HITS_MASKED", model.hits_masked, 6);
+  endfunction
+
+  // A masked hit neither sets the newest tag after a reset nor advances it, so the kept hits of
+  // its beat are judged against the tags of kept hits alone.
+  function automatic void case_masked_takes_no_part();
+    fresh_start();
+    model.reg_write(LAYER_MASK, 8'b1110_1111);
+    send_hits(hit(4, 0, 0, 'h90), hit(0, 2, 0, 'h50));
+    idle(2);
+    check_value("no part: hits stored", model.hits_stored, 1);
+    check_value("no part: hits dropped", model.hits_dropped, 0);
+    run_road(road('h50, 0, 0, windows(1)));
+    check_record("masked hit sets no newest tag", record('h50, 0, 1, entry(64, 0, 2, 0)));
+
+    send_hits(hit(4, 0, 0, 'h70), hit(1, 0, 0, 'h41));
+    idle(2);
+    check_value("no advance: hits stored", model.hits_stored, 2);
+    check_value("no advance: HITS_MASKED", model.hits_masked, 2);
+    run_road(road('h41, 0, 0, windows()));
+    check_record("masked hit ahead advances nothing", record('h41, 1, 1, entry(192, 1, 0, 0)));
+    run_road(road('h50, 0, 0, windows(1)));
+    check_record("masked hit ahead clears no slot", record('h50, 2, 1, entry(64, 0, 2, 0)));
+  endfunction
+
+  // A write carried out at edge x leaves the beats sampled at x and before with the old mask,
+  // also when the model learns of it after later beats have been given.
+  function automatic void case_mask_write_edge();
+    longint write_edge;
+    fresh_start();
+    send_hits(hit(2, 0, 0, 'h60));
+    write_edge = now;
+    send_hits(hit(2, 2, 0, 'h60));
+    model.layer_mask_write(write_edge, 8'b1111_1011);
+    send_hits(hit(2, 4, 0, 'h60));
+    send_hits(hit(2, 6, 0, 'h60));
+    idle(2);
+    check_value("edge: hits stored with the old mask", model.hits_stored, 2);
+    check_value("edge: hits masked with the new mask", model.hits_masked, 2);
+
+    write_edge = now;
+    send_hits(hit(2, 8, 0, 'h60));
+    send_hits(hit(2, 10, 0, 'h60));
+    model.layer_mask_write(write_edge, 'hFF);
+    idle(2);
+    check_value("late news: beat of the write edge masked", model.hits_masked, 3);
+    check_value("late news: beat after it stored", model.hits_stored, 3);
+    run_road(road('h60, 0, 0, windows(0, 0, 0)));
+    check_record("beats up to the write edge keep the old mask",
+                 record('h60, 0, 2, entry(64, 2, 0, 0), entry(64, 2, 2, 0)));
+  endfunction
+
   initial begin
     model = new(8);
     now = 0;
@@ -512,6 +609,10 @@ module model_check_tb;
     case_partner_reach();
     case_lanes_and_registers();
     case_parameters_held();
+    case_layer_mask_register();
+    case_masked_layers();
+    case_masked_takes_no_part();
+    case_mask_write_edge();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
