@@ -317,6 +317,15 @@ package hsel_model_pkg;
         last_advance = edge_number;
     endfunction
 
+    // roads in flight change as the model runs, so each is copied too
+    function hsel_model copy();
+      hsel_model twin;
+      twin = new this;
+      foreach (in_flight[i])
+        twin.in_flight[i] = new in_flight[i];
+      return twin;
+    endfunction
+
     function int records_ready();
       return records.size();
     endfunction

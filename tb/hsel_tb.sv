@@ -146,6 +146,7 @@ module hsel_tb;
   bit finished = 1'b0;
 
   hsel_model model = null;
+  bit model_held = 1'b0;
   int lanes = 0;
 
   // register map
@@ -161,6 +162,8 @@ module hsel_tb;
   localparam int REG_WINDOW = 'h0024;
   localparam int REG_BONUS = 'h0028;
   localparam int REG_SPEED = 'h002C;
+  localparam int REG_LAYER_MASK = 'h0030;
+  localparam int REG_HITS_MASKED = 'h0034;
   localparam int REG_Z_BASE = 'h0040;
   localparam int REG_OFFSET_BASE = 'h0060;
   localparam int TABLE_BASE = 'h1000;
@@ -184,6 +187,7 @@ module hsel_tb;
   localparam int KIND_BAD_LANE = 7;
   localparam int KIND_BROADCAST = 8;
   localparam int KIND_UNMAPPED = 9;
+  localparam int KIND_LAYER_MASK = 10;
 
   localparam int TABLE_PEAKED = 0;
   localparam int TABLE_BIN = 1;
@@ -251,11 +255,12 @@ module hsel_tb;
   bit [72:0] odd_inputs = '0;
   longint odd_edge = -1;
 
-  // counter brackets for reads
-  longint counter_now [4] = '{0, 0, 0, 0};
-  longint counter_previous [4] = '{0, 0, 0, 0};
-  longint counter_low [4] = '{0, 0, 0, 0};
-  longint counter_high [4] = '{0, 0, 0, 0};
+  // counter brackets for reads, HITS_MASKED last
+  localparam int COUNTERS = 5;
+  longint counter_now [COUNTERS] = '{0, 0, 0, 0, 0};
+  longint counter_previous [COUNTERS] = '{0, 0, 0, 0, 0};
+  longint counter_low [COUNTERS] = '{0, 0, 0, 0, 0};
+  longint counter_high [COUNTERS] = '{0, 0, 0, 0, 0};
   longint outstanding_low = 0;
   longint outstanding_high = 0;
   longint outstanding_previous = 0;
@@ -289,6 +294,7 @@ module hsel_tb;
   bit [63:0] road_queue [$];
   bit road_used [bit [63:0]];
   bit hits_auto = 1'b0;
+  bit hits_paused = 1'b0;
   bit roads_auto = 1'b0;
   bit random_traffic = 1'b0;
   bit fit_hold = 1'b0;
@@ -460,7 +466,7 @@ module hsel_tb;
         model.road_accept(e, road_data);
     end
 
-    if (model != null)
+    if (model != null && !model_held)
       model.advance(e);
 
     if (bench_started && core_in_reset && (road_ready !== 1'b0 || fit_valid !== 1'b0))
@@ -602,7 +608,7 @@ module hsel_tb;
       ar_fire_edge = e;
       read_outstanding++;
       last_served_write = 1'b0;
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < COUNTERS; i++)
         counter_low[i] = counter_previous[i];
       outstanding_low = outstanding_previous;
       outstanding_high = outstanding_previous;
@@ -617,7 +623,7 @@ module hsel_tb;
       r_fire_resp = axi_rresp;
       r_fire_data = axi_rdata;
       read_outstanding--;
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < COUNTERS; i++)
         counter_high[i] = counter_now[i];
       if (axi_rresp == RESP_SLVERR && axi_rdata !== 32'd0)
         fail($sformatf("read answered SLVERR with rdata %h", axi_rdata));
@@ -660,6 +666,7 @@ module hsel_tb;
     counter_now[1] = lists_sent_count;
     counter_now[2] = (model != null) ? model.hits_stored : 0;
     counter_now[3] = (model != null) ? model.hits_dropped : 0;
+    counter_now[4] = (model != null) ? model.hits_masked : 0;
     if (roads_accepted_count - lists_sent_count < outstanding_low)
       outstanding_low = roads_accepted_count - lists_sent_count;
     if (roads_accepted_count - lists_sent_count > outstanding_high)
@@ -668,7 +675,7 @@ module hsel_tb;
     sample_control(e);
 
     if (control_edge) begin
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < COUNTERS; i++)
         counter_previous[i] = counter_now[i];
       outstanding_previous = roads_accepted_count - lists_sent_count;
     end
@@ -875,7 +882,7 @@ module hsel_tb;
       road_data = {$urandom, $urandom};
 
     hit_valid = 1'b0;
-    if (!core_in_reset && int'($urandom_range(99)) >= hit_gap_percent) begin
+    if (!core_in_reset && !hits_paused && int'($urandom_range(99)) >= hit_gap_percent) begin
       if (beat_queue.size() == 0 && hits_auto)
         generate_crossing();
       if (beat_queue.size() > 0) begin
@@ -933,8 +940,10 @@ module hsel_tb;
         return KIND_LANE_MASK;
       if (a == REG_STATUS)
         return KIND_STATUS;
-      if (a >= REG_ROADS_ACCEPTED && a <= REG_HITS_DROPPED)
+      if ((a >= REG_ROADS_ACCEPTED && a <= REG_HITS_DROPPED) || a == REG_HITS_MASKED)
         return KIND_COUNTER;
+      if (a == REG_LAYER_MASK)
+        return KIND_LAYER_MASK;
       if (a >= REG_MAX_DRIFT && a <= REG_SPEED)
         return KIND_PARAMETER;
       if (a >= REG_Z_BASE && a < REG_Z_BASE + 32)
@@ -954,6 +963,7 @@ module hsel_tb;
       case (address_kind(address))
         KIND_ENABLE:    return 32'h1;
         KIND_LANE_MASK: return (32'd1 << lanes) - 1;
+        KIND_LAYER_MASK: return 32'hFF;
         KIND_TABLE:     return 32'hFFFF_FFFF;
         KIND_PARAMETER: begin
           if (a == REG_BONUS)
@@ -980,8 +990,11 @@ module hsel_tb;
         return EXPECT_SLVERR;
       if (strobe != 4'hF)
         return EXPECT_SLVERR;
+      if (model != null && model.write_response(address, strobe) != RESP_OKAY)
+        return EXPECT_SLVERR;
       case (address_kind(address))
-        KIND_ENABLE:    return EXPECT_OKAY;
+        KIND_ENABLE,
+        KIND_LAYER_MASK: return EXPECT_OKAY;
         KIND_LANE_MASK,
         KIND_PARAMETER,
         KIND_TABLE,
@@ -997,6 +1010,7 @@ module hsel_tb;
         KIND_LANES,
         KIND_ENABLE,
         KIND_LANE_MASK,
+        KIND_LAYER_MASK,
         KIND_STATUS,
         KIND_COUNTER,
         KIND_PARAMETER: return EXPECT_OKAY;
@@ -1238,7 +1252,7 @@ module hsel_tb;
     task automatic check_counter(input logic [15:0] address);
       int index;
       logic [31:0] data;
-      index = (int'(address) - REG_ROADS_ACCEPTED) / 4;
+      index = (int'(address) == REG_HITS_MASKED) ? 4 : (int'(address) - REG_ROADS_ACCEPTED) / 4;
       do_read(address, data, 1'b0);
       if (longint'(data) < counter_low[index] || longint'(data) > counter_high[index])
         fail($sformatf("counter %h reads %0d, expected %0d to %0d", address, data, counter_low[index],
@@ -1250,6 +1264,7 @@ module hsel_tb;
       check_counter(REG_LISTS_SENT);
       check_counter(REG_HITS_STORED);
       check_counter(REG_HITS_DROPPED);
+      check_counter(REG_HITS_MASKED);
     endtask
 
     task automatic check_status(input int busy, input bit check_outstanding = 1'b1);
@@ -1741,7 +1756,10 @@ module hsel_tb;
       roads_auto = 1'b1;
       road_gap_percent = 20;
       fit_ready_percent = 50;
-      wait_cycles(150);
+      wait_cycles(100);
+      write_layer_mask(32'h0000_003C);
+      wait_cycles(50);
+      check_counter(REG_HITS_MASKED);
 
       // Register read in the core with records held at the fitter port. rst_n is sampled low at
       // E+1, just before the slave takes the answer at E+2, so MAX_DRIFT (800) comes back.
@@ -1763,6 +1781,8 @@ module hsel_tb;
       to_control();
       do_read(REG_MAX_DRIFT, data);
       do_read(REG_LANE_MASK, data);
+      do_read(REG_LAYER_MASK, data);
+      check_counter(REG_HITS_MASKED);
       do_read(REG_ENABLE, data);
       do_read(REG_BONUS, data);
       do_read(REG_SPEED, data);
@@ -2184,7 +2204,65 @@ module hsel_tb;
       expect_hit("wrapped tag, silent layer", record, 0, 50, 61, 1'b0);
       expect_hit("wrapped tag, fresh hit", record, 1, 50, 63, 1'b1);
       check_counters();
+
+      layer_mask_hits(tag + 1);
       finish_traffic();
+    endtask
+
+    // roads over buckets 0 to 7 of two partner layers, whose records the model checks
+    task automatic roads_over_buckets(input int tag);
+      int windows [8];
+      for (int w = 0; w < 8; w += 2) begin
+        for (int l = 0; l < 8; l++)
+          windows[l] = w;
+        road_queue.push_back(make_road(tag, 16 * (2 * w + 2), 0, windows));
+      end
+      wait_records();
+    endtask
+
+    // one layer masked, several, none and all again, then changes while hits arrive
+    task automatic layer_mask_hits(input int tag);
+      int windows [8];
+      bit [255:0] record;
+
+      masked_beat("layer 3 masked, twice in the beat", 32'h0000_00F7, 2, 0, 2,
+                  make_hit(3, 8, 50, tag), make_hit(0, 8, 51, tag), make_hit(3, 9, 52, tag), make_hit(5, 8, 53, tag));
+      masked_beat("layers 0, 2, 5 and 7 masked", 32'hFFFF_FF5A, 1, 0, 3,
+                  make_hit(0, 10, 54, tag), make_hit(1, 10, 55, tag), make_hit(2, 10, 56, tag), make_hit(7, 10, 57, tag));
+      masked_beat("masked hit beside a pair in one layer", 32'h0000_005A, 2, 1, 1,
+                  make_hit(4, 10, 58, tag), make_hit(4, 11, 59, tag), make_hit(6, 10, 60, tag), make_hit(5, 10, 61, tag));
+      masked_beat("masked hit 40 crossings ahead", 32'h0000_005A, 1, 0, 1,
+                  make_hit(2, 11, 62, tag + 40), make_hit(1, 11, 63, tag));
+      masked_beat("every layer masked", 32'h0000_0000, 0, 0, 4,
+                  make_hit(1, 8, 64, tag), make_hit(3, 10, 65, tag), make_hit(4, 8, 66, tag), make_hit(6, 8, 67, tag));
+      masked_beat("hit with bit 31 clear", 32'h0000_0000, 0, 0, 1,
+                  make_hit(0, 9, 68, tag) & 32'h7FFF_FFFF, make_hit(6, 11, 69, tag));
+      masked_beat("every layer enabled again", 32'h0000_00FF, 2, 0, 0,
+                  make_hit(3, 11, 70, tag), make_hit(2, 11, 71, tag));
+
+      // the eight hits stored fill the list of a road over tubes 8 to 11
+      windows = '{4, 4, 4, 4, 4, 4, 4, 4};
+      scoring_road(tag, 16 * 10, 0, windows, record);
+      expect_hit("masked layer 3", record, 3, 8, 50, 1'b0);
+      expect_hit("enabled layer 0", record, 0, 8, 51, 1'b1);
+      expect_hit("masked layer 0", record, 0, 10, 54, 1'b0);
+      expect_hit("enabled layer 1", record, 1, 10, 55, 1'b1);
+      expect_hit("pair in one layer", record, 4, 11, 59, 1'b0);
+      expect_hit("masked hit far ahead", record, 2, 11, 62, 1'b0);
+      expect_hit("beside a masked hit far ahead", record, 1, 11, 63, 1'b1);
+      expect_hit("every layer masked", record, 4, 8, 66, 1'b0);
+      expect_hit("layer 3 enabled again", record, 3, 11, 70, 1'b1);
+      if (record_count(record) != 8)
+        fail($sformatf("road over the masked beats: %0d entries, expected 8", record_count(record)));
+
+      // layer 4 masked and enabled again while beats arrive at every edge
+      for (int change = 0; change < 2; change++) begin
+        layer_mask_in_traffic(change == 0 ? "layer 4 masked in traffic" : "layer 4 enabled in traffic",
+                              change == 0 ? 32'h0000_00EF : 32'h0000_00FF, 4, tag + 2 + 3 * change);
+        for (int t = 0; t < 3; t++)
+          roads_over_buckets(tag + 2 + 3 * change + t);
+      end
+      check_counters();
     endtask
 
     // fill bits
@@ -2201,18 +2279,130 @@ module hsel_tb;
           end
     endfunction
 
-    task automatic expect_hit_counts(input string what, input longint stored, input longint dropped);
+    // stored, dropped and masked, once the beats queued have taken effect
+    task automatic read_hit_counts(output longint counts [3]);
       logic [31:0] data;
       while (beat_queue.size() > 0)
         next_cycle();
       wait_cycles(4);
       to_control();
       do_read(REG_HITS_STORED, data, 1'b0);
-      if (longint'(data) != stored)
-        fail($sformatf("%s: HITS_STORED %0d, expected %0d", what, data, stored));
+      counts[0] = longint'(data);
       do_read(REG_HITS_DROPPED, data, 1'b0);
-      if (longint'(data) != dropped)
-        fail($sformatf("%s: HITS_DROPPED %0d, expected %0d", what, data, dropped));
+      counts[1] = longint'(data);
+      do_read(REG_HITS_MASKED, data, 1'b0);
+      counts[2] = longint'(data);
+    endtask
+
+    function automatic void compare_hit_counts(string what, longint counts [3], longint stored, longint dropped,
+                                               longint masked);
+      if (counts[0] != stored)
+        fail($sformatf("%s: HITS_STORED %0d, expected %0d", what, counts[0], stored));
+      if (counts[1] != dropped)
+        fail($sformatf("%s: HITS_DROPPED %0d, expected %0d", what, counts[1], dropped));
+      if (counts[2] != masked)
+        fail($sformatf("%s: HITS_MASKED %0d, expected %0d", what, counts[2], masked));
+    endfunction
+
+    task automatic expect_hit_counts(input string what, input longint stored, input longint dropped,
+                                     input longint masked = 0);
+      longint counts [3];
+      read_hit_counts(counts);
+      compare_hit_counts(what, counts, stored, dropped, masked);
+      check_counters();
+    endtask
+
+    // with the hit port paused around the write, every beat is clear of its window
+    task automatic write_layer_mask(input logic [31:0] value);
+      bit paused;
+      paused = hits_paused;
+      hits_paused = 1'b1;
+      do_write(REG_LAYER_MASK, value);
+      hits_paused = paused;
+    endtask
+
+    // one beat under a new mask, its counts checked as increments
+    task automatic masked_beat(input string what, input logic [31:0] mask, input longint stored,
+                               input longint dropped, input longint masked, input bit [31:0] hit0,
+                               input bit [31:0] hit1, input bit [31:0] hit2 = 32'd0,
+                               input bit [31:0] hit3 = 32'd0);
+      longint earlier [3];
+      longint later [3];
+      read_hit_counts(earlier);
+      write_layer_mask(mask);
+      beat_now(hit0, hit1, hit2, hit3);
+      read_hit_counts(later);
+      compare_hit_counts(what, later, earlier[0] + stored, earlier[1] + dropped, earlier[2] + masked);
+      check_counters();
+    endtask
+
+    // The write's edge x is not seen at the pins. The core carries out an access at a core edge
+    // between its handshake and its response that is not a control edge, so each such edge is
+    // tried on a copy of the model, and exactly one must give the counts read back. Beats run at
+    // every edge across the window, each with a hit of the layer that changes, so no two edges
+    // give the same counts. The model is held meanwhile, so the copies start before the window.
+    task automatic layer_mask_in_traffic(input string what, input logic [31:0] value, input int layer,
+                                         input int tag);
+      longint counts [3];
+      longint first_beat;
+      longint last_beat;
+      logic [1:0] response;
+      bit aborted;
+      hsel_model held;
+      hsel_model chosen;
+      longint chosen_edge;
+      int explaining;
+      string tried;
+
+      wait_cycles(4);
+      model_held = 1'b1;
+      held = model;
+      first_beat = edge_count + 1;
+      for (int k = 0; k < 24; k++) begin
+        beat_now(make_hit(layer, 2 * (k % 8), 100 + k, tag + k / 8),
+                 make_hit(layer ^ 1, 2 * (k % 8) + 1, 200 + k, tag + k / 8));
+      end
+      next_cycle();
+      axi_write(REG_LAYER_MASK, value, 4'hF, response, aborted);
+      if (aborted || response !== RESP_OKAY)
+        fail($sformatf("%s: LAYER_MASK write in traffic answered %b", what, response));
+      last_beat = first_beat + 23;
+      note($sformatf("%s: beats %0d to %0d, handshake at %0d, response at %0d", what, first_beat, last_beat,
+                     aw_fire_edge, b_fire_edge));
+      if (first_beat > aw_fire_edge || last_beat <= b_fire_edge)
+        fail($sformatf("%s: beats %0d to %0d do not span the write, %0d to %0d", what, first_beat, last_beat,
+                       aw_fire_edge, b_fire_edge));
+      read_hit_counts(counts);
+
+      explaining = 0;
+      chosen = null;
+      tried = "";
+      for (longint x = aw_fire_edge + 1; x < b_fire_edge; x += 2) begin
+        hsel_model candidate;
+        candidate = held.copy();
+        candidate.layer_mask_write(x, value);
+        candidate.advance(edge_count);
+        tried = {tried, $sformatf(" x=%0d:%0d/%0d/%0d", x, candidate.hits_stored, candidate.hits_dropped,
+                                  candidate.hits_masked)};
+        if (candidate.hits_stored == counts[0] && candidate.hits_dropped == counts[1] &&
+            candidate.hits_masked == counts[2]) begin
+          explaining++;
+          chosen = candidate;
+          chosen_edge = x;
+        end
+      end
+      if (explaining == 1)
+        note($sformatf("%s: counts %0d/%0d/%0d explained by a write at edge %0d alone", what, counts[0], counts[1],
+                       counts[2], chosen_edge));
+      if (explaining != 1) begin
+        fail($sformatf("%s: %0d write edges explain stored/dropped/masked %0d/%0d/%0d, tried%s", what, explaining,
+                       counts[0], counts[1], counts[2], tried));
+        chosen = held;
+        chosen.layer_mask_write(b_fire_edge - 1, value);
+        chosen.advance(edge_count);
+      end
+      model = chosen;
+      model_held = 1'b0;
       check_counters();
     endtask
 
@@ -2339,14 +2529,13 @@ module hsel_tb;
       logic [31:0] expected;
       for (int i = 0; i < 32; i++) begin
         address = 16'(4 * i);
-        if (i > 11 && i < 16)
-          continue;
         if (address_kind(address) == KIND_UNMAPPED)
           continue;
         do_read(address, data, 1'b0);
         case (address_kind(address))
           KIND_LANES:     expected = 32'(lanes);
           KIND_LANE_MASK: expected = (32'd1 << lanes) - 1;
+          KIND_LAYER_MASK: expected = 32'hFF;
           default:        expected = 32'd0;
         endcase
         if (data !== expected)
@@ -2362,7 +2551,7 @@ module hsel_tb;
       int registers [$];
       logic [31:0] data;
 
-      for (int i = 0; i < 12; i++)
+      for (int i = 0; i < 14; i++)
         registers.push_back(4 * i);
       registers.push_back(REG_Z_BASE);
       registers.push_back(REG_Z_BASE + 28);
@@ -2385,7 +2574,7 @@ module hsel_tb;
       for (int i = 1; i < 32; i++) begin
         logic [15:0] address;
         address = 16'(4 * i);
-        if (address_kind(address) inside {KIND_ENABLE, KIND_LANE_MASK, KIND_PARAMETER})
+        if (address_kind(address) inside {KIND_ENABLE, KIND_LANE_MASK, KIND_LAYER_MASK, KIND_PARAMETER})
           do_read(address, data);
       end
     endtask
@@ -2408,7 +2597,7 @@ module hsel_tb;
       patterns[2] = $urandom;
       for (int i = 2; i < 32; i++) begin
         address = 16'(4 * i);
-        if (address_kind(address) != KIND_LANE_MASK && address_kind(address) != KIND_PARAMETER)
+        if (!(address_kind(address) inside {KIND_LANE_MASK, KIND_LAYER_MASK, KIND_PARAMETER}))
           continue;
         for (int p = 0; p < 3; p++) begin
           do_write(address, patterns[p]);
@@ -2437,7 +2626,11 @@ module hsel_tb;
       do_write(REG_STATUS, 32'hFFFF_FFFF);
       do_write(REG_ROADS_ACCEPTED, 32'h1234);
       do_write(REG_HITS_DROPPED, 32'h1234);
+      do_write(REG_HITS_MASKED, 32'h1234);
+      check_counter(REG_HITS_MASKED);
       do_write(TABLE_BASE, 32'h600D_F00D);
+      do_write(REG_LAYER_MASK, 32'h0000_0000, 4'b1110);
+      do_read(REG_LAYER_MASK, data);
       do_write(REG_MAX_DRIFT, 32'h0000_03FF, 4'b0111);
       do_write(REG_MAX_DRIFT, 32'h0000_03FF, 4'b0000);
       do_write(REG_ENABLE, 32'h0000_0001, 4'b1110);
@@ -2447,7 +2640,7 @@ module hsel_tb;
       do_read(TABLE_BASE, data);
       for (int i = 0; i < 11; i++) begin
         int holes [11];
-        holes = '{'h0030, 'h003C, 'h0080, 'h00FC, 'h0100, 'h0FFC, 'h4400, 'h4FFC, 'h8000, 'hC004, 'hFFFC};
+        holes = '{'h0038, 'h003C, 'h0080, 'h00FC, 'h0100, 'h0FFC, 'h4400, 'h4FFC, 'h8000, 'hC004, 'hFFFC};
         do_read(holes[i], data);
         do_write(holes[i], 32'hFFFF_FFFF);
       end
@@ -2488,6 +2681,8 @@ module hsel_tb;
       do_read(REG_BONUS, data);
       do_read(REG_LANE_MASK, data);
       do_read(REG_Z_BASE + 16'h0008, data);
+      do_write(REG_LAYER_MASK, 32'h0000_00C3);
+      do_read(REG_LAYER_MASK, data);
 
       // guarded accesses while a road is between acceptance and list write
       for (int l = 0; l < 8; l++)
@@ -2512,6 +2707,14 @@ module hsel_tb;
         axi_read(REG_STATUS, data, response, aborted);
         if (r_fire_edge <= accepted_edge + 40 && (response !== RESP_OKAY || data[0] !== 1'b1))
           fail($sformatf("STATUS %h (%b) while a road is in flight", data, response));
+        axi_write(REG_LAYER_MASK, 32'h0000_00A5, 4'hF, response, aborted);
+        if (b_fire_edge > accepted_edge + 40)
+          note("LAYER_MASK write while busy answered after the list may have been written");
+        if (aborted || response !== RESP_OKAY)
+          fail($sformatf("LAYER_MASK write while busy answered %b", response));
+        else
+          apply_write(REG_LAYER_MASK, 32'h0000_00A5);
+        do_read(REG_LAYER_MASK, data);
       end
       wait_record(index, record);
       wait_guard_open();
@@ -2563,7 +2766,8 @@ module hsel_tb;
       end
       ready_percent = 100;
 
-      // counters after a little traffic
+      // counters after a little traffic, layers 3 and 6 masked
+      write_layer_mask(32'h0000_00B7);
       set_enable(1'b1);
       hits_auto = 1'b1;
       roads_auto = 1'b1;
@@ -2909,6 +3113,7 @@ module hsel_tb;
                          int'($urandom_range(1023)), ($urandom_range(1) == 0) ? int'($urandom_range(40)) :
                          int'($urandom_range(1023)), int'($urandom_range(511)));
       do_write(REG_LANE_MASK, {$urandom} | (32'd1 << $urandom_range(lanes - 1)));
+      write_layer_mask(($urandom_range(2) == 0) ? 32'h0000_00FF : $urandom);
     endtask
 
     task automatic test_random();
@@ -2930,10 +3135,14 @@ module hsel_tb;
         fit_ready_percent = random_between(20, 100);
         fit_hold = ($urandom_range(4) == 0);
         for (int i = 0; i < 4; i++) begin
-          check_counter(REG_ROADS_ACCEPTED + 4 * int'($urandom_range(3)));
+          check_counter(($urandom_range(4) == 4) ? REG_HITS_MASKED : REG_ROADS_ACCEPTED + 4 * int'($urandom_range(3)));
           wait_cycles(random_between(10, 60));
         end
         fit_hold = 1'b0;
+
+        // the layer mask is not guarded, so it changes with roads in flight
+        if (phase % 4 == 2)
+          write_layer_mask($urandom);
 
         // acceptance paused and resumed with roads waiting
         if (phase % 4 == 1) begin
