@@ -2206,7 +2206,77 @@ module hsel_tb;
       check_counters();
 
       layer_mask_hits(tag + 1);
+      counter_edges(tag + 10);
       finish_traffic();
+    endtask
+
+    // A read shows a counter's value at one core edge of its window, which the pins do not tell.
+    // For each counter of the hit port the bench finds the latest beat that a read shows, moving
+    // one beat over offsets from a read's handshake. The three counters show a beat at the same
+    // edge, so the offsets must agree. This rests on the core taking each of these reads at the
+    // same edge after its handshake, which the specification does not state.
+    task automatic counter_edges(input int tag);
+      int addresses [3];
+      int latest [3];
+      longint latency;
+      longint start;
+      longint planned;
+      longint expected;
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+      bit shown;
+      int trial;
+
+      addresses = '{REG_HITS_STORED, REG_HITS_DROPPED, REG_HITS_MASKED};
+      write_layer_mask(32'h0000_00F7);
+      to_control();
+      start = edge_count;
+      axi_read(REG_HITS_STORED, data, response, aborted);
+      latency = ar_fire_edge - start;
+
+      trial = 0;
+      for (int c = 0; c < 3; c++) begin
+        latest[c] = -100;
+        for (int offset = -6; offset <= 6; offset++) begin
+          wait_cycles(8);
+          to_control();
+          expected = (c == 0) ? model.hits_stored : (c == 1) ? model.hits_dropped : model.hits_masked;
+          start = edge_count + 8;
+          planned = start + latency;
+          fork
+            begin
+              wait_edge(start);
+              axi_read(16'(addresses[c]), data, response, aborted);
+            end
+            begin
+              wait_edge(planned + offset - 1);
+              beat_now(make_hit(0, 4, 300, tag + trial), make_hit(0, 5, 301, tag + trial),
+                       make_hit(3, 4, 302, tag + trial));
+            end
+          join
+          trial++;
+          if (aborted || response !== RESP_OKAY || ar_fire_edge != planned)
+            fail($sformatf("read of %h planned for edge %0d taken at %0d, answered %b", addresses[c], planned,
+                           ar_fire_edge, response));
+          shown = longint'(data) == expected + 1;
+          if (!shown && longint'(data) != expected)
+            fail($sformatf("read of %h reads %0d, expected %0d or %0d", addresses[c], data, expected, expected + 1));
+          if (shown && latest[c] != offset - 1 && offset > -6)
+            fail($sformatf("read of %h shows a beat sampled %0d edges after its handshake but not the one before",
+                           addresses[c], offset));
+          if (shown)
+            latest[c] = offset;
+        end
+        if (latest[c] < -6 || latest[c] >= 6)
+          fail($sformatf("offsets -6 to 6 do not bracket the latest beat that a read of %h shows", addresses[c]));
+      end
+      note($sformatf("latest beat shown by reads of HITS_STORED, HITS_DROPPED and HITS_MASKED: %0d, %0d, %0d",
+                     latest[0], latest[1], latest[2]));
+      if (latest[1] != latest[0] || latest[2] != latest[0])
+        fail("HITS_STORED, HITS_DROPPED and HITS_MASKED show a beat at different edges");
+      write_layer_mask(32'h0000_00FF);
+      check_counters();
     endtask
 
     // roads over buckets 0 to 7 of two partner layers, whose records the model checks
