@@ -2279,7 +2279,7 @@ module hsel_tb;
       check_counters();
     endtask
 
-    // roads over buckets 0 to 7 of two partner layers, whose records the model checks
+    // four roads over buckets 0 to 7 of one crossing, whose records the model checks
     task automatic roads_over_buckets(input int tag);
       int windows [8];
       for (int w = 0; w < 8; w += 2) begin
