@@ -29,10 +29,11 @@ endef
 
 # The kit models its RVT cells only. The LVT and SLVT cells have the same functions and pins, so a
 # copy of each netlist names the RVT cell in their place.
+lane_clocks_netlist = $(if $(filter final,$(1)),$(LAYOUT_BUILD),$(BUILD))/$(1)/$(DESIGN_NAME).v
 $(LANE_CLOCKS_BUILD)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
-	@test -f $(BUILD)/$*/$(DESIGN_NAME).v || { echo "$*: no netlist $(BUILD)/$*/$(DESIGN_NAME).v"; echo "$*: BENCH FAIL"; exit 1; }
-	@sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(BUILD)/$*/$(DESIGN_NAME).v > $@
+	@test -f $(call lane_clocks_netlist,$*) || { echo "$*: no netlist $(call lane_clocks_netlist,$*)"; echo "$*: BENCH FAIL"; exit 1; }
+	@sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(call lane_clocks_netlist,$*) > $@
 
 .PHONY: check-lane-clocks lane-clocks-rtl lane-clocks-synth lane-clocks-final
 
@@ -43,7 +44,7 @@ lane-clocks-synth: $(LANE_CLOCKS_BUILD)/synth/netlist.v
 	$(call lane_clocks_run,synth,$(BUILD)/synth/$(DESIGN_NAME).v,$< $(LANE_CLOCKS_CELLS) $(LANE_CLOCKS_MACROS))
 
 lane-clocks-final: $(LANE_CLOCKS_BUILD)/final/netlist.v
-	$(call lane_clocks_run,final,$(BUILD)/final/$(DESIGN_NAME).v,$< $(LANE_CLOCKS_CELLS) $(LANE_CLOCKS_MACROS))
+	$(call lane_clocks_run,final,$(call lane_clocks_netlist,final),$< $(LANE_CLOCKS_CELLS) $(LANE_CLOCKS_MACROS))
 
 # all three run, and the target fails if any of them fails
 check-lane-clocks:

@@ -1,6 +1,6 @@
 # scan shift of the routed netlist in poppy, with cell models written from the kit's Liberty
 
-SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN_NAME).v
+SCAN_NETLIST ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME).v
 SCAN_BUILD ?= build/scan
 SCAN_THREADS ?= 4
 SCAN_SYNCHRONIZERS = u_core_reset u_ctrl_reset

@@ -39,12 +39,19 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top hsel -parameter LANES=$::env(LANES) $rtl_files
+# the block, or with SYNTH_TOP another top of the sources, such as an ECO's patch
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne "hsel"} {
+  set top $::env(SYNTH_TOP)
+  read_rtl -top $top $rtl_files
+} else {
+  set top hsel
+  read_rtl -top hsel -parameter LANES=$::env(LANES) $rtl_files
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/hsel.v
+write_netlist $out_dir/$top.v
 report_cell_usage > $out_dir/cells.rpt
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt

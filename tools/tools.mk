@@ -21,7 +21,7 @@ EQUIV_THREADS = 4
 EQUIV_BUDGET ?= 1800
 EQUIV_SYNTH ?= $(BUILD)/synth
 EQUIV_NETLIST ?= $(EQUIV_SYNTH)/$(DESIGN_NAME).v
-EQUIV_FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN_NAME).v
+EQUIV_FINAL_NETLIST ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME).v
 EQUIV_DIR ?= $(realpath $(BUILD))/equiv
 EQUIV_FINAL_DIR ?= $(realpath $(BUILD))/equiv_final
 comma := ,
@@ -70,7 +70,7 @@ equiv: $(EQUIV_NETLIST)
 
 # the last netlist of the flow, with scan held off and the chains' outputs taken off both sides
 EQUIV_SCAN_OFF = echo "constants: {scan_en: 0$(comma) test_mode: 0}";
-$(BUILD)/final/$(DESIGN_NAME).v: $(BUILD)/final/$(DESIGN_NAME).odb
+$(LAYOUT_BUILD)/final/$(DESIGN_NAME).v: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
 equiv-final: $(EQUIV_FINAL_NETLIST)
 	$(call equiv_reference,$(EQUIV_FINAL_DIR),--remove-port scan_out)
 	python3 scripts/netlist_for_equiv.py $< $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
