@@ -4,6 +4,12 @@ BUILD = build/$(DESIGN_NAME)
 FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
+
+# The layout that the checks and sign-off judge: release 1.0's with the change
+# put in by ECO (eco, the release), or the flow's own from the RTL (flow).
+LAYOUT ?= eco
+ECO_BUILD = build/$(DESIGN_NAME)_eco
+LAYOUT_BUILD = $(if $(filter eco,$(LAYOUT)),$(ECO_BUILD),$(BUILD))
 include $(sort $(wildcard tools/*.mk))
 include flow/checks.mk
 
@@ -24,7 +30,7 @@ all: gds
 # A stage is redone when the sha256 of its inputs changes, whatever the dates
 # of the files: the checkout may be laid anew while build/ stays.
 define stage_key
-$(BUILD)/$(1)/inputs.sha256: $(3) FORCE
+$(or $(4),$(BUILD))/$(1)/inputs.sha256: $(3) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2) $(3); echo "LANES=$(LANES)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -70,12 +76,66 @@ $(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/gds/inputs.sha256 $(BUILD)/final/$(D
 	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN_NAME).def -rd gds_file=$@ \
 	  -r flow/def2gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
+# Release 1.0, rebuilt from its own commit by its own flow, is the start of
+# the release 1.1 layout. Its tree is laid out again only when the commit
+# changes, and its own stage keys decide what it reruns.
+BASE_COMMIT = 1b4894b
+BASE_DIR = build/base
+BASE_FINAL = $(BASE_DIR)/build/$(DESIGN_NAME)/final/$(DESIGN_NAME)
+.PHONY: base
+base: $(BASE_DIR)/commit.txt
+	$(MAKE) -C $(BASE_DIR) gds
+
+$(BASE_DIR)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse --verify $(BASE_COMMIT)^{commit} > $@.new
+	@if ! cmp -s $@.new $@; then \
+	  find $(BASE_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name commit.txt.new -exec rm -rf {} +; \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR); \
+	  mv $@.new $@; \
+	else rm $@.new; fi
+
+# Release 1.1 is release 1.0's routed layout with the change placed and routed
+# into it: the patch is synthesized alone and joined to the nets it taps, then
+# the timing ECO, fill and the final stage run as in the flow.
+ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN_NAME)
+PATCH_SOURCES = rtl/hsel_pkg.sv rtl/hsel_layer_mask.sv flow/hsel_patch.sv
+ECO_SCRIPTS = $(LAYOUT_SCRIPTS) $(wildcard flow/spares.tcl)
+.PHONY: patch eco-layout
+$(eval $(call stage_key,patch,flow/hsel_patch.sdc tools/synth.tcl tools/tools.mk scripts/patch_cells.py,$(PATCH_SOURCES),$(ECO_BUILD)))
+$(eval $(call stage_key,change,flow/change.tcl $(BASE_DIR)/commit.txt $(ECO_SCRIPTS),$(ECO_BUILD)/patch/inputs.sha256,$(ECO_BUILD)))
+$(eval $(call stage_key,eco,flow/eco.tcl $(ECO_SCRIPTS),$(ECO_BUILD)/change/inputs.sha256,$(ECO_BUILD)))
+$(eval $(call stage_key,final,flow/final.tcl $(ECO_SCRIPTS),$(ECO_BUILD)/eco/inputs.sha256,$(ECO_BUILD)))
+$(eval $(call stage_key,gds,flow/def2gds.py flow/config.mk,$(ECO_BUILD)/final/inputs.sha256,$(ECO_BUILD)))
+
+patch: $(ECO_BUILD)/patch/cells.tsv
+$(ECO_BUILD)/patch/cells.tsv: $(ECO_BUILD)/patch/inputs.sha256
+	SYNTH_TOP=hsel_patch PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) $(@D) flow/hsel_patch.sdc $(PATCH_SOURCES) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 scripts/patch_cells.py $(@D)/hsel_patch.v > $@
+
+$(ECO_BUILD)/change/$(DESIGN_NAME).odb: $(ECO_BUILD)/change/inputs.sha256 $(ECO_BUILD)/patch/cells.tsv | base
+$(ECO_BUILD)/eco/$(DESIGN_NAME).odb: $(ECO_BUILD)/eco/inputs.sha256 $(ECO_BUILD)/change/$(DESIGN_NAME).odb
+$(ECO_BUILD)/final/$(DESIGN_NAME).odb: $(ECO_BUILD)/final/inputs.sha256 $(ECO_BUILD)/eco/$(DESIGN_NAME).odb
+
+$(ECO_BUILD)/%/$(DESIGN_NAME).odb:
+	@mkdir -p $(@D) $(ECO_BUILD)/reports
+	RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports CHANGE_START=$(BASE_FINAL).odb \
+	  CHANGE_CELLS=$(ECO_BUILD)/patch/cells.tsv ECO_START=change \
+	  $(PNR_CMD) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+eco-layout: $(ECO_FINAL).gds
+$(ECO_FINAL).gds: $(ECO_BUILD)/gds/inputs.sha256 $(ECO_FINAL).odb
+	klayout -zz -rd def_file=$(ECO_FINAL).def -rd gds_file=$@ \
+	  -r flow/def2gds.py > $(ECO_BUILD)/final/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/final/gds.log; exit 1; }
+
 include flow/handoff.mk
 
 # floorplan targets on the placed design, or on a later stage
 CHECK_STAGE ?= place
-check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
-	CHECK_DEF=$(BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def openroad -exit -no_splash scripts/check_floorplan.tcl
+CHECK_BUILD = $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_BUILD),$(BUILD))
+check-floorplan: $(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
+	CHECK_DEF=$(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # pictures of a stage from its DEF: the units with the macros, and the routing
 IMAGE_STAGE ?= place
@@ -101,21 +161,22 @@ function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early-check: $(BUILD)/place/$(DESIGN_NAME).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN_NAME).def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(notdir $(BUILD)) --early $(BUILD)/place/$(DESIGN_NAME).def --out build/signoff/early
 
-layout-checks: $(BUILD)/final/$(DESIGN_NAME).odb
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
+SIGNOFF_LAYOUT = -D layout=$(notdir $(LAYOUT_BUILD))
+layout-checks: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/layout
 
 # the whole sign-off, then the project's own checks
-whole-signoff: $(BUILD)/final/$(DESIGN_NAME).gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_NAME)
+whole-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) -j 4 --out build/signoff/$(DESIGN_NAME)
 
-signoff: gds
+signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
 	scripts/run_steps.sh whole-signoff equiv-final check-lane-clocks scan-shift xcheck model-check \
 	  check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
 
 # continuous integration: the function, the flow at full size through routing, and the netlist
 ci:
-	scripts/run_steps.sh function-checks model-check final early-check layout-checks \
+	LAYOUT=flow scripts/run_steps.sh function-checks model-check final early-check layout-checks \
 	  "check-floorplan CHECK_STAGE=final" equiv-final check-lane-clocks scan-shift xcheck

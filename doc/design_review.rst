@@ -8,10 +8,9 @@ first plan and S1 to S6 in the plan as revised after them. The fixes are part of
 specification*.
 
 Testbench runs are named by their arguments (``test=NAME``, and ``seed=N`` for the random runs).
-Every testbench run listed here passes at ``LANES`` = 10 at commit 6a1f921, in the simulator and in
-the Verilator build that sign-off uses (``make bench`` and ``make bench-verilator``). The sign-off
-command's own bench check last passed at commit ad7fd1a, before S5 and S6. runs/ records each flow
-run.
+Every testbench run listed here passed at ``LANES`` = 10 in the bench check of the release 1.0
+sign-off run, at commit 1b4894b (runs/015-release.rst), which runs the bench in the Verilator build
+that sign-off uses. runs/ records each flow run.
 
 .. list-table::
    :header-rows: 1

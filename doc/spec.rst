@@ -894,9 +894,11 @@ Scan
 ----
 
 Scan is full scan in 16 balanced chains. All flip-flops are on chains except the four of the two
-reset synchronizers. The stitched netlist has chains of 1,303 to 1,304 flip-flops, so one load takes
-1,304 shift cycles, 13.04 us at 100 MHz. The flip-flops are replaced by scan flip-flops at the
-floorplan, and the chains are stitched by location after the first global placement. The scan ports
+reset synchronizers and the spare flip-flops. The flip-flops are replaced by scan flip-flops at the
+floorplan, and the chains are stitched by location after the first global placement. Release 1.0
+has chains of 1,321 to 1,322 flip-flops. The 1.1 ECO puts each new flip-flop into a chain ahead of
+the nearest flip-flop of that chain, with as many in each chain as keeps the chains within one
+flip-flop of each other, so one load takes 1,326 shift cycles, 13.26 us at 100 MHz. The scan ports
 are in the RTL, with ``scan_out`` tied low until stitching. In test mode the internal resets come
 straight from their pins. The kit's scan flip-flop has only an inverted output, so a chain may
 invert its data, and the stitched netlist gives each chain's length and polarity.

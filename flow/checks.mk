@@ -1,6 +1,6 @@
 # These read what the flow has built and never start it, so a missing file
 # stops them: run them after the layout.
-FINAL = $(BUILD)/final/$(DESIGN_NAME)
+FINAL = $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
 CHECK_THREADS ?= 4
 CHECK_SESSION = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
@@ -24,9 +24,11 @@ check-insert-loops: $(FINAL).def $(FINAL).spef
 check-vt: $(FINAL).def
 	CHECK_DEF=$(FINAL).def $(CHECK_SESSION) scripts/check_vt_share.tcl
 
-# outline and utilization, placed and from the netlist
-check-utilization: $(BUILD)/place/$(DESIGN_NAME).def
-	CHECK_DEF=$(BUILD)/place/$(DESIGN_NAME).def CHECK_NETLIST=$(BUILD)/synth/$(DESIGN_NAME).v \
+# outline and utilization, placed (the ECO'd layout has no placement stage of
+# its own) and from the netlist
+UTILIZATION_DEF = $(if $(filter eco,$(LAYOUT)),$(FINAL).def,$(BUILD)/place/$(DESIGN_NAME).def)
+check-utilization: $(UTILIZATION_DEF) $(BUILD)/synth/$(DESIGN_NAME).v
+	CHECK_DEF=$(UTILIZATION_DEF) CHECK_NETLIST=$(BUILD)/synth/$(DESIGN_NAME).v \
 	  $(CHECK_SESSION) scripts/check_utilization.tcl
 
 # IR feed points for sign-off

@@ -4,20 +4,6 @@ set reports $::env(REPORTS_DIR)/cts
 file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc find_master {name} {
-  foreach lib [[ord::get_db] getLibs] {
-    set master [$lib findMaster $name]
-    if {$master ne "NULL"} {
-      return $master
-    }
-  }
-  error "no cell $name"
-}
-proc center {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # The tree builder would put the memories on a tree of their own, clocked well
 # ahead of their registers, so their clock pins leave the tree while it is
 # built and join the register tree after it.

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_design route
+load_design [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "route"}]
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)/eco
 file mkdir $reports
@@ -37,14 +37,6 @@ proc hold_misses {} {
     }
   }
   return $misses
-}
-
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
 # timing of the routed design

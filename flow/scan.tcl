@@ -82,11 +82,6 @@ proc scan_swap {} {
   }
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Flops are cut into one vertical slice a chain, by x, with counts that differ
 # by one at most. Each chain runs up the west half of its slice and down the
 # east half, so that it starts and ends at its pins on the south edge.

@@ -34,6 +34,8 @@ proc load_design {stage {sdc_file ""}} {
     }
     read_verilog $results/synth/$::env(DESIGN_NAME).v
     link_design $::env(DESIGN_NAME)
+  } elseif {[string match *.odb $stage]} {
+    read_db $stage
   } else {
     read_db $results/$stage/$::env(DESIGN_NAME).odb
   }
@@ -61,7 +63,30 @@ proc read_constraints {{sdc_file ""}} {
   set_input_delay {*}[at_mean_arrival clk_ctrl] -min 0 [get_ports ctrl_rst_n]
 }
 
-# cells
+# cells and their places
+proc find_master {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set master [$lib findMaster $name]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  error "no cell $name"
+}
+
+proc center {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
 
 # threshold mix of the logic cells, for the SLVT ceiling

@@ -1,10 +1,21 @@
 include = ["signoff/hsel.limits.toml", "signoff/hsel.power.toml"]
 design = "design.json"
 
+# the release is release 1.0's layout with the change put in by ECO; the flow's
+# own layout from the RTL is judged with -D layout=hsel
+[vars]
+layout = "hsel_eco"
+
 [files]
 synth = "build/hsel/synth/hsel.v"
-def = "build/hsel/final/hsel.def"
-gds = "build/hsel/final/hsel.gds"
+def = "build/$layout/final/hsel.def"
+gds = "build/$layout/final/hsel.gds"
+
+[frozen]
+start = "build/base/build/hsel/final/hsel.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_layer_mask.*"]
+reason = "release 1.1 is release 1.0's routed layout with the layer mask placed and routed into it; only the mask unit's new flops join the clock tree"
 
 [[mode]]
 name = "func"
