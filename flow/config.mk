@@ -52,12 +52,11 @@ export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export ECO_ROUNDS = 3
 
 # spare cells
-# Each island holds the mix (master, count and the constant on its inputs)
-# with a high and a low tie cell. A unit is named by the first part of its
-# instance names, and a pattern that matches several parts gives each its own
-# island, numbered as the part is. The grid adds islands over the core in
-# columns and rows, and no cell may land farther than SPARE_SEARCH um from
-# the point of its island.
+# A mix entry is a master, its count in each island and the value its inputs
+# are tied to. A unit pattern that matches several first parts of instance
+# names gives each its own island, and the grid adds columns by rows of
+# islands over the core. SPARE_SEARCH (um) bounds a cell's distance from its
+# island's point.
 export SPARE_MIX = NAND2x1_ASAP7_75t_R 3 1 NOR2x1_ASAP7_75t_R 3 0 INVx1_ASAP7_75t_R 3 0 \
   AO22x1_ASAP7_75t_R 2 0 OA22x2_ASAP7_75t_R 1 1 BUFx2_ASAP7_75t_R 2 0 DFFHQNx1_ASAP7_75t_R 2 0
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
