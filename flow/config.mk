@@ -50,3 +50,18 @@ export ECO_HOLD_MARGIN = 5
 export ECO_MEMORY_HOLD_MARGIN = 8
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export ECO_ROUNDS = 3
+
+# spare cells
+# A mix entry is a master, its count in each island and the value its inputs
+# are tied to. A unit pattern that matches several first parts of instance
+# names gives each its own island, and the grid adds columns by rows of
+# islands over the core. SPARE_SEARCH (um) bounds a cell's distance from its
+# island's point.
+export SPARE_MIX = NAND2x1_ASAP7_75t_R 3 1 NOR2x1_ASAP7_75t_R 3 0 INVx1_ASAP7_75t_R 3 0 \
+  AO22x1_ASAP7_75t_R 2 0 OA22x2_ASAP7_75t_R 1 1 BUFx2_ASAP7_75t_R 2 0 DFFHQNx1_ASAP7_75t_R 2 0
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_UNITS = hit_writer u_hit_writer dispatcher u_dispatcher lane lanes* crossbar u_crossbar \
+  list_store u_list_store regs u_regs axi_slave u_axi_slave buffer buffers*
+export SPARE_GRID = 6 4
+export SPARE_SEARCH = 30
