@@ -14,8 +14,8 @@ gds = "build/$layout/final/hsel.gds"
 [frozen]
 start = "build/base/build/hsel/final/hsel.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_layer_mask.*"]
-reason = "release 1.1 is release 1.0's routed layout with the layer mask placed and routed into it; only the mask unit's new flops join the clock tree"
+except = ["u_layer_mask.*", "spare*"]
+reason = "release 1.1 is release 1.0's routed layout with the layer mask placed and routed into it; only the mask unit's new flops join the clock tree, and the spare cells for later metal-only fixes are new cells whose flops have their clock tied low"
 
 [[mode]]
 name = "func"
