@@ -4,7 +4,7 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 HANDOFF_UNSIGNED ?= 0
-HANDOFF_FINAL = $(BUILD)/final/$(DESIGN_NAME)
+HANDOFF_FINAL ?= $(BUILD)/final/$(DESIGN_NAME)
 HANDOFF_SDC = $(sort $(wildcard constraints/$(DESIGN_NAME)_*.sdc))
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SPEF_CORNERS = ss ff
@@ -14,7 +14,7 @@ parasitics = $(HANDOFF_SIGNOFF)/parasitics/$(call upper,$(1)).spef
 HANDOFF_VIEWS = $(addprefix $(DESIGN_NAME),.gds .lef .v _physical.v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN_NAME)_$(corner).spef) $(notdir $(HANDOFF_SDC)) check.txt
-export HANDOFF_DIR HANDOFF_SIGNOFF
+export HANDOFF_DIR HANDOFF_SIGNOFF HANDOFF_FINAL
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 

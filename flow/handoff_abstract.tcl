@@ -3,7 +3,7 @@ set design $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff/work
 
-read_db $results/final/$design.odb
+read_db $::env(HANDOFF_FINAL).odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

@@ -4,7 +4,7 @@ set design $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
 set spef $::env(HANDOFF_SIGNOFF)/parasitics/[string toupper $corner].spef
 
-read_db $results/final/$design.odb
+read_db $::env(HANDOFF_FINAL).odb
 
 # The layout tool may time a gate's inputs as switching together, which sign-off
 # does not. Its own settings come from the tools folder, so that the view is
