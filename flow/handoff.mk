@@ -6,14 +6,24 @@ HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 HANDOFF_UNSIGNED ?= 0
 HANDOFF_FINAL ?= $(BUILD)/final/$(DESIGN_NAME)
 HANDOFF_SDC = $(sort $(wildcard constraints/$(DESIGN_NAME)_*.sdc))
-HANDOFF_CORNERS = ss tt ff
-HANDOFF_SPEF_CORNERS = ss ff
 PNR_TIMER_SETTINGS ?=
+
+# timing views, one a mode and corner
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS_func = ss tt ff
+HANDOFF_CORNERS_shift = ss ff
+HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS_$(mode))))
+HANDOFF_CORNERS = $(sort $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS_$(mode))))
+HANDOFF_SPEF_CORNERS = ss ff
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+mode_sdc = constraints/$(DESIGN_NAME)_$(call view_mode,$(1)).sdc
 upper = $(shell echo $(1) | tr a-z A-Z)
 parasitics = $(HANDOFF_SIGNOFF)/parasitics/$(call upper,$(1)).spef
+
 HANDOFF_VIEWS = $(addprefix $(DESIGN_NAME),.gds .lef .v _physical.v) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) \
-  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN_NAME)_$(corner).spef) $(notdir $(HANDOFF_SDC)) check.txt
+  $(foreach view,$(HANDOFF_TIMING),$(DESIGN_NAME)_$(view).lib $(DESIGN_NAME)_$(view).sdc) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN_NAME)_$(corner).spef) check.txt
 export HANDOFF_DIR HANDOFF_SIGNOFF HANDOFF_FINAL
 
 handoff: $(HANDOFF_DIR)/manifest.txt
@@ -30,37 +40,58 @@ $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v _physical.v) &: $(HANDOFF_DIR)
 	$(PNR_CMD) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/work/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/work/abstract.log; exit 1; }
 
-# one session a corner, since with several corners loaded a fast view takes the slow delays
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/inputs.txt
-	CORNERS=$* HANDOFF_FUNC_SDC=$(FUNC_SDC) PNR_TIMER_SETTINGS=$(PNR_TIMER_SETTINGS) \
-	  $(PNR_CMD) flow/handoff_timing.tcl > $(HANDOFF_DIR)/work/timing_$*.log 2>&1 \
+# One session a view, since with several corners loaded a fast view takes the
+# slow delays. The model leaves its clock-to-output arcs underated, so the
+# derates of the constraints are put on them afterwards.
+$(HANDOFF_DIR)/work/$(DESIGN_NAME)_%_underated.lib: $(HANDOFF_DIR)/inputs.txt
+	CORNERS=$(call view_corner,$*) HANDOFF_VIEW=$* HANDOFF_MODE_SDC=$(call mode_sdc,$*) \
+	  PNR_TIMER_SETTINGS=$(PNR_TIMER_SETTINGS) $(PNR_CMD) flow/handoff_timing.tcl > $(HANDOFF_DIR)/work/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/work/timing_$*.log; exit 1; }
 
-# flat port slacks of the final layout with sign-off's parasitics
-$(HANDOFF_DIR)/work/flat_%.tsv: $(HANDOFF_DIR)/inputs.txt
-	CHECK_STEP=flat CHECK_CORNER=$* CHECK_OUT=$(HANDOFF_DIR)/work/flat_$* CHECK_DEF=$(HANDOFF_FINAL).def \
-	  CHECK_SPEF=$(call parasitics,$*) CHECK_SDC=$(FUNC_SDC) \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/work/$(DESIGN_NAME)_%_underated.lib
+	python3 scripts/derate_liberty.py --constraints $(call mode_sdc,$*) $< $@
+
+# flat port slacks of the final layout with sign-off's parasitics, and the
+# constraints as the timer took them there
+$(HANDOFF_DIR)/work/flat_%.tsv $(HANDOFF_DIR)/work/flat_%.sdc: $(HANDOFF_DIR)/inputs.txt
+	CHECK_STEP=flat CHECK_CORNER=$(call view_corner,$*) CHECK_OUT=$(HANDOFF_DIR)/work/flat_$* CHECK_DEF=$(HANDOFF_FINAL).def \
+	  CHECK_SPEF=$(call parasitics,$(call view_corner,$*)) CHECK_SDC=$(call mode_sdc,$*) \
 	  $(CHECK_SESSION) scripts/check_views.tcl > $(HANDOFF_DIR)/work/flat_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/work/flat_$*.log; exit 1; }
 
+# constraints that stand alone, with the reference registers of that reading
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/work/flat_%.sdc
+	python3 scripts/standalone_sdc.py --constraints $(call mode_sdc,$*) --resolved $< --corner $(call view_corner,$*) --out $@
+
+HANDOFF_CHECK_ARGS = --layout $(HANDOFF_FINAL).def --flat $(HANDOFF_DIR)/work --work $(HANDOFF_DIR)/work \
+  --sdc-timer "$(CHECK_SESSION)" --timer "sta -no_init -no_splash -exit"
+cells = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(call upper,$(call view_corner,$(1)))_nldm_220122.lib.gz
+
 $(HANDOFF_DIR)/check.txt: $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/work/flat_$(corner).tsv)
+  $(foreach view,$(HANDOFF_TIMING),$(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_$(view),.lib .sdc) $(HANDOFF_DIR)/work/flat_$(view).tsv)
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v \
-	  --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --layout $(HANDOFF_FINAL).def --floorplan flow/floorplan.tcl \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
-	  --cells $(corner)=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(call upper,$(corner))_nldm_220122.lib.gz) \
+	  --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --floorplan flow/floorplan.tcl \
+	  $(foreach view,$(HANDOFF_TIMING),--liberty $(view)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib \
+	  --cells $(view)=$(call cells,$(view)) --sdc $(view)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).sdc) \
 	  --signal-layers M2 M3 M4 M5 M6 M7 --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layers M8 M9 \
-	  --flat $(HANDOFF_DIR)/work --work $(HANDOFF_DIR)/work --timer "sta -no_init -no_splash -exit" > $@.new \
-	  || { cat $@.new; exit 1; }
+	  $(HANDOFF_CHECK_ARGS) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@ && cat $@
 
-# copies of the layout, the parasitics and the constraints, then the manifest
+# The standalone constraints check alone, on a file of one view against that
+# view's reading in the last make handoff. It fails on the case given here.
+HANDOFF_SDC_CASE ?= tests/cases/hsel_func_sources_helper.sdc
+HANDOFF_SDC_VIEW ?= func_ss
+check-handoff-sdc:
+	python3 scripts/check_views.py --sdc $(HANDOFF_SDC_VIEW)=$(HANDOFF_SDC_CASE) $(HANDOFF_CHECK_ARGS)
+
+# copies of the layout and the parasitics, then the manifest
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/check.txt
 	cp $(HANDOFF_FINAL).gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(call parasitics,$(corner)) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef;)
-	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --report $(HANDOFF_SIGNOFF)/report.json \
 	  --layout $(HANDOFF_FINAL).def $(addprefix --judged ,$(HANDOFF_SDC)) --lanes $(LANES) \
 	  --unsigned $(HANDOFF_UNSIGNED) $(HANDOFF_VIEWS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@ && cat $@
 
+.PHONY: check-handoff-sdc
+.SECONDARY: $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/work/flat_$(view).sdc $(HANDOFF_DIR)/work/$(DESIGN_NAME)_$(view)_underated.lib)

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set corner $::env(CORNERS)
 set design $::env(DESIGN_NAME)
+set view $::env(HANDOFF_VIEW)
 set handoff $::env(HANDOFF_DIR)
 set spef $::env(HANDOFF_SIGNOFF)/parasitics/[string toupper $corner].spef
 
@@ -15,11 +16,11 @@ if {$::env(PNR_TIMER_SETTINGS) ne ""} {
 
 # A timing model counts the constraints' driving cells into every arc, the
 # clock port's too, so the view is timed from a copy without them.
-set source [open $::env(HANDOFF_FUNC_SDC)]
+set source [open $::env(HANDOFF_MODE_SDC)]
 set text [read $source]
 close $source
 regsub -all -line {^set_driving_cell .*$} $text "" text
-set view_sdc $handoff/work/${design}_${corner}_view.sdc
+set view_sdc $handoff/work/${design}_${view}_view.sdc
 set copy [open $view_sdc w]
 puts $copy $text
 close $copy
@@ -32,4 +33,4 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $spef
 
-write_timing_model -corner $corner -library_name ${design}_$corner $handoff/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$view $handoff/work/${design}_${view}_underated.lib

@@ -407,7 +407,7 @@ PASSED = ("create_clock", "set_propagated_clock", "set_max_delay", "set_min_dela
           "set_max_fanout", "set_clock_transition")
 
 
-def wrapper_sdc(flat_sdc, references, flat):
+def wrapper_sdc(flat_sdc, references, flat, instance):
     """Constraints of the wrapper, and the clocks and ports bounded without clock latency."""
     out = []
     clocks = []
@@ -461,20 +461,22 @@ def wrapper_sdc(flat_sdc, references, flat):
             # master there, so the divided clock is set on the wrapper's port
             # with the edges of its master.
             match = re.fullmatch(r"create_generated_clock -name (\S+) -source \[get_ports \{(\S+)\}\] "
-                                 r"-master_clock \[get_clocks \{(\S+)\}\] -edges \{(\d+) (\d+) (\d+)\} \[get_pins \{[^}]+\}\]", line)
+                                 r"-master_clock \[get_clocks \{(\S+)\}\] (?:-edges \{(\d+) (\d+) (\d+)\}|-divide_by (\d+)) "
+                                 r"\[get_pins \{[^}]+\}\]", line)
             if not match or match.group(3) not in periods:
                 raise SystemExit(f"{flat_sdc}: generated clock not understood: {line}")
             name, source, master = match.group(1, 2, 3)
             period = periods[master]
-            times = [(edge - 1) // 2 * period + (edge - 1) % 2 * period / 2 for edge in map(int, match.group(4, 5, 6))]
+            edges = [1, 1 + int(match.group(7)), 1 + 2 * int(match.group(7))] if match.group(7) else map(int, match.group(4, 5, 6))
+            times = [(edge - 1) // 2 * period + (edge - 1) % 2 * period / 2 for edge in edges]
             out.append(f"create_clock -name {name} -period {times[2] - times[0]:.6f} "
                        f"-waveform {{{times[0]:.6f} {times[1]:.6f}}} -add [get_ports {{{source}}}]")
             clocks.append(name)
             periods[name] = times[2] - times[0]
         elif command == "set_timing_derate":
             # Derates on library cells concern the block's memories, which the
-            # model carries. The others stay, because the model's clock-to-output
-            # arcs are written underated.
+            # model carries. The others stay for the wrapper's drivers, and the
+            # model's instance is exempted below, as the top must exempt it.
             if "get_lib_cells" not in line:
                 out.append(line)
         elif command in PASSED:
@@ -489,6 +491,9 @@ def wrapper_sdc(flat_sdc, references, flat):
                 unlatched |= set(re.findall(r"-from \[get_ports \{([^}]+)\}\]", line))
         else:
             raise SystemExit(f"{flat_sdc}: command not understood: {line[:100]}")
+
+    for side in ("early", "late"):
+        out.append(f"set_timing_derate -{side} -cell_delay 1.0 [get_cells {{{instance}}}]")
 
     # Every clock reaches the model's one clock pin, so each port is held to the
     # clock that its budget names, as in the block.
@@ -562,8 +567,24 @@ def compare(corner, flat, no_crpr, wrapper, ports, clock_ports, unlatched):
         fail(f"{corner}: {len(mismatched)} port slacks differ from the flat timing: {'; '.join(mismatched[:6])}")
 
 
-def check_timing(corner, liberty, cells, args, ports):
-    flat_base = Path(args.flat) / f"flat_{corner}"
+def run_timer(command, step, out, name, **settings):
+    """One session of check_views.tcl; its log, or None where it failed."""
+    environment = dict(os.environ, CHECK_STEP=step, CHECK_OUT=str(out), **settings)
+    script = Path(__file__).with_name("check_views.tcl")
+    with open(f"{out}.log", "w") as log:
+        status = subprocess.run(shlex.split(command) + [str(script)], env=environment, stdout=log,
+                                stderr=subprocess.STDOUT, timeout=600).returncode
+    text = Path(f"{out}.log").read_text()
+    error = re.search(r"^(Error|\[ERROR).*$", text, re.M)
+    if status != 0 or error:
+        fail(f"{name}: the {step} timing run failed (exit {status}): {error.group(0) if error else 'see ' + str(out) + '.log'}")
+        return None
+    return text
+
+
+def check_timing(view, liberty, cells, args, ports):
+    corner = view.split("_")[-1]
+    flat_base = Path(args.flat) / f"flat_{view}"
     for suffix in (".sdc", ".tsv", "_no_crpr.tsv", "_references.tsv"):
         if not Path(f"{flat_base}{suffix}").is_file():
             raise SystemExit(f"{flat_base}{suffix}: missing, the flat run did not finish")
@@ -577,61 +598,106 @@ def check_timing(corner, liberty, cells, args, ports):
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    wrapper = work / f"wrapper_{corner}"
+    wrapper = work / f"wrapper_{view}"
     declarations, names = netlist_header(args.netlist, args.top)
     connections = ",\n  ".join(f".{name}({name})" for name in names)
     body = "\n".join(f"  {declaration};" for declaration in declarations)
+    instance = f"u_{args.top}"
     Path(f"{wrapper}.v").write_text(
         f"module {args.top}_wrapper ({', '.join(names)});\n{body}\n"
-        f"{args.top} u_{args.top} (\n  {connections});\nendmodule\n")
-    constraints, clocks, unlatched = wrapper_sdc(f"{flat_base}.sdc", references, no_crpr)
+        f"{args.top} {instance} (\n  {connections});\nendmodule\n")
+    constraints, clocks, unlatched = wrapper_sdc(f"{flat_base}.sdc", references, no_crpr, instance)
     Path(f"{wrapper}.sdc").write_text(constraints)
 
-    environment = dict(os.environ, CHECK_STEP="wrapper", CHECK_CORNER=corner, CHECK_OUT=str(wrapper),
-                       CHECK_CELLS=cells, CHECK_LIBERTY=liberty, CHECK_WRAPPER=str(wrapper),
-                       CHECK_TOP=f"{args.top}_wrapper")
-    script = Path(__file__).with_name("check_views.tcl")
-    with open(f"{wrapper}.log", "w") as log:
-        status = subprocess.run(shlex.split(args.timer) + [str(script)], env=environment, stdout=log,
-                                stderr=subprocess.STDOUT, timeout=600).returncode
-    if status != 0 or not Path(f"{wrapper}.tsv").is_file():
-        raise SystemExit(f"{corner}: the wrapper's timing run failed (exit {status}), see {wrapper}.log")
-    if re.search(r"^(Error|\[ERROR)", Path(f"{wrapper}.log").read_text(), re.M):
-        raise SystemExit(f"{corner}: the wrapper's timing run reported an error, see {wrapper}.log")
-    compare(corner, flat, no_crpr, read_slacks(f"{wrapper}.tsv"), ports,
+    if run_timer(args.timer, "wrapper", wrapper, view, CHECK_CORNER=corner, CHECK_CELLS=cells, CHECK_LIBERTY=liberty,
+                 CHECK_WRAPPER=str(wrapper), CHECK_TOP=f"{args.top}_wrapper") is None:
+        return
+    if not Path(f"{wrapper}.tsv").is_file():
+        raise SystemExit(f"{view}: the wrapper's timing run wrote no slacks, see {wrapper}.log")
+    compare(view, flat, no_crpr, read_slacks(f"{wrapper}.tsv"), ports,
             flat_clock_ports(f"{flat_base}.sdc"), unlatched)
+
+
+# standalone constraints
+
+def check_sdc(view, path, args):
+    """A shipped constraints file read alone gives the constraints that the flat run took from the mode's file."""
+    corner = view.split("_")[-1]
+    text = Path(path).read_text()
+    sourced = re.findall(r"^\s*source\s+(\S+)", text, re.M)
+    helper = sorted(set(re.findall(r"\b(at_mean_arrival|mean_clock_arrival)\b", text)))
+    if sourced or helper:
+        fail(f"{path}: sources {sourced} and calls {helper}, so it does not stand alone")
+
+    resolved = Path(args.flat) / f"flat_{view}.sdc"
+    if not resolved.is_file():
+        raise SystemExit(f"{resolved}: missing, the flat run of {view} did not finish")
+    out = Path(args.work) / f"readback_{view}"
+    Path(f"{out}.sdc").unlink(missing_ok=True)
+    if run_timer(args.sdc_timer, "sdc", out, f"{path}", CHECK_CORNER=corner, CHECK_DEF=args.layout,
+                 CHECK_SDC=str(Path(path).resolve())) is None:
+        return
+    written = Path(f"{out}.sdc").read_text().splitlines()
+    wanted = resolved.read_text().splitlines()
+    missing = [line for line in wanted if line not in set(written)]
+    extra = [line for line in written if line not in set(wanted)]
+    if missing or extra:
+        fail(f"{path}: read alone it differs from the flat run's reading in {len(missing)} and {len(extra)} lines: "
+             f"{'; '.join((missing + extra)[:3])}")
+    else:
+        print(f"{path}: read alone with the helper refused, it gives the {len(written)} lines of the flat run's reading")
+
+
+def pairs(items, name):
+    found = {}
+    for item in items:
+        if "=" not in item:
+            raise SystemExit(f"--{name} {item}: VIEW=FILE expected")
+        view, path = item.split("=", 1)
+        found[view] = path
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser(description="compare the hand-off views with the netlist, the floorplan and the flat timing")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", required=True)
+    parser.add_argument("--top")
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef")
     parser.add_argument("--layout", required=True, help="the final DEF, with the pins as placed")
-    parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
-    parser.add_argument("--cells", action="append", default=[], metavar="CORNER=FILE",
+    parser.add_argument("--liberty", action="append", default=[], metavar="VIEW=FILE", help="VIEW is MODE_CORNER")
+    parser.add_argument("--cells", action="append", default=[], metavar="VIEW=FILE",
                         help="the kit's Liberty with the constraints' driving cell")
-    parser.add_argument("--floorplan", required=True, help="the floorplan script with the pin constraints")
-    parser.add_argument("--signal-layers", nargs="+", required=True)
-    parser.add_argument("--obstruction-layers", nargs="+", required=True)
-    parser.add_argument("--supply-layers", nargs="+", required=True)
+    parser.add_argument("--sdc", action="append", default=[], metavar="VIEW=FILE", help="shipped constraints")
+    parser.add_argument("--floorplan", help="the floorplan script with the pin constraints")
+    parser.add_argument("--signal-layers", nargs="+")
+    parser.add_argument("--obstruction-layers", nargs="+")
+    parser.add_argument("--supply-layers", nargs="+")
     parser.add_argument("--flat", required=True, help="folder of the flat runs")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
+    parser.add_argument("--sdc-timer", required=True, help="the same, for a timer that reads the layout")
     args = parser.parse_args()
 
-    liberties = dict(item.split("=", 1) for item in args.liberty)
-    cells = dict(item.split("=", 1) for item in args.cells)
-    if not liberties or set(liberties) != set(cells):
-        raise SystemExit("give --liberty and --cells for the same corners")
+    liberties, cells, constraints = pairs(args.liberty, "liberty"), pairs(args.cells, "cells"), pairs(args.sdc, "sdc")
+    if set(liberties) != set(cells):
+        raise SystemExit("give --liberty and --cells for the same views")
+    views = args.lef or liberties
+    if views and None in (args.top, args.netlist, args.lef, args.floorplan, args.signal_layers,
+                          args.obstruction_layers, args.supply_layers) or not (views or constraints):
+        raise SystemExit("give the netlist, the LEF and the Liberty views with their settings, or shipped constraints alone")
 
-    ports = netlist_ports(args.netlist, args.top)
-    print(f"netlist: {len(ports)} ports")
-    check_lef(read_lef(args.lef), ports, def_pins(args.layout), args.floorplan, args.signal_layers,
-              args.obstruction_layers, args.supply_layers)
-    for corner, liberty in liberties.items():
-        if check_liberty(liberty, args.top, ports):
-            check_timing(corner, liberty, cells[corner], args, ports)
+    if views:
+        ports = netlist_ports(args.netlist, args.top)
+        print(f"netlist: {len(ports)} ports")
+        check_lef(read_lef(args.lef), ports, def_pins(args.layout), args.floorplan, args.signal_layers,
+                  args.obstruction_layers, args.supply_layers)
+        for view, liberty in liberties.items():
+            if check_liberty(liberty, args.top, ports):
+                check_timing(view, liberty, cells[view], args, ports)
+    else:
+        print("shipped constraints alone; the LEF and Liberty views are not checked")
+    for view, path in constraints.items():
+        check_sdc(view, path, args)
 
     print(f"VIEWS {'FAIL' if failures else 'PASS'}: {len(failures)} failed")
     return 1 if failures else 0

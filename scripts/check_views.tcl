@@ -57,6 +57,16 @@ if {$::env(CHECK_STEP) eq "flat"} {
   # a load set after the parasitics is timed wrongly until they are read again
   read_spef $::env(CHECK_SPEF)
   write_sdc -no_timestamp -digits 6 $out.sdc
+
+  # The timer passes no rising edge through an integrated clock gate whose test
+  # enable is held at 1, as the shift mode holds it, and leaves the registers
+  # behind the gate untimed. Their test enables are held at 0 instead, after
+  # the constraints are written, which leaves the clock's path through them
+  # as it is.
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
   write_port_slacks $out.tsv both
 
   # A port's budget counts from a register inside the block, whose clock
@@ -80,6 +90,18 @@ if {$::env(CHECK_STEP) eq "flat"} {
     puts $table [join [list $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
   }
   close $table
+} elseif {$::env(CHECK_STEP) eq "sdc"} {
+  source [file dirname [info script]]/read_layout.tcl
+  read_layout $corner $::env(CHECK_DEF)
+  if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne ""} {
+    error "the port budget helper is loaded before the constraints are read"
+  }
+  # A shipped file must stand alone, so whatever it sources is refused.
+  proc source {args} {
+    error "the constraints source [lindex $args end]"
+  }
+  read_sdc $::env(CHECK_SDC)
+  write_sdc -no_timestamp -digits 6 $out.sdc
 } elseif {$::env(CHECK_STEP) eq "wrapper"} {
   read_liberty $::env(CHECK_CELLS)
   read_liberty $::env(CHECK_LIBERTY)
