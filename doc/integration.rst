@@ -264,7 +264,9 @@ Hand-off views
 ``make handoff`` writes the views from the final database into build/hsel/handoff/. It runs no
 flow stage, so a changed script or constraint does not move the layout. It reads sign-off's
 parasitics and report from build/signoff/hsel/, so the whole sign-off of the same layout must have
-run first. ``HANDOFF_DIR`` and ``HANDOFF_SIGNOFF`` move the output and the sign-off folder.
+run first. ``HANDOFF_DIR`` and ``HANDOFF_SIGNOFF`` move the output and the sign-off folder, and
+``HANDOFF_FINAL`` names another final database without its extension (an ECO's, for example),
+whose .odb, .def and .gds files are read in place.
 
 .. list-table::
    :header-rows: 1
@@ -279,18 +281,22 @@ run first. ``HANDOFF_DIR`` and ``HANDOFF_SIGNOFF`` move the output and the sign-
      - the abstract of section Outline and pins, written by the layout tool from the final
        database. Its signal pins are kept as the tool writes them, and its supply pins and
        obstructions are rewritten from the database's M8 and M9 straps and its routing layers.
-   * - hsel_ss.lib, hsel_tt.lib, hsel_ff.lib
+   * - hsel_func_ss.lib, hsel_func_tt.lib, hsel_func_ff.lib
      - timing models in ``func`` mode, each written in a separate layout session with that
        corner's libraries and sign-off's parasitics of the corner, propagated clocks and the
-       ``func`` constraints without ``set_driving_cell``
+       ``func`` constraints without ``set_driving_cell``. Every arc carries the block's derates.
+   * - hsel_shift_ss.lib, hsel_shift_ff.lib
+     - the same in ``shift`` mode, with ``scan_en`` and ``test_mode`` held at 1 and a 10 ns clock.
+       Shift is judged at the slow corner for setup and at the fast one for hold, so no TT view is
+       made.
    * - hsel.v, hsel_physical.v
      - the routed netlist without and with taps, fill and decap cells
    * - hsel_ss.spef, hsel_ff.spef
      - sign-off's parasitics at its slow and fast corners. The kit has one set of RC rules, so
        the two files are equal, and the TT view is timed from the same parasitics.
-   * - hsel_func.sdc, hsel_shift.sdc
-     - the constraints of each mode as the block was closed. They source sign-off's port budget
-       helper, which must be present where they are read.
+   * - hsel_func_ss.sdc, hsel_func_tt.sdc, hsel_func_ff.sdc, hsel_shift_ss.sdc, hsel_shift_ff.sdc
+     - the constraints of each mode at each corner of its views, which a timer reads without
+       sign-off's helper
    * - check.txt
      - the result of the check below
    * - manifest.txt
@@ -305,10 +311,74 @@ folder (``PNR_TIMER_SETTINGS``). An SS view written without them on the layout o
 5.5 to 14.4 ps stricter than the flat timing in 14 checks of eight inputs (``axi_awaddr[15:14]``,
 ``axi_wstrb``, ``fit_ready`` and ``road_valid``), and the check failed on it.
 
-The setup and hold arcs of the views include the block's derates. The clock-to-output arcs do not,
-so the top must derate the block's instance by 5% early and late, as it derates its cells. Each
-port path starts or ends at a flip-flop, so no arc of the views passes a memory, and the memories'
-10% derate has no part in them.
+Constraints
+~~~~~~~~~~~
+
+The block's constraints count each port budget from the mean clock arrival at the port registers.
+In the flow and in sign-off, sign-off's helper finds the register whose clock arrival is nearest
+that mean on the layout being timed and gives it as the reference pin of the budget, so the files
+in constraints/ cannot be read where the helper is absent. The shipped files name the register
+that the helper picks on the final layout instead, with ``-reference_pin`` in every budget, and
+propagate the clocks, as the helper does. The pick follows the corner, because the tree's delays
+do not scale alike from corner to corner, so each corner has a file of its own. On the layout of
+release 1.0 the helper picks these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - File
+     - ``clk_core`` budgets
+     - ``clk_ctrl`` budgets
+   * - hsel_func_ss.sdc
+     - ``lanes[1].u_lane.fields[26]$_DFF_P_``
+     - ``u_axi_slave.request_write$_DFFE_PP_``
+   * - hsel_func_tt.sdc
+     - ``lanes[5].u_lane.fields[36]$_DFF_P_``
+     - ``u_axi_slave.request_write$_DFFE_PP_``
+   * - hsel_func_ff.sdc
+     - ``lanes[3].u_lane.u_buffer.road_a_sequence[4]$_DFFE_PP_``
+     - ``u_axi_slave.request_write$_DFFE_PP_``
+   * - hsel_shift_ss.sdc
+     - ``u_hit_writer.fill_bits[1611]$_SDFF_PP0_``
+     - ``u_axi_slave.request_write$_DFFE_PP_``
+   * - hsel_shift_ff.sdc
+     - ``u_list_store.write_record[234]$_DFFE_PP_``
+     - ``u_axi_slave.request_write$_DFFE_PP_``
+
+A reference pin names a register of the routed netlist, so each file serves only the netlist and
+parasitics of the same layout. The budgets keep the clock reconvergence credit of the clock path
+that the reference register shares with the port's register, which budgets given as plain delays
+would lose (up to 39.8 ps at SS).
+
+Derates
+~~~~~~~
+
+Every arc of the Liberty views carries the block's 5% derates, early and late, so the top must not
+derate the block's instance. A top that derates its cells as a whole
+sets the instance back to 1, for example with
+``set_timing_derate -early -cell_delay 1.0 [get_cells u_hsel]`` and the same with ``-late``.
+
+The layout tool's model writer puts the derates of the constraints into the setup, hold, pulse
+width and period checks, but writes every delay arc that ends at an output without them. These
+are the clock-to-output arcs and, in ``shift`` mode, the 14 arcs from ``rst_n`` and
+``ctrl_rst_n`` through the reset bypass to the ready and valid outputs. Written from the ``func``
+constraints with and without their ``set_timing_derate`` lines, the SS view of release 1.0 has the
+same ``road_ready`` arcs in both (479.72 ps early and 517.49 ps late at the smallest slew and
+load), while the hold arc of ``road_valid`` moves from 122.73 ps to 144.29 ps. OpenROAD's model
+writer, tried on the same layout, applies no derate to any arc (``road_ready`` 520.14 ps and
+``road_valid`` hold 122.68 ps either way) and writes no early arcs, so it is not used.
+
+``make handoff`` therefore scales the delay tables of each arc to an output after the writer,
+the early arc (the group that the writer marks with an ``sdf_cond``) by the early derate and the
+late arc by the late derate of the mode's constraints. Transition tables are not scaled, because
+derates do not apply to transitions. The scaling is exact while every cell and net on those paths
+has the same derate. That holds because no port path passes a memory (section Memories with
+typical views only), and a memory on such a path would show in the check as 5% of its delay. The
+clock insertion attributes stay without derate (section Clocks).
+
+Check
+~~~~~
 
 ``make handoff`` then checks the views. It fails on any mismatch, and on a missing input, a line
 that it cannot read or a timing run that fails:
@@ -319,50 +389,114 @@ that it cannot read or a timing run that fails:
 - The supply pins lie on M8 and M9, and the obstructions cover the outline on M1 to M7 and on no
   other layer.
 - Each Liberty view has the netlist's pins and directions and gives the clock insertion.
-- The block read from each Liberty view in a small wrapper, under the budgets and derates of the
-  ``func`` constraints, gives every port slack, for a rising and for a falling data edge, within
-  5 ps of the flat timing of the final DEF with sign-off's parasitics at the same corner.
+- The block read from each Liberty view in a small wrapper gives every port slack, for a rising
+  and for a falling data edge, within 5 ps of the flat timing of the final DEF with sign-off's
+  parasitics at the same corner and in the same mode. The wrapper keeps the budgets of the mode's
+  constraints and their derates for its own drivers, and sets the block's instance to no derate,
+  as the top must.
+- Each shipped constraints file sources nothing and calls no helper procedure. Read alone in a
+  new timer session on the final DEF, with ``source`` refused, it gives the constraints, line for
+  line as the timer writes them, that the flat run of its mode and corner took from the mode's
+  file with the helper.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 14 10 19 19 19 19
 
-   * - Corner
+   * - Mode
+     - Corner
+     - Port slacks compared
      - Most optimistic view (ps)
      - Most pessimistic view (ps)
      - Credit left out (ps)
-   * - SS
-     - 2.8
-     - 4.0
+   * - func
+     - SS
+     - 1,832
+     - 2.76
+     - 3.99
      - 39.8
-   * - TT
-     - 2.6
-     - 3.1
+   * - func
+     - TT
+     - 1,832
+     - 2.58
+     - 3.08
      - 29.6
-   * - FF
-     - 2.5
-     - 2.9
+   * - func
+     - FF
+     - 1,832
+     - 2.51
+     - 2.90
+     - 24.5
+   * - shift
+     - SS
+     - 1,836
+     - 2.76
+     - 3.18
+     - 39.8
+   * - shift
+     - FF
+     - 1,836
+     - 2.51
+     - 2.90
      - 24.5
 
-The table gives the largest differences that ``make handoff`` found on the layout of commit
-2ccdf24. Apart from the reset pins, which read up to 4.0 ps pessimistic, they are at
-``road_data[52]`` and ``road_data[55]``, whose wires inside the block give them pin loads of
-7.6 fF and 8.9 fF. A Liberty view lumps such a wire into the pin's capacitance, which the driver
-then sees whole, so the view puts the input's edge later than the flat timing does. That is on the
-safe side for setup and on the unsafe side for hold.
+The table gives the largest differences that ``make handoff`` found on the layout of release 1.0
+(commit 1b4894b, the release run's parasitics). The ``func`` figures equal those of the views of
+release 1.0, which left the clock-to-output arcs underated and had the wrapper derate the block's
+instance instead. Apart from the reset pins in ``func`` mode, which read up to 3.99 ps
+pessimistic, the largest differences are at ``road_data[55]``, whose wire inside the block gives
+it a pin load of 8.9 fF (7.6 fF at ``road_data[52]``). A Liberty view lumps such a wire into the
+pin's capacitance, which the driver then sees whole, so the view puts the input's edge later than
+the flat timing does. That is on the safe side for setup and on the unsafe side for hold. Every
+shipped constraints file read alone gave the flat run's reading line for line (1,462 lines in
+``func`` mode and 1,459 in ``shift`` mode).
 
 The flat timing is compared without clock reconvergence pessimism removal, since a model cannot
 share the clock buffers between a port's register and the reference register of its budget. That
 removal credits the flat run with the amount in the last column, which the views leave on the safe
 side. The reset pins are compared after the capture register's clock arrival is taken out, because
 their bound ignores clock latency. An output is held in the wrapper to the flat run's required
-time, so its comparison covers the view's clock-to-output arc and not the budget. The clock
+time, so its comparison covers the view's arc to the output and not the budget. The clock
 insertion in the views is checked for presence only.
+
+In ``shift`` mode the flat timing holds the clock gates' test enable at 0 instead of the 1 that
+``scan_en`` gives it, because the timer passes no rising edge through an integrated clock gate
+whose test enable is held at 1. Held at 1, the registers behind the lane gates were left
+untimed, and with them 19 scan ports (``scan_in`` 5, 6, 8 to 11 and 13 to 15, ``scan_out`` 4 to 8
+and 11 to 15), which the layout tool's model does time. The clock's path through a gate is the
+same either way. The constraints are written out before the change, so the shipped files and the
+comparison above are not affected by it.
+
+Each part of the check was seen to fail on a bad input, on the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - tests/cases/hsel_func_sources_helper.sdc, which sources the helper (``make
+       check-handoff-sdc``)
+     - fails twice: the file sources ``/opt/signoff/sdc.tcl`` and calls ``at_mean_arrival``, and
+       the timer session stops at the refused ``source`` in line 4
+   * - hsel_func_ss.sdc checked as the FF file (``make check-handoff-sdc HANDOFF_SDC_CASE=...
+       HANDOFF_SDC_VIEW=func_ff``)
+     - fails, 718 input and output delays differ from the FF reading in their reference pin
+   * - the ``shift`` SS view with the setup arc of ``scan_in[0]`` raised 20 ps
+     - fails, ``scan_in[0]`` setup up to 19.77 ps pessimistic at both data edges
+   * - the ``func`` and ``shift`` SS views as the writer left them, without derates on the arcs
+       to outputs
+     - fails, 752 and 756 port slacks differ, up to 30.04 ps optimistic (``fit_valid``) in
+       ``func`` and 25.58 ps (``scan_out[7]``) in ``shift``
+
+``make check-handoff-sdc`` checks one constraints file alone against the flat runs of the last
+``make handoff`` (``HANDOFF_SDC_CASE`` and ``HANDOFF_SDC_VIEW`` name the file and its mode and
+corner). Given no file, it checks the case above and fails. The views with a raised or underated
+arc were checked by hand with the check's script and are not a make target.
 
 The manifest takes the verdict from sign-off's report.json, and only where that report judged the
 same DEF and constraints. ``make handoff`` fails unless the verdict is SIGNOFF PASS, or unless
 ``HANDOFF_UNSIGNED=1`` is given, in which case the manifest says that the hand-off is not signed
 off.
 
-The check does not compare the GDS with the LEF or the DEF, nor the SPEF and SDC copies with
-anything, and no view is made for the ``shift`` mode.
+The check does not compare the GDS with the LEF or the DEF, nor the SPEF copies with anything.
