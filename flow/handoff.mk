@@ -4,7 +4,7 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 HANDOFF_UNSIGNED ?= 0
-HANDOFF_FINAL ?= $(BUILD)/final/$(DESIGN_NAME)
+HANDOFF_FINAL ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
 HANDOFF_SDC = $(sort $(wildcard constraints/$(DESIGN_NAME)_*.sdc))
 PNR_TIMER_SETTINGS ?=
 
