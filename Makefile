@@ -124,6 +124,12 @@ $(ECO_BUILD)/%/$(DESIGN_NAME).odb:
 	  CHANGE_CELLS=$(ECO_BUILD)/patch/cells.tsv ECO_START=change \
 	  $(PNR_CMD) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
+# the spare cells' table of the integration notes, from the ECO'd layout's list
+.PHONY: spares-table
+spares-table: $(ECO_FINAL).odb
+	python3 scripts/spares_table.py $(ECO_BUILD)/reports/spares.tsv \
+	  --layout "the release 1.1 layout, made by ECO on release 1.0" --out doc/spares.rst
+
 eco-layout: $(ECO_FINAL).gds
 $(ECO_FINAL).gds: $(ECO_BUILD)/gds/inputs.sha256 $(ECO_FINAL).odb
 	klayout -zz -rd def_file=$(ECO_FINAL).def -rd gds_file=$@ \

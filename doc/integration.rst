@@ -8,6 +8,12 @@ processor's spine at its southwest corner and makes its control clock inside. It
 ``LANES`` at 10, the top's default, and holds 20 memories. Its behaviour is given in *Potes-HSEL
 specification* and its ports, budgets and registers in *Potes-HSEL interface*.
 
+Release 1.1 adds the layer mask (``LAYER_MASK`` at 0x0030 and ``HITS_MASKED`` at 0x0034). It is
+release 1.0's layout with the change placed and routed into it, so the outline, the pins, the
+clock tree's buffers and every placed cell of 1.0 stay where they were. It also carries islands of
+spare cells for later metal-only fixes (section Spare cells). The ports and their budgets are
+unchanged, and a top built for 1.0 takes 1.1 with new views.
+
 
 Outline and pins
 ----------------
@@ -191,10 +197,11 @@ At power-up:
 1. Start ``clk`` and let ``ctrl_phase`` alternate.
 2. Assert ``rst_n`` and ``ctrl_rst_n`` for at least their shortest pulse.
 3. Release them in either order.
-4. Load the likelihood tables, the scoring parameters and ``LANE_MASK``, then write ``ENABLE``
-   with 1.
+4. Load the likelihood tables, the scoring parameters and ``LANE_MASK``, and ``LAYER_MASK`` if a
+   layer is to be left out, then write ``ENABLE`` with 1.
 
-A core reset alone returns ``ENABLE``, ``LANE_MASK`` and the parameters to their reset values but
+A core reset alone returns ``ENABLE``, ``LANE_MASK``, ``LAYER_MASK`` and the parameters to their
+reset values but
 keeps the tables, so step 4 is repeated without the tables. While it lasts, control accesses are
 answered with SLVERR. A control reset alone abandons an unanswered access, which must be issued
 again, and the core runs on. In test mode each synchronized reset is the pin itself.
@@ -256,6 +263,9 @@ therefore estimates:
 No arc of the Liberty views passes a memory (section Hand-off views). The views carry the estimate
 only in ``max_clock_tree_path``, which ends at a memory clock pin whose load comes from the
 typical view, and the top needs no extra derate for the memories.
+
+
+.. include:: spares.rst
 
 
 Hand-off views

@@ -9,14 +9,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_TRUNK_LAYERS)
 
 # the layout before the change
-set before {}
+set start_cells {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+  dict set start_cells [$inst getName] [cell_state $inst]
 }
-set nets_before {}
+set start_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+    dict set start_nets [$net getName] [net_pins $net]
   }
 }
 
@@ -450,7 +450,7 @@ foreach inst $locked {
 set moved {}
 set resized {}
 set removed {}
-dict for {name state} $before {
+dict for {name state} $start_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     if {![regexp {^(FILLER|DECAP)} [lindex $state 0]]} {
@@ -470,7 +470,7 @@ set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
     dict set touched $name 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -484,7 +484,7 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROU
 
 set cells_added 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+  if {![dict exists $start_cells [$inst getName]] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     incr cells_added
   }
 }
