@@ -82,7 +82,7 @@ $(HANDOFF_DIR)/check.txt: $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v) \
 HANDOFF_SDC_CASE ?= tests/cases/hsel_func_sources_helper.sdc
 HANDOFF_SDC_VIEW ?= func_ss
 check-handoff-sdc:
-	python3 scripts/check_views.py --sdc $(HANDOFF_SDC_VIEW)=$(HANDOFF_SDC_CASE) $(HANDOFF_CHECK_ARGS)
+	python3 scripts/check_views.py --sdc $(HANDOFF_SDC_VIEW)=$(HANDOFF_SDC_CASE) $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_DIR)/case
 
 # copies of the layout and the parasitics, then the manifest
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/check.txt

@@ -632,6 +632,7 @@ def check_sdc(view, path, args):
     resolved = Path(args.flat) / f"flat_{view}.sdc"
     if not resolved.is_file():
         raise SystemExit(f"{resolved}: missing, the flat run of {view} did not finish")
+    Path(args.work).mkdir(parents=True, exist_ok=True)
     out = Path(args.work) / f"readback_{view}"
     Path(f"{out}.sdc").unlink(missing_ok=True)
     if run_timer(args.sdc_timer, "sdc", out, f"{path}", CHECK_CORNER=corner, CHECK_DEF=args.layout,
