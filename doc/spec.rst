@@ -542,7 +542,7 @@ Modes
      - scan shift at 100 MHz
    * - ``test``
      - ``scan_en`` 0, ``test_mode`` 1
-     - as in ``shift``
+     - as in ``func`` or ``shift``
      - scan capture, each synchronized reset taken from its pin
 
 All clock gates take ``scan_en`` on their test enable, so all gated clocks run during shift and
@@ -550,8 +550,8 @@ All clock gates take ``scan_en`` on their test enable, so all gated clocks run d
 
 In ``test`` mode the reset synchronizers are bypassed, so that a tester sets and clears each domain's
 reset straight from its pin between shifts. The mode has no constraints of its own, because its
-paths are those of ``func`` timed at the slower test clock, apart from the reset pins, which the
-tester holds steady around each capture edge. The testbench runs it once at the functional clocks
+paths are those of ``func``, at the functional clocks or the slower test clock, apart from the
+reset pins, which the tester holds steady around each capture edge. The testbench runs it once at the functional clocks
 to check that each pin resets its domain at the next edge.
 
 
