@@ -4,6 +4,7 @@ SCAN_NETLIST ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME).v
 SCAN_BUILD ?= build/scan
 SCAN_THREADS ?= 4
 SCAN_SYNCHRONIZERS = u_core_reset u_ctrl_reset
+SCAN_SPARES = spare_
 SCAN_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 SCAN_MACRO_MODELS = $(foreach memory,$(MACRO_NAMES),models/$(memory).v)
@@ -14,7 +15,7 @@ scan-shift:
 	@mkdir -p $(SCAN_BUILD)
 	@start=$$(date +%s.%N); \
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --liberty $(SCAN_LIBERTY) \
-	  --macro-model $(SCAN_MACRO_MODELS) --synchronizer $(SCAN_SYNCHRONIZERS) \
+	  --macro-model $(SCAN_MACRO_MODELS) --synchronizer $(SCAN_SYNCHRONIZERS) --spare $(SCAN_SPARES) \
 	  --chains $(SCAN_BUILD)/chains.txt --order $(SCAN_BUILD)/order.txt --models $(SCAN_BUILD)/cells.v > $(SCAN_BUILD)/chains.log 2>&1 \
 	  || { cat $(SCAN_BUILD)/chains.log; echo "BENCH FAIL"; exit 1; }; \
 	traced=$$(date +%s.%N); \
