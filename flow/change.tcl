@@ -437,6 +437,19 @@ dict for {chain members} $chains {
   puts "scan: chain $chain has [expr {[llength $members] + [llength [lmap {flop c} $assigned { expr {$c == $chain ? 1 : [continue]} }]]}] flops"
 }
 
+# Slew, load and setup of the changed nets. The patch's drivers are weak and
+# some of its nets, the scan splices above all, cross much of the die. Only new
+# cells may change, and new buffers are legalized with the rest locked.
+foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+repair_design
+repair_timing -setup
+foreach inst $locked {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+
 # spare cells in free sites
 if {[file exists $::env(FLOW_DIR)/spares.tcl]} {
   source $::env(FLOW_DIR)/spares.tcl

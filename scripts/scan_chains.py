@@ -12,6 +12,8 @@ parser.add_argument("--liberty", nargs="+", required=True, help="kit Liberty fil
 parser.add_argument("--macro-model", nargs="*", default=[], help="Verilog models of the macros")
 parser.add_argument("--synchronizer", nargs="*", default=[],
                     help="instance names of the reset synchronizers, whose flip-flops stay off the chains")
+parser.add_argument("--spare", nargs="*", default=[],
+                    help="name prefixes of spare flip-flops, which stay off the chains")
 parser.add_argument("--chains", required=True, help="chain table for the testbench")
 parser.add_argument("--models", required=True, help="cell models to write")
 parser.add_argument("--order", help="flip-flops of each chain from scan-in to scan-out, one line a chain")
@@ -433,7 +435,10 @@ for chain in range(chain_count):
 
 prefixes = tuple(f"{name}." for name in args.synchronizer)
 synchronizer = [name for name in flops if name.startswith(prefixes)]
-outside = [name for name in flops if name not in on_chains and not name.startswith(prefixes)]
+spare = [name for name in flops if name.startswith(tuple(args.spare))] if args.spare else []
+outside = [name for name in flops
+           if name not in on_chains and not name.startswith(prefixes) and name not in spare]
+spare_on_chains = [name for name in spare if name in on_chains]
 shared = [name for name, count in on_chains.items() if count > 1]
 synchronizer_on_chains = [name for name in synchronizer if name in on_chains]
 for name in outside[:20]:
@@ -442,13 +447,18 @@ for name in shared[:20]:
     print(f"on more than one chain: {name}")
 for name in synchronizer_on_chains:
     print(f"reset synchronizer flop on a chain: {name}")
+for name in spare_on_chains:
+    print(f"spare flop on a chain: {name}")
 print(f"{len(flops)} flip-flops, {len(on_chains)} on chains, {len(synchronizer)} in the reset synchronizers, "
-      f"{len(outside)} elsewhere; {len(instances)} instances, {len(physical)} physical-only cell types")
+      f"{len(spare)} spares, {len(outside)} elsewhere; {len(instances)} instances, "
+      f"{len(physical)} physical-only cell types")
 
 rows += [f"flops {len(flops)}",
          f"on_chains {len(on_chains)}",
          f"synchronizer {len(synchronizer)}",
          f"synchronizer_on_chains {len(synchronizer_on_chains)}",
+         f"spare {len(spare)}",
+         f"spare_on_chains {len(spare_on_chains)}",
          f"outside {len(outside)}",
          f"shared {len(shared)}"]
 Path(args.chains).write_text("\n".join(rows) + "\n")

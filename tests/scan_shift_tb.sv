@@ -77,6 +77,8 @@ module scan_shift_tb;
   int on_chains = -1;
   int synchronizer = -1;
   int synchronizer_on_chains = -1;
+  int spare = -1;
+  int spare_on_chains = -1;
   int outside = -1;
   int shared = -1;
 
@@ -110,6 +112,8 @@ module scan_shift_tb;
           "on_chains": on_chains = value;
           "synchronizer": synchronizer = value;
           "synchronizer_on_chains": synchronizer_on_chains = value;
+          "spare": spare = value;
+          "spare_on_chains": spare_on_chains = value;
           "outside": outside = value;
           "shared": shared = value;
           default: begin
@@ -129,8 +133,8 @@ module scan_shift_tb;
         return 0;
       end
     end
-    if (flops < 0 || on_chains < 0 || synchronizer < 0 || synchronizer_on_chains < 0 || outside < 0
-        || shared < 0) begin
+    if (flops < 0 || on_chains < 0 || synchronizer < 0 || synchronizer_on_chains < 0 || spare < 0
+        || spare_on_chains < 0 || outside < 0 || shared < 0) begin
       $display("chain table lacks the flip-flop counts");
       return 0;
     end
@@ -243,10 +247,10 @@ module scan_shift_tb;
       total += length[chain];
     end
     verdict(longest - shortest <= 1, $sformatf("balance   %0d to %0d flops a chain", shortest, longest));
-    verdict(total == on_chains && on_chains + synchronizer == flops && outside == 0 && shared == 0
-            && synchronizer_on_chains == 0,
-            $sformatf("coverage  %0d of %0d flip-flops on chains, %0d in the reset synchronizers, %0d elsewhere, %0d on two chains",
-                      on_chains, flops, synchronizer, outside, shared));
+    verdict(total == on_chains && on_chains + synchronizer + spare == flops && outside == 0 && shared == 0
+            && synchronizer_on_chains == 0 && spare_on_chains == 0,
+            $sformatf("coverage  %0d of %0d flip-flops on chains, %0d in the reset synchronizers, %0d spares, %0d elsewhere, %0d on two chains",
+                      on_chains, flops, synchronizer, spare, outside, shared));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
