@@ -504,8 +504,8 @@ Requests that meet
    * - Road acceptance when 256 roads are outstanding
      - Refused. A slot freed at edge ``e`` serves acceptances from ``e+2``.
    * - A write of ``LAYER_MASK`` while hits arrive
-     - Not guarded, so it is carried out at once. A beat sampled at the edge at which the write takes
-       effect, or earlier, keeps the old mask, and later beats take the new one.
+     - Not guarded, so it is carried out at its core edge whatever ``ENABLE`` and busy are. A beat
+       sampled at that edge, or earlier, keeps the old mask, and later beats take the new one.
    * - A write whose ``axi_wstrb`` is not 4'b1111
      - SLVERR and no change, whatever the address.
    * - An unmapped address, a lane index of ``LANES`` or more, a read of the broadcast alias, or a
