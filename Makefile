@@ -140,8 +140,11 @@ include flow/handoff.mk
 # floorplan targets on the placed design, or on a later stage
 CHECK_STAGE ?= place
 CHECK_BUILD = $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_BUILD),$(BUILD))
+# the ECO'd layout starts from release 1.0's floorplan
+CHECK_FLOORPLAN = $(if $(filter $(ECO_BUILD),$(CHECK_BUILD)),CHECK_FLOORPLAN_DEF=$(BASE_DIR)/build/$(DESIGN_NAME)/floorplan/$(DESIGN_NAME).def)
 check-floorplan: $(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
-	CHECK_DEF=$(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def openroad -exit -no_splash scripts/check_floorplan.tcl
+	CHECK_DEF=$(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def $(CHECK_FLOORPLAN) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # pictures of a stage from its DEF: the units with the macros, and the routing
 IMAGE_STAGE ?= place

@@ -137,7 +137,24 @@ while {[llength $level]} {
   set level $next
 }
 
+# Spare flip-flops stay off the clock until a fix takes them, with the clock
+# pin tied low.
+proc spare_clock_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [expr {![string match TIELO* [[[$pin getInst] getMaster] getName]]}]
+    }
+  }
+  return 1
+}
+
 # every clock pin, traced or not
+set spares 0
+set spares_wrong {}
 set registers 0
 set memories 0
 set missing {}
@@ -147,6 +164,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![clock_pin $iterm]} continue
     set key "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[string match spare_* [$inst getName]]} {
+      if {[dict exists $reached $key] || [spare_clock_tied $iterm]} {
+        lappend spares_wrong $key
+      }
+      incr spares
+      continue
+    }
     if {![dict exists $reached $key]} {
       lappend missing $key
       continue
@@ -173,7 +197,9 @@ foreach group {clk "control gate" "lane gates"} {
       [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
   }
 }
+puts "spare flip-flops: $spares, clock pins tied low"
 foreach {problem list} [list "clock pins not reached from clk" $missing \
+  "spare clock pins on the clock or not tied low" $spares_wrong \
   "clock pins reached through an odd number of inverters" $inverted \
   "pins or nets on the clock other than buffers, inverters, named gates and clock pins" $strays \
   "named clock gates not reached" $unused] {

@@ -42,6 +42,9 @@ verdict [expr {$utilization >= $::env(CORE_UTILIZATION) - 1 && $utilization <= 7
 
 # starting utilization, from the floorplan of the same build
 set start_def [file join [file dirname [file dirname $::env(CHECK_DEF)]] floorplan [file tail $::env(CHECK_DEF)]]
+if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
+  set start_def $::env(CHECK_FLOORPLAN_DEF)
+}
 set def [open $start_def]
 set in_components 0
 set start_count 0
