@@ -75,3 +75,31 @@ equiv-final: $(EQUIV_FINAL_NETLIST)
 	$(call equiv_reference,$(EQUIV_FINAL_DIR),--remove-port scan_out)
 	python3 scripts/netlist_for_equiv.py $< $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
 	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_OFF))
+
+# The ECO'd netlist against the synthesized netlist of the same RTL, which equiv
+# proves against the RTL. Outside the patch the ECO'd netlist follows release
+# 1.0's synthesis, so the rungs of neither synthesis lead to it from the RTL.
+EQUIV_ECO_DIR ?= $(realpath $(BUILD))/equiv_eco
+EQUIV_ECO_NETLIST ?= $(ECO_BUILD)/final/$(DESIGN_NAME).v
+.PHONY: equiv-eco
+equiv-eco: $(EQUIV_NETLIST) $(EQUIV_ECO_NETLIST)
+	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	python3 scripts/netlist_for_equiv.py --synthesized $(EQUIV_NETLIST) $(EQUIV_ECO_DIR)/in/synth.v --remove-port scan_out
+	python3 scripts/netlist_for_equiv.py $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_DIR)/in/net.v --remove-port scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['in/synth.v']"; \
+	  echo "  - ['in/net.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "control_rule: off"; \
+	  echo "clock: ['clk']"; \
+	  $(EQUIV_SCAN_OFF) \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	  echo "report_json: 'report.json'"; } > $(EQUIV_ECO_DIR)/job.yaml
+	cd $(EQUIV_ECO_DIR) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
