@@ -181,8 +181,11 @@ layout-checks: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
 whole-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) -j 4 --out build/signoff/$(DESIGN_NAME)
 
+# the ECO'd netlist is proved in two steps: the RTL against its synthesis, and
+# that against the ECO'd netlist
+EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv equiv-eco,equiv-final)
 signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
-	scripts/run_steps.sh whole-signoff equiv-final check-lane-clocks scan-shift xcheck model-check \
+	scripts/run_steps.sh whole-signoff $(EQUIV_STEPS) check-lane-clocks scan-shift xcheck model-check \
 	  check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
 
 # continuous integration: the function, the flow at full size through routing, and the netlist

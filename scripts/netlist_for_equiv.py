@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a flat routed netlist without its physical-only cells and with some outputs made internal."""
+"""Copy a flat netlist without its physical-only cells and with some outputs made internal."""
 import argparse
 import re
 import sys
@@ -9,6 +9,7 @@ parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--drop-cells", default=r"^(FILLER|DECAP|TAPCELL)")
 parser.add_argument("--remove-port", action="append", default=[])
+parser.add_argument("--synthesized", action="store_true", help="a synthesized netlist, which has no physical-only cells")
 arguments = parser.parse_args()
 
 cell_pattern = re.compile(arguments.drop_cells)
@@ -42,7 +43,7 @@ for port in arguments.remove_port:
     if count != 1:
         sys.exit(f"error: no single output declaration of {port}")
 
-if dropped == 0:
+if dropped == 0 and not arguments.synthesized:
     sys.exit("error: no physical-only cell found; is this a routed netlist?")
 open(arguments.output, "w").write(text)
 print(f"{dropped} physical-only cells dropped, ports made internal: {' '.join(arguments.remove_port) or 'none'}")
