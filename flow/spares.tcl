@@ -1,15 +1,6 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
-
-proc find_master {name} {
-  set master [$::db findMaster $name]
-  if {$master eq "NULL"} {
-    error "spares: no master $name in the libraries"
-  }
-  return $master
-}
 
 proc new_inst {master name} {
   set inst [odb::dbInst_create $::block $master $name]
@@ -17,10 +8,6 @@ proc new_inst {master name} {
     error "spares: $name could not be made, the name is taken"
   }
   return $inst
-}
-
-proc inst_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
 # start state, which no cell may leave
@@ -32,7 +19,7 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     error "spares: [$inst getName] is already in the design"
   }
-  dict set before [$inst getName] [inst_state $inst]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # rows by their height above the lowest
@@ -276,8 +263,8 @@ foreach {island x y unit} $islands {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    if {[dict get $before $name] ne [inst_state $inst]} {
-      error "spares: $name changed from [dict get $before $name] to [inst_state $inst]"
+    if {[dict get $before $name] ne [cell_state $inst]} {
+      error "spares: $name changed from [dict get $before $name] to [cell_state $inst]"
     }
     dict unset before $name
   }

@@ -1,5 +1,5 @@
 name,figure,value
-hsel,bench_cycles,2790
+hsel,bench_cycles,2798
 hsel,bench_lane_mask_0_interval_cycles,8
 hsel,bench_lane_mask_0_lanes,4
 hsel,bench_lane_mask_1_interval_cycles,32
@@ -7,17 +7,17 @@ hsel,bench_lane_mask_1_lanes,1
 hsel,bench_lanes,10
 hsel,bench_road_interval_cycles,3.2
 hsel,bench_road_latency_cycles,50
-hsel,cell_area_um2,15031.2
+hsel,cell_area_um2,15171.5
 hsel,core_area_um2,35365.9
 hsel,die_area_um2,36199.7
 hsel,excepted_endpoints,8
 hsel,exceptions,6
-hsel,hold_slack_ns,0.006507
+hsel,hold_slack_ns,0.003312
 hsel,max_delays_ns,2.856
 hsel,period_ns,0.952
-hsel,power_mw,116.541
+hsel,power_mw,116.593
 hsel,road_interval_x_lanes,32
 hsel,setup_slack_ns,0.030085
-hsel,synth_cells,82457
-hsel,timed_endpoints,88652
-hsel,wire_length_um,771719
+hsel,synth_cells,82985
+hsel,timed_endpoints,88852
+hsel,wire_length_um,784559
