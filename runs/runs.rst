@@ -210,3 +210,58 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,031
      - 015-release.rst
+   * - release 1.0 rebuilt from its commit by ``make base``
+     - 1b4894b
+     - 10
+     - GDS, sign-off's slack, power, ir and record checks
+     - +30.1
+     - 0
+     - +6.5
+     - 0
+     -
+     - 15,031
+     - 016-layer-mask-eco.rst
+   * - layer mask ECO, lookup at the valid registers' D pins
+     - 1c4b945
+     - 10
+     - ECO stage and timing ECO, setup short
+     - (flow -122.3)
+     -
+     - (flow +5.9)
+     - 0
+     - 0
+     -
+     - 016-layer-mask-eco.rst
+   * - layer mask ECO, sampled valid bits gated
+     - 2ba4640
+     - 10
+     - ECO stage and timing ECO, setup short
+     - (flow -27.7)
+     -
+     - (flow +6.2)
+     - 0
+     - 0
+     -
+     - 016-layer-mask-eco.rst
+   * - layer mask ECO with spares, whole sign-off stopped
+     - 5f20f00
+     - 10
+     - GDS, sign-off: slew and equiv (stale synthesis) failed
+     -
+     - 0
+     -
+     - 0
+     -
+     -
+     - 016-layer-mask-eco.rst
+   * - release 1.1, ECO with slew and setup repair in the stage
+     - 89770cb
+     - 10
+     - GDS, whole sign-off with ``--record``, own checks
+     - +30.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 15,172
+     - 016-layer-mask-eco.rst

@@ -14,44 +14,61 @@ and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block 
 checks the hand-off views ([runs/015-release.rst](runs/015-release.rst)). Nothing is listed in
 `signoff/pending`. What rests on estimates is listed below the table.
 
+**Release 1.1 adds the layer mask** (`LAYER_MASK` and `HITS_MASKED`) as an ECO on release 1.0's
+routed layout, with spare-cell islands for later metal-only fixes
+([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)). `make base` rebuilds release 1.0
+from commit 1b4894b by that commit's own flow, byte for byte, and `make eco-layout` places and
+routes the change into it without moving any of its cells. A whole sign-off with `--record` on the
+ECO'd layout ended SIGNOFF PASS, and a clean checkout of commit 89770cb rebuilt the same layout
+byte for byte. Release 1.1 is not signed off until the release run on that checkout passes.
+
 ## Targets and results
 
-Figures are from the release run on the layout of commit 1b4894b
-([runs/015-release.rst](runs/015-release.rst)).
+The release 1.1 column is from the sign-off run with `--record`, and the project's checks, on
+the ECO'd layout of commit 89770cb ([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)), and the release 1.0 column
+from the release run on the layout of commit 1b4894b
+([runs/015-release.rst](runs/015-release.rst)). Rows without a 1.1 figure were not measured
+again for 1.1.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns | setup slack +30.1 ps | met |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | met |
-| control clock | 1.904 ns, divided and synchronous | included in the slack above | met |
-| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.6 ps to +15.2 ps | met |
-| core clock insertion delay, from the corner pin | at most 380 ps | latest register 320.0 ps with the 5% late derate | met |
-| control clock insertion delay | at most 450 ps | latest register 306.7 ps | met |
-| clock skew | at most 60 ps | 31.1 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's clock skew 29.2 ps) | met |
-| port budgets, drivers and loads | as the specification's limits | sdc check passes; port skew 12.2 ps | met |
-| outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 | 36,200 um2, core 230.20 x 153.63 um | met |
-| SLVT share | at most 35% of cells | 2.61% | met |
-| static IR drop per rail | at most 3% | 2.76% at the bump points; estimate, the memories have typical views only | met |
-| sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes (interval x lanes = 32) | met |
-| road acceptance to first list beat | at most 52 cycles | 50 cycles | met |
-| lane count | 4 to 10 | 10 (82,457 synthesized cells, 20 macros) | met |
-| scan | 16 balanced chains | 16 chains of 1,321 to 1,322 flops, shift simulated | met |
-| DRC, LVS, routing | no violation | pass, 0 router violations | met |
-| equivalence of the routed netlist with the RTL | proved | proved (`make equiv-final`, exit 0) | met |
-| power of the workload | reported | 116.5 mW, 98.8 mW of it in the memories (typical views) | estimate |
+| target | specification | release 1.0 | release 1.1 | status |
+|---|---|---|---|---|
+| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns | setup slack +30.1 ps | setup slack +30.1 ps | met |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +3.3 ps (`hit_data[92]` into `beat[95]`) | met |
+| control clock | 1.904 ns, divided and synchronous | included in the slack above | included in the slack above | met |
+| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.6 ps to +15.2 ps | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps to +15.0 ps | met |
+| core clock insertion delay, from the corner pin | at most 380 ps | latest register 320.0 ps with the 5% late derate | latest register 321.4 ps | met |
+| control clock insertion delay | at most 450 ps | latest register 306.7 ps | latest register 307.1 ps | met |
+| clock skew | at most 60 ps | 31.1 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 29.2 ps) | 32.2 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | met |
+| port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 12.2 ps | sdc check passes, port skew 16.8 ps | met |
+| outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 | 36,200 um2, core 230.20 x 153.63 um | unchanged | met |
+| SLVT share | at most 35% of cells | 2.61% | 2.62% | met |
+| static IR drop per rail | at most 3% | 2.76% at the bump points (estimate, typical-only memory views) | 2.76% (same estimate) | met |
+| sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes | 3.2 cycles at 10 lanes | met |
+| road acceptance to first list beat | at most 52 cycles | 50 cycles | 50 cycles | met |
+| lane count | 4 to 10 | 10 (82,457 synthesized cells, 20 macros) | 10 (82,985 synthesized cells, 20 macros) | met |
+| scan | 16 balanced chains | 16 chains of 1,321 to 1,322 flops, shift simulated | 16 chains of 1,325 to 1,326 flops, 96 spare flops off them, shift simulated | met |
+| DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 router violations | met |
+| equivalence of the routed netlist with the RTL | proved | proved (`make equiv-final`, exit 0) | proved in two steps (`make equiv`, `make equiv-eco`, exit 0) | met |
+| change against release 1.0 | only the change |  | 1,275 cells added, 0 removed, resized or moved, 752 nets routed again | met |
+| spare cells | 0.5 to 1% of the cells |  | 768 in 48 islands (0.8%) | met |
+| power of the workload | reported | 116.5 mW, 98.8 mW in the memories | 116.6 mW, 98.8 mW in the memories | estimate |
 
-The starting utilization of the current netlist is 63.19%, 1.19 points over the 62% at which
-the outline was frozen. The outline stays frozen, and the RTL changes for the review findings S5
-and S6 and for the crossing rule account for the growth (77,094 to 82,457 cells). The SRAM views
+The starting utilization of release 1.0's netlist is 63.19%, and 63.38% for that of 1.1, over
+the 62% at which the outline was frozen. The outline stays frozen, and the RTL changes for the
+review findings S5 and S6, for the crossing rule and for the layer mask account for the growth
+(77,094 to 82,985 cells). Release 1.1 is laid out as an ECO, so its placed utilization (67.8%)
+is release 1.0's with the change and the spares added. The SRAM views
 are typical only, so the memories' timing at SS and FF, their power and the IR drop that follows
-from it are estimates. The hand-off Liberty views time the ports within 5 ps of flat timing.
+from it are estimates. The hand-off Liberty views, in the functional and shift modes, time the ports within 5 ps of
+flat timing and carry the block's derates on every arc.
 
 ## RTL freeze
 
 The RTL was frozen at commit 249b215 at `LANES` = 10, and the outline was fixed from that
 synthesis with scan flip-flops counted ([runs/007-rtl-freeze.rst](runs/007-rtl-freeze.rst)). It
-has changed since only for the review findings S5 and S6, the dispatcher's out-of-range read and
-the crossing rule of the register file ([runs/runs.rst](runs/runs.rst)).
+has changed since only for the review findings S5 and S6, the dispatcher's out-of-range read,
+the crossing rule of the register file ([runs/runs.rst](runs/runs.rst)) and release 1.1's layer
+mask, which adds the unit `hsel_layer_mask` and its two registers in `hsel_regs`.
 
 ## Building and testing
 
@@ -63,7 +80,9 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants, the flow at full size through routing, early constraint checks, layout checks, floorplan check, equivalence of the routed netlist, idle-lane clock check, scan shift and four-state reset checks |
 | `make` | RTL to GDS, one database per stage under `build/hsel/` |
-| `make signoff` | the whole sign-off and the project's own checks |
+| `make base` | release 1.0 rebuilt from the files of commit 1b4894b by that commit's flow, under `build/base/` |
+| `make eco-layout` | the release 1.1 layout: the change placed and routed into release 1.0's, under `build/hsel_eco/` |
+| `make signoff` | the whole sign-off and the project's own checks, on the ECO'd layout (`LAYOUT=flow` for the flow's own, as `make ci` uses) |
 | `make handoff` | hand-off views of the final layout (GDS, LEF, Liberty, netlists, SPEF, SDC) with their check and a manifest, in `build/hsel/handoff/` |
 | `make bench` | the testbench's twelve runs in the simulator |
 
