@@ -110,32 +110,40 @@ with the same derates but without the driver, as the views are written, they are
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Figure
      - Layout of commit 2ccdf24
      - Release 1.0 (commit 1b4894b)
-   * - ``clk_core``, latest of 21,155 registers (limit 380 ps)
+     - Release 1.1 (commit 89770cb)
+   * - ``clk_core``, latest register (limit 380 ps)
      - 320.0 ps
      - 320.0 ps
+     - 321.4 ps
    * - ``clk_core`` skew (limit 60 ps)
      - 31.1 ps
      - 31.1 ps
+     - 32.2 ps
    * - ``clk_ctrl``, latest register (limit 450 ps)
      - 306.7 ps
      - 306.7 ps
+     - 307.1 ps
    * - ``clk_ctrl`` skew (limit 60 ps)
+     - 13.0 ps
      - 13.0 ps
      - 13.0 ps
    * - memory clock pins
      - 307.5 to 338.0 ps
      - 307.5 to 338.0 ps
+     - 307.7 to 338.3 ps
    * - mean arrival at the port registers, ``clk_core`` and ``clk_ctrl``
      - 281.2 ps, 279.4 ps
      - 281.2 ps, 279.4 ps
+     - 281.5 ps, 279.6 ps
    * - worst setup and hold slack
      - +24.8 ps, +6.4 ps (flow estimate)
      - +30.1 ps, +6.5 ps (sign-off)
+     - +30.1 ps, +3.3 ps (sign-off)
 
 Arrivals are at SS. The first five rows of the middle column come from ``make check-clocks``, with
 the late derate. The mean arrivals, midway between early and late, come from the clocks check of a
@@ -143,7 +151,10 @@ sign-off run of that check alone, and the slacks from the flow's timing after it
 all on the layout of commit 2ccdf24. At TT and FF that sign-off run gave mean arrivals of 212.6 ps
 and 175.0 ps for ``clk_core`` and 211.3 ps and 174.5 ps for ``clk_ctrl``. The release column comes from
 the release run's project checks and sign-off (run record *Release 1.0*); its flow inputs are
-those of commit 2ccdf24 apart from the tools' timer setting, and it gave the same figures.
+those of commit 2ccdf24 apart from the tools' timer setting, and it gave the same figures. The
+release 1.1 column comes from ``make check-clocks`` and the sign-off run with ``--record`` on the
+ECO'd layout (run record *The layer mask as an ECO on release 1.0*). Its 50 new flip-flops hang on
+existing leaves of the tree, and the latest of them sets the 321.4 ps.
 
 The processor divides the same spine clock for its control side and tells the block its phase on
 ``ctrl_phase``. This input is timed on ``clk_core`` like the hits, with 475 ps outside the block.
@@ -241,6 +252,14 @@ block. A chip with a sparser bump map over the block must analyse the drop again
      - 116.5 mW, 98.8 mW of it in the memories
      -
      - run record *Release 1.0*
+   * - static drop, release 1.1 layout
+     - 2.57%
+     - 2.76%
+     - run record *The layer mask as an ECO on release 1.0*
+   * - power of the workload, release 1.1 layout
+     - 116.6 mW, 98.8 mW of it in the memories
+     -
+     - run record *The layer mask as an ECO on release 1.0*
 
 The grid has not changed since the layout of commit 70ff2f4, where the workload drew 114.6 mW, 97.8
 mW of it in the memories. The block uses most of the 3% on its own, so the top's share must come
