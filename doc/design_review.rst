@@ -8,9 +8,10 @@ first plan and S1 to S6 in the plan as revised after them. The fixes are part of
 specification*.
 
 Testbench runs are named by their arguments (``test=NAME``, and ``seed=N`` for the random runs).
-Every testbench run listed here passed at ``LANES`` = 10 in the bench check of the release 1.0
-sign-off run, at commit 1b4894b (runs/015-release.rst), which runs the bench in the Verilator build
-that sign-off uses. runs/ records each flow run.
+Every testbench run listed here passed at ``LANES`` = 10 in the bench check of the release 1.1
+sign-off runs, at commit 89770cb (runs/016-layer-mask-eco.rst), which run the bench in the
+Verilator build that sign-off uses. They passed in release 1.0's run too, at commit 1b4894b
+(runs/015-release.rst). runs/ records each flow run.
 
 .. list-table::
    :header-rows: 1

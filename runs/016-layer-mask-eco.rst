@@ -191,3 +191,62 @@ counter's flip-flops named as spares.
 ``hit_data[92]`` into ``u_hit_writer.beat[95]`` at +3.3 ps: a layer bit through the mask lookup,
 which the timing ECO held to its 5 ps margin by the flow's own extraction and sign-off reads
 1.7 ps tighter.
+
+Release 1.1
+-----------
+
+Release 1.1 was made from a clean checkout of commit 89770cb with an empty ``build/``.
+
+``make signoff`` rebuilt release 1.0 from its commit, the patch, the ECO'd layout and the 1.1
+synthesis, then ran the whole sign-off and the project's checks. The rebuilt 1.0 DEF and the
+ECO'd DEF were byte for byte those of the working build. All twelve steps passed:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS hsel: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   === whole-signoff: PASS in 2538 s
+   === equiv: PASS in 20 s
+   === equiv-eco: PASS in 106 s
+   === check-lane-clocks: PASS in 13 s
+   === scan-shift: PASS in 10 s
+   === xcheck: PASS in 2 s
+   === model-check: PASS in 1 s
+   === check-clocks: PASS in 117 s
+   === check-insert-loops: PASS in 240 s
+   === check-vt: PASS in 9 s
+   === check-utilization: PASS in 11 s
+   === check-floorplan CHECK_STAGE=final: PASS in 34 s
+   12 passed, 0 failed
+
+The lock check has nothing to compare in a checkout outside the project's own folder, as in the
+release 1.0 run. ``make handoff`` then built and checked the views of the ECO'd layout:
+
+.. code-block:: text
+
+   timing func_ss: 1832 port slacks compared; at most 2.76 ps optimistic (road_data[55] hold_rise)
+     and 3.99 ps pessimistic (ctrl_rst_n setup_rise), tolerance 5.0 ps
+   timing func_tt: at most 2.58 ps optimistic and 3.09 ps pessimistic
+   timing func_ff: at most 2.51 ps optimistic and 2.90 ps pessimistic
+   timing shift_ss: 1836 port slacks compared; at most 2.76 ps optimistic and 3.19 ps pessimistic
+   timing shift_ff: at most 2.51 ps optimistic and 2.90 ps pessimistic
+   VIEWS PASS: 0 failed
+   commit 89770cb90ef51f0f09073acdc224754043c91a36 (clean tree)
+   sign-off verdict: PASS (build/signoff/hsel/report.json, not a release run)
+   hand-off: signed off
+
+The manifest names the verdict of the ``make signoff`` run, which judged the same layout. The
+release run was made after the views, on the same build, and passed:
+
+.. code-block:: text
+
+   signoff run signoff/hsel.toml -D layout=hsel_eco --release -j 4 --out build/signoff/hsel-release
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS hsel: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Release 1.1 is commit 89770cb. Release 1.0 stays buildable from commit 1b4894b, by ``make signoff``
+in a checkout of it or by ``make base`` from any later commit.
+
+Not run for this record: ``make ci`` on the flow's own 1.1 layout. ``make gds LAYOUT=flow`` reached
+GDS in the working build, with +80.7 ps setup and +5.5 ps hold by the flow's extraction after its
+timing ECO, but sign-off's layout checks of that layout were not run here.

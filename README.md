@@ -8,27 +8,28 @@ and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block 
 
 ![layout](runs/hsel-layout.png)
 
+**Release 1.1 adds the layer mask** (`LAYER_MASK` and `HITS_MASKED`) as an ECO on release 1.0's
+routed layout, with spare-cell islands for later metal-only fixes
+([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)). `make base` rebuilds release 1.0
+from commit 1b4894b by that commit's own flow, byte for byte, and `make eco-layout` places and
+routes the change into it without moving any of its cells. **Release 1.1 is commit 89770cb, and it is
+signed off.** From a clean checkout of that commit with an empty `build/`, `make signoff` rebuilt
+the same layout byte for byte and ended SIGNOFF PASS with all eleven project checks passing, the
+release bars passed on the same build, and `make handoff` built and checked the views.
+
 **Release 1.0 is commit 1b4894b, and it is signed off.** From a clean checkout of that commit,
 `make signoff` ends SIGNOFF PASS and every project check passes, and the release bars
 (`signoff run signoff/hsel.toml --release`) pass on the same build. `make handoff` then builds and
 checks the hand-off views ([runs/015-release.rst](runs/015-release.rst)). Nothing is listed in
 `signoff/pending`. What rests on estimates is listed below the table.
 
-**Release 1.1 adds the layer mask** (`LAYER_MASK` and `HITS_MASKED`) as an ECO on release 1.0's
-routed layout, with spare-cell islands for later metal-only fixes
-([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)). `make base` rebuilds release 1.0
-from commit 1b4894b by that commit's own flow, byte for byte, and `make eco-layout` places and
-routes the change into it without moving any of its cells. A whole sign-off with `--record` on the
-ECO'd layout ended SIGNOFF PASS, and a clean checkout of commit 89770cb rebuilt the same layout
-byte for byte. Release 1.1 is not signed off until the release run on that checkout passes.
-
 ## Targets and results
 
-The release 1.1 column is from the sign-off run with `--record`, and the project's checks, on
-the ECO'd layout of commit 89770cb ([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)), and the release 1.0 column
+The release 1.1 column is from the release 1.1 runs on the ECO'd layout of commit 89770cb, whose
+sign-off figures equal those of its `--record` run
+([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)), and the release 1.0 column
 from the release run on the layout of commit 1b4894b
-([runs/015-release.rst](runs/015-release.rst)). Rows without a 1.1 figure were not measured
-again for 1.1.
+([runs/015-release.rst](runs/015-release.rst)).
 
 | target | specification | release 1.0 | release 1.1 | status |
 |---|---|---|---|---|
