@@ -470,7 +470,9 @@ that it cannot read or a timing run that fails:
      - 24.5
 
 The table gives the largest differences that ``make handoff`` found on the layout of release 1.0
-(commit 1b4894b, the release run's parasitics). The ``func`` figures equal those of the views of
+(commit 1b4894b, the release run's parasitics). On the release 1.1 layout (commit 89770cb) the
+same check gave the same figures within 0.01 ps (run record *The layer mask as an ECO on release
+1.0*). The ``func`` figures equal those of the views of
 release 1.0, which left the clock-to-output arcs underated and had the wrapper derate the block's
 instance instead. Apart from the reset pins in ``func`` mode, which read up to 3.99 ps
 pessimistic, the largest differences are at ``road_data[55]``, whose wire inside the block gives

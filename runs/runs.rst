@@ -265,3 +265,14 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,172
      - 016-layer-mask-eco.rst
+   * - release 1.1, whole sign-off and release bars from a clean checkout
+     - 89770cb
+     - 10
+     - GDS, whole sign-off, release run, own checks, hand-off views
+     - +30.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 15,172
+     - 016-layer-mask-eco.rst
