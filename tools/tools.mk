@@ -42,11 +42,14 @@ define equiv_reference
 	cp -r $(EQUIV_SYNTH)/stages $(1)/in/stages
 endef
 
-# job file of one check and its run: $(1) is the folder, $(2) more lines
+# the designs of a check against the RTL, and the synthesis' rungs that lead to the netlist
+EQUIV_RTL_INPUTS = echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']";
+EQUIV_HINTS = echo "hints: ['in/stages']";
+
+# job file of one check and its run: $(1) is the folder, $(2) more lines, $(3) the designs
 define equiv_job
 	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  $(3) \
 	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
@@ -55,8 +58,7 @@ define equiv_job
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: ['clk']"; \
-$(2)	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
+$(2)	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
 	cd $(1) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
@@ -66,7 +68,7 @@ endef
 equiv: $(EQUIV_NETLIST)
 	$(call equiv_reference,$(EQUIV_DIR),)
 	cp $< $(EQUIV_DIR)/in/net.v
-	$(call equiv_job,$(EQUIV_DIR),)
+	$(call equiv_job,$(EQUIV_DIR),$(EQUIV_HINTS),$(EQUIV_RTL_INPUTS))
 
 # the last netlist of the flow, with scan held off and the chains' outputs taken off both sides
 EQUIV_SCAN_OFF = echo "constants: {scan_en: 0$(comma) test_mode: 0}";
@@ -74,32 +76,18 @@ $(LAYOUT_BUILD)/final/$(DESIGN_NAME).v: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
 equiv-final: $(EQUIV_FINAL_NETLIST)
 	$(call equiv_reference,$(EQUIV_FINAL_DIR),--remove-port scan_out)
 	python3 scripts/netlist_for_equiv.py $< $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
-	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_OFF))
+	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_OFF) $(EQUIV_HINTS),$(EQUIV_RTL_INPUTS))
 
 # The ECO'd netlist against the synthesized netlist of the same RTL, which equiv
 # proves against the RTL. Outside the patch the ECO'd netlist follows release
 # 1.0's synthesis, so the rungs of neither synthesis lead to it from the RTL.
 EQUIV_ECO_DIR ?= $(realpath $(BUILD))/equiv_eco
 EQUIV_ECO_NETLIST ?= $(ECO_BUILD)/final/$(DESIGN_NAME).v
+EQUIV_ECO_INPUTS = echo "  - ['in/synth.v']"; echo "  - ['in/net.v']";
 .PHONY: equiv-eco
 equiv-eco: $(EQUIV_NETLIST) $(EQUIV_ECO_NETLIST)
 	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
 	python3 scripts/netlist_for_equiv.py --synthesized $(EQUIV_NETLIST) $(EQUIV_ECO_DIR)/in/synth.v --remove-port scan_out
 	python3 scripts/netlist_for_equiv.py $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_DIR)/in/net.v --remove-port scan_out
-	{ echo "input_paths:"; \
-	  echo "  - ['in/synth.v']"; \
-	  echo "  - ['in/net.v']"; \
-	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
-	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "control_rule: off"; \
-	  echo "clock: ['clk']"; \
-	  $(EQUIV_SCAN_OFF) \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
-	  echo "report_json: 'report.json'"; } > $(EQUIV_ECO_DIR)/job.yaml
-	cd $(EQUIV_ECO_DIR) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+	$(call equiv_job,$(EQUIV_ECO_DIR),$(EQUIV_SCAN_OFF),$(EQUIV_ECO_INPUTS))
 
