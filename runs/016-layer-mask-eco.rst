@@ -247,6 +247,6 @@ release run was made after the views, on the same build, and passed:
 Release 1.1 is commit 89770cb. Release 1.0 stays buildable from commit 1b4894b, by ``make signoff``
 in a checkout of it or by ``make base`` from any later commit.
 
-Not run for this record: ``make ci`` on the flow's own 1.1 layout. ``make gds LAYOUT=flow`` reached
-GDS in the working build, with +80.7 ps setup and +5.5 ps hold by the flow's extraction after its
-timing ECO, but sign-off's layout checks of that layout were not run here.
+``make ci``, which builds the flow's own layout from the 1.1 RTL, passed in the same clean checkout
+with an empty ``build/`` and an empty ``HOME``: 10 passed, 0 failed, with sign-off's slack check
+36 of 36 on that layout.
