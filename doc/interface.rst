@@ -233,7 +233,8 @@ Hits
 The hit port has no back-pressure. A beat is taken at each ``clk`` edge at which ``hit_valid`` is
 high, except during a core reset (see Resets), and ``hit_data`` is ignored in other cycles. Each beat carries
 four hits, and a hit with bit 31 clear is ignored. The front end sends the hits of one beat from
-four different layers. A beat sampled at edge ``h`` takes effect at edge ``h+2``.
+four different layers. A beat sampled at edge ``h`` takes effect at edge ``h+2`` and is counted at
+edge ``h+3``.
 
 A valid hit whose layer's bit in ``LAYER_MASK`` is 0 is not stored, and it counts in ``HITS_MASKED``
 alone. A write of ``LAYER_MASK`` that takes effect at core edge ``x`` governs the beats sampled at
@@ -310,7 +311,7 @@ in bits [7:0] without sign extension.
    * - 0x000C
      - ``STATUS``
      - RO
-     - [0] busy, [24:16] outstanding roads (0 to 256)
+     - [0] busy, [1] masked, [24:16] outstanding roads (0 to 256)
      - 0
    * - 0x0010
      - ``ROADS_ACCEPTED``
@@ -389,6 +390,11 @@ is carried out. Otherwise it is answered with SLVERR and changes nothing. Parame
 parameter and ``LANE_MASK`` writes. A broadcast write writes word ``j`` of each lane's table.
 ``ENABLE`` only governs road acceptance, and hits are stored and records sent whatever its value.
 Table contents are unknown after power-up until written, and a core reset leaves them as they are.
+
+``STATUS`` bit 1 (masked) is a sticky flag. It is set when ``HITS_MASKED`` counts a masked hit, and
+it is cleared by a core reset and by every ``LAYER_MASK`` write, a write of the value already held
+included. *Potes-HSEL specification*, section Hit store, gives its edges, the beats in flight at a
+write that can set it again, and what software does before it relies on a read of it.
 
 These accesses are answered with SLVERR and change nothing:
 
@@ -505,7 +511,15 @@ Requests that meet
      - Refused. A slot freed at edge ``e`` serves acceptances from ``e+2``.
    * - A write of ``LAYER_MASK`` while hits arrive
      - Not guarded, so it is carried out at its core edge whatever ``ENABLE`` and busy are. A beat
-       sampled at that edge, or earlier, keeps the old mask, and later beats take the new one.
+       sampled at that edge, or earlier, keeps the old mask, and later beats take the new one. The
+       write clears the masked flag at that edge, and the beats sampled at it and at the two edges
+       before it can set the flag again with hits that the old mask masks.
+   * - A count of a masked hit at the edge at which a ``LAYER_MASK`` write clears the masked flag
+     - The write wins and the flag is 0 after that edge. ``HITS_MASKED`` still counts the hit.
+   * - A ``STATUS`` read presented together with a ``LAYER_MASK`` write
+     - The kind not served last goes first, so the read may be carried out before the write and
+       show the masked flag from before it. A read issued after the write's response is carried
+       out at least four core edges after the write.
    * - A write whose ``axi_wstrb`` is not 4'b1111
      - SLVERR and no change, whatever the address.
    * - An unmapped address, a lane index of ``LANES`` or more, a read of the broadcast alias, or a

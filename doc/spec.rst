@@ -74,9 +74,9 @@ crossing tag ``N`` (8 bits) and a flag that says whether ``N`` is known. Buffer 
 cleared, and no decision rests on them alone.
 
 A beat is sampled at edge ``h`` when ``hit_valid`` is high there. Its effects on the newest tag,
-the slot clears, the fill bits, the buffer writes and the counters all take place at edge ``h+2``.
-Beats are handled in order, one per edge, and each is handled in these steps with the state just
-before its effect edge.
+the slot clears, the fill bits and the buffer writes take place at edge ``h+2``, and the counters
+of step 7 count it at edge ``h+3``. Beats are handled in order, one per edge, and each is handled
+in these steps with the state just before its effect edge.
 
 1. The valid hits are those with bit 31 set whose layer is enabled in ``LAYER_MASK``. A hit with
    bit 31 set whose layer's bit is 0 is masked, and it takes no part in the steps below. If two or
@@ -102,6 +102,52 @@ A beat sampled at edge ``h`` is judged with ``LAYER_MASK`` as it was in the cycl
 sampled at edge ``x+1`` and later, while a beat sampled at edge ``x`` or earlier, still in flight at
 edge ``x``, keeps the old mask for all its hits. The write is not guarded, so the mask may change
 while hits arrive. At its reset value 8'hFF every layer is enabled and no hit is masked.
+
+``STATUS`` bit 1, the masked flag, shows whether a hit has been masked since ``LAYER_MASK`` was
+last written. Its reset value is 0. A beat sampled at edge ``h`` with at least one masked hit sets
+it at edge ``h+3``, the edge at which ``HITS_MASKED`` counts those hits. Hits with bit 31 clear and
+hits of enabled layers never set it, and once set it stays set. A write of ``LAYER_MASK`` that is
+carried out at core edge ``x`` clears it at edge ``x``, the edge at which the mask takes the new
+value, whatever the value written. If a count falls on the same edge, the write wins. The flag is
+then 0 after edge ``x``, and ``HITS_MASKED`` still counts the hit, which was judged with the old
+mask. A core reset clears the flag with the other registers (section Resets).
+
+The beats in flight at the write keep the old mask, and those counted after edge ``x`` set the flag
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 38
+
+   * - Beat sampled at
+     - Judged with
+     - Counted at
+     - Flag after edge ``x``
+   * - ``x-3`` or earlier
+     - old mask
+     - ``x`` or earlier
+     - cleared, not set again by this beat
+   * - ``x-2``, ``x-1`` or ``x``
+     - old mask
+     - ``x+1``, ``x+2`` or ``x+3``
+     - set again by a hit that the old mask masks
+   * - ``x+1`` or later
+     - new value
+     - ``x+4`` or later
+     - set by a hit that the new value masks
+
+A read of ``STATUS`` that is carried out at edge ``r`` shows the counts made up to edge ``r-1``,
+which are those of the beats sampled up to edge ``r-4``, and a read issued after the write's
+response is carried out at edge ``x+4`` or later (section Register map). After a single write, a
+1 may therefore come from the three beats judged with the old mask, and a 0 read at edge ``x+4``
+says nothing of the new value. Software that needs the flag of the present mask writes ``LAYER_MASK``,
+waits for the response, writes the same value again and reads ``STATUS`` after the second
+response. The second write is carried out at an edge ``x2`` of ``x+4`` or later, after the last
+beat of the old mask has been counted at ``x+3``, and the read at an edge ``r`` of ``x2+4`` or later.
+The read then covers exactly the beats sampled from ``x2-2`` to ``r-4``, at least three, all judged
+with the present mask. A 0 means that none of them had a masked hit, and a 1 that one of them had.
+The beats sampled from ``x+1`` to ``x2-3`` are judged with the present mask too, but the second
+write clears what they set.
 
 A core reset clears ``N``, its known flag and the fill bits. The first valid hit after the reset
 therefore sets the newest tag, whatever its value. The hit writer runs whether ``ENABLE`` is set or
@@ -413,7 +459,7 @@ Registers.
      - lanes that take roads
    * - 0x000C
      - ``STATUS``
-     - busy and outstanding roads
+     - busy, masked flag and outstanding roads
    * - 0x0010
      - ``ROADS_ACCEPTED``
      - road handshakes
@@ -457,6 +503,19 @@ Registers.
      - all tables, word ``j``
      - write to word ``j`` of each lane's table
 
+A read that is carried out at core edge ``r`` returns the values that the registers hold in the
+cycle that ends at edge ``r``, so it shows a change made at edge ``r-1`` but not one made at ``r``. A
+write that is carried out at core edge ``x`` gives its register the new value at edge ``x``. Each
+access is carried out at a core edge that is not a control edge, after its address handshake and
+before its response is taken. The slave serves one access at a time, so the next address handshake
+is at the control edge after that response at the earliest. If an access is carried out at edge
+``x`` and its response is taken at control edge ``B``, then ``x`` is ``B-1`` or earlier, the next
+handshake is at ``B+2`` or later and the next access is carried out at ``B+3`` or later. An access
+issued after the response of an earlier one is therefore carried out at least four core edges after
+it. A second write issued at once on the write channel waits for the first response in the same
+way. A read presented together with a write is not ordered behind it, because the kind that was not
+served last goes first (*Potes-HSEL interface*, section Control port).
+
 
 Resets
 ------
@@ -486,8 +545,8 @@ synchronized reset rises just after edge ``f+1``, the last edge at which the fli
      - ``clk_ctrl``
    * - resets
      - newest tag, known flag and fill bits, dispatcher and round robin, sequence number, lanes,
-       list writer and reader, outstanding count, counters, ``ENABLE``, ``LANE_MASK``,
-       ``LAYER_MASK`` and the scoring parameters
+       list writer and reader, outstanding count, counters, masked flag, ``ENABLE``,
+       ``LANE_MASK``, ``LAYER_MASK`` and the scoring parameters
      - the AXI slave
    * - keeps
      - hit buffer, table and bank contents, the AXI slave
