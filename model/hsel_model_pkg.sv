@@ -47,6 +47,10 @@ package hsel_model_pkg;
     bit [7:0] layer_mask_change [longint];
     longint last_beat_handled;
 
+    // masked flag, as the edges that set and clear it
+    longint flag_set_edges [$];
+    longint flag_clear_edges [$];
+
     // hit store
     bit [7:0] newest;
     bit known;
@@ -89,6 +93,8 @@ package hsel_model_pkg;
       layer_mask = 8'hFF;
       layer_mask_base = 8'hFF;
       layer_mask_change.delete();
+      flag_set_edges.delete();
+      flag_clear_edges.delete();
 
       newest = 8'd0;
       known = 1'b0;
@@ -138,6 +144,20 @@ package hsel_model_pkg;
                edge_number, last_beat_handled);
       layer_mask_change[edge_number] = data[7:0];
       layer_mask = data[7:0];
+      flag_clear_edges.push_back(edge_number);
+    endfunction
+
+    // the flag after an edge, where a clear wins over a set at the same edge
+    function bit masked_flag_at(longint edge_number);
+      longint cleared;
+      cleared = -1;
+      foreach (flag_clear_edges[i])
+        if (flag_clear_edges[i] <= edge_number && flag_clear_edges[i] > cleared)
+          cleared = flag_clear_edges[i];
+      foreach (flag_set_edges[i])
+        if (flag_set_edges[i] > cleared && flag_set_edges[i] <= edge_number)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function bit [7:0] layer_mask_for(longint sample_edge);
@@ -189,7 +209,8 @@ package hsel_model_pkg;
       end
     endfunction
 
-    // status and lists sent depend on the fitter, which the model never sees, so they read 0
+    // busy, the outstanding count and lists sent depend on the fitter, which the model never
+    // sees, so they read 0
     function bit [31:0] reg_read(bit [15:0] addr);
       int word_address;
       word_address = int'(addr) & 'hFFFC;
@@ -200,6 +221,8 @@ package hsel_model_pkg;
         return {31'd0, enable};
       if (word_address == 'h0008)
         return {16'd0, lane_mask};
+      if (word_address == 'h000C)
+        return {30'd0, masked_flag_at(last_advance), 1'b0};
       if (word_address == 'h0010)
         return roads_accepted[31:0];
       if (word_address == 'h0018)
@@ -390,6 +413,10 @@ package hsel_model_pkg;
         hits_dropped += dropped;
         hits_masked += masked;
         pending_beats.delete(edge_number - 2);
+
+        // HITS_MASKED shows a beat's count an edge after its effect, and the flag rises with it
+        if (masked > 0)
+          flag_set_edges.push_back(edge_number + 1);
 
         // changes before this beat now hold for every later one
         last_beat_handled = edge_number - 2;

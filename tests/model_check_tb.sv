@@ -3,6 +3,7 @@ module model_check_tb;
 
   localparam bit [15:0] ENABLE = 16'h0004;
   localparam bit [15:0] LANE_MASK = 16'h0008;
+  localparam bit [15:0] STATUS = 16'h000C;
   localparam bit [15:0] ROADS_ACCEPTED = 16'h0010;
   localparam bit [15:0] HITS_STORED = 16'h0018;
   localparam bit [15:0] HITS_DROPPED = 16'h001C;
@@ -584,6 +585,58 @@ module model_check_tb;
                  record('h60, 0, 2, entry(64, 2, 0, 0), entry(64, 2, 2, 0)));
   endfunction
 
+  // The flag rises with the count of a masked hit, three edges after its beat is sampled, and
+  // stays set. A mask write at x clears it, winning over a count at x, and the beats of x-2 to x
+  // set it again with the old mask.
+  function automatic void case_masked_flag();
+    longint sample_edge;
+    longint write_edge;
+    longint masked;
+    fresh_start();
+    model.reg_write(LAYER_MASK, 8'b1111_0111);
+    send_hits(hit(0, 0, 0, 'h30), hit(1, 0, 0, 'h30), hit(3, 0, 0, 'h30) & 32'h7FFF_FFFF);
+    idle(4);
+    check_value("flag after unmasked hits and a clear valid bit", longint'(model.reg_read(STATUS)), 0);
+    sample_edge = now;
+    send_hits(hit(3, 2, 0, 'h30));
+    idle(3);
+    check_value("flag at the masked count's edge less one", model.masked_flag_at(sample_edge + 2), 0);
+    check_value("flag at the masked count's edge", model.masked_flag_at(sample_edge + 3), 1);
+    send_hits(hit(0, 2, 0, 'h30));
+    idle(4);
+    check_value("flag stays set", longint'(model.reg_read(STATUS)), 2);
+
+    for (int value = 0; value < 2; value++)
+      for (int offset = -3; offset <= 1; offset++) begin
+        model.layer_mask_write(now, 8'b1111_0111);
+        idle(1);
+        send_hits(hit(3, 4, 0, 'h30));
+        idle(4);
+        write_edge = now + 3;
+        model.layer_mask_write(write_edge, value == 0 ? 8'b1111_0111 : 8'hFF);
+        while (now < write_edge + offset)
+          step();
+        masked = model.hits_masked;
+        send_hits(hit(3, 6, 0, 'h30));
+        idle(4);
+        check_value($sformatf("write of %s: flag before the write", value == 0 ? "the same mask" : "all layers"),
+                    model.masked_flag_at(write_edge - 1), 1);
+        check_value($sformatf("write of %s: flag with the beat at x%0d", value == 0 ? "the same mask" : "all layers",
+                              offset), model.masked_flag_at(now),
+                    offset >= -2 && (value == 0 || offset <= 0));
+        check_value($sformatf("write of %s: beat at x%0d masked", value == 0 ? "the same mask" : "all layers", offset),
+                    model.hits_masked - masked, value == 0 || offset <= 0);
+      end
+    check_value("flag just after a write that meets a count", model.masked_flag_at(write_edge), 0);
+
+    model.reg_write(LAYER_MASK, 0);
+    send_hits(hit(5, 0, 0, 'h30));
+    idle(4);
+    check_value("flag before the core reset", longint'(model.reg_read(STATUS)), 2);
+    model.core_reset();
+    check_value("flag after the core reset", longint'(model.reg_read(STATUS)), 0);
+  endfunction
+
   initial begin
     model = new(8);
     now = 0;
@@ -613,6 +666,7 @@ module model_check_tb;
     case_masked_layers();
     case_masked_takes_no_part();
     case_mask_write_edge();
+    case_masked_flag();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
