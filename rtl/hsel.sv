@@ -110,6 +110,7 @@ module hsel #(
   logic [SEQ_BITS-1:0]                    road_sequence;
   logic                                   road_accepted;
   logic                                   busy;
+  logic                                   masked_flag;
 
   logic [2*NUM_LAYERS*HIT_BITS-1:0]       candidate_data;
   logic [2*NUM_LAYERS-1:0]                candidate_valid;
@@ -186,7 +187,8 @@ module hsel #(
     .request_address   (request_address),
     .request_write_data(request_write_data),
     .response_ok       (extension_ok),
-    .response_read_data(extension_read_data)
+    .response_read_data(extension_read_data),
+    .masked_flag       (masked_flag)
   );
 
   hsel_hit_writer u_hit_writer (
@@ -348,6 +350,7 @@ module hsel #(
     .lane_mask         (lane_mask),
     .params            (params),
     .busy              (busy),
+    .masked_flag       (masked_flag),
     .outstanding       (outstanding),
     .road_accepted     (road_accepted),
     .list_sent         (list_sent),

@@ -14,7 +14,8 @@ module hsel_layer_mask
   input  logic [31:0]           request_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  response_ok,
-  output logic [31:0]           response_read_data
+  output logic [31:0]           response_read_data,
+  output logic                  masked_flag
 );
 
   localparam int HITS = 4;
@@ -72,12 +73,23 @@ module hsel_layer_mask
   assign select_hits_masked = request_address[15:2] == REG_HITS_MASKED[15:2];
   assign response_ok = select_layer_mask | (!request_write & select_hits_masked);
 
+  logic mask_write;
+
+  assign mask_write = request_start & request_write & select_layer_mask;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       layer_mask <= '1;
-    end else if (request_start & request_write & select_layer_mask) begin
+    end else if (mask_write) begin
       layer_mask <= request_write_data[NUM_LAYERS-1:0];
     end
+  end
+
+  // sticky flag, set with the count and cleared by every mask write
+  // a write wins over a count at the same edge, since that hit was judged with the old mask. the
+  // flop has no reset branch of its own so that a spare flop and a few gates can build it
+  always_ff @(posedge clk) begin
+    masked_flag <= core_rst_n & !mask_write & (masked_flag | (masked_pending != '0));
   end
 
   always_comb begin

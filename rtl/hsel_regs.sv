@@ -25,6 +25,7 @@ module hsel_regs
   output logic [LANES-1:0]       lane_mask,
   output params_t                params,
   input  logic                   busy,
+  input  logic                   masked_flag,
   input  logic [8:0]             outstanding,
   input  logic                   road_accepted,
   input  logic                   list_sent,
@@ -163,6 +164,7 @@ module hsel_regs
     end
     if (select_status) begin
       register_read_data[0] = busy;
+      register_read_data[1] = masked_flag;
       register_read_data[24:16] = outstanding;
     end
     if (select_roads) begin
