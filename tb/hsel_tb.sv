@@ -263,7 +263,15 @@ module hsel_tb;
   longint counter_high [COUNTERS] = '{0, 0, 0, 0, 0};
   longint outstanding_low = 0;
   longint outstanding_high = 0;
-  longint outstanding_previous = 0;
+
+  // The outstanding count may show a road an edge after its acceptance or beat 1, so a read's
+  // bracket takes every value from the control edge before its handshake on.
+  longint outstanding_recent_low = 0;
+  longint outstanding_recent_high = 0;
+
+  // core edges from a LAYER_MASK write's handshake to the edge at which it is carried out, as the
+  // writes in traffic find it
+  longint mask_write_delay = -1;
 
   // register mirror
   bit enable_mirror = 1'b0;
@@ -610,8 +618,8 @@ module hsel_tb;
       last_served_write = 1'b0;
       for (int i = 0; i < COUNTERS; i++)
         counter_low[i] = counter_previous[i];
-      outstanding_low = outstanding_previous;
-      outstanding_high = outstanding_previous;
+      outstanding_low = outstanding_recent_low;
+      outstanding_high = outstanding_recent_high;
     end
     if (flags[1] && axi_bready) begin
       b_fire_edge = e;
@@ -671,13 +679,18 @@ module hsel_tb;
       outstanding_low = roads_accepted_count - lists_sent_count;
     if (roads_accepted_count - lists_sent_count > outstanding_high)
       outstanding_high = roads_accepted_count - lists_sent_count;
+    if (roads_accepted_count - lists_sent_count < outstanding_recent_low)
+      outstanding_recent_low = roads_accepted_count - lists_sent_count;
+    if (roads_accepted_count - lists_sent_count > outstanding_recent_high)
+      outstanding_recent_high = roads_accepted_count - lists_sent_count;
 
     sample_control(e);
 
     if (control_edge) begin
       for (int i = 0; i < COUNTERS; i++)
         counter_previous[i] = counter_now[i];
-      outstanding_previous = roads_accepted_count - lists_sent_count;
+      outstanding_recent_low = roads_accepted_count - lists_sent_count;
+      outstanding_recent_high = roads_accepted_count - lists_sent_count;
     end
 
     // The first flop samples the pin at every edge of its clock and the second one follows it,
@@ -1267,15 +1280,36 @@ module hsel_tb;
       check_counter(REG_HITS_MASKED);
     endtask
 
-    task automatic check_status(input int busy, input bit check_outstanding = 1'b1);
+    // The core carries out a read at an edge r that is not a control edge, between the handshake
+    // and the response, and the read shows the flag after edge r-1. The model's flag is -1 where
+    // those edges disagree.
+    function automatic int model_masked_flag(longint handshake, longint response);
+      int flag;
+      flag = int'(model.masked_flag_at(handshake));
+      for (longint r = handshake + 3; r < response; r += 2)
+        if (int'(model.masked_flag_at(r - 1)) != flag)
+          return -1;
+      return flag;
+    endfunction
+
+    task automatic check_status(input int busy, input bit check_outstanding = 1'b1, input int masked = -1,
+                                input string what = "STATUS");
       logic [31:0] data;
+      int modelled;
       do_read(REG_STATUS, data, 1'b0);
       if (busy >= 0 && data[0] !== busy[0])
         fail($sformatf("STATUS busy %b, expected %0d", data[0], busy));
       if (check_outstanding && (longint'(data[24:16]) < outstanding_low || longint'(data[24:16]) > outstanding_high))
         fail($sformatf("STATUS outstanding %0d, expected %0d to %0d", data[24:16], outstanding_low, outstanding_high));
-      if (data[15:1] !== '0 || data[31:25] !== '0)
+      if (data[15:2] !== '0 || data[31:25] !== '0)
         fail($sformatf("STATUS unused bits set: %h", data));
+      if (r_fire_edge > ar_fire_edge && r_fire_resp == RESP_OKAY) begin
+        modelled = model_masked_flag(ar_fire_edge, r_fire_edge);
+        if (modelled >= 0 && data[1] !== modelled[0])
+          fail($sformatf("%s: masked flag %b, model %0d", what, data[1], modelled));
+      end
+      if (masked >= 0 && data[1] !== masked[0])
+        fail($sformatf("%s: masked flag %b, expected %0d", what, data[1], masked));
     endtask
 
     // resets, asserted and released between edges
@@ -1760,6 +1794,7 @@ module hsel_tb;
       write_layer_mask(32'h0000_003C);
       wait_cycles(50);
       check_counter(REG_HITS_MASKED);
+      check_status(-1, 1'b1, 1);
 
       // Register read in the core with records held at the fitter port. rst_n is sampled low at
       // E+1, just before the slave takes the answer at E+2, so MAX_DRIFT (800) comes back.
@@ -1789,7 +1824,7 @@ module hsel_tb;
       do_read(REG_WINDOW, data);
       check_counter(REG_ROADS_ACCEPTED);
       check_counter(REG_LISTS_SENT);
-      check_status(0);
+      check_status(0, 1'b1, 0);
       for (int l = 0; l < 8; l++) begin
         do_read(REG_Z_BASE + 16'(4 * l), data);
         do_read(REG_OFFSET_BASE + 16'(4 * l), data);
@@ -2207,28 +2242,32 @@ module hsel_tb;
 
       layer_mask_hits(tag + 1);
       counter_edges(tag + 10);
+      masked_flag_edges(tag + 70);
       finish_traffic();
     endtask
 
     // A read shows a counter's value at one core edge of its window, which the pins do not tell.
-    // For each counter of the hit port the bench finds the latest beat that a read shows, moving
-    // one beat over offsets from a read's handshake. The three counters show a beat at the same
-    // edge, so the offsets must agree. This rests on the core taking each of these reads at the
-    // same edge after its handshake, which the specification does not state.
+    // For each counter of the hit port, and for the masked flag, the bench finds the latest beat
+    // that a read shows, moving one beat over offsets from a read's handshake. The three counters
+    // and the flag show a beat at the same edge, so the offsets must agree. This rests on the core
+    // taking each of these reads at the same edge after its handshake, which the specification does
+    // not state. A mask write clears the flag ahead of each of its trials, once the beat of the
+    // trial before has been counted.
     task automatic counter_edges(input int tag);
-      int addresses [3];
-      int latest [3];
+      int addresses [4];
+      int latest [4];
       longint latency;
       longint start;
       longint planned;
       longint expected;
+      longint value;
       logic [31:0] data;
       logic [1:0] response;
       bit aborted;
       bit shown;
       int trial;
 
-      addresses = '{REG_HITS_STORED, REG_HITS_DROPPED, REG_HITS_MASKED};
+      addresses = '{REG_HITS_STORED, REG_HITS_DROPPED, REG_HITS_MASKED, REG_STATUS};
       write_layer_mask(32'h0000_00F7);
       to_control();
       start = edge_count;
@@ -2236,12 +2275,16 @@ module hsel_tb;
       latency = ar_fire_edge - start;
 
       trial = 0;
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < 4; c++) begin
         latest[c] = -100;
         for (int offset = -6; offset <= 6; offset++) begin
           wait_cycles(8);
+          if (c == 3) begin
+            write_layer_mask(32'h0000_00F7);
+            wait_cycles(8);
+          end
           to_control();
-          expected = (c == 0) ? model.hits_stored : (c == 1) ? model.hits_dropped : model.hits_masked;
+          expected = (c == 0) ? model.hits_stored : (c == 1) ? model.hits_dropped : (c == 2) ? model.hits_masked : 0;
           start = edge_count + 8;
           planned = start + latency;
           fork
@@ -2259,9 +2302,10 @@ module hsel_tb;
           if (aborted || response !== RESP_OKAY || ar_fire_edge != planned)
             fail($sformatf("read of %h planned for edge %0d taken at %0d, answered %b", addresses[c], planned,
                            ar_fire_edge, response));
-          shown = longint'(data) == expected + 1;
-          if (!shown && longint'(data) != expected)
-            fail($sformatf("read of %h reads %0d, expected %0d or %0d", addresses[c], data, expected, expected + 1));
+          value = (c == 3) ? longint'(data[1]) : longint'(data);
+          shown = value == expected + 1;
+          if (!shown && value != expected)
+            fail($sformatf("read of %h reads %0d, expected %0d or %0d", addresses[c], value, expected, expected + 1));
           if (shown && latest[c] != offset - 1 && offset > -6)
             fail($sformatf("read of %h shows a beat sampled %0d edges after its handshake but not the one before",
                            addresses[c], offset));
@@ -2271,10 +2315,10 @@ module hsel_tb;
         if (latest[c] < -6 || latest[c] >= 6)
           fail($sformatf("offsets -6 to 6 do not bracket the latest beat that a read of %h shows", addresses[c]));
       end
-      note($sformatf("latest beat shown by reads of HITS_STORED, HITS_DROPPED and HITS_MASKED: %0d, %0d, %0d",
-                     latest[0], latest[1], latest[2]));
-      if (latest[1] != latest[0] || latest[2] != latest[0])
-        fail("HITS_STORED, HITS_DROPPED and HITS_MASKED show a beat at different edges");
+      note($sformatf("latest beat shown by reads of HITS_STORED, HITS_DROPPED, HITS_MASKED and the masked flag: %0d, %0d, %0d, %0d",
+                     latest[0], latest[1], latest[2], latest[3]));
+      if (latest[1] != latest[0] || latest[2] != latest[0] || latest[3] != latest[0])
+        fail("HITS_STORED, HITS_DROPPED, HITS_MASKED and the masked flag show a beat at different edges");
       write_layer_mask(32'h0000_00FF);
       check_counters();
     endtask
@@ -2307,6 +2351,9 @@ module hsel_tb;
                   make_hit(1, 8, 64, tag), make_hit(3, 10, 65, tag), make_hit(4, 8, 66, tag), make_hit(6, 8, 67, tag));
       masked_beat("hit with bit 31 clear", 32'h0000_0000, 0, 0, 1,
                   make_hit(0, 9, 68, tag) & 32'h7FFF_FFFF, make_hit(6, 11, 69, tag));
+      masked_beat("hit with bit 31 clear alone", 32'h0000_0000, 0, 0, 0, make_hit(2, 30, 72, tag) & 32'h7FFF_FFFF,
+                  32'd0);
+      masked_beat("enabled layers alone", 32'h0000_00F7, 2, 0, 0, make_hit(0, 30, 73, tag), make_hit(1, 30, 74, tag));
       masked_beat("every layer enabled again", 32'h0000_00FF, 2, 0, 0,
                   make_hit(3, 11, 70, tag), make_hit(2, 11, 71, tag));
 
@@ -2404,6 +2451,7 @@ module hsel_tb;
       read_hit_counts(later);
       compare_hit_counts(what, later, earlier[0] + stored, earlier[1] + dropped, earlier[2] + masked);
       check_counters();
+      check_status(0, 1'b1, masked > 0, what);
     endtask
 
     // The write's edge x is not seen at the pins. The core carries out an access at a core edge
@@ -2411,6 +2459,8 @@ module hsel_tb;
     // tried on a copy of the model, and exactly one must give the counts read back. Beats run at
     // every edge across the window, each with a hit of the layer that changes, so no two edges
     // give the same counts. The model is held meanwhile, so the copies start before the window.
+    // Either way the flag is set after the write, by the beats after x that the new value masks
+    // or by the beats of x-2 to x that the old value masked.
     task automatic layer_mask_in_traffic(input string what, input logic [31:0] value, input int layer,
                                          input int tag);
       longint counts [3];
@@ -2461,9 +2511,14 @@ module hsel_tb;
           chosen_edge = x;
         end
       end
-      if (explaining == 1)
+      if (explaining == 1) begin
         note($sformatf("%s: counts %0d/%0d/%0d explained by a write at edge %0d alone", what, counts[0], counts[1],
                        counts[2], chosen_edge));
+        if (mask_write_delay >= 0 && chosen_edge - aw_fire_edge != mask_write_delay)
+          fail($sformatf("%s: write carried out %0d edges after its handshake, %0d before", what,
+                         chosen_edge - aw_fire_edge, mask_write_delay));
+        mask_write_delay = chosen_edge - aw_fire_edge;
+      end
       if (explaining != 1) begin
         fail($sformatf("%s: %0d write edges explain stored/dropped/masked %0d/%0d/%0d, tried%s", what, explaining,
                        counts[0], counts[1], counts[2], tried));
@@ -2474,6 +2529,149 @@ module hsel_tb;
       model = chosen;
       model_held = 1'b0;
       check_counters();
+      check_status(0, 1'b1, 1, what);
+    endtask
+
+    // masked flag
+
+    // Layer 5 is masked and the flag set by one of its hits, with no read since.
+    task automatic set_masked_flag(input int tag);
+      write_layer_mask(32'h0000_00DF);
+      beat_now(make_hit(5, 20, 400, tag));
+      wait_cycles(6);
+    endtask
+
+    // A LAYER_MASK write handshaken at a planned edge, with one beat for each hit given sampled
+    // from edge first_beat on. The model is held meanwhile and then told of the write at the
+    // distance after its handshake that the writes in traffic found.
+    task automatic planned_mask_write(input logic [31:0] value, input longint latency, input longint lead,
+                                      input bit [31:0] hits [$], output longint write_edge,
+                                      output longint first_beat);
+      longint start;
+      logic [1:0] response;
+      bit aborted;
+
+      to_control();
+      start = edge_count + 8;
+      write_edge = start + latency + mask_write_delay;
+      first_beat = write_edge + lead;
+      model_held = 1'b1;
+      fork
+        begin
+          wait_edge(start);
+          axi_write(REG_LAYER_MASK, value, 4'hF, response, aborted);
+        end
+        begin
+          wait_edge(first_beat - 1);
+          foreach (hits[i])
+            beat_now(hits[i]);
+        end
+      join
+      if (aborted || response !== RESP_OKAY || aw_fire_edge != start + latency)
+        fail($sformatf("LAYER_MASK write planned for edge %0d taken at %0d, answered %b", start + latency,
+                       aw_fire_edge, response));
+      model.layer_mask_write(write_edge, value);
+      model_held = 1'b0;
+    endtask
+
+    // One beat with a hit of layer 5 is sampled at an offset from the edge x of a write. The beat
+    // is masked if it is judged with the old value or the new value masks layer 5 too, so its
+    // count checks where x lies, and the flag shows whether it was counted after x.
+    task automatic flag_beside_write(input logic [31:0] value, input int offset, input int tag,
+                                     input longint latency);
+      longint earlier [3];
+      longint later [3];
+      longint write_edge;
+      longint sample_edge;
+      bit masked;
+      string what;
+
+      what = $sformatf("write of %h with a layer 5 hit sampled at x%0d", value[7:0], offset);
+      set_masked_flag(tag);
+      read_hit_counts(earlier);
+      check_status(0, 1'b1, 1, what);
+      planned_mask_write(value, latency, offset, '{make_hit(5, 22, 401, tag)}, write_edge, sample_edge);
+      masked = sample_edge <= write_edge || !value[5];
+      read_hit_counts(later);
+      if (later[2] - earlier[2] != longint'(masked))
+        fail($sformatf("%s: %0d masked, expected %0d", what, later[2] - earlier[2], masked));
+      check_counters();
+      check_status(0, 1'b1, masked && sample_edge + 3 > write_edge, what);
+    endtask
+
+    // The flag is set by a hit of layer 5 before each LAYER_MASK write. A write with beats around
+    // its edge x is planned on the write being carried out at the same distance after its
+    // handshake as the writes in traffic, which the specification does not state, and the beats'
+    // counts check it.
+    task automatic masked_flag_edges(input int tag);
+      longint latency;
+      longint start;
+      longint earlier [3];
+      longint later [3];
+      longint write_edge;
+      longint first_beat;
+      longint first_handshake;
+      longint read_edge;
+      bit [31:0] hits [$];
+
+      if (mask_write_delay < 0)
+        fail("no LAYER_MASK write in traffic has been placed");
+      to_control();
+      start = edge_count;
+      write_layer_mask(32'h0000_00FF);
+      latency = aw_fire_edge - start;
+
+      // set, held over unmasked beats, and kept by refused writes
+      set_masked_flag(tag);
+      beat_now(make_hit(0, 30, 402, tag), make_hit(1, 30, 403, tag));
+      beat_now(make_hit(2, 30, 404, tag), make_hit(5, 30, 405, tag) & 32'h7FFF_FFFF);
+      wait_cycles(6);
+      check_status(0, 1'b1, 1, "flag over unmasked beats");
+      do_write(REG_STATUS, 32'h0000_0000);
+      check_status(0, 1'b1, 1, "flag after a write to STATUS");
+      do_write(REG_LAYER_MASK, 32'h0000_00DF, 4'b0111);
+      check_status(0, 1'b1, 1, "flag after a LAYER_MASK write with a partial strobe");
+
+      // beats around the write, with a new value and with the same one
+      for (int offset = -4; offset <= 1; offset++)
+        flag_beside_write(32'h0000_00FF, offset, tag, latency);
+      flag_beside_write(32'h0000_00DF, -3, tag, latency);
+      flag_beside_write(32'h0000_00DF, -2, tag, latency);
+      flag_beside_write(32'h0000_00DF, 1, tag, latency);
+
+      // Beats sampled at x-6 to x have masked hits, and those of x-2 to x set the flag again. A
+      // second write of the same value, issued at the first response, clears it.
+      set_masked_flag(tag);
+      read_hit_counts(earlier);
+      for (int k = 0; k < 7; k++)
+        hits.push_back(make_hit(5, 24, 410 + k, tag));
+      planned_mask_write(32'h0000_00FF, latency, -6, hits, write_edge, first_beat);
+      first_handshake = aw_fire_edge;
+      do_write(REG_LAYER_MASK, 32'h0000_00FF);
+      note($sformatf("second LAYER_MASK write taken %0d core edges after the first", aw_fire_edge - first_handshake));
+      if (aw_fire_edge - first_handshake < 4)
+        fail($sformatf("second LAYER_MASK write taken %0d core edges after the first, expected 4 or more",
+                       aw_fire_edge - first_handshake));
+      read_hit_counts(later);
+      if (later[2] - earlier[2] != 7)
+        fail($sformatf("beats of x-6 to x: %0d masked, expected 7", later[2] - earlier[2]));
+      check_counters();
+      check_status(0, 1'b1, 0, "flag after a second write");
+
+      // With a write served last, a STATUS read presented together with a LAYER_MASK write goes
+      // first and shows the flag from before the write.
+      set_masked_flag(tag);
+      fork
+        do_write(REG_LAYER_MASK, 32'h0000_00DF);
+        begin
+          check_status(0, 1'b1, 1, "read presented with a LAYER_MASK write");
+          read_edge = ar_fire_edge;
+        end
+      join
+      if (read_edge > aw_fire_edge)
+        fail("STATUS read presented together with a LAYER_MASK write served after it");
+      check_status(0, 1'b1, 0, "read after a LAYER_MASK write");
+      write_layer_mask(32'h0000_00FF);
     endtask
 
     // Each word takes two hits and drops the third, so a fill bit that is stuck or left set by a
@@ -2694,6 +2892,7 @@ module hsel_tb;
       // read-only registers, partial strobes and holes in the map
       do_write(REG_LANES, 32'h0000_0007);
       do_write(REG_STATUS, 32'hFFFF_FFFF);
+      check_status(0, 1'b1, 0);
       do_write(REG_ROADS_ACCEPTED, 32'h1234);
       do_write(REG_HITS_DROPPED, 32'h1234);
       do_write(REG_HITS_MASKED, 32'h1234);
@@ -2842,6 +3041,7 @@ module hsel_tb;
       hits_auto = 1'b1;
       roads_auto = 1'b1;
       wait_cycles(120);
+      check_status(-1, 1'b1, 1);
       do_write(REG_ENABLE, 32'd1);
       do_read(REG_ENABLE, data);
       finish_traffic();
