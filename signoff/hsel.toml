@@ -72,3 +72,20 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
          "hit_data[64]", "hit_data[65]", "hit_data[96]", "hit_data[97]",
          "road_data[0]", "road_data[1]", "road_data[2]", "road_data[3]"]
 reason = "the byte offset of a 32-bit register address and the zero bits of hits and roads are ignored on input by the specification"
+
+# the masked flag of release 1.2, broken four ways in the RTL
+[[fault]]
+patch = "tests/cases/masked_flag_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/masked_flag_cleared_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/masked_flag_set_by_unmasked_hit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/masked_flag_kept_by_same_value.patch"
+fails = "bench"
