@@ -146,16 +146,22 @@ check-floorplan: $(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
 	CHECK_DEF=$(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def $(CHECK_FLOORPLAN) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# pictures of a stage from its DEF: the units with the macros, and the routing
+# Pictures of a stage from its DEF: the units with the macros, and the routing.
+# A layout other than the flow's own is drawn against release 1.0's, so that
+# the cells of the change show, and with the spares that its metal stage used.
 IMAGE_STAGE ?= place
-image: $(BUILD)/$(IMAGE_STAGE)/$(DESIGN_NAME).png
-$(BUILD)/%/$(DESIGN_NAME).png: $(BUILD)/%/$(DESIGN_NAME).odb flow/image.tcl flow/image.py
-	IMAGE_DEF=$(BUILD)/$*/$(DESIGN_NAME).def IMAGE_CELLS=$(BUILD)/$*/cells.tsv \
-	  IMAGE_ROUTED=$(abspath $(BUILD)/$*/$(DESIGN_NAME)-routed.png) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -threads 2 flow/image.tcl > $(BUILD)/$*/image.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
-	IMAGE_CELLS=$(BUILD)/$*/cells.tsv IMAGE_FILE=$@ klayout -zz -r flow/image.py >> $(BUILD)/$*/image.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/image.log; exit 1; }
+IMAGE_LAYOUT ?= $(BUILD)
+image: $(IMAGE_LAYOUT)/$(IMAGE_STAGE)/$(DESIGN_NAME).png
+.SECONDEXPANSION:
+build/%/$(DESIGN_NAME).png: build/%/$(DESIGN_NAME).odb flow/image.tcl flow/image.py \
+    $$(wildcard $$(dir $$(@D))metal/spares_used.tsv)
+	IMAGE_DEF=$(@D)/$(DESIGN_NAME).def IMAGE_CELLS=$(@D)/cells.tsv \
+	  IMAGE_ROUTED=$(abspath $(@D)/$(DESIGN_NAME)-routed.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads 2 flow/image.tcl > $(@D)/image.log 2>&1 \
+	  || { tail -20 $(@D)/image.log; exit 1; }
+	IMAGE_CELLS=$(@D)/cells.tsv IMAGE_FILE=$@ IMAGE_START=$(if $(filter $(BUILD)/%,$@),,$(BASE_FINAL).def) \
+	  IMAGE_SPARES_USED=$(wildcard $(dir $(@D))metal/spares_used.tsv) \
+	  klayout -zz -r flow/image.py >> $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
 versions:
 	@$(TOOL_VERSIONS_CMD)
