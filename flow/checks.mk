@@ -42,3 +42,31 @@ power-sources: $(FINAL).def
 PATH_TIMING ?= build/signoff/$(DESIGN_NAME)/timing/func
 path-report:
 	@python3 scripts/report_worst_paths.py $(PATH_TIMING)
+
+# Hold of sign-off's worst ends as the flow's final stage times them, with the
+# flow's parasitics and constraints, beside sign-off's own slack of each
+TIMING_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+HOLD_DIR = $(LAYOUT_BUILD)/hold
+.PHONY: hold-compare scan-splices
+hold-compare: $(FINAL).def $(FINAL).spef $(FINAL).sdc
+	@mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_compare.py ends $(TIMING_SIGNOFF)/timing/func/FF/sta.tsv --below 20 > $(HOLD_DIR)/ends.txt
+	HOLD_ODB=$(FINAL).odb HOLD_SPEF=$(FINAL).spef HOLD_SDC=$(FINAL).sdc HOLD_CORNER=ff \
+	  HOLD_ENDS=$(HOLD_DIR)/ends.txt HOLD_OUT=$(HOLD_DIR)/flow_ff.tsv \
+	  $(PNR_CMD) scripts/hold_ends.tcl > $(HOLD_DIR)/hold_ends.log 2>&1 || { tail -20 $(HOLD_DIR)/hold_ends.log; exit 1; }
+	@rm -f $(HOLD_DIR)/compare.txt.new; for mode in func shift; do \
+	  for ends in "--count 100" "--count 1000" "--below 20"; do \
+	    echo "== $$mode $$ends" >> $(HOLD_DIR)/compare.txt.new; \
+	    python3 scripts/hold_compare.py compare $(TIMING_SIGNOFF)/timing/$$mode/FF/sta.tsv $(HOLD_DIR)/flow_ff.tsv \
+	      $$ends >> $(HOLD_DIR)/compare.txt.new || exit 1; \
+	  done; \
+	done; mv $(HOLD_DIR)/compare.txt.new $(HOLD_DIR)/compare.txt
+	@grep -E '^(==|ends|flow)' $(HOLD_DIR)/compare.txt
+
+# scan hops of the ECO'd layout against release 1.0's, with shift-mode slack
+scan-splices: $(FINAL).def
+	@mkdir -p $(LAYOUT_BUILD)/scan
+	python3 scripts/scan_splices.py hops $(BASE_FINAL).def > $(LAYOUT_BUILD)/scan/hops_start.tsv
+	python3 scripts/scan_splices.py hops $(FINAL).def > $(LAYOUT_BUILD)/scan/hops.tsv
+	python3 scripts/scan_splices.py report $(LAYOUT_BUILD)/scan/hops_start.tsv $(LAYOUT_BUILD)/scan/hops.tsv \
+	  --shift-timing $(TIMING_SIGNOFF)/timing/shift | tee $(LAYOUT_BUILD)/scan/report.txt
