@@ -531,3 +531,211 @@ same DEF and constraints. ``make handoff`` fails unless the verdict is SIGNOFF P
 off.
 
 The check does not compare the GDS with the LEF or the DEF, nor the SPEF copies with anything.
+
+
+Hold margin
+-----------
+
+The flow repairs hold to a margin above the 8 ps hold uncertainty of the constraints. The margin is
+``HOLD_MARGIN`` after the clock tree and after routing and ``ECO_HOLD_MARGIN`` in the timing ECO,
+both 5 ps, and ``ECO_MEMORY_HOLD_MARGIN`` (8 ps) at the memory inputs. It must cover what the
+flow's own timing reads looser than sign-off.
+
+On the release 1.1 layout the flow's final timing reads sign-off's worst hold end, ``hit_data[92]``
+into ``u_hit_writer.beat[95]``, at +6.24 ps at FF, and sign-off reads +3.31 ps. The table compares
+the two end by end at FF, a positive difference being slack that the flow reads and sign-off does
+not. Sign-off times hold in both modes. At FF its worst ends and their slacks are the same in
+``func`` and ``shift``, so the figures hold for both. At SS and TT its worst hold slack is
++23.9 ps and +13.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Ends, by sign-off's hold slack at FF
+     - Sign-off slack (ps)
+     - Smallest difference (ps)
+     - Median difference (ps)
+     - Largest difference (ps)
+   * - worst 100
+     - +3.31 to +10.03
+     - -2.07
+     - +0.71
+     - +3.10
+   * - worst 1,000
+     - +3.31 to +14.94
+     - -2.68
+     - +0.57
+     - +4.58
+   * - all 3,967 under 20 ps
+     - +3.31 to +20.00
+     - -2.85
+     - +0.65
+     - +5.07
+
+Among the worst 100, the shift path into ``lanes[1].u_lane.fields[230]`` leads with 3.10 ps. The
+six ends of the hit port that release 1.1 added follow with 2.21 to 2.93 ps (``beat[95]``,
+``hit_masked[3]``, ``hit_masked[0]``, ``beat[63]``, ``hit_masked[2]`` and ``hit_masked[1]``). The
+three memory inputs among them differ by 1.16 to 2.06 ps, and 90 of the 100 ends are scan inputs.
+The one port end that the flow reads tighter is ``road_data[58]`` into ``u_dispatcher.port_tag[2]``,
+by 2.07 ps. Over the 3,967 ends the largest difference is 5.07 ps, at the shift path into
+``u_dispatcher.port_intercept[6]``, and the largest at a memory input is 4.81 ps.
+
+The cause was found by timing the same 100 ends in the flow's own session with one input at a time
+taken from sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Parasitics and constraints of the flow's session
+     - Smallest difference (ps)
+     - Median difference (ps)
+     - Largest difference (ps)
+   * - the flow's own
+     - -2.07
+     - +0.71
+     - +3.10
+   * - sign-off's constraints
+     - -1.29
+     - +0.71
+     - +4.22
+   * - sign-off's parasitics
+     - -1.28
+     - -0.01
+     - +0.10
+   * - sign-off's parasitics, and sign-off's reference register in the flow's constraints
+     - -0.12
+     - 0.00
+     - +0.10
+
+Most of the difference comes from the parasitics. The router's extraction for timing keeps no
+coupling capacitance apart and adds it to each net's capacitance to ground. It gives the layout
+143.09 pF of wire capacitance against 131.25 pF in sign-off's extraction, and the five nets of the
+worst path 8.5 to 11.6% more capacitance and 1.3 to 2.3% less resistance. The extra capacitance
+slows data and clock paths alike, so the sign of the difference varies from end to end. It is
+largest where a port's path runs through long wires, up to 4.2 ps at the hit port. Keeping
+couplings apart in the router's extraction and giving its vias sign-off's resistances left its
+result unchanged.
+
+The rest comes from the reference register of the port budgets. The flow reads its constraints in a
+session with both corners loaded, and the ``clk_core`` budgets in its final constraints name
+``lanes[8].u_lane.fields[171]``, while sign-off at FF takes ``lanes[8].u_lane.fields[284]``. The
+flow's choice makes each port end 1.25 to 1.28 ps tighter, which is on the safe side. With both
+taken from sign-off, the flow's session gives sign-off's slack within 0.12 ps at each of the 100
+ends. The corners loaded together, the derates and the driving cells therefore have no part in the
+difference, and the timer settings that the hand-off views use changed nothing when added.
+
+A flow margin at least as large as the largest difference leaves every end that the flow holds to
+it at zero or above in sign-off, with the same 8 ps uncertainty. That is 3.1 ps for the worst 100
+ends and 5.1 ps for all ends under 20 ps, where hold repair on a new layout could leave an end. The
+next full-layer revision should therefore repair hold to 6 ps (``HOLD_MARGIN`` and
+``ECO_HOLD_MARGIN``), which keeps 0.9 ps for the spread of a new layout. The memory inputs keep
+their 8 ps, since their largest difference was 4.8 ps. The 5 ps margin of release 1.1 covers every
+one of these ends but the one at 5.07 ps.
+
+The sign-off figures come from sign-off's slack check run alone on the release 1.1 layout of commit
+89770cb, ``signoff run signoff/hsel.toml -D layout=hsel_eco --only slack``, which read +3.31 ps as
+the release run did. ``make hold-compare TIMING_SIGNOFF=FOLDER`` then times sign-off's ends under
+20 ps at FF with the final database, SPEF and constraints of the flow, in a session set up as the
+final stage sets it up (``scripts/hold_ends.tcl``), and compares them for the 100 and 1,000 worst
+ends and for all of them (``scripts/hold_compare.py``). Its worst hold (+5.34 ps, at
+``u_layer_mask.masked_commit[1]``) is that of the final stage's report, and its +6.24 ps at
+``beat[95]`` that of the timing ECO's. The sessions with sign-off's inputs were run by hand with the same ends and are not a
+make target.
+
+
+Scan splices of release 1.1
+---------------------------
+
+Release 1.1 splices its 50 new flip-flops into the 16 scan chains so that the chains stay within
+one flip-flop of each other (1,325 to 1,326). Each new flip-flop is given a chain and goes in ahead
+of the nearest flip-flop of that chain. The chains are vertical slices of the core, so most new
+flip-flops join a chain that runs far from them. A hop is the scan connection from a flip-flop's QN
+or a scan input, through the buffers of the shift path, to the next SI pin or scan output. The
+splices made or changed 102 hops: the 100 into and out of the new flip-flops, and two out of
+registers whose outputs the change buffered. They hold 151 new or rejoined nets, and 49 of the
+change's 87 repair buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Release 1.1 layout
+   * - span of the 100 hops at new flip-flops, from flip-flop to flip-flop
+     - median 47.8 um, longest 104.9 um
+   * - longest hop
+     - ``lanes[6].u_lane.fields[266]`` to ``u_layer_mask.hits_masked[14]`` on chain 15, 104.9 um
+       apart and 109.2 um routed in five nets
+   * - routed length of the 151 nets
+     - 6,023 um, of which 3,112 um on the 97 nets that also feed logic
+   * - quartiles of the net lengths
+     - 7.6, 29.2 and 68.3 um
+   * - nets under 10, 10 to 25, 25 to 50, 50 to 100 and over 100 um
+     - 47, 24, 25, 48 and 7
+   * - longest net
+     - ``net15935``, 157.2 um, from ``load_slew16633`` to ``lanes[9].u_lane.u_buffer.slot[2]``
+       3.3 um away, the rest of its wire feeding two gates of the mask unit
+   * - longest net with the scan load alone
+     - ``net15915``, 105.3 um, from ``load_slew16613`` to ``lanes[1].u_lane.fields[192]``
+       103.9 um away
+
+The table gives the shift-mode slack at the 102 SI pins that end these hops. Setup has nearly the
+whole 10 ns shift period to spare. Hold is tight at FF alone, where the worst of these pins is the
+second worst hold end of the whole layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+     - Median hold slack (ps)
+   * - SS
+     - +9,596
+     - +34.2
+     - +106.1
+   * - TT
+     - +9,725
+     - +16.3
+     - +66.2
+   * - FF
+     - +9,796
+     - +4.1 (``u_layer_mask.masked_commit[1]`` from ``lanes[9].u_lane.u_buffer.word_b_drift[85]``)
+     - +41.9
+
+For the next full-layer revision, local splices were estimated on the same layout. Each new
+flip-flop goes in ahead of the nearest flip-flop of release 1.0, whatever its chain, and the chains
+are left unbalanced. Spans are measured between cell origins, as for the hops above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - As spliced in release 1.1
+     - Local splices
+   * - chain lengths (flip-flops)
+     - 1,325 to 1,326
+     - 1,322 to 1,357
+   * - shift cycles to load the chains
+     - 1,326
+     - 1,357
+   * - span added to the chains
+     - 4,179 um
+     - 262 um
+   * - longest hop at a new flip-flop
+     - 104.9 um
+     - 14.4 um
+
+Local splices put 35 of the 50 flip-flops on chain 8, the slice over the control registers, 8 on
+chain 7, 4 on chain 0, 2 on chain 5 and 1 on chain 4. They would cost 31 shift cycles on every
+pattern (2.3%) and save 3,917 um of span, and no hop would be longer than 14.4 um. Of the 49
+repair buffers on the hops, 28 come from the stage's repair of slew and load, which hops that short
+would likely not need. Local splices were not laid out, so this and the figures above are estimates.
+
+``make scan-splices TIMING_SIGNOFF=FOLDER`` traces the chains of release 1.0's and of the ECO'd
+final DEF (``scripts/scan_splices.py``), and reads the shift-mode slack from the sign-off run of
+section Hold margin.
