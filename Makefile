@@ -10,6 +10,9 @@ include flow/config.mk
 LAYOUT ?= eco
 ECO_BUILD = build/$(DESIGN_NAME)_eco
 LAYOUT_BUILD = $(if $(filter eco,$(LAYOUT)),$(ECO_BUILD),$(BUILD))
+# A layout changed in metal alone lists the spare cells that it took, and the
+# checks of such a layout fail without that list.
+SPARES_USED = $(if $(filter %_metal,$(LAYOUT_BUILD))$(wildcard $(LAYOUT_BUILD)/metal),$(LAYOUT_BUILD)/metal/spares_used.tsv)
 include $(sort $(wildcard tools/*.mk))
 include flow/checks.mk
 

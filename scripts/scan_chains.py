@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from spares_used import read_spares_used
+
 parser = argparse.ArgumentParser(
     description="Trace the scan chains of a gate netlist and write simulation models of its kit cells")
 parser.add_argument("netlist")
@@ -14,6 +16,7 @@ parser.add_argument("--synchronizer", nargs="*", default=[],
                     help="instance names of the reset synchronizers, whose flip-flops stay off the chains")
 parser.add_argument("--spare", nargs="*", default=[],
                     help="name prefixes of spare flip-flops, which stay off the chains")
+parser.add_argument("--spares-used", help="list of the spare cells that a metal-only change took (spares_used.tsv)")
 parser.add_argument("--chains", required=True, help="chain table for the testbench")
 parser.add_argument("--models", required=True, help="cell models to write")
 parser.add_argument("--order", help="flip-flops of each chain from scan-in to scan-out, one line a chain")
@@ -351,15 +354,16 @@ def inverts(node, inputs):
     return low
 
 
-def stage_of(cell, pin):
-    """For a scan flop's output pin, 1 if it gives the inverse of scan-in in shift, 0 if not."""
+def stage_of(cell, pin, data_pin, held):
+    """For a flop's output pin, 1 if it gives the inverse of data_pin with held inputs, 0 if not."""
     group = cell["ff"]
     next_state = parse_expression(group["next_state"])
     state, state_n = group["state"]
     passes = []
-    for scan_in in (0, 1):
+    for value in (0, 1):
         inputs = {name: 0 for name in variables(next_state)}
-        inputs.update({args.scan_enable_pin: 1, args.scan_in_pin: scan_in})
+        inputs.update(held)
+        inputs[data_pin] = value
         stored = evaluate(next_state, inputs)
         passes.append(evaluate(parse_expression(cell["pins"][pin]["function"]), {state: stored, state_n: 1 - stored}))
     if passes[0] == passes[1]:
@@ -397,12 +401,18 @@ def trace(chain):
         if cell is None:
             return None, stages, inverting, inverters, f"net {net} is driven by macro {name}"
         if cell["ff"]:
-            stage = stage_of(cell, pin)
-            if stage is None or args.scan_in_pin not in flops[name][1]:
+            data_pin, held = args.scan_in_pin, {args.scan_enable_pin: 1}
+            if name in spare and args.scan_in_pin not in flops[name][1]:
+                # A plain spare flop joined into a chain shifts like a stage, so it
+                # is followed and counted on the chain, where it must not be.
+                inputs = variables(parse_expression(cell["ff"]["next_state"]))
+                data_pin, held = (inputs.pop() if len(inputs) == 1 else None), {}
+            stage = stage_of(cell, pin, data_pin, held) if data_pin else None
+            if stage is None or data_pin not in flops[name][1]:
                 return None, stages, inverting, inverters, f"net {net} is driven by {cell_name} {name}, not a scan stage"
             stages.append(name)
             inverting += stage
-            net = flops[name][1][args.scan_in_pin][0]
+            net = flops[name][1][data_pin][0]
             continue
         function = cell["pins"][pin].get("function")
         inputs = [p for p, data in cell["pins"].items() if data.get("direction") == "input"]
@@ -412,6 +422,24 @@ def trace(chain):
         inverters += sense
         net = connections[name][inputs[0]][0]
 
+
+spare = [name for name in flops if name.startswith(tuple(args.spare))] if args.spare else []
+
+# spare flip-flops that a metal-only change took
+used = []
+if args.spares_used is not None:
+    if not args.spare:
+        fail("a list of used spares needs the spares' name prefixes (--spare)")
+    cell_names = {name: cell for cell, name, _ in instances}
+    for row in read_spares_used(args.spares_used, "scan_chains"):
+        instance = row["instance"]
+        if instance not in cell_names or not instance.startswith(tuple(args.spare)):
+            fail(f"{args.spares_used} names {instance}, which is not a spare cell of {args.netlist}")
+        cell_name = cell_names[instance]
+        if cell_name != row["master"]:
+            fail(f"{args.spares_used} gives {instance} as {row['master']}, the netlist has {cell_name}")
+        if instance in flops:
+            used.append(instance)
 
 chain_count = len([port for port in ports if port.startswith("scan_out[")])
 if chain_count == 0:
@@ -435,7 +463,6 @@ for chain in range(chain_count):
 
 prefixes = tuple(f"{name}." for name in args.synchronizer)
 synchronizer = [name for name in flops if name.startswith(prefixes)]
-spare = [name for name in flops if name.startswith(tuple(args.spare))] if args.spare else []
 outside = [name for name in flops
            if name not in on_chains and not name.startswith(prefixes) and name not in spare]
 spare_on_chains = [name for name in spare if name in on_chains]
@@ -448,16 +475,19 @@ for name in shared[:20]:
 for name in synchronizer_on_chains:
     print(f"reset synchronizer flop on a chain: {name}")
 for name in spare_on_chains:
-    print(f"spare flop on a chain: {name}")
+    print(f"spare flop on a chain: {name} ({'used' if name in used else 'unused'})")
 print(f"{len(flops)} flip-flops, {len(on_chains)} on chains, {len(synchronizer)} in the reset synchronizers, "
       f"{len(spare)} spares, {len(outside)} elsewhere; {len(instances)} instances, "
       f"{len(physical)} physical-only cell types")
+print(f"spare {len(spare)} ({len(used)} used), spare_on_chains {len(spare_on_chains)}"
+      + (f", used: {' '.join(used)}" if used else ""))
 
 rows += [f"flops {len(flops)}",
          f"on_chains {len(on_chains)}",
          f"synchronizer {len(synchronizer)}",
          f"synchronizer_on_chains {len(synchronizer_on_chains)}",
          f"spare {len(spare)}",
+         f"spare_used {len(used)}",
          f"spare_on_chains {len(spare_on_chains)}",
          f"outside {len(outside)}",
          f"shared {len(shared)}"]

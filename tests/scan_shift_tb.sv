@@ -78,6 +78,7 @@ module scan_shift_tb;
   int synchronizer = -1;
   int synchronizer_on_chains = -1;
   int spare = -1;
+  int spare_used = -1;
   int spare_on_chains = -1;
   int outside = -1;
   int shared = -1;
@@ -113,6 +114,7 @@ module scan_shift_tb;
           "synchronizer": synchronizer = value;
           "synchronizer_on_chains": synchronizer_on_chains = value;
           "spare": spare = value;
+          "spare_used": spare_used = value;
           "spare_on_chains": spare_on_chains = value;
           "outside": outside = value;
           "shared": shared = value;
@@ -134,7 +136,7 @@ module scan_shift_tb;
       end
     end
     if (flops < 0 || on_chains < 0 || synchronizer < 0 || synchronizer_on_chains < 0 || spare < 0
-        || spare_on_chains < 0 || outside < 0 || shared < 0) begin
+        || spare_used < 0 || spare_on_chains < 0 || outside < 0 || shared < 0) begin
       $display("chain table lacks the flip-flop counts");
       return 0;
     end
@@ -249,8 +251,8 @@ module scan_shift_tb;
     verdict(longest - shortest <= 1, $sformatf("balance   %0d to %0d flops a chain", shortest, longest));
     verdict(total == on_chains && on_chains + synchronizer + spare == flops && outside == 0 && shared == 0
             && synchronizer_on_chains == 0 && spare_on_chains == 0,
-            $sformatf("coverage  %0d of %0d flip-flops on chains, %0d in the reset synchronizers, %0d spares, %0d elsewhere, %0d on two chains",
-                      on_chains, flops, synchronizer, spare, outside, shared));
+            $sformatf("coverage  %0d of %0d flip-flops on chains, %0d in the reset synchronizers, %0d spares (%0d used, %0d on chains), %0d elsewhere, %0d on two chains",
+                      on_chains, flops, synchronizer, spare, spare_used, spare_on_chains, outside, shared));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
