@@ -16,6 +16,7 @@ scan-shift:
 	@start=$$(date +%s.%N); \
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --liberty $(SCAN_LIBERTY) \
 	  --macro-model $(SCAN_MACRO_MODELS) --synchronizer $(SCAN_SYNCHRONIZERS) --spare $(SCAN_SPARES) \
+	  $(if $(SPARES_USED),--spares-used $(SPARES_USED)) \
 	  --chains $(SCAN_BUILD)/chains.txt --order $(SCAN_BUILD)/order.txt --models $(SCAN_BUILD)/cells.v > $(SCAN_BUILD)/chains.log 2>&1 \
 	  || { cat $(SCAN_BUILD)/chains.log; echo "BENCH FAIL"; exit 1; }; \
 	traced=$$(date +%s.%N); \
