@@ -7,9 +7,9 @@ CHECK_SESSION = openroad -exit -no_splash -threads $(CHECK_THREADS)
 .PHONY: checks check-clocks check-insert-loops check-vt check-utilization power-sources
 checks: check-clocks check-insert-loops check-vt check-utilization
 
-# clock insertion and skew at SS, from the clock pin
+# clock insertion and skew at SS, from the clock pin, and the spare flip-flops' clocks
 check-clocks: $(FINAL).def $(FINAL).spef
-	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) \
+	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CHECK_SPARES_USED=$(SPARES_USED) \
 	  $(CHECK_SESSION) scripts/check_clock_tree.tcl
 
 # insertion loop of each lane, setup at SS and hold at FF

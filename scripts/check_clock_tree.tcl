@@ -1,8 +1,47 @@
 source [file dirname [info script]]/read_layout.tcl
 read_layout ss $::env(CHECK_DEF) $::env(CHECK_SPEF) $::env(CHECK_SDC)
+set block [ord::get_db_block]
+set misses 0
+
+# spare cells that a metal-only change took, from its list
+set used_spares {}
+set used_file [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+if {$used_file ne ""} {
+  if {[catch {open $used_file r} channel]} {
+    puts "MISS: list of used spares unreadable: $channel"
+    exit 1
+  }
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  if {[lindex $lines 0] ne "island\tinstance\tmaster\trole"} {
+    puts "MISS: $used_file has the header [list [lindex $lines 0]], expected island, instance, master and role"
+    exit 1
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    lassign [split $line \t] island name master_name role
+    set inst [$block findInst $name]
+    if {[llength [split $line \t]] != 4 || [string trim $role] eq ""} {
+      puts "MISS: $used_file line $number is not four tab-separated fields: [list $line]"
+      incr misses
+    } elseif {$inst eq "NULL" || ![string match spare_${island}_* $name]} {
+      puts "MISS: $used_file line $number names $name, which is not a spare cell of island $island"
+      incr misses
+    } elseif {[[$inst getMaster] getName] ne $master_name} {
+      puts "MISS: $used_file line $number gives $name as $master_name, the layout has [[$inst getMaster] getName]"
+      incr misses
+    } elseif {[dict exists $used_spares $name]} {
+      puts "MISS: $used_file lists $name twice"
+      incr misses
+    } else {
+      dict set used_spares $name $role
+    }
+  }
+}
 
 set limits {clk_core {380 60} clk_ctrl {450 60}}
-set misses 0
+set clocked {}
 
 # Arrivals are the late ones with the 5% derate, the worst that the tree gives
 # at sign-off. Skew compares late with late, since early against late would
@@ -18,6 +57,7 @@ proc sinks {clock} {
     if {![string is double -strict $arrival]} {
       error "no arrival at [get_full_name $pin]"
     }
+    dict lappend ::clocked [get_full_name $pin] $clock $arrival
     if {[get_property $inst ref_name] in $::env(MACRO_NAMES)} {
       lappend memories [list $arrival [get_full_name $pin]]
     } else {
@@ -70,7 +110,6 @@ foreach {clock limit} $limits {
 # Every register and memory clock pin must be reached from the clock pin
 # through buffers, inverters and the named clock gates alone, with the clock
 # upright.
-set block [ord::get_db_block]
 set gate_pattern {^(u_ctrl_gate|lanes\\?\[[0-9]+\\?\]\.u_lane\.u_clock_gate)\.u_cell$}
 set gates {}
 foreach inst [$block getInsts] {
@@ -137,24 +176,66 @@ while {[llength $level]} {
   set level $next
 }
 
-# Spare flip-flops stay off the clock until a fix takes them, with the clock
-# pin tied low.
-proc spare_clock_tied {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return 1
-  }
+proc driver {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
-      return [expr {![string match TIELO* [[[$pin getInst] getMaster] getName]]}]
+      return [$pin getInst]
     }
   }
-  return 1
+  return NULL
+}
+
+proc describe {inst} {
+  if {$inst eq "NULL"} {
+    return "no driver"
+  }
+  return "[$inst getName] ([[$inst getMaster] getName])"
+}
+
+# A used spare flip-flop must hang on a leaf of the core clock with no clock
+# gate above it. Every gate on the tree is a named gate, any other being a
+# stray, and each of them can stop its clock: a lane gate while its lane is
+# idle or masked, the control gate in every other core cycle.
+proc used_clock_faults {key iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "$key is open"
+  }
+  set source [describe [driver $net]]
+  if {![dict exists $::reached $key]} {
+    return "$key is on [$net getName] from $source, not reached from clk"
+  }
+  lassign [dict get $::reached $key] depth inversions gate
+  if {$gate ne "clk"} {
+    return "$key is on [$net getName] behind the clock gate $gate"
+  }
+  set clocks [expr {[dict exists $::clocked $key] ? [dict get $::clocked $key] : {}}]
+  if {[llength $clocks] != 2 || [lindex $clocks 0] ne "clk_core"} {
+    return "$key is on [$net getName], timed on [lmap {clock -} $clocks { set clock }], not on clk_core alone"
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal] && ![clock_pin $pin]} {
+      return "$key is on [$net getName], which is not a leaf: it also feeds [[$pin getInst] getName]"
+    }
+  }
+  return ""
+}
+
+# Unused spare flip-flops stay off the clock, with the clock pin tied low.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set inst [driver $net]
+  expr {$inst ne "NULL" && [string match TIELO* [[$inst getMaster] getName]]}
 }
 
 # every clock pin, traced or not
 set spares 0
 set spares_wrong {}
+set used_wrong {}
+set used_flops {}
 set registers 0
 set memories 0
 set missing {}
@@ -165,11 +246,24 @@ foreach inst [$block getInsts] {
     if {![clock_pin $iterm]} continue
     set key "[$inst getName]/[[$iterm getMTerm] getName]"
     if {[string match spare_* [$inst getName]]} {
-      if {[dict exists $reached $key] || [spare_clock_tied $iterm]} {
-        lappend spares_wrong $key
-      }
       incr spares
-      continue
+      if {![dict exists $used_spares [$inst getName]]} {
+        if {[dict exists $reached $key] || ![tied_low $iterm]} {
+          lappend spares_wrong $key
+        }
+        continue
+      }
+      lappend used_flops [$inst getName]
+      set fault [used_clock_faults $key $iterm]
+      if {$fault ne ""} {
+        lappend used_wrong $fault
+        continue
+      }
+      set net [$iterm getNet]
+      lassign [dict get $reached $key] depth
+      puts [format "used spare %s (%s): leaf %s from %s, %d cells from the pin, no clock gate, arrival %.1f ps" \
+        $key [dict get $used_spares [$inst getName]] [$net getName] [describe [driver $net]] $depth \
+        [lindex [dict get $clocked $key] 1]]
     }
     if {![dict exists $reached $key]} {
       lappend missing $key
@@ -197,9 +291,12 @@ foreach group {clk "control gate" "lane gates"} {
       [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts]]
   }
 }
-puts "spare flip-flops: $spares, clock pins tied low"
+set idle_spares [expr {$spares - [llength $used_flops]}]
+puts "spare flip-flops: $spares, [llength $used_flops] used with [expr {[llength $used_flops] - [llength $used_wrong]}]\
+  on an ungated clk_core leaf, $idle_spares unused with [expr {$idle_spares - [llength $spares_wrong]}] tied low off the clock"
 foreach {problem list} [list "clock pins not reached from clk" $missing \
-  "spare clock pins on the clock or not tied low" $spares_wrong \
+  "unused spare clock pins on the clock or not tied low" $spares_wrong \
+  "used spare flip-flops not on an ungated clk_core leaf" $used_wrong \
   "clock pins reached through an odd number of inverters" $inverted \
   "pins or nets on the clock other than buffers, inverters, named gates and clock pins" $strays \
   "named clock gates not reached" $unused] {
