@@ -127,11 +127,19 @@ $(ECO_BUILD)/%/$(DESIGN_NAME).odb:
 	  CHANGE_CELLS=$(ECO_BUILD)/patch/cells.tsv ECO_START=change \
 	  $(PNR_CMD) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
-# the spare cells' table of the integration notes, from the ECO'd layout's list
+# The spare cells' table of the integration notes, from the judged layout as
+# built. A layout changed in metal alone keeps the spares of the ECO'd layout
+# where it has no list of its own, and the table stops on any spare that moved.
+SPARES_LIST = $(firstword $(wildcard $(LAYOUT_BUILD)/reports/spares.tsv) $(ECO_BUILD)/reports/spares.tsv)
+SPARES_LAYOUT_ECO = the release 1.1 layout, made by ECO on release 1.0
+SPARES_LAYOUT_METAL = the release 1.2 layout, changed in metal alone from release 1.1
+SPARES_LAYOUT = $(if $(SPARES_USED),$(SPARES_LAYOUT_METAL),$(SPARES_LAYOUT_ECO))
+SPARES_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(memory).lef)
 .PHONY: spares-table
-spares-table: $(ECO_FINAL).odb
-	python3 scripts/spares_table.py $(ECO_BUILD)/reports/spares.tsv \
-	  --layout "the release 1.1 layout, made by ECO on release 1.0" --out doc/spares.rst
+spares-table: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).def $(SPARES_LIST)
+	python3 scripts/spares_table.py $(SPARES_LIST) --def $(LAYOUT_BUILD)/final/$(DESIGN_NAME).def \
+	  --lef $(SPARES_LEF) $(if $(SPARES_USED),--used $(SPARES_USED)) --layout "$(SPARES_LAYOUT)" --out doc/spares.rst
 
 eco-layout: $(ECO_FINAL).gds
 $(ECO_FINAL).gds: $(ECO_BUILD)/gds/inputs.sha256 $(ECO_FINAL).odb
