@@ -5,10 +5,10 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
 
-# The layout that the checks and sign-off judge: release 1.0's with the change
-# put in by ECO (eco, the release), or the flow's own from the RTL (flow).
+# The layout that the checks and sign-off judge: release 1.1's with the change
+# made in metal (eco, the release), or the flow's own from the RTL (flow).
 LAYOUT ?= eco
-ECO_BUILD = build/$(DESIGN_NAME)_eco
+ECO_BUILD = build/$(DESIGN_NAME)_metal
 LAYOUT_BUILD = $(if $(filter eco,$(LAYOUT)),$(ECO_BUILD),$(BUILD))
 # A layout changed in metal alone lists the spare cells that it took, and the
 # checks of such a layout fail without that list.
@@ -79,15 +79,18 @@ $(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/gds/inputs.sha256 $(BUILD)/final/$(D
 	klayout -zz -rd def_file=$(BUILD)/final/$(DESIGN_NAME).def -rd gds_file=$@ \
 	  -r flow/def2gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
-# Release 1.0, rebuilt from its own commit by its own flow, is the start of
-# the release 1.1 layout. Its tree is laid out again only when the commit
-# changes, and its own stage keys decide what it reruns.
-BASE_COMMIT = 1b4894b
-BASE_DIR = build/base
-BASE_FINAL = $(BASE_DIR)/build/$(DESIGN_NAME)/final/$(DESIGN_NAME)
+# Release 1.1, rebuilt from its own commit by its own flow (which rebuilds
+# release 1.0 from that one's commit in turn), is the start of the release 1.2
+# layout. Its tree is laid out again only when the commit changes, and its own
+# stage keys decide what it reruns.
+BASE_COMMIT = 89770cb
+BASE_DIR = build/release-1.1
+BASE_FINAL = $(BASE_DIR)/build/$(DESIGN_NAME)_eco/final/$(DESIGN_NAME)
+BASE_FLOORPLAN = $(BASE_DIR)/build/base/build/$(DESIGN_NAME)/floorplan/$(DESIGN_NAME).def
+GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir)
 .PHONY: base
 base: $(BASE_DIR)/commit.txt
-	$(MAKE) -C $(BASE_DIR) gds
+	GIT_DIR=$(GIT_DIR_ABS) $(MAKE) -C $(BASE_DIR) eco-layout
 
 $(BASE_DIR)/commit.txt: FORCE
 	@mkdir -p $(@D)
@@ -98,39 +101,25 @@ $(BASE_DIR)/commit.txt: FORCE
 	  mv $@.new $@; \
 	else rm $@.new; fi
 
-# Release 1.1 is release 1.0's routed layout with the change placed and routed
-# into it: the patch is synthesized alone and joined to the nets it taps, then
-# the timing ECO, fill and the final stage run as in the flow.
+# Release 1.2 is release 1.1's routed layout with the change made of its spare
+# cells: only wires and vias change, then the final stage runs as in the flow.
 ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN_NAME)
-PATCH_SOURCES = rtl/hsel_pkg.sv rtl/hsel_layer_mask.sv flow/hsel_patch.sv
-ECO_SCRIPTS = $(LAYOUT_SCRIPTS) $(wildcard flow/spares.tcl)
-.PHONY: patch eco-layout
-$(eval $(call stage_key,patch,flow/hsel_patch.sdc tools/synth.tcl tools/tools.mk scripts/patch_cells.py,$(PATCH_SOURCES),$(ECO_BUILD)))
-$(eval $(call stage_key,change,flow/change.tcl $(BASE_DIR)/commit.txt $(ECO_SCRIPTS),$(ECO_BUILD)/patch/inputs.sha256,$(ECO_BUILD)))
-$(eval $(call stage_key,eco,flow/eco.tcl $(ECO_SCRIPTS),$(ECO_BUILD)/change/inputs.sha256,$(ECO_BUILD)))
-$(eval $(call stage_key,final,flow/final.tcl $(ECO_SCRIPTS),$(ECO_BUILD)/eco/inputs.sha256,$(ECO_BUILD)))
+$(eval $(call stage_key,metal,flow/metal.tcl $(LAYOUT_SCRIPTS),$(BASE_DIR)/commit.txt,$(ECO_BUILD)))
+$(eval $(call stage_key,final,flow/final.tcl $(LAYOUT_SCRIPTS),$(ECO_BUILD)/metal/inputs.sha256,$(ECO_BUILD)))
 $(eval $(call stage_key,gds,flow/def2gds.py flow/config.mk,$(ECO_BUILD)/final/inputs.sha256,$(ECO_BUILD)))
 
-patch: $(ECO_BUILD)/patch/cells.tsv
-$(ECO_BUILD)/patch/cells.tsv: $(ECO_BUILD)/patch/inputs.sha256
-	SYNTH_TOP=hsel_patch PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) $(@D) flow/hsel_patch.sdc $(PATCH_SOURCES) \
-	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	python3 scripts/patch_cells.py $(@D)/hsel_patch.v > $@
-
-$(ECO_BUILD)/change/$(DESIGN_NAME).odb: $(ECO_BUILD)/change/inputs.sha256 $(ECO_BUILD)/patch/cells.tsv | base
-$(ECO_BUILD)/eco/$(DESIGN_NAME).odb: $(ECO_BUILD)/eco/inputs.sha256 $(ECO_BUILD)/change/$(DESIGN_NAME).odb
-$(ECO_BUILD)/final/$(DESIGN_NAME).odb: $(ECO_BUILD)/final/inputs.sha256 $(ECO_BUILD)/eco/$(DESIGN_NAME).odb
+$(ECO_BUILD)/metal/$(DESIGN_NAME).odb: $(ECO_BUILD)/metal/inputs.sha256 | base
+$(ECO_BUILD)/final/$(DESIGN_NAME).odb: $(ECO_BUILD)/final/inputs.sha256 $(ECO_BUILD)/metal/$(DESIGN_NAME).odb
 
 $(ECO_BUILD)/%/$(DESIGN_NAME).odb:
 	@mkdir -p $(@D) $(ECO_BUILD)/reports
-	RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports CHANGE_START=$(BASE_FINAL).odb \
-	  CHANGE_CELLS=$(ECO_BUILD)/patch/cells.tsv ECO_START=change \
+	RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports METAL_START=$(BASE_FINAL).odb FINAL_START=metal \
 	  $(PNR_CMD) flow/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # The spare cells' table of the integration notes, from the judged layout as
 # built. A layout changed in metal alone keeps the spares of the ECO'd layout
 # where it has no list of its own, and the table stops on any spare that moved.
-SPARES_LIST = $(firstword $(wildcard $(LAYOUT_BUILD)/reports/spares.tsv) $(ECO_BUILD)/reports/spares.tsv)
+SPARES_LIST = $(firstword $(wildcard $(LAYOUT_BUILD)/reports/spares.tsv) $(BASE_DIR)/build/$(DESIGN_NAME)_eco/reports/spares.tsv)
 SPARES_LAYOUT_ECO = the release 1.1 layout, made by ECO on release 1.0
 SPARES_LAYOUT_METAL = the release 1.2 layout, changed in metal alone from release 1.1
 SPARES_LAYOUT = $(if $(SPARES_USED),$(SPARES_LAYOUT_METAL),$(SPARES_LAYOUT_ECO))
@@ -141,7 +130,11 @@ spares-table: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).def $(SPARES_LIST)
 	python3 scripts/spares_table.py $(SPARES_LIST) --def $(LAYOUT_BUILD)/final/$(DESIGN_NAME).def \
 	  --lef $(SPARES_LEF) $(if $(SPARES_USED),--used $(SPARES_USED)) --layout "$(SPARES_LAYOUT)" --out doc/spares.rst
 
-eco-layout: $(ECO_FINAL).gds
+# the shapes that the change added and removed, by layer and island
+eco-layout: $(ECO_FINAL).gds $(ECO_BUILD)/reports/metal/layers.rpt
+$(ECO_BUILD)/reports/metal/layers.rpt: $(ECO_FINAL).odb scripts/metal_diff.py
+	python3 scripts/metal_diff.py $(BASE_FINAL).def $(ECO_FINAL).def --used $(ECO_BUILD)/metal/spares_used.tsv --out $@
+
 $(ECO_FINAL).gds: $(ECO_BUILD)/gds/inputs.sha256 $(ECO_FINAL).odb
 	klayout -zz -rd def_file=$(ECO_FINAL).def -rd gds_file=$@ \
 	  -r flow/def2gds.py > $(ECO_BUILD)/final/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/final/gds.log; exit 1; }
@@ -152,7 +145,7 @@ include flow/handoff.mk
 CHECK_STAGE ?= place
 CHECK_BUILD = $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_BUILD),$(BUILD))
 # the ECO'd layout starts from release 1.0's floorplan
-CHECK_FLOORPLAN = $(if $(filter $(ECO_BUILD),$(CHECK_BUILD)),CHECK_FLOORPLAN_DEF=$(BASE_DIR)/build/$(DESIGN_NAME)/floorplan/$(DESIGN_NAME).def)
+CHECK_FLOORPLAN = $(if $(filter $(ECO_BUILD),$(CHECK_BUILD)),CHECK_FLOORPLAN_DEF=$(BASE_FLOORPLAN))
 check-floorplan: $(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
 	CHECK_DEF=$(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def $(CHECK_FLOORPLAN) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_design eco
+load_design [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "eco"}]
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)/final
 file mkdir $reports
