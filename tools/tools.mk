@@ -48,6 +48,11 @@ EQUIV_HINTS = echo "hints: ['in/stages']";
 
 # job file of one check and its run: $(1) is the folder, $(2) more lines, $(3) the designs
 define equiv_job
+$(call equiv_job_file,$(1),$(2),$(3))
+	cd $(1) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+endef
+
+define equiv_job_file
 	{ echo "input_paths:"; \
 	  $(3) \
 	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
@@ -61,7 +66,6 @@ define equiv_job
 $(2)	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
-	cd $(1) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
 
 # the synthesized netlist
@@ -79,7 +83,7 @@ equiv-final: $(EQUIV_FINAL_NETLIST)
 	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_OFF) $(EQUIV_HINTS),$(EQUIV_RTL_INPUTS))
 
 # The ECO'd netlist against the synthesized netlist of the same RTL, which equiv
-# proves against the RTL. Outside the patch the ECO'd netlist follows release
+# proves against the RTL. Outside the changes the ECO'd netlist follows release
 # 1.0's synthesis, so the rungs of neither synthesis lead to it from the RTL.
 EQUIV_ECO_DIR ?= $(realpath $(BUILD))/equiv_eco
 EQUIV_ECO_NETLIST ?= $(ECO_BUILD)/final/$(DESIGN_NAME).v
@@ -91,3 +95,19 @@ equiv-eco: $(EQUIV_NETLIST) $(EQUIV_ECO_NETLIST)
 	python3 scripts/netlist_for_equiv.py $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_DIR)/in/net.v --remove-port scan_out
 	$(call equiv_job,$(EQUIV_ECO_DIR),$(EQUIV_SCAN_OFF),$(EQUIV_ECO_INPUTS))
 
+
+# The same job on a copy of the ECO'd netlist with one gate of the change
+# rewired must end not equivalent (exit 1) with a counterexample; an undecided
+# end (exit 2) fails here.
+EQUIV_REWIRED_DIR ?= $(realpath $(BUILD))/equiv_eco_rewired
+EQUIV_REWIRE ?= spare_lane0_nand2_2:B:A
+.PHONY: equiv-eco-rewired
+equiv-eco-rewired: $(EQUIV_NETLIST) $(EQUIV_ECO_NETLIST)
+	rm -rf $(EQUIV_REWIRED_DIR) && mkdir -p $(EQUIV_REWIRED_DIR)/in
+	python3 scripts/netlist_for_equiv.py --synthesized $(EQUIV_NETLIST) $(EQUIV_REWIRED_DIR)/in/synth.v --remove-port scan_out
+	python3 scripts/netlist_for_equiv.py $(EQUIV_ECO_NETLIST) $(EQUIV_REWIRED_DIR)/in/net.v --remove-port scan_out \
+	  --rewire $(EQUIV_REWIRE)
+$(call equiv_job_file,$(EQUIV_REWIRED_DIR),$(EQUIV_SCAN_OFF),$(EQUIV_ECO_INPUTS))
+	cd $(EQUIV_REWIRED_DIR) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -8 equiv.log; \
+	  if [ $$status -ne 1 ]; then echo "equiv-eco-rewired: the rewired copy ended with exit $$status, not a difference"; exit 1; fi
+	@echo "equiv-eco-rewired: the rewired copy differs, as it must"
