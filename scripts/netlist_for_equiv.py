@@ -10,6 +10,8 @@ parser.add_argument("output")
 parser.add_argument("--drop-cells", default=r"^(FILLER|DECAP|TAPCELL)")
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--synthesized", action="store_true", help="a synthesized netlist, which has no physical-only cells")
+parser.add_argument("--rewire", metavar="INSTANCE:PIN:OTHER",
+                    help="a deliberately wrong copy: the instance's PIN joins the net of its pin OTHER")
 arguments = parser.parse_args()
 
 cell_pattern = re.compile(arguments.drop_cells)
@@ -42,6 +44,19 @@ for port in arguments.remove_port:
     text, count = declaration.subn(r"\1wire\2", text)
     if count != 1:
         sys.exit(f"error: no single output declaration of {port}")
+
+if arguments.rewire:
+    name, pin, other = arguments.rewire.split(":")
+    cell = re.compile(r"(\s" + re.escape(name) + r"\s*\()(.*?)(\);)", re.S)
+    found = cell.search(text)
+    if not found:
+        sys.exit(f"error: no instance {name}")
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", found.group(2)))
+    if pin not in pins or other not in pins:
+        sys.exit(f"error: {name} has no pin {pin} or {other}")
+    body = re.sub(r"\." + pin + r"\([^()]*\)", f".{pin}({pins[other]})", found.group(2))
+    text = text[:found.start(2)] + body + text[found.end(2):]
+    print(f"{name}/{pin} rewired from {pins[pin]} to {pins[other]}")
 
 if dropped == 0 and not arguments.synthesized:
     sys.exit("error: no physical-only cell found; is this a routed netlist?")
