@@ -193,7 +193,7 @@ whole-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NA
 
 # the ECO'd netlist is proved in two steps: the RTL against its synthesis, and
 # that against the ECO'd netlist
-EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv equiv-eco,equiv-final)
+EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv equiv-eco equiv-eco-rewired,equiv-final)
 signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
 	scripts/run_steps.sh whole-signoff $(EQUIV_STEPS) check-lane-clocks scan-shift xcheck model-check \
 	  check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"

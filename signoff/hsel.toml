@@ -1,10 +1,10 @@
 include = ["signoff/hsel.limits.toml", "signoff/hsel.power.toml"]
 design = "design.json"
 
-# the release is release 1.0's layout with the change put in by ECO; the flow's
-# own layout from the RTL is judged with -D layout=hsel
+# the release is release 1.1's layout with the change made in metal alone; the
+# flow's own layout from the RTL is judged with -D layout=hsel
 [vars]
-layout = "hsel_eco"
+layout = "hsel_metal"
 
 [files]
 synth = "build/hsel/synth/hsel.v"
@@ -12,10 +12,11 @@ def = "build/$layout/final/hsel.def"
 gds = "build/$layout/final/hsel.gds"
 
 [frozen]
-start = "build/base/build/hsel/final/hsel.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_layer_mask.*", "spare*"]
-reason = "release 1.1 is release 1.0's routed layout with the layer mask placed and routed into it; only the mask unit's new flops join the clock tree, and the spare cells for later metal-only fixes are new cells whose flops have their clock tied low"
+start = "build/release-1.1/build/hsel_eco/final/hsel.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["spare_lane0_dffhqn_1"]
+reason = "release 1.2 is release 1.1's routed layout with the masked flag made of its spare cells in metal alone: the same cells stay in the same places, fill included, and only the 18 nets whose pins changed are routed again, whole, on the flow's layers M2 to M7, since the masked count's nets and the clock leaf already run up to M7; M1 takes only the landings of the new VIA12s, and the layers listed, those above M7, keep every shape. The flag's flop, spare_lane0_dffhqn_1, is the one new sink of the clock tree, on the ungated leaf nearest it"
 
 [[mode]]
 name = "func"
