@@ -48,7 +48,7 @@ EQUIV_HINTS = echo "hints: ['in/stages']";
 
 # job file of one check and its run: $(1) is the folder, $(2) more lines, $(3) the designs
 define equiv_job
-$(call equiv_job_file,$(1),$(2),$(3))
+	$(call equiv_job_file,$(1),$(2),$(3))
 	cd $(1) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
 
@@ -88,11 +88,14 @@ equiv-final: $(EQUIV_FINAL_NETLIST)
 EQUIV_ECO_DIR ?= $(realpath $(BUILD))/equiv_eco
 EQUIV_ECO_NETLIST ?= $(ECO_BUILD)/final/$(DESIGN_NAME).v
 EQUIV_ECO_INPUTS = echo "  - ['in/synth.v']"; echo "  - ['in/net.v']";
+# spare flops that a change took are named as the registers they stand for (EQUIV_ECO_NAMES)
+EQUIV_ECO_REGISTER_NAMES = $(foreach pair,$(EQUIV_ECO_NAMES),--register-name '$(pair)')
 .PHONY: equiv-eco
 equiv-eco: $(EQUIV_NETLIST) $(EQUIV_ECO_NETLIST)
 	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
 	python3 scripts/netlist_for_equiv.py --synthesized $(EQUIV_NETLIST) $(EQUIV_ECO_DIR)/in/synth.v --remove-port scan_out
-	python3 scripts/netlist_for_equiv.py $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_DIR)/in/net.v --remove-port scan_out
+	python3 scripts/netlist_for_equiv.py $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_DIR)/in/net.v --remove-port scan_out \
+	  $(EQUIV_ECO_REGISTER_NAMES)
 	$(call equiv_job,$(EQUIV_ECO_DIR),$(EQUIV_SCAN_OFF),$(EQUIV_ECO_INPUTS))
 
 
@@ -106,8 +109,8 @@ equiv-eco-rewired: $(EQUIV_NETLIST) $(EQUIV_ECO_NETLIST)
 	rm -rf $(EQUIV_REWIRED_DIR) && mkdir -p $(EQUIV_REWIRED_DIR)/in
 	python3 scripts/netlist_for_equiv.py --synthesized $(EQUIV_NETLIST) $(EQUIV_REWIRED_DIR)/in/synth.v --remove-port scan_out
 	python3 scripts/netlist_for_equiv.py $(EQUIV_ECO_NETLIST) $(EQUIV_REWIRED_DIR)/in/net.v --remove-port scan_out \
-	  --rewire $(EQUIV_REWIRE)
-$(call equiv_job_file,$(EQUIV_REWIRED_DIR),$(EQUIV_SCAN_OFF),$(EQUIV_ECO_INPUTS))
+	  $(EQUIV_ECO_REGISTER_NAMES) --rewire $(EQUIV_REWIRE)
+	$(call equiv_job_file,$(EQUIV_REWIRED_DIR),$(EQUIV_SCAN_OFF),$(EQUIV_ECO_INPUTS))
 	cd $(EQUIV_REWIRED_DIR) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; status=$$?; tail -8 equiv.log; \
 	  if [ $$status -ne 1 ]; then echo "equiv-eco-rewired: the rewired copy ended with exit $$status, not a difference"; exit 1; fi
 	@echo "equiv-eco-rewired: the rewired copy differs, as it must"
