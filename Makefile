@@ -191,6 +191,10 @@ layout-checks: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
 whole-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) -j 4 --out build/signoff/$(DESIGN_NAME)
 
+# The flag's flop is a spare, and the proofs of the ECO'd netlist give it the
+# name of the register that it stands for, so that the checker pairs the two.
+EQUIV_ECO_NAMES = spare_lane0_dffhqn_1=u_layer_mask.masked_flag$$_SDFF_PP0_
+
 # the ECO'd netlist is proved in two steps: the RTL against its synthesis, and
 # that against the ECO'd netlist
 EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv equiv-eco equiv-eco-rewired,equiv-final)

@@ -12,6 +12,8 @@ parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--synthesized", action="store_true", help="a synthesized netlist, which has no physical-only cells")
 parser.add_argument("--rewire", metavar="INSTANCE:PIN:OTHER",
                     help="a deliberately wrong copy: the instance's PIN joins the net of its pin OTHER")
+parser.add_argument("--register-name", action="append", default=[], metavar="INSTANCE=REGISTER",
+                    help="give an instance the name of the register it stands for in the other netlist")
 arguments = parser.parse_args()
 
 cell_pattern = re.compile(arguments.drop_cells)
@@ -44,6 +46,13 @@ for port in arguments.remove_port:
     text, count = declaration.subn(r"\1wire\2", text)
     if count != 1:
         sys.exit(f"error: no single output declaration of {port}")
+
+for pair in arguments.register_name:
+    name, register = pair.split("=", 1)
+    text, count = re.subn(r"(\s)" + re.escape(name) + r"(\s*\()", lambda m: f"{m.group(1)}\\{register} {m.group(2)}", text)
+    if count != 1:
+        sys.exit(f"error: no single instance {name}")
+    print(f"{name} named {register}")
 
 if arguments.rewire:
     name, pin, other = arguments.rewire.split(":")
