@@ -87,6 +87,7 @@ BASE_COMMIT = 89770cb
 BASE_DIR = build/release-1.1
 BASE_FINAL = $(BASE_DIR)/build/$(DESIGN_NAME)_eco/final/$(DESIGN_NAME)
 BASE_FLOORPLAN = $(BASE_DIR)/build/base/build/$(DESIGN_NAME)/floorplan/$(DESIGN_NAME).def
+RELEASE_1_0_FINAL = $(BASE_DIR)/build/base/build/$(DESIGN_NAME)/final/$(DESIGN_NAME)
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir)
 .PHONY: base
 base: $(BASE_DIR)/commit.txt
@@ -163,7 +164,7 @@ build/%/$(DESIGN_NAME).png: build/%/$(DESIGN_NAME).odb flow/image.tcl flow/image
 	  IMAGE_ROUTED=$(abspath $(@D)/$(DESIGN_NAME)-routed.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads 2 flow/image.tcl > $(@D)/image.log 2>&1 \
 	  || { tail -20 $(@D)/image.log; exit 1; }
-	IMAGE_CELLS=$(@D)/cells.tsv IMAGE_FILE=$@ IMAGE_START=$(if $(filter $(BUILD)/%,$@),,$(BASE_FINAL).def) \
+	IMAGE_CELLS=$(@D)/cells.tsv IMAGE_FILE=$@ IMAGE_START=$(if $(filter $(BUILD)/%,$@),,$(RELEASE_1_0_FINAL).def) \
 	  IMAGE_SPARES_USED=$(wildcard $(dir $(@D))metal/spares_used.tsv) \
 	  klayout -zz -r flow/image.py >> $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
