@@ -14,6 +14,18 @@ clock tree's buffers and every placed cell of 1.0 stay where they were. It also 
 spare cells for later metal-only fixes (section Spare cells). The ports and their budgets are
 unchanged, and a top built for 1.0 takes 1.1 with new views.
 
+Release 1.2 adds a sticky flag in ``STATUS`` bit 1 (masked), which is set when ``HITS_MASKED``
+counts a hit and cleared by a core reset and by every ``LAYER_MASK`` write. It is release 1.1's
+layout changed in metal alone. Six spare cells, five of the lane 0 island and an AO22 of the grid
+island ``grid_c2r0``, are wired as the flag, and the 18 nets whose pins changed are routed again.
+No cell was added, removed, resized or moved, so the outline, the pins, the clock tree's buffers
+and the fill are those of 1.1. The ports and their budgets are unchanged.
+
+The flag's flip-flop, ``spare_lane0_dffhqn_1``, is a plain DFFHQN on no scan chain. It is the one
+functional flip-flop that scan can neither load nor observe, so a test of ``STATUS`` bit 1 must be
+functional. Its clock pin is on ``clknet_leaf_116_clock_trunk_net_2``, a leaf of the ungated core
+clock.
+
 
 Outline and pins
 ----------------

@@ -12,12 +12,12 @@ hsel,core_area_um2,35365.9
 hsel,die_area_um2,36199.7
 hsel,excepted_endpoints,8
 hsel,exceptions,6
-hsel,hold_slack_ns,0.003312
+hsel,hold_slack_ns,0.003941
 hsel,max_delays_ns,2.856
 hsel,period_ns,0.952
-hsel,power_mw,116.593
+hsel,power_mw,116.595
 hsel,road_interval_x_lanes,32
 hsel,setup_slack_ns,0.030085
-hsel,synth_cells,82985
-hsel,timed_endpoints,88852
-hsel,wire_length_um,784559
+hsel,synth_cells,83524
+hsel,timed_endpoints,88854
+hsel,wire_length_um,784690
