@@ -4,72 +4,77 @@ Potes-HSEL is the drift-tube hit selector of one of the twelve sector slices of 
 processor. It stores the front end's hits by layer and crossing, gathers 32 candidate hits for
 every road from the road finder, scores each one against the road in one of ten pipelined lanes,
 and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block closed at
-1.05 GHz at SS, 0.63 V, 100 C, with 82,457 synthesized cells and 20 SRAM macros at `LANES` = 10.
+1.05 GHz at SS, 0.63 V, 100 C, with 83,524 synthesized cells and 20 SRAM macros at `LANES` = 10.
 
 ![layout](runs/hsel-layout.png)
 
-**Release 1.1 adds the layer mask** (`LAYER_MASK` and `HITS_MASKED`) as an ECO on release 1.0's
-routed layout, with spare-cell islands for later metal-only fixes
-([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)). `make base` rebuilds release 1.0
-from commit 1b4894b by that commit's own flow, byte for byte, and `make eco-layout` places and
-routes the change into it without moving any of its cells. **Release 1.1 is commit 89770cb, and it is
-signed off.** From a clean checkout of that commit with an empty `build/`, `make signoff` rebuilt
-the same layout byte for byte and ended SIGNOFF PASS with all eleven project checks passing, the
-release bars passed on the same build, and `make handoff` built and checked the views.
+**Release 1.2 adds a sticky masked flag** (`STATUS` bit 1, set when `HITS_MASKED` counts a hit
+and cleared by a core reset and by every `LAYER_MASK` write) as a metal-only change of release
+1.1's routed layout: six spare cells are wired as the flag, 18 nets are routed again, and no cell
+is added, removed, resized or moved ([runs/017-masked-flag-metal.rst](runs/017-masked-flag-metal.rst)).
+`make base` rebuilds release 1.1 from commit 89770cb by that commit's own flow (which rebuilds
+1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. On commit 5da7f1e
+the whole sign-off with `--record` on that layout ended SIGNOFF PASS and every project check
+passed. **Release 1.2 is not yet signed off from a clean checkout**: that run and the release bars
+are recorded in run record 017 when they end.
 
-**Release 1.0 is commit 1b4894b, and it is signed off.** From a clean checkout of that commit,
-`make signoff` ends SIGNOFF PASS and every project check passes, and the release bars
-(`signoff run signoff/hsel.toml --release`) pass on the same build. `make handoff` then builds and
-checks the hand-off views ([runs/015-release.rst](runs/015-release.rst)). Nothing is listed in
-`signoff/pending`. What rests on estimates is listed below the table.
+**Release 1.1 is commit 89770cb, and it is signed off.** It adds the layer mask (`LAYER_MASK` and
+`HITS_MASKED`) as an ECO on release 1.0's routed layout, with spare-cell islands for later
+metal-only fixes ([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)). From a clean
+checkout of that commit with an empty `build/`, `make signoff` ended SIGNOFF PASS with all eleven
+project checks passing, the release bars passed on the same build, and `make handoff` built and
+checked the views.
+
+**Release 1.0 is commit 1b4894b, and it is signed off** ([runs/015-release.rst](runs/015-release.rst)).
+Nothing is listed in `signoff/pending`. What rests on estimates is listed below the table.
 
 ## Targets and results
 
-The release 1.1 column is from the release 1.1 runs on the ECO'd layout of commit 89770cb, whose
-sign-off figures equal those of its `--record` run
-([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)), and the release 1.0 column
-from the release run on the layout of commit 1b4894b
-([runs/015-release.rst](runs/015-release.rst)).
+The release 1.2 column is from the whole sign-off with `--record` and the project's checks on the
+metal-only layout of commit 5da7f1e ([runs/017-masked-flag-metal.rst](runs/017-masked-flag-metal.rst)),
+and the release 1.1 column from the release 1.1 runs on the ECO'd layout of commit 89770cb
+([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)).
 
-| target | specification | release 1.0 | release 1.1 | status |
+| target | specification | release 1.1 | release 1.2 | status |
 |---|---|---|---|---|
 | core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns | setup slack +30.1 ps | setup slack +30.1 ps | met |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +3.3 ps (`hit_data[92]` into `beat[95]`) | met |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +3.3 ps (`hit_data[92]` into `beat[95]`) | +3.9 ps (the same path) | met |
 | control clock | 1.904 ns, divided and synchronous | included in the slack above | included in the slack above | met |
-| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.6 ps to +15.2 ps | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps to +15.0 ps | met |
-| core clock insertion delay, from the corner pin | at most 380 ps | latest register 320.0 ps with the 5% late derate | latest register 321.4 ps | met |
-| control clock insertion delay | at most 450 ps | latest register 306.7 ps | latest register 307.1 ps | met |
-| clock skew | at most 60 ps | 31.1 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 29.2 ps) | 32.2 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | met |
-| port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 12.2 ps | sdc check passes, port skew 16.8 ps | met |
+| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps to +15.0 ps | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps | met |
+| core clock insertion delay, from the corner pin | at most 380 ps | latest register 321.4 ps | latest register 321.7 ps | met |
+| control clock insertion delay | at most 450 ps | latest register 307.1 ps | latest register 307.1 ps | met |
+| clock skew | at most 60 ps | 32.2 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | 32.5 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | met |
+| port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 16.8 ps | sdc check passes, port skew 17.4 ps | met |
 | outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 | 36,200 um2, core 230.20 x 153.63 um | unchanged | met |
-| SLVT share | at most 35% of cells | 2.61% | 2.62% | met |
+| SLVT share | at most 35% of cells | 2.62% | 2.62% | met |
 | static IR drop per rail | at most 3% | 2.76% at the bump points (estimate, typical-only memory views) | 2.76% (same estimate) | met |
 | sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes | 3.2 cycles at 10 lanes | met |
 | road acceptance to first list beat | at most 52 cycles | 50 cycles | 50 cycles | met |
-| lane count | 4 to 10 | 10 (82,457 synthesized cells, 20 macros) | 10 (82,985 synthesized cells, 20 macros) | met |
-| scan | 16 balanced chains | 16 chains of 1,321 to 1,322 flops, shift simulated | 16 chains of 1,325 to 1,326 flops, 96 spare flops off them, shift simulated | met |
+| lane count | 4 to 10 | 10 (82,985 synthesized cells, 20 macros) | 10 (83,524 synthesized cells, 20 macros) | met |
+| scan | 16 balanced chains | 16 chains of 1,325 to 1,326 flops, 96 spare flops off them, shift simulated | unchanged; the flag's spare flop is on no chain | met |
 | DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 router violations | met |
-| equivalence of the routed netlist with the RTL | proved | proved (`make equiv-final`, exit 0) | proved in two steps (`make equiv`, `make equiv-eco`, exit 0) | met |
-| change against release 1.0 | only the change |  | 1,275 cells added, 0 removed, resized or moved, 752 nets routed again | met |
-| spare cells | 0.5 to 1% of the cells |  | 768 in 48 islands (0.8%) | met |
-| power of the workload | reported | 116.5 mW, 98.8 mW in the memories | 116.6 mW, 98.8 mW in the memories | estimate |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps (`make equiv`, `make equiv-eco`, exit 0) | proved in two steps, and the proof finds a rewired gate (`make equiv-eco-rewired`, exit 1 as required) | met |
+| change against the previous release | only the change | 1,275 cells added, 0 removed, resized or moved, 752 nets routed again | 0 cells added, removed, resized or moved, 18 nets routed again, no shape on V7 to M9 | met |
+| spare cells | 0.5 to 1% of the cells | 768 in 48 islands (0.8%) | 762 left, 6 used | met |
+| power of the workload | reported | 116.6 mW, 98.8 mW in the memories | 116.6 mW | estimate |
 
-The starting utilization of release 1.0's netlist is 63.19%, and 63.38% for that of 1.1, over
+The starting utilization of release 1.0's netlist is 63.19%, and 63.39% for that of 1.2, over
 the 62% at which the outline was frozen. The outline stays frozen, and the RTL changes for the
-review findings S5 and S6, for the crossing rule and for the layer mask account for the growth
-(77,094 to 82,985 cells). Release 1.1 is laid out as an ECO, so its placed utilization (67.8%)
-is release 1.0's with the change and the spares added. The SRAM views
-are typical only, so the memories' timing at SS and FF, their power and the IR drop that follows
-from it are estimates. The hand-off Liberty views, in the functional and shift modes, time the ports within 5 ps of
-flat timing and carry the block's derates on every arc.
+review findings S5 and S6, for the crossing rule, for the layer mask and for the masked flag
+account for the growth (77,094 to 83,524 cells). Releases 1.1 and 1.2 are laid out as changes of
+1.0's layout, so their placed utilization (67.8%) is release 1.0's with the change and the spares
+added. The SRAM views are typical only, so the memories' timing at SS and FF, their power and the
+IR drop that follows from it are estimates. The hand-off Liberty views, in the functional and
+shift modes, time the ports within 5 ps of flat timing and carry the block's derates on every arc.
 
 ## RTL freeze
 
 The RTL was frozen at commit 249b215 at `LANES` = 10, and the outline was fixed from that
 synthesis with scan flip-flops counted ([runs/007-rtl-freeze.rst](runs/007-rtl-freeze.rst)). It
 has changed since only for the review findings S5 and S6, the dispatcher's out-of-range read,
-the crossing rule of the register file ([runs/runs.rst](runs/runs.rst)) and release 1.1's layer
-mask, which adds the unit `hsel_layer_mask` and its two registers in `hsel_regs`.
+the crossing rule of the register file ([runs/runs.rst](runs/runs.rst)), release 1.1's layer
+mask, which adds the unit `hsel_layer_mask` and its two registers in `hsel_regs`, and release
+1.2's masked flag, one flip-flop in `hsel_layer_mask` that `STATUS` reads.
 
 ## Building and testing
 
@@ -81,9 +86,9 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants, the flow at full size through routing, early constraint checks, layout checks, floorplan check, equivalence of the routed netlist, idle-lane clock check, scan shift and four-state reset checks |
 | `make` | RTL to GDS, one database per stage under `build/hsel/` |
-| `make base` | release 1.0 rebuilt from the files of commit 1b4894b by that commit's flow, under `build/base/` |
-| `make eco-layout` | the release 1.1 layout: the change placed and routed into release 1.0's, under `build/hsel_eco/` |
-| `make signoff` | the whole sign-off and the project's own checks, on the ECO'd layout (`LAYOUT=flow` for the flow's own, as `make ci` uses) |
+| `make base` | release 1.1 rebuilt from the files of commit 89770cb by that commit's flow (with release 1.0 from 1b4894b inside it), under `build/release-1.1/` |
+| `make eco-layout` | the release 1.2 layout: the masked flag made of release 1.1's spare cells in metal alone, under `build/hsel_metal/` |
+| `make signoff` | the whole sign-off and the project's own checks, on the metal-only layout (`LAYOUT=flow` for the flow's own, as `make ci` uses) |
 | `make handoff` | hand-off views of the final layout (GDS, LEF, Liberty, netlists, SPEF, SDC) with their check and a manifest, in `build/hsel/handoff/` |
 | `make bench` | the testbench's twelve runs in the simulator |
 
