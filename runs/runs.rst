@@ -276,3 +276,25 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,172
      - 016-layer-mask-eco.rst
+   * - release 1.2, metal-only trials of the read gate (AO22 or OA22 after release 1.0's read mux)
+     - before 20b6295
+     - 10
+     - metal stage, stopped at its timing check
+     - -20.4 to -9.0 (response bit 1, flow's extraction)
+     -
+     -
+     - 0
+     - 0
+     - 15,172
+     - 017-masked-flag-metal.rst
+   * - release 1.2, metal-only change of release 1.1, whole sign-off with ``--record``, own checks
+     - 5da7f1e
+     - 10
+     - GDS, whole sign-off with ``--record``, own checks
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 15,172
+     - 017-masked-flag-metal.rst
