@@ -189,8 +189,9 @@ counter's flip-flops named as spares.
 ``make path-report`` on that run: the worst setup path is the one of release 1.0, lane 8's
 ``max_drift[0]`` into ``near_partner[2]`` at +30.1 ps. The worst hold path at FF is new,
 ``hit_data[92]`` into ``u_hit_writer.beat[95]`` at +3.3 ps: a layer bit through the mask lookup,
-which the timing ECO held to its 5 ps margin by the flow's own extraction and sign-off reads
-1.7 ps tighter.
+which the timing ECO held above its 5 ps margin. A later end-by-end comparison (``make
+hold-compare``, integration notes, section Hold margin) found that the flow's own extraction reads
+this end at +6.24 ps, 2.93 ps above sign-off, and not at 5.0 ps and 1.7 ps as first written here.
 
 Release 1.1
 -----------
