@@ -79,7 +79,8 @@ EQUIV_SCAN_OFF = echo "constants: {scan_en: 0$(comma) test_mode: 0}";
 $(LAYOUT_BUILD)/final/$(DESIGN_NAME).v: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
 equiv-final: $(EQUIV_FINAL_NETLIST)
 	$(call equiv_reference,$(EQUIV_FINAL_DIR),--remove-port scan_out)
-	python3 scripts/netlist_for_equiv.py $< $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out
+	python3 scripts/netlist_for_equiv.py $< $(EQUIV_FINAL_DIR)/in/net.v --remove-port scan_out \
+	  $(if $(filter $(ECO_BUILD)/%,$<),$(EQUIV_ECO_REGISTER_NAMES))
 	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_OFF) $(EQUIV_HINTS),$(EQUIV_RTL_INPUTS))
 
 # The ECO'd netlist against the synthesized netlist of the same RTL, which equiv
