@@ -196,9 +196,9 @@ whole-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NA
 # name of the register that it stands for, so that the checker pairs the two.
 EQUIV_ECO_NAMES = spare_lane0_dffhqn_1=u_layer_mask.masked_flag$$_SDFF_PP0_
 
-# the ECO'd netlist is proved in two steps: the RTL against its synthesis, and
-# that against the ECO'd netlist
-EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv equiv-eco equiv-eco-rewired,equiv-final)
+# the ECO'd netlist is proved against the RTL in one step, and in two through
+# the synthesized netlist, whose second step must find a rewired gate
+EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv-final equiv equiv-eco equiv-eco-rewired,equiv-final)
 signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
 	scripts/run_steps.sh whole-signoff $(EQUIV_STEPS) check-lane-clocks scan-shift xcheck model-check \
 	  check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
