@@ -166,6 +166,15 @@ Not kept local:
 Proof
 -----
 
+``make equiv-final`` proves the ECO'd routed netlist equal to the 1.2 RTL in one step (EQUIVALENT,
+exit 0, with ``scan_en`` and ``test_mode`` held at 0), once the flag's spare flop carries the name of
+the register that it stands for, ``u_layer_mask.masked_flag``. Without that name the one-step job
+ended INCONCLUSIVE (exit 2), with the flag and the 95 unused spare flops unpaired. The one-step
+proof was run on the netlist of commit 5da7f1e's layout with the job of commit 6761b6d, which
+passes the name; ``make signoff`` runs it from commit d5eb640 on.
+
+The two steps through the synthesized netlist also pass:
+
 ``make equiv`` proves the 1.2 RTL equal to its synthesized netlist (EQUIVALENT, exit 0), and
 ``make equiv-eco`` proves that netlist equal to the ECO'd routed netlist (EQUIVALENT, exit 0, with
 ``scan_en`` and ``test_mode`` held at 0). Both proofs give the flag's spare flop the name of the
