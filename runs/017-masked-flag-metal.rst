@@ -187,3 +187,70 @@ checker finds a difference. It ends NOT-EQUIVALENT (exit 1), with a difference a
 unpaired registers, as release 1.1's negative case did, and so did a copy with the read AO22's
 second input rewired. The first version of the target passed without running the checker, because
 the job line was not part of its recipe; it now fails on any exit but 1.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 5da7f1e. In a clean checkout of it with an empty ``build/``, ``make signoff``
+rebuilt release 1.0 and 1.1 and the metal-only layout in 53 minutes, with the final DEF byte for
+byte that of the ``--record`` run (sha256 ``a4fc0cec9452...``), and passed all 13 steps:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 202 s
+   PASS  mutants      2 of 2 items passed, 1992 s
+   PASS  faults       4 of 4 items passed, 113 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS hsel: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   === whole-signoff: PASS in 2227 s
+   === equiv: PASS in 14 s
+   === equiv-eco: PASS in 84 s
+   === equiv-eco-rewired: PASS in 116 s
+   === check-clocks: PASS in 104 s
+   13 passed, 0 failed
+
+The lock check is not applicable in a checkout outside the project's folder. The record check
+compared the figures with the ``runs/signoff.csv`` of the ``--record`` run on the working build.
+The mutants check's survivors are 108 and 109, as in releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup slack, SS
+     - +30.1 ps
+     - +30.1 ps
+   * - hold slack, FF
+     - +3.3 ps
+     - +3.9 ps
+   * - power of the workload
+     - 116.6 mW
+     - 116.6 mW
+   * - static drop, VDD and VSS
+     - 2.57%, 2.76%
+     - 2.57%, 2.76%
+   * - clock skew (sign-off), port skew
+     - 30.1 ps, 16.8 ps
+     - 30.1 ps, 17.4 ps
+   * - ``clk_core`` latest register, skew (clock trace)
+     - 321.4 ps, 32.2 ps
+     - 321.7 ps, 32.5 ps
+   * - clock slew, TT
+     - 48.5 ps
+     - 49.8 ps
+   * - insertion loops, setup and hold
+     - +90.9 ps, +9.3 ps
+     - +90.9 ps, +9.3 ps
+   * - cells added, removed, resized, moved
+     - 1,275, 0, 0, 0 (against 1.0)
+     - 0, 0, 0, 0 (against 1.1)
+   * - nets routed again
+     - 752
+     - 18
+
+The clock trace finds the flag's flop on its leaf: ``spare_lane0_dffhqn_1/CLK`` on
+``clknet_leaf_116_clock_trunk_net_2`` from a BUFx8, no clock gate, 320.6 ps, and the 95 unused
+spare flops tied low. The scan check counts 96 spares, 1 used, none on a chain.

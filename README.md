@@ -13,10 +13,11 @@ and cleared by a core reset and by every `LAYER_MASK` write) as a metal-only cha
 1.1's routed layout: six spare cells are wired as the flag, 18 nets are routed again, and no cell
 is added, removed, resized or moved ([runs/017-masked-flag-metal.rst](runs/017-masked-flag-metal.rst)).
 `make base` rebuilds release 1.1 from commit 89770cb by that commit's own flow (which rebuilds
-1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. On commit 5da7f1e
-the whole sign-off with `--record` on that layout ended SIGNOFF PASS and every project check
-passed. **Release 1.2 is not yet signed off from a clean checkout**: that run and the release bars
-are recorded in run record 017 when they end.
+1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. **Release 1.2 is
+commit 5da7f1e.** From a clean checkout of that commit with an empty `build/`, `make signoff`
+rebuilt the layout byte for byte as the `--record` run had it and ended SIGNOFF PASS with all
+twelve project checks passing. The release bars and `make handoff` on that build are recorded in
+run record 017 when they end; until then release 1.2 is not called signed off.
 
 **Release 1.1 is commit 89770cb, and it is signed off.** It adds the layer mask (`LAYER_MASK` and
 `HITS_MASKED`) as an ECO on release 1.0's routed layout, with spare-cell islands for later
@@ -30,8 +31,8 @@ Nothing is listed in `signoff/pending`. What rests on estimates is listed below 
 
 ## Targets and results
 
-The release 1.2 column is from the whole sign-off with `--record` and the project's checks on the
-metal-only layout of commit 5da7f1e ([runs/017-masked-flag-metal.rst](runs/017-masked-flag-metal.rst)),
+The release 1.2 column is from the whole sign-off and the project's checks on the metal-only layout
+of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run ([runs/017-masked-flag-metal.rst](runs/017-masked-flag-metal.rst)),
 and the release 1.1 column from the release 1.1 runs on the ECO'd layout of commit 89770cb
 ([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)).
 
