@@ -254,3 +254,7 @@ The mutants check's survivors are 108 and 109, as in releases 1.0 and 1.1.
 The clock trace finds the flag's flop on its leaf: ``spare_lane0_dffhqn_1/CLK`` on
 ``clknet_leaf_116_clock_trunk_net_2`` from a BUFx8, no clock gate, 320.6 ps, and the 95 unused
 spare flops tied low. The scan check counts 96 spares, 1 used, none on a chain.
+
+The release run on the same build, ``signoff run signoff/hsel.toml -D layout=hsel_metal --release``,
+ended ``SIGNOFF PASS hsel: 30 passed; not applicable: lock, antenna, rebuilt, levels`` (record 24
+of 24, faults 4 of 4, mutants 2 of 2).

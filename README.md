@@ -16,8 +16,9 @@ is added, removed, resized or moved ([runs/017-masked-flag-metal.rst](runs/017-m
 1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. **Release 1.2 is
 commit 5da7f1e.** From a clean checkout of that commit with an empty `build/`, `make signoff`
 rebuilt the layout byte for byte as the `--record` run had it and ended SIGNOFF PASS with all
-twelve project checks passing. The release bars and `make handoff` on that build are recorded in
-run record 017 when they end; until then release 1.2 is not called signed off.
+twelve project checks passing, and the release bars (`signoff run signoff/hsel.toml -D
+layout=hsel_metal --release`) passed on the same build. **Release 1.2 is signed off.** `make
+handoff` on that build is recorded in run record 017.
 
 **Release 1.1 is commit 89770cb, and it is signed off.** It adds the layer mask (`LAYER_MASK` and
 `HITS_MASKED`) as an ECO on release 1.0's routed layout, with spare-cell islands for later
