@@ -2243,6 +2243,7 @@ module hsel_tb;
       layer_mask_hits(tag + 1);
       counter_edges(tag + 10);
       masked_flag_edges(tag + 70);
+      stale_boundaries();
       finish_traffic();
     endtask
 
@@ -3280,6 +3281,8 @@ module hsel_tb;
                     {9'd255, 3'd2, 8'd6, 10'd300}, {9'd255, 3'd3, 8'd14, 10'd300}, {9'd255, 3'd4, 8'd6, 10'd300},
                     {9'd255, 3'd5, 8'd22, 10'd300}});
 
+      drift_products(8'h30);
+      cleared_partners(8'h31);
       check_counters();
       finish_traffic();
     endtask
@@ -3437,6 +3440,8 @@ module hsel_tb;
       end
       finish_traffic();
     endtask
+
+    `include "hsel_mutant_tests.svh"
 
   endclass
 
