@@ -185,3 +185,104 @@ Verilator build that sign-off uses. They passed in release 1.0's run too, at com
 
 The other runs (``test=backpressure``, ``test=registers``, ``test=lane_mask``,
 ``test=random,seed=1`` and ``test=random,seed=2``) cover only R5 and S1, which every run checks.
+
+
+Mutation survivors
+------------------
+
+Sign-off's mutants check draws mutants of the RTL, 30 over all modules and 20 in control logic,
+and requires the bench to catch most of them. The default draw and the draw of ``--seed 2`` left
+the survivors below. Each is kept in ``tests/cases/`` as a patch that applies it to a copy of the
+RTL, so that ``make bench-mutant MUTANT=NAME`` runs the bench on that copy, ``make
+lane-clocks-mutant`` runs the lane clock check on it and ``make equiv-mutant`` compares its
+synthesized netlist with the RTL. ``make check-mutant-kills`` passes only when the true RTL passes
+every run and each mutant that the bench must catch ends some run with BENCH FAIL. The patches of
+the survivors in the lanes name the lane of the draw by the lane's ``INDEX``.
+
+With the runs named below, the mutants check of sign-off on the RTL of release 1.2 (commit
+0b7540a) catches 30 of 30 mutants over all modules in both draws (one more proved equivalent in
+the default draw), and 18 of 20 (default) and 17 of 20 (``--seed 2``) in control logic
+(``signoff run signoff/hsel.toml --only mutants``, with and without ``--seed 2``). The lane clock
+checks below ran on that RTL. The equivalence checks of numbers 98, 108 and 109 ran on the RTL of
+release 1.1 (commit 331dde2), whose lanes are the same, and that of number 104 on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 22 36
+
+   * - Draw, number
+     - Mutant
+     - Patch
+     - Outcome
+   * - seed 2, 10
+     - Bit 10 of the low partial product of lane 6's drift multiplier stuck at 0
+     - ``mutant_lane6_partial_low_bit10_stuck0``
+     - Caught by ``test=scoring``. One road goes to each lane, with one hit in each layer at a
+       distance set by the layer's offset (5 to 127 sixteenths) and ``SPEED`` = 31, so that the
+       eight products set every bit of the low partial product. Each drift time equals its
+       expected time, so every hit scores 129 and the whole list is checked.
+   * - seed 2, 19
+     - Lane 7's latched valid bit of partner slot 0 (word A, way 0) stuck at 1
+     - ``mutant_lane7_partner_valid0_stuck1``
+     - Caught by ``test=scoring``. Layer 1 fills both ways of words A and B of a slot, and the
+       crossing 16 later clears the slot and writes one layer-0 hit. The old hits stay in the
+       buffer and would each pair with it, so a partner slot taken as valid gives it the bonus
+       (355 in place of 255). One road goes to each lane.
+   * - seed 2, 27
+     - Bit 1 of the tag of the hit writer's hit 0 inverted in its difference with hit 3, which
+       orders them and judges hit 3 stale
+     - ``mutant_hit_writer_tag_bit1_inverted``
+     - Caught by ``test=hit_store``. For each of the twelve ordered pairs of places in a beat, the
+       newest hit of the beat stands at one place and a hit 15 crossings behind it at the other,
+       then the same 16 behind. The newest tags have their low four bits clear in the first set
+       and their low five bits set in the second, so a wrong tag bit moves the older hit across
+       the limit, and ``HITS_STORED`` and ``HITS_DROPPED`` are checked after each set.
+   * - default, 108
+     - Lane 9's live bit of pipeline stage 4 (``control[11]``) stuck at 1
+     - ``mutant_lane9_live4_stuck1``
+     - Open, power only. The live bits feed only the lane's clock gate, which is then never closed,
+       so no port changes. The lane clock check fails on the copy, at 458 edges. The equivalence
+       checker answers NOT-EQUIVALENT (exit 1): the table RAM of the lane gets clock edges while
+       its chip enable is low, and the macro is compared at its pins.
+   * - default, 109
+     - Reset value of lane 6's ``select_live`` at 1
+     - ``mutant_lane6_select_live_reset1``
+     - Open, power only. The live bit runs down the pipeline once after each core reset, so the
+       lane's clock runs for about nine more edges with nothing in the lane. The lane clock check
+       fails on the copy, at 7 edges. The equivalence checker answers NOT-EQUIVALENT (exit 1) at the
+       lane's table RAM clock pin.
+   * - seed 2, 98
+     - Lane 3's ``waiting`` flip-flop read inverted, by the clock gate and by its own hold
+     - ``mutant_lane3_waiting_inverted``
+     - Open, power only. The flag is read only by the clock gate, which then gives the lane at most
+       one more edge after each road and after a core reset, and none fewer, since word B lands at
+       the edge after word A. The lane clock check passes on the copy, because it allows a lane's
+       clock for 60 edges after the road's acceptance and two edges after the reset. The equivalence checker answers NOT-EQUIVALENT (exit 1) at the
+       lane's table RAM clock pin.
+   * - seed 2, 104
+     - Lane 6's ``busy`` stuck at 1 in its clock gate's enable
+     - ``mutant_lane6_gate_busy_stuck1``
+     - Open, power only. The lane's clock gate is never closed. The lane clock check fails on the
+       copy, at 467 edges. The equivalence checker answers NOT-EQUIVALENT (exit 1) at the table
+       RAM's clock pin ``lanes[6].u_lane.u_table.u_macro.clk``, and found no run from power-up in
+       which the designs part.
+   * - seed 2, 106
+     - Bit 19 of the ``LISTS_SENT`` increment stuck at 0
+     - ``mutant_lists_sent_bit19_stuck0``
+     - Open, no test. The counter shows it only after 524,288 lists, at least 1.68 million cycles
+       at one road every 3.2 cycles, while the longest run (``test=registers``) takes 8,830 cycles
+       and sign-off allows 40 s for all twelve runs. ``LISTS_SENT`` has no write that could start
+       it near the bit.
+
+By reasoning on the RTL, none of the clock-gate mutants above reaches a port. An idle lane's
+registers reload from their own unchanged inputs or from the parameters, which are loaded again at
+every edge of a road before a slot uses them, and the table RAM's output is taken only at the edge
+after its read. The equivalence checker cannot prove this while it compares the table RAM at its
+pins, so none of them is proved. Number 3 of the default draw, ``waiting`` stuck at 0 where it
+keeps lane 3's clock gate open, which sign-off proves equivalent, ends INCONCLUSIVE (exit 2) in
+``make equiv-mutant`` (patch ``mutant_lane3_occupied_waiting_stuck0``), so the target has not been
+seen to pass on a mutant of a lane's clock gate.
+
+The lane's assertion that a table access never meets a busy lane reads ``busy``, which number 108
+holds high, so it would fail in the simulator at a table access to lane 9 (not run). Sign-off's
+mutants carry no assertions, and the patch drops it as well.
