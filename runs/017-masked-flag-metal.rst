@@ -258,3 +258,9 @@ spare flops tied low. The scan check counts 96 spares, 1 used, none on a chain.
 The release run on the same build, ``signoff run signoff/hsel.toml -D layout=hsel_metal --release``,
 ended ``SIGNOFF PASS hsel: 30 passed; not applicable: lock, antenna, rebuilt, levels`` (record 24
 of 24, faults 4 of 4, mutants 2 of 2).
+
+``make handoff`` on the same build built and checked the views (``VIEWS PASS: 0 failed``), but its
+manifest step failed: ``manifest: the layout is not signed off (build/signoff/hsel/report.json
+judged another hsel.def)``, although that report is the clean ``make signoff`` run on the same
+final DEF. The manifest's match of the judged DEF has not been looked into, so release 1.2 has no
+hand-off manifest yet.

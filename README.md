@@ -18,7 +18,8 @@ commit 5da7f1e.** From a clean checkout of that commit with an empty `build/`, `
 rebuilt the layout byte for byte as the `--record` run had it and ended SIGNOFF PASS with all
 twelve project checks passing, and the release bars (`signoff run signoff/hsel.toml -D
 layout=hsel_metal --release`) passed on the same build. **Release 1.2 is signed off.** `make
-handoff` on that build is recorded in run record 017.
+handoff` on that build checked the views (VIEWS PASS) but stopped at its manifest, which did not
+match the sign-off report to the DEF (run record 017); release 1.2 has no hand-off manifest yet.
 
 **Release 1.1 is commit 89770cb, and it is signed off.** It adds the layer mask (`LAYER_MASK` and
 `HITS_MASKED`) as an ECO on release 1.0's routed layout, with spare-cell islands for later
