@@ -5,7 +5,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 HANDOFF_UNSIGNED ?= 0
 HANDOFF_FINAL ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
-HANDOFF_SDC = $(sort $(wildcard constraints/$(DESIGN_NAME)_*.sdc))
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc)
 PNR_TIMER_SETTINGS ?=
 
 # timing views, one a mode and corner
@@ -88,10 +88,34 @@ check-handoff-sdc:
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/check.txt
 	cp $(HANDOFF_FINAL).gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	$(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(call parasitics,$(corner)) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef;)
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --report $(HANDOFF_SIGNOFF)/report.json \
-	  --layout $(HANDOFF_FINAL).def $(addprefix --judged ,$(HANDOFF_SDC)) --lanes $(LANES) \
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) $(HANDOFF_MANIFEST_ARGS) \
 	  --unsigned $(HANDOFF_UNSIGNED) $(HANDOFF_VIEWS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@ && cat $@
 
-.PHONY: check-handoff-sdc
+HANDOFF_MANIFEST_ARGS = --report $(HANDOFF_SIGNOFF)/report.json --config $(SIGNOFF_CONFIG) \
+  --define layout=$(notdir $(LAYOUT_BUILD)) --layout $(HANDOFF_FINAL).def \
+  $(addprefix --judged ,$(HANDOFF_SDC)) --lanes $(LANES)
+
+# The manifest's judgement alone, on the last sign-off report: it must pass on
+# that report and refuse two bad cases, a report that judged another DEF at the
+# layout's path and the [frozen] start given as the layout.
+MANIFEST_CASES = $(BUILD)/manifest_cases
+FROZEN_START = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("frozen", {}).get("start", ""))')
+check-handoff-manifest:
+	@mkdir -p $(MANIFEST_CASES)
+	@python3 tests/cases/manifest_other_layout.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_FINAL).def \
+	  $(MANIFEST_CASES)/other_layout.json
+	@status=0; \
+	python3 scripts/handoff_manifest.py --dir $(dir $(HANDOFF_FINAL)) $(HANDOFF_MANIFEST_ARGS) $(DESIGN_NAME).def \
+	  > $(MANIFEST_CASES)/right.txt 2>&1 && echo "right report: passes" || { echo "right report: refused"; status=1; }; \
+	python3 scripts/handoff_manifest.py --dir $(dir $(HANDOFF_FINAL)) $(HANDOFF_MANIFEST_ARGS) \
+	  --report $(MANIFEST_CASES)/other_layout.json $(DESIGN_NAME).def > $(MANIFEST_CASES)/other.txt 2>&1 \
+	  && { echo "report of another layout: passes"; status=1; } || echo "report of another layout: refused"; \
+	if [ -n "$(FROZEN_START)" ]; then \
+	  python3 scripts/handoff_manifest.py --dir $(dir $(HANDOFF_FINAL)) $(HANDOFF_MANIFEST_ARGS) \
+	    --layout $(FROZEN_START) $(DESIGN_NAME).def > $(MANIFEST_CASES)/start.txt 2>&1 \
+	    && { echo "frozen start as the layout: passes"; status=1; } || echo "frozen start as the layout: refused"; fi; \
+	grep -h "^manifest:" $(MANIFEST_CASES)/*.txt; exit $$status
+
+.PHONY: check-handoff-sdc check-handoff-manifest
 .SECONDARY: $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/work/flat_$(view).sdc $(HANDOFF_DIR)/work/$(DESIGN_NAME)_$(view)_underated.lib)

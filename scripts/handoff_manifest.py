@@ -2,8 +2,11 @@
 import argparse
 import hashlib
 import json
+import os
+import string
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -22,19 +25,39 @@ def git(*args):
     return result.stdout.strip()
 
 
-def verdict(report, inputs):
-    """The verdict of the sign-off report, or None with the reason where it judged other inputs."""
+def project_path(name):
+    """A path as sign-off's report names its inputs: relative to the project folder, links kept."""
+    return os.path.normpath(os.path.relpath(os.path.abspath(name)))
+
+
+def configured_layout(config, defines):
+    """The DEF that the sign-off configuration judges as the layout, with its variables set."""
+    settings = tomllib.loads(Path(config).read_text())
+    values = dict(settings.get("vars", {}))
+    values.update(defines)
+    files = settings.get("files", {})
+    if "def" not in files:
+        raise SystemExit(f"{config}: no def in [files]")
+    return project_path(string.Template(files["def"]).substitute(values))
+
+
+def verdict(report, layout, inputs):
+    """The verdict of the sign-off report, or None with the reason where it judged other inputs.
+
+    Inputs are matched by their path in the project, since a level may judge two
+    files of one name, such as the layout and the [frozen] start."""
     if not report.is_file():
         return None, f"no report {report}"
     data = json.loads(report.read_text())
     if "verdict" not in data or "inputs" not in data:
         raise SystemExit(f"{report}: no verdict or inputs")
-    judged = {Path(name).name: digest for name, digest in data["inputs"].items()}
-    for path in inputs:
-        if path.name not in judged:
-            return None, f"{report} did not judge {path.name}"
-        if judged[path.name] != sha256(path):
-            return None, f"{report} judged another {path.name}"
+    judged = {os.path.normpath(name): digest for name, digest in data["inputs"].items()}
+    for path in [layout] + inputs:
+        name = project_path(path)
+        if name not in judged:
+            return None, f"{report} did not judge {name}"
+        if judged[name] != sha256(path):
+            return None, f"{report} judged another {name}"
     release = "release run" if data.get("release") else "not a release run"
     return data["verdict"], f"{data['verdict']} ({report}, {release})"
 
@@ -44,6 +67,8 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--report", required=True, help="sign-off's report.json")
     parser.add_argument("--layout", required=True, help="the DEF that sign-off judged")
+    parser.add_argument("--config", required=True, help="sign-off's configuration of the level")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE, a variable of the configuration")
     parser.add_argument("--judged", action="append", default=[], help="another input that sign-off must have judged")
     parser.add_argument("--lanes", required=True)
     parser.add_argument("--unsigned", choices=("0", "1"), default="0",
@@ -56,7 +81,11 @@ def main():
     if missing:
         raise SystemExit(f"{folder}: missing or empty: {' '.join(missing)}")
 
-    state, text = verdict(Path(args.report), [Path(args.layout)] + [Path(name) for name in args.judged])
+    expected = configured_layout(args.config, dict(item.split("=", 1) for item in args.define))
+    if project_path(args.layout) != expected:
+        state, text = None, f"{args.layout} is not the layout that {args.config} judges ({expected})"
+    else:
+        state, text = verdict(Path(args.report), Path(args.layout), [Path(name) for name in args.judged])
     signed = state == "PASS"
     clean = git("status", "--porcelain", "--untracked-files=no") == ""
     print(f"commit {git('rev-parse', 'HEAD')} ({'clean tree' if clean else 'tree with uncommitted changes'})")
