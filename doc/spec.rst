@@ -961,3 +961,272 @@ flip-flop of each other, so one load takes 1,326 shift cycles, 13.26 us at 100 M
 are in the RTL, with ``scan_out`` tied low until stitching. In test mode the internal resets come
 straight from their pins. The kit's scan flip-flop has only an inverted output, so a chain may
 invert its data, and the stitched netlist gives each chain's length and polarity.
+
+
+1200 speed grade
+----------------
+
+The 1200 grade is the same block closed at 1.2 GHz on the core clock, and its release is 2.0. It
+replaces release 1.2 in the slice without a change to the slice. Its function is the same
+cycle for cycle, and so are its ports, pins, pin order, outline and ``LANES`` (10). Everything
+inside the outline is laid out again: floorplan, macro places, power grid, placement, scan order,
+clock tree, routing and spares. The level is ``hsel_1200``, built from the same RTL and top module
+as ``hsel``, and the 1.05 GHz releases stay buildable from their own commits.
+
+Targets
+~~~~~~~
+
+The targets of the 1.05 GHz block hold unless they are listed here. The setup and hold
+uncertainty, the port budgets outside the block (in ps), the clock insertion and skew limits, the
+SLVT share, the static drop, the scan mode and the road rate and latency in cycles are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - 1200 grade
+   * - ``clk_core`` period at SS, 0.63 V, 100 C, 5% OCV
+     - 0.833 ns
+   * - ``clk_ctrl`` period, divided by two, synchronous
+     - 1.666 ns
+   * - mean clock arrival at each group of port registers
+     - release 1.2's mean for the group, within 10 ps, at SS and at FF
+   * - memory power for the IR analysis
+     - 1.72 mW per table, 2.29 mW per hit buffer, 4.58 mW per list bank
+   * - shortest reset pulse, four cycles of its clock
+     - 3.34 ns for ``rst_n``, 6.67 ns for ``ctrl_rst_n``
+
+A port of the grade behaves as in release 1.2 at every edge. A change of the RTL made for timing
+is accepted only when a lockstep run of every testbench run, with the same seeds, gives the same
+value on every output port at every edge with the RTL of release 1.2's commit and with the changed
+RTL. The testbench alone cannot show this, because it bounds the latency rather than fixing it.
+The insertion loop stays one cycle and carries no timing exception.
+
+Timing budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets follow section Timing budgets, with the same launch, setup, derates, uncertainty and
+full skew limit. Only the period is shorter, so each internal budget loses 119 ps before the
+derate and 113 ps after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ps
+     - Flop to flop
+     - Memory output to flop
+     - Flop to memory input
+   * - period less uncertainty and skew
+     - 743
+     - 743
+     - 743
+   * - left for logic and wire
+     - 634
+     - 478
+     - 604
+   * - usable logic delay after the 5% derate
+     - 604
+     - 455
+     - 575
+
+The table read keeps 455 ps for the byte select, the bonus add and the saturation. Paths between
+the clocks are still timed over one core period and get the flop-to-flop budget. Release 1.2 has
++30.1 ps of setup slack, on release 1.1's worst path (lane 8's ``max_drift[0]`` into
+``near_partner[2]``), and +90.9 ps on its worst insertion loop, lane 7's (run records *The layer
+mask as an ECO on release 1.0* and *The masked flag as a metal-only change of release 1.1*). At
+0.833 ns the same paths would miss by 88.9 ps and 28.1 ps. The floorplan and the threshold
+voltages below must recover at least that.
+
+The budgets outside the block stay in picoseconds, because the neighbours' clock-to-output and
+wire delays do not shrink with the block's period. What they leave inside therefore loses the
+whole 119 ps, or 238 ps on ``clk_ctrl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Interface
+     - Period (ps)
+     - Outside (ps)
+     - Inside (ps)
+   * - roads, in and out
+     - 833
+     - 380
+     - 423
+   * - hits and ``ctrl_phase``, in
+     - 833
+     - 475
+     - 328
+   * - fitter, in and out
+     - 833
+     - 430
+     - 373
+   * - AXI4-Lite, in and out, on ``clk_ctrl``
+     - 1,666
+     - 950
+     - 686
+
+The scan ports keep their budget in shift mode. Every port budget counts from the block's own mean
+clock arrival at its port registers. That reference moves with the clock tree, and sign-off judges
+the ports against it, so the tree must also hold each group's mean where release 1.2 had it
+(section Clock tree of the grade).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells may be at most 35% of the cells, counted after every stage of the flow. Release 1.2
+uses 2.62%. They are given to paths in this order, and to a class only where its placed paths
+still miss:
+
+1. the mean-timer compare of each lane's select stage, ``max_drift`` into ``near_partner``,
+   release 1.2's worst path,
+2. the insertion loops,
+3. the stages of the two multipliers (extrapolate and drift),
+4. the table read into the score stage.
+
+The compare forms ``D + Dp - MAX_DRIFT`` for the selected hit against each of the four latched
+partners. The term ``Dp - MAX_DRIFT`` can instead be formed when the partner hits are latched, so
+that the select stage adds only ``D``. This adds no stage and gives the same result, because
+``MAX_DRIFT`` is written only while no road is in a lane and the difference (-1,023 to 1,023) is
+exact in 12 signed bits. It is an RTL change and needs the lockstep run above.
+
+Floorplan
+~~~~~~~~~
+
+The data flow runs west to east as in release 1.2 (section Size and floorplan): the road and hit
+pins and their port strip, the hit buffer wall, the lanes, the list banks, the fitter strip and the
+east pins. The control port stays on the south edge and the clock pin at the southwest corner.
+Each lane has one region beside its own table, the table stands inside the region, and the
+insertion unit is placed in the middle of it. The second crossbar stage stays in the middle of the
+die.
+
+A region holds every cell of its lane, gates and repair buffers as well as registers. Most lane
+gates join one netlist component that reaches every unit, so connectivity cannot assign them to a
+lane, and fences that held only the insertion registers cost up to 126 ps on the insertion loop
+(run record *Lane regions at placement*). Synthesis therefore keeps each lane's instance path in
+the names of its cells.
+
+Area is counted in free sites, as the placer counts density. A site is free when no macro, macro
+halo (2.16 um), soft blockage in front of macro pins (3.24 um deep) or tap cell covers it. The core
+has 20,110 um2 of free sites, which hold 15,080 um2 of cells at the density bound of 0.75. That is
+13% more than the 13,333 um2 of the 1.05 GHz placement, of which the lanes took 10,642 um2 (same
+run record). The whole block thus has room, but the room lies outside the lane array.
+
+At 1.05 GHz a lane takes 1,064 um2 of cells at placement and needs 1,419 um2 of free sites at
+0.75. Its region also covers its table (351 um2) and the table's halo and pin blockage (372 um2),
+which makes 2,142 um2 a region and 21,423 um2 for the ten. Each 1% of growth at 0.833 ns adds
+142 um2 to the ten regions. The growth is taken from the first synthesis at 0.833 ns, compared lane
+by lane with the 1.05 GHz synthesis, and the regions are drawn from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Room for the lane regions
+     - Area (um2)
+   * - release 1.2's lane columns, 113.08 x 153.63 um between the wall's and the banks' halos
+     - 17,372
+   * - both port strips narrowed from 16.20 to 14 um and the channel from 30.24 to 26 um,
+       8.64 um of width
+     - 1,327
+   * - above and below the list banks, outside their halos, 2 x 32.66 x 33.44 um
+     - 2,184
+   * - above and below the two hit buffer columns, outside their halos
+     - 249
+   * - total
+     - 21,133
+
+The port strips cannot be narrower than 14 um, which their tap cells need. A 26 um channel keeps
+its logic (about 2,020 um2 at synthesis, section Size and floorplan) at 51% of its area along the
+core height, as release 1.2's channel was at 50% along the wall. The east region gives no width,
+since the two banks and the fitter strip fill it.
+
+The room falls 290 um2 short of the regions at the 1.05 GHz lane size, before the list writer and
+reader, which share the height beside the banks, and before the second crossbar stage and the
+spares. With release 1.2's halos and pin blockages the regions therefore cannot all keep to 0.75.
+The tables' halos and pin blockages take 3,723 um2, the largest term after the lanes' own cells,
+and they are the lever that this arithmetic leaves. The floorplan is accepted when
+the trial placement reports every region at or below about 0.75, each lane's cells inside its own
+region, and no gcell over capacity after global route.
+
+The list banks stay back to back in the middle of the east side, bank 0 facing the lanes and
+bank 1 facing the fitter strip, and the hit buffer columns keep their pins toward the channel.
+Scan is stitched again by location into 16 balanced chains, without long splices. The spare-cell
+islands stand among each unit's own cells, at the cell nearest the unit's median.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The IR analysis takes the memory power of the targets above, which is that of section Power grid
+and IR drop scaled by 1.2 / 1.05 as dynamic power and rounded up (44.7 mW in all). The bump plan
+stays as stated there.
+
+Release 1.2 drew 116.6 mW in the workload, or 166.6 mA at the 0.7 V of the power analysis, and
+read 2.57% on VDD and 2.76% on VSS (run record *The masked flag as a metal-only change of release
+1.1*). Scaled by 1.2 / 1.05, the grade draws about 133.3 mW and 190.4 mA, 14% more, and release
+1.2's grid would read 2.94% and 3.15%. This current is an estimate. It scales leakage with the
+clock as well, and it leaves out the leakage of added SLVT cells and the buffers of a faster
+netlist. To keep VSS within 3% the resistance from the bumps to the cells must fall by 5%, and by
+12.5% to keep release 1.2's drop.
+
+The M9 straps are the block's supply pins, on which the slice's pads land. They keep release
+1.2's positions, widths and nets, and the analysis keeps release 1.2's feed points under the
+bumps. The supply pin shapes of the grade's abstract must equal release 1.2's shape for shape.
+The gain comes from below M9: a closer M8 pitch than 7.2 um, denser M8 to M9 via arrays, and local
+M5 or M7 straps over the lane regions and the hit buffer wall. In release 1.2 the M7 straps over
+the hit buffers took 3.0 points off VDD, and the M8 straps 0.74 points off VSS, while the straps
+added then cost 12 ps of setup slack at routing because they take tracks (run record *Static IR
+drop at the bump points*). The signal layers' capacity is therefore checked at global route after
+every change of the grid.
+
+Clock tree
+~~~~~~~~~~
+
+The clock root stays at the southwest pin, with the control clock gate next to it. The trunk on
+M6 and M7 and the balanced tree are built again for the lane clock gates at their new places in
+the regions. The insertion and skew limits of section Clocking hold on the latest register at SS
+with the 5% late derate. Release 1.2 has 321.7 ps of insertion and 32.5 ps of skew on
+``clk_core``.
+
+The slice balanced its spine to release 1.2's arrivals at the port registers. If a group of them
+is clocked later than in release 1.2, a neighbour that changes its data at its own edge loses hold
+at the block's inputs by the difference, and the block's outputs reach the neighbour that much
+late. Sign-off measures both against the block's own mean and sees neither. Each group's mean
+clock arrival is therefore held to release 1.2's (section Targets of the grade), with the layout's
+parasitics at each corner. A group holds the registers whose D input is fed from its ports
+through combinational logic alone and the registers that drive its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Group
+     - Clock
+     - Ports
+   * - roads and hits
+     - ``clk_core``
+     - ``road_*`` and ``hit_*``
+   * - phase
+     - ``clk_core``
+     - ``ctrl_phase``
+   * - fitter
+     - ``clk_core``
+     - ``fit_*``
+   * - control
+     - ``clk_ctrl``
+     - ``axi_*``
+
+The reference means are measured in the same way on release 1.2's layout.
+
+Hold
+~~~~
+
+Hold is repaired to a margin of 6 ps above the 8 ps hold uncertainty, and of 8 ps at memory
+inputs. The margin covers what the flow's timing reads looser than sign-off's. On the release 1.1
+layout, whose cells release 1.2 keeps, that difference was at most 5.07 ps over the 3,967 ends with
+less than 20 ps of hold slack at FF, and at most 4.81 ps at a memory input (*Potes-HSEL integration
+notes*, section Hold margin). The margin of 6 ps leaves 0.9 ps for the spread of a new layout. SLVT
+cells on the setup paths also shorten the short paths through them, and can put more ends under
+the margin than in release 1.2.
