@@ -286,3 +286,85 @@ seen to pass on a mutant of a lane's clock gate.
 The lane's assertion that a table access never meets a busy lane reads ``busy``, which number 108
 holds high, so it would fail in the simulator at a table access to lane 9 (not run). Sign-off's
 mutants carry no assertions, and the patch drops it as well.
+
+
+1200 speed grade
+----------------
+
+The plan of the 1.2 GHz drop-in grade was reviewed in the same way before any design work on it,
+and each fault below was shown with a failing case. The fixes are part of *Potes-HSEL
+specification*, section 1200 speed grade. No 1200 layout exists yet, so each check named below is
+open until it has run on one and has been seen to fail on its bad case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The slice balanced its spine to release 1.2's clock arrivals at the port registers (289 to
+       322 ps at SS). A rebuilt tree within 380 ps of insertion and 60 ps of skew puts the hit
+       registers 40 ps later. They then capture 40 ps later than the front end's timing assumes,
+       so a front end that changes hit data at its own edge misses hold by that much plus the
+       8 ps uncertainty, about 48 ps, and ``fit_data`` leaves 40 ps late, which cuts the fitter's
+       430 ps to 390 ps. Sign-off times the ports from the block's own mean, which moves with the
+       tree, and passes both.
+     - serious
+     - The mean clock arrival of each group of port registers (roads and hits, ``ctrl_phase``,
+       fitter, and the AXI registers on ``clk_ctrl``) stays within 10 ps of release 1.2's mean for
+       the group, at SS and at FF.
+     - A project check of each group's mean on the 1200 layout against release 1.2's, which must
+       fail on a layout with one group moved. Open: not yet run.
+   * - G2
+     - At 1.2 / 1.05 times the current, release 1.2's grid reads about 3.15% on VSS. Tightening
+       the M9 straps to recover it moves the block's supply pins, on which the slice's 16 um pads
+       land, so pad vias fall between straps or on the other net. Feed points written from the
+       new straps would describe bumps that do not exist. Sign-off's frozen check does not compare
+       supply pins.
+     - serious
+     - M9 keeps release 1.2's strap positions, widths and nets, and the feed points stay at
+       release 1.2's bumps. The grid gains below M9, from the M8 pitch, M8 to M9 via arrays and
+       local M5 or M7 straps.
+     - A project check that compares the supply pin shapes of the 1200 abstract with release
+       1.2's and must fail on a moved strap, and sign-off's IR check with release 1.2's feed
+       points. Open: neither has run.
+   * - G3
+     - A register added between a far lane and the list writer puts the first beat at cycle 51.
+       The testbench bounds the latency at 52 cycles, follows whatever acceptances the block
+       makes and reads the counters within brackets of one edge, so it passes. The fitter then
+       gets every list a cycle later than from release 1.2, and only one cycle of the latency
+       bound is left. Equivalence proves the netlist against the changed RTL alone.
+     - serious
+     - An RTL change is accepted only after a lockstep run of every testbench run, with the same
+       seeds, on release 1.2's RTL and on the changed RTL, which compares every output port at
+       every edge and fails on any difference. Both levels are built from one RTL, and if it
+       changes, release 1.2 is judged against the RTL of its own release commit.
+     - The lockstep comparison, which must fail on a copy of the RTL with one output register
+       added. Open: not yet run.
+   * - G4
+     - Release 1.2's lane array, 117.40 um wide, has 14,525 um2 beside its tables. The 1.05 GHz
+       lanes need 14,190 um2 at 0.75, which leaves 335 um2 for halos, the second crossbar stage,
+       spares and taps, and 5% of growth needs 710 um2 more. The east region, two banks of
+       16.72 um and a fitter strip of 16.20 um, has no width to give.
+     - minor
+     - The east region keeps its width. The lanes gain room from the channel (about 26 um), both
+       port strips (14 um), the heights above and below the banks and the hit buffer columns, and
+       tables set inside their lanes' regions. Lane growth is budgeted from the first synthesis at
+       0.833 ns. Counted in free sites, with the tables' halos and pin blockages, this room is
+       still about 290 um2 short at the 1.05 GHz lane size (*Potes-HSEL specification*, section
+       1200 speed grade), so the fix alone does not close the finding.
+     - The trial placement's report of each region's density and each lane's share of its cells
+       inside its region. Open: not yet run.
+   * - G5
+     - Release 1.2's worst path, ``max_drift`` into ``near_partner`` in lane 8, must gain about
+       89 ps at 0.833 ns, and the insertion loops about 28 ps. The plan's SLVT order left that
+       path out.
+     - minor
+     - The mean-timer compare comes first in the SLVT order. Its term can also be formed as
+       partner drift less ``MAX_DRIFT`` when the partner hits are latched, which adds no stage.
+     - The placed and signed-off path reports by class, the lane-internal class first. Open: no
+       1200 placement has run.
