@@ -9,9 +9,9 @@ specification*.
 
 Testbench runs are named by their arguments (``test=NAME``, and ``seed=N`` for the random runs).
 Every testbench run listed here passed at ``LANES`` = 10 in the bench check of the release 1.1
-sign-off runs, at commit 89770cb (runs/016-layer-mask-eco.rst), which run the bench in the
+sign-off runs, at commit 89770cb (run record *The layer mask as an ECO on release 1.0*), which run the bench in the
 Verilator build that sign-off uses. They passed in release 1.0's run too, at commit 1b4894b
-(runs/015-release.rst). runs/ records each flow run.
+(run record *Release 1.0*). runs/ records each flow run.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +97,8 @@ Verilator build that sign-off uses. They passed in release 1.0's run too, at com
      - Each rail's bumps 50 um apart, each fed as several points along the M9 straps under its
        16 um pad (1.3% at 1.6 W/mm2), and a tighter M8 and M9 strap pitch over the hit buffer wall.
      - The sign-off configuration's power sources, judged by the IR check. The first whole run read
-       5.3% with the grid fed over its top straps (runs/004-first-signoff.rst). With the bump
-       points and a stronger grid over the wall it passes at 2.77% (runs/010-signoff-pass.rst)
+       5.3% with the grid fed over its top straps (run record *First whole sign-off*). With the bump
+       points and a stronger grid over the wall it passes at 2.77% (run record *Whole sign-off passes*)
    * - R9
      - A 20 um channel (20 x 134 um) would hold 3,264 flip-flops (about 1,190 um2 as scan
        flip-flops) and about 340 um2 of hold buffers for the macro inputs. It is 57% full before
@@ -106,7 +106,7 @@ Verilator build that sign-off uses. They passed in release 1.0's run too, at com
      - serious
      - A channel of about 30 um, 50% full, with the width taken from the east region beside the
        list banks.
-     - The first placement run (runs/002-first-placement.rst): the channel was 45.7% full and
+     - The first placement run (run record *First placement on the designed floorplan*): the channel was 45.7% full and
        global routing had no overflow
    * - R10
      - The crossbar carried only hits, so the road fields had no path to the lane. A per-lane road
@@ -122,7 +122,7 @@ Verilator build that sign-off uses. They passed in release 1.0's run too, at com
      - minor
      - None in the lock, which guards against the swing that synthesis settings alone cause. A
        trial synthesis above about 110,000 cells lowers ``LANES`` instead.
-     - The first synthesis (runs/001-lane-count.rst): 63,807 cells at eight lanes and 75,512 at
+     - The first synthesis (run record *Lane count from the first synthesis*): 63,807 cells at eight lanes and 75,512 at
        ten, so ``LANES`` is 10
    * - S1
      - Processor control edges are at core edges E0, E2 and E4, and ``ctrl_phase`` is high from E1

@@ -197,8 +197,8 @@ sampled high at edge ``f``, edge ``f+1`` is the last edge at which they are rese
      - ``clk_core``
      - ``clk_ctrl``
    * - shortest pulse
-     - 4 core cycles (3.8 ns)
-     - 4 control cycles (7.6 ns)
+     - 4 core cycles (3.81 ns)
+     - 4 control cycles (7.62 ns)
    * - bound from the pin
      - one core period to the first synchronizer flop
      - one control period to the first synchronizer flop

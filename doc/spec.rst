@@ -425,7 +425,7 @@ The testbench reports the lane count (``lanes``), the sustained cycles per accep
 fitter always ready (``road_interval_cycles``), and the worst ``L`` over isolated roads and bursts
 (``road_latency_cycles``). The product of interval and lanes must not exceed 32. The bench check of
 the first whole sign-off reported an interval of 3.2 cycles and an ``L`` of 50 at ten lanes
-(runs/004-first-signoff.rst).
+(run record *First whole sign-off*).
 
 
 Register map
@@ -574,7 +574,7 @@ that safe.
   which the slave samples it. The slave uses it to end an access outstanding in the core with
   SLVERR and to answer SLVERR while the core is in reset. The core's response flip-flops are
   likewise reset only at those edges.
-- A reset pulse lasts at least four cycles of its domain's clock (3.8 ns for the core and 7.6 ns
+- A reset pulse lasts at least four cycles of its domain's clock (3.81 ns for the core and 7.62 ns
   for the control domain), so that all registers see it.
 
 Neither reset touches the phase register or the control clock gate.
@@ -753,13 +753,13 @@ The macro area follows from the LEF sizes.
      - 8,567
 
 ``LANES`` is chosen to come nearest the 80,000 cells planned. The first synthesis gave 63,807 cells
-at eight lanes and 75,512 at ten (runs/001-lane-count.rst), so the top's default is 10.
+at eight lanes and 75,512 at ten (run record *Lane count from the first synthesis*), so the top's default is 10.
 
-The outline is fixed from the synthesis of the RTL frozen at commit 249b215 (runs/007-rtl-freeze.rst), with each flip-flop counted at the area of its scan flip-flop, and the standard cells
+The outline is fixed from the synthesis of the RTL frozen at commit 249b215 (run record *RTL freeze*), with each flip-flop counted at the area of its scan flip-flop, and the standard cells
 then take 13,336 um2. At 62% utilization (cells and macros over the core area) the core needs
 (13,336 + 8,567) / 0.62 = 35,327 um2. At 3:2, rounded up to whole sites (0.054 um) and rows
 (0.27 um), the core is 230.20 x 153.63 um, or 35,366 um2. A margin of 1.08 um on each side gives a
-die of 232.36 x 155.79 um (36,200 um2, runs/004-first-signoff.rst). The standard cells fill 50% of
+die of 232.36 x 155.79 um (36,200 um2, run record *First whole sign-off*). The standard cells fill 50% of
 the core area beside the macros.
 
 The floorplan follows the data flow from west to east. The core width divides as follows.
@@ -794,7 +794,7 @@ the first crossbar stage. At 20 um it would have 20 x 134.4 = 2,690 um2 for 3,26
 (2,048 fill bits, 640 state bits and 576 crossbar flops, 1,190 um2 as scan flip-flops) and about
 340 um2 of hold buffers for the 1,152 macro inputs. That is 57% before any logic and about 75%
 (2,020 um2) at synthesis, between two walls of 840 pins. At 30.24 um the same 2,020 um2 fill 50% of
-4,064 um2, and the first placement put the channel at 45.7% (runs/002-first-placement.rst, eight
+4,064 um2, and the first placement put the channel at 45.7% (run record *First placement on the designed floorplan*, eight
 lanes). Nets from the west strip cross the west column on M5 to M7, since the macros block only M1
 to M4.
 
@@ -880,7 +880,7 @@ ten lane clock gates, the east region and the port registers. The farthest port 
 east edge, are about 230 + 154 = 384 um of wire from the pin. The control clock gate sits next to
 the root, and the control tree is balanced to the core tree's arrival. The first whole sign-off
 gave 361 ps as the clocks' arrival at SS on both clocks and a skew of 26.5 ps
-(runs/004-first-signoff.rst). Insertion delay is judged on the latest register, not the mean:
+(run record *First whole sign-off*). Insertion delay is judged on the latest register, not the mean:
 the project's clock check (``make check-clocks``) reads the latest arrival at SS with the 5% late
 derate, and found 372.6 to 401.1 ps on ``clk_core`` (about 382 ps without the derate), over the
 380 ps limit at the north-east lane registers, and 384 to 389 ps on ``clk_ctrl``. The core clock's
@@ -889,7 +889,7 @@ insertion is pending.
 In the same run setup was met with 29.4 ps of slack at the worst mode and corner. Hold missed by
 4.3 ps at FF, in both modes, on a single path from the table write-data register to the write-data
 input of lane 5's table. An ECO stage on the routed design now puts a delay cell in front of every
-endpoint under its hold margin, and that path then read +28.1 ps (runs/005-hold-eco.rst).
+endpoint under its hold margin, and that path then read +28.1 ps (run record *Hold ECO on the routed design*).
 
 Port budgets count from the mean clock arrival at the registers. What the budget outside the block
 leaves inside covers the pin buffer, the wire between pin and register, the register's setup or
@@ -936,7 +936,7 @@ supply on each rail, 21 mV at the 0.7 V of the typical corner at which power is 
 
 The macros are taken at 1.5 mW per table, 2 mW per hit buffer and 4 mW per list bank, which gives
 10 x 1.5 + 8 x 2 + 2 x 4 = 39 mW, or 1.1 W/mm2 over the 35,366 um2 core. The first whole sign-off
-measured 114.5 mW for the workload, 3.2 W/mm2 over the core (runs/004-first-signoff.rst). The
+measured 114.5 mW for the workload, 3.2 W/mm2 over the core (run record *First whole sign-off*). The
 macros account for 97.8 mW of it, because sign-off adds the figures above to the power that the
 memories' Liberty already gives, so each hit buffer counts as 7.78 mW and the wall as 62 mW.
 
@@ -945,7 +945,7 @@ each bump feeds the grid at several points along the M9 straps of its net under 
 ``scripts/power_sources.py`` writes these feed points for sign-off from the final DEF. The first
 grid read 6.39% on VDD and 6.17% on VSS with these feed points, because each hit buffer's current
 rose through one narrow M5 strap with no M7 strap above it. With the grid above, a routed trial
-read 2.61% and 2.77% (runs/006-ir-grid.rst). These figures rest on the bump plan stated here,
+read 2.61% and 2.77% (run record *Static IR drop at the bump points*). These figures rest on the bump plan stated here,
 since the slice's real bump map is not known, and on the memories' typical-only views.
 
 

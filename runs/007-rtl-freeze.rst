@@ -6,7 +6,7 @@ then, and from here an RTL change needs a reason from a report, a review finding
 test. The runs that asked for RTL changes before the freeze were the first whole crossings check
 (the reset synchronizers' test bypass, built from kit cells in commit f4e9b6f so that the raw
 control reset no longer reaches the slave's registers in functional mode) and the first synthesis
-(the lane count, runs/001-lane-count.rst). The testbench, coverage (100% of lines and branches)
+(the lane count, run record *Lane count from the first synthesis*). The testbench, coverage (100% of lines and branches)
 and mutants (30 of 30, 18 of 20 in control logic) pass on this RTL.
 
 The outline is fixed from the frozen synthesis with every flip-flop counted as a scan flip-flop:

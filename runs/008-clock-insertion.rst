@@ -168,5 +168,5 @@ Register reads worked and every AXI write went unanswered. The rtl check, which 
 routed netlist with the RTL by proof and 20,000 random cycles, passed, so the fault is likely an
 ordering race of the zero-delay simulation at the control clock gate rather than a change of
 function, but that was not shown. The change was taken back (commit f01d77f), the layout of
-runs/009-second-signoff.rst was rebuilt, and the insertion miss stands in ``signoff/pending``
+run record *Second whole sign-off* was rebuilt, and the insertion miss stands in ``signoff/pending``
 again. The sign-off run was stopped before its drc and mutants checks.

@@ -47,5 +47,5 @@ any more, which the command reports as faults of the list:
 The rows were removed and the figures recorded in ``runs/signoff.csv``. Setup slack fell by 13 ps
 because the new M7 and M8 straps take routing tracks. The project's own clock check still read
 the core clock's latest register at 405.3 ps on this layout, which the clock trunk change of
-runs/008-clock-insertion.rst addresses. DRC ran on 77 of the die's 384 windows, as the command
+run record *Clock insertion* addresses. DRC ran on 77 of the die's 384 windows, as the command
 samples them, and 56,941 markers in 14 rules that stock blocks also break were not judged.

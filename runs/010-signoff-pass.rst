@@ -1,7 +1,7 @@
 Whole sign-off passes
 =====================
 
-After the shorter clock trunk was taken back (runs/008-clock-insertion.rst), the layout of the
+After the shorter clock trunk was taken back (run record *Clock insertion*), the layout of the
 second whole run was rebuilt from commit 70ff2f4 and came out the same, figure for figure. With
 the stale rows gone from ``signoff/pending``, the whole run ended:
 

@@ -1,7 +1,7 @@
 Gate-level failure with the two-segment trunk
 =============================================
 
-The two-segment clock trunk of 008-clock-insertion.rst brought ``clk_core`` to 313.3 ps, but the
+The two-segment clock trunk of run record *Clock insertion* brought ``clk_core`` to 313.3 ps, but the
 routed netlist built with it failed every gate-level run of sign-off (writes never accepted) and
 the trunk was taken back. The failure came back on the layout of commit 8db6d7b with the same trunk
 settings, and this time the synthesized netlist failed as well, so the trunk was not its cause.
@@ -60,4 +60,4 @@ Results
 -------
 
 Sign-off's gate-level check on the synthesized and routed netlists of the layout with the
-two-segment trunk is in 014-clock-closure.rst.
+two-segment trunk is in run record *Clock closure*.

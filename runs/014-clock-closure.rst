@@ -2,9 +2,9 @@ Clock closure
 =============
 
 The core clock's insertion stood at 405.3 ps against the 380 ps limit on the layout of commit
-70ff2f4. The two-segment trunk of 008-clock-insertion.rst (buffers every 95 um, the first one
+70ff2f4. The two-segment trunk of run record *Clock insertion* (buffers every 95 um, the first one
 segment out from the pin, BUFx16f in the tree) is back in the flow as of commit 2ccdf24. Its earlier
-gate-level failure came from the bench and not from the clock script (011-trunk-gatesim.rst).
+gate-level failure came from the bench and not from the clock script (run record *Gate-level failure with the two-segment trunk*).
 
 Results
 -------

@@ -1,5 +1,5 @@
-016: the layer mask as an ECO on release 1.0
-=============================================
+The layer mask as an ECO on release 1.0
+=======================================
 
 Release 1.1 adds ``LAYER_MASK`` and ``HITS_MASKED`` (*Potes-HSEL specification*, sections Hit store
 and Register map). The change is made as a post-release change is made: release 1.0's routed layout

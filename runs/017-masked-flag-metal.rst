@@ -1,5 +1,5 @@
-017: the masked flag as a metal-only change of release 1.1
-==========================================================
+The masked flag as a metal-only change of release 1.1
+=====================================================
 
 Release 1.2 adds a sticky flag in ``STATUS`` bit 1 (*Potes-HSEL specification*, section Hit
 store). It is built from the spare cells of release 1.1's layout, so every cell of 1.1 stays the

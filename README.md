@@ -11,7 +11,7 @@ and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block 
 **Release 1.2 adds a sticky masked flag** (`STATUS` bit 1, set when `HITS_MASKED` counts a hit
 and cleared by a core reset and by every `LAYER_MASK` write) as a metal-only change of release
 1.1's routed layout: six spare cells are wired as the flag, 18 nets are routed again, and no cell
-is added, removed, resized or moved ([runs/017-masked-flag-metal.rst](runs/017-masked-flag-metal.rst)).
+is added, removed, resized or moved ([run record "The masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)).
 `make base` rebuilds release 1.1 from commit 89770cb by that commit's own flow (which rebuilds
 1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. **Release 1.2 is
 commit 5da7f1e.** From a clean checkout of that commit with an empty `build/`, `make signoff`
@@ -23,20 +23,20 @@ match the sign-off report to the DEF (run record 017); release 1.2 has no hand-o
 
 **Release 1.1 is commit 89770cb, and it is signed off.** It adds the layer mask (`LAYER_MASK` and
 `HITS_MASKED`) as an ECO on release 1.0's routed layout, with spare-cell islands for later
-metal-only fixes ([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)). From a clean
+metal-only fixes ([run record "The layer mask as an ECO on release 1.0"](runs/016-layer-mask-eco.rst)). From a clean
 checkout of that commit with an empty `build/`, `make signoff` ended SIGNOFF PASS with all eleven
 project checks passing, the release bars passed on the same build, and `make handoff` built and
 checked the views.
 
-**Release 1.0 is commit 1b4894b, and it is signed off** ([runs/015-release.rst](runs/015-release.rst)).
+**Release 1.0 is commit 1b4894b, and it is signed off** ([run record "Release 1.0"](runs/015-release.rst)).
 Nothing is listed in `signoff/pending`. What rests on estimates is listed below the table.
 
 ## Targets and results
 
 The release 1.2 column is from the whole sign-off and the project's checks on the metal-only layout
-of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run ([runs/017-masked-flag-metal.rst](runs/017-masked-flag-metal.rst)),
+of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run ([run record "The masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)),
 and the release 1.1 column from the release 1.1 runs on the ECO'd layout of commit 89770cb
-([runs/016-layer-mask-eco.rst](runs/016-layer-mask-eco.rst)).
+([run record "The layer mask as an ECO on release 1.0"](runs/016-layer-mask-eco.rst)).
 
 | target | specification | release 1.1 | release 1.2 | status |
 |---|---|---|---|---|
@@ -73,7 +73,7 @@ shift modes, time the ports within 5 ps of flat timing and carry the block's der
 ## RTL freeze
 
 The RTL was frozen at commit 249b215 at `LANES` = 10, and the outline was fixed from that
-synthesis with scan flip-flops counted ([runs/007-rtl-freeze.rst](runs/007-rtl-freeze.rst)). It
+synthesis with scan flip-flops counted ([run record "RTL freeze"](runs/007-rtl-freeze.rst)). It
 has changed since only for the review findings S5 and S6, the dispatcher's out-of-range read,
 the crossing rule of the register file ([runs/runs.rst](runs/runs.rst)), release 1.1's layer
 mask, which adds the unit `hsel_layer_mask` and its two registers in `hsel_regs`, and release
