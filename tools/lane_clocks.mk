@@ -22,7 +22,8 @@ define lane_clocks_run
 	  +incdir+$(LANE_CLOCKS_BUILD)/$(1) --seed 1 --threads 1 --build-threads $(LANE_CLOCKS_THREADS) \
 	  --cache $(LANE_CLOCKS_BUILD)/$(1)/cache +period_ns=$(LANE_CLOCKS_PERIOD) \
 	  > $(LANE_CLOCKS_BUILD)/$(1)/lane_clocks.log 2>&1 < /dev/null; \
-	  status=$$?; grep -e '^ERROR' -e '^lane ' -e '^crossing' -e 'passed,' -e '^BENCH' $(LANE_CLOCKS_BUILD)/$(1)/lane_clocks.log | sed 's/^/$(1): /'; \
+	  status=$$?; grep -e '^ERROR' -e '^lane ' -e '^roads:' -e '^core resets:' -e '^crossing' -e 'passed,' -e '^BENCH' \
+	    $(LANE_CLOCKS_BUILD)/$(1)/lane_clocks.log | sed 's/^/$(1): /'; \
 	  last=$$(grep -v '^- ' $(LANE_CLOCKS_BUILD)/$(1)/lane_clocks.log | grep -v '^$$' | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "$(1): lane clock check failed (exit $$status)"; exit 1; fi
 endef
@@ -35,7 +36,7 @@ $(LANE_CLOCKS_BUILD)/%/netlist.v: FORCE
 	@test -f $(call lane_clocks_netlist,$*) || { echo "$*: no netlist $(call lane_clocks_netlist,$*)"; echo "$*: BENCH FAIL"; exit 1; }
 	@sed -E 's/^(\s*[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(call lane_clocks_netlist,$*) > $@
 
-.PHONY: check-lane-clocks lane-clocks-rtl lane-clocks-synth lane-clocks-final
+.PHONY: check-lane-clocks lane-clocks-rtl lane-clocks-synth lane-clocks-final lane-clocks-bad-probes
 
 lane-clocks-rtl:
 	$(call lane_clocks_run,rtl,,$(LANE_CLOCKS_RTL) $(sort $(wildcard models/*.v)))
@@ -45,6 +46,19 @@ lane-clocks-synth: $(LANE_CLOCKS_BUILD)/synth/netlist.v
 
 lane-clocks-final: $(LANE_CLOCKS_BUILD)/final/netlist.v
 	$(call lane_clocks_run,final,$(call lane_clocks_netlist,final),$< $(LANE_CLOCKS_CELLS) $(LANE_CLOCKS_MACROS))
+
+# the RTL with lane 3 probed at lane 4's gate, which must end with BENCH FAIL
+LANE_CLOCKS_BAD_PROBES = tests/cases/lane_clock_probes_wrong_gate.svh
+lane-clocks-bad-probes:
+	@mkdir -p $(LANE_CLOCKS_BUILD)
+	@! $(MAKE) --no-print-directory lane-clocks-rtl LANE_CLOCKS_BUILD=$(LANE_CLOCKS_BUILD)/bad_probes \
+	  LANE_CLOCKS_PROBES=$(LANE_CLOCKS_BAD_PROBES) > $(LANE_CLOCKS_BUILD)/bad_probes.txt 2>&1 || \
+	  { cat $(LANE_CLOCKS_BUILD)/bad_probes.txt; echo "bad probes: not caught"; exit 1; }
+	@grep -q '^BENCH FAIL' $(LANE_CLOCKS_BUILD)/bad_probes/rtl/lane_clocks.log || \
+	  { cat $(LANE_CLOCKS_BUILD)/bad_probes.txt; echo "bad probes: the run ended without BENCH FAIL"; exit 1; }
+	@{ grep '^rtl: ERROR' $(LANE_CLOCKS_BUILD)/bad_probes.txt | head -n 3; grep -e 'differing (' -e '^rtl: BENCH' \
+	  $(LANE_CLOCKS_BUILD)/bad_probes.txt; } | sed 's/^rtl/bad probes/'
+	@echo "bad probes: caught"
 
 # all three run, and the target fails if any of them fails
 check-lane-clocks:
