@@ -245,8 +245,62 @@ bits of the four slots of the partner layer (``l XOR 1``) are latched when slot 
 Word A of the lane's next road may therefore land at the edge that starts slot 31 of the current
 road, because slots 30 and 31 are in word B.
 
-Each lane has one clock gate. It is enabled while a road or a table access is in the lane, and it
-is forced on while the synchronized core reset is low.
+Each lane has one clock gate on ``clk_core``, whose enable is high while any of these holds:
+
+- the synchronized core reset is low,
+- the crossbar writes word A or word B into the lane,
+- the register file enables the lane's table RAM,
+- the candidate buffer waits for word B or selects slots,
+- a live slot is in the select stage or in a later stage up to insertion,
+- the lane hands its record to the list writer.
+
+The gate's latch takes the enable while ``clk`` is low, so the lane clock pulses at a core edge if
+and only if the enable is high in the cycle that ends at that edge. In ``func`` mode every lane
+clock therefore pulses at the edges in the table below and at no other. An edge given by two rows
+pulses once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 32 22
+
+   * - Event
+     - Lane clock pulses at
+     - Edges
+   * - road accepted by the lane at edge ``a``
+     - ``a+4`` to ``a+47``
+     - 44
+   * - table read or write of the lane, or broadcast write, carried out at edge ``x``
+     - ``x+1``
+     - 1
+   * - core reset, pin sampled low first at ``e`` and high again at ``f``
+     - ``e+2`` to ``R`` = ``f+1``, in every lane
+     - ``f-e``
+
+A road's edges are those at which word A (``a+4``) and word B (``a+5``) land, the 32 edges at which
+the select stage takes slots 0 to 31 (``a+6`` to ``a+37``), the nine at which slot 31 passes the
+later stages (``a+38`` to ``a+46``), and ``a+47``, at which the hand-over ends. They do not depend on
+how many candidates are valid. The lane's next road is accepted at ``a+32`` at the earliest (section
+Road acceptance). Two roads of one lane accepted ``g`` edges apart keep its clock running without a
+break when ``g`` is at most 44, and leave ``g-44`` still edges between them otherwise.
+
+A table access is carried out at the core edge ``x`` after its address handshake, which is not a
+control edge (section Register map), and the RAM of each lane that it reaches is clocked once, at
+the control edge ``x+1``. For a write, ``axi_bvalid`` rises at that edge. For a read, the register
+file takes the RAM's output at ``x+2``, an edge at which the lane clock is still, so the output
+holds, and ``axi_rvalid`` rises at ``x+3``. A broadcast write runs every lane's clock at ``x+1``.
+An access answered with SLVERR, and an access of any other register, runs no lane clock. Table
+accesses are guarded, so they never meet the edges of a road.
+
+The core reset forces every lane clock on at the edges at which the lanes' flip-flops are reset,
+``e+2`` to ``R`` (section Resets), that is at every edge ``n`` for which the pin was sampled low at
+``n-2``. The reset flushes the dispatcher, the crossbar and the lanes, so no road edge is left after
+``e+1``. A road in a lane runs its clock up to ``e+1``, the reset's edges follow, and after ``R``
+every lane is still until its next road or table access. The earliest of these is a table access
+whose address handshake is at ``R+2`` (*Potes-HSEL interface*, section Resets), so every lane clock
+is still at ``R+1`` to ``R+3``.
+
+The lane clock check (``make check-lane-clocks``) compares every lane clock with these rules at
+every core edge, on the RTL and on the synthesized and routed netlists.
 
 
 Scoring
