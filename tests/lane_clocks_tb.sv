@@ -79,83 +79,311 @@ module lane_clocks_tb;
   // netlist under test
   `include "lane_clock_probes.svh"
 
+  localparam int LAST_EDGE = 6000;
+  localparam int HISTORY = LAST_EDGE + 64;
+  // An edge is judged this many edges late, once the response of a table access that may run a
+  // lane clock at it has been seen.
+  localparam int VERDICT_LAG = 16;
+
+  localparam logic [15:0] REG_LANES = 16'h0000;
+  localparam logic [15:0] REG_ENABLE = 16'h0004;
+  localparam logic [15:0] REG_LANE_MASK = 16'h0008;
+  localparam logic [15:0] REG_STATUS = 16'h000C;
+  localparam logic [15:0] TABLE_BASE = 16'h1000;
+  localparam logic [15:0] TABLE_BROADCAST = 16'h4000;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
   real period_ns = 0.952;
   real step;
-  longint edge_number = 0;
-  longint watchdog_edges = 6000;
+  int edge_number = 0;
+  realtime edge_time = -1.0;
   int passed = 0;
   int failed = 0;
 
-  // core reset as the synchronizer sees rst_n
-  bit pin_sampled = 1'b1;
-  bit in_reset = 1'b0;
-  longint reset_start = -1;
-  longint reset_end = -1;
-  bit checking = 1'b0;
+  // lane clock pulses seen at each core edge, and the edges at which the lane clock statement
+  // of the specification runs them
+  bit seen [LANES][HISTORY];
+  bit road_edges [LANES][HISTORY];
+  bit table_edges [LANES][HISTORY];
+  bit reset_edges [HISTORY];
+  bit pin_low_at [HISTORY];
+  int first_judged = -1;
+  int judged_to = 0;
 
-  // what each lane may and must do
-  longint pulses [LANES];
-  longint pulses_seen [LANES];
-  longint allowed_until [LANES];
-  longint running_from [LANES];
-  longint running_until [LANES];
-  int lane_mask = 0;
-  int last_lane = -1;
+  // tallies
   int roads_to [LANES];
-  int idle_checks [LANES];
-  int running_checks [LANES];
+  int last_road_at [LANES];
+  int table_edges_of [LANES];
+  int running_edges [LANES];
+  int still_edges [LANES];
+  int differing_edges [LANES];
+  int first_difference [LANES];
+  int refused_table_accesses = 0;
+  int roads_three_apart = 0;
+  int roads_joined = 0;
+  int roads_one_edge_apart = 0;
+  int roads_cut_by_reset = 0;
+  int roads_flushed = 0;
+  int resets = 0;
+
+  // round robin as the dispatcher keeps it
+  int lane_mask = (1 << LANES) - 1;
+  int last_lane = -1;
+  int last_road = -1000;
+
+  // road and hit ports
+  int roads_wanted = 0;
+  int road_gap = 0;
+  bit road_taken = 1'b0;
+  bit hits_on = 1'b0;
+  int crossing = 0;
+
+  // control port, as seen at control edges
+  bit control_edge = 1'b0;
+  int aw_taken = -1;
+  int ar_taken = -1;
+  int b_taken = -1;
+  int r_taken = -1;
+  logic [31:0] read_data;
+  logic [1:0] response;
+  bit access_open = 1'b0;
+  bit access_write;
+  logic [15:0] access_address;
+  int access_edge;
 
   // crossing between the core and the control slave
-  realtime edge_time = -1.0;
+  bit crossing_checked = 1'b0;
   realtime control_rise_time = -2.0;
   realtime request_change_time = -1.0;
   realtime response_change_time = -1.0;
   int request_changes = 0;
   int response_changes = 0;
 
-  // control port
-  longint aw_taken = -1;
-  longint b_taken = -1;
-  longint ar_taken = -1;
-  longint r_taken = -1;
-  logic [31:0] read_data;
-  logic [1:0] response;
-  int roads_wanted = 0;
-  bit road_taken = 1'b0;
-  bit hits_on = 1'b0;
-  int crossing = 0;
-
-  function automatic void count(bit ok, string message);
+  function automatic void count_at(bit ok, int edge_index, string message);
     if (ok) begin
       passed++;
     end else begin
       failed++;
       if (failed <= 20)
-        $display("ERROR edge %0d: %s", edge_number, message);
+        $display("ERROR edge %0d: %s", edge_index, message);
     end
   endfunction
 
-  function automatic void allow(int lane, longint last_edge);
-    if (last_edge > allowed_until[lane])
-      allowed_until[lane] = last_edge;
-  endfunction
-
-  function automatic void allow_all(longint last_edge);
-    for (int lane = 0; lane < LANES; lane++)
-      allow(lane, last_edge);
+  function automatic void count(bit ok, string message);
+    count_at(ok, edge_number, message);
   endfunction
 
   function automatic int next_lane();
     for (int offset = 1; offset <= LANES; offset++)
-      if (lane_mask[(last_lane + offset) % LANES])
-        return (last_lane + offset) % LANES;
+      if (lane_mask[(last_lane + offset + LANES) % LANES])
+        return (last_lane + offset + LANES) % LANES;
     return -1;
   endfunction
 
+  // lanes whose table an access at this address reaches, if it is carried out
+  function automatic int table_lanes(logic [15:0] address, bit write);
+    if (address >= TABLE_BASE && address < TABLE_BASE + 16'(16'h0400 * LANES))
+      return 1 << ((address - TABLE_BASE) >> 10);
+    if (write && address >= TABLE_BROADCAST && address < TABLE_BROADCAST + 16'h0400)
+      return (1 << LANES) - 1;
+    return 0;
+  endfunction
+
+  // pulses, each at a core edge and once
+  for (genvar lane = 0; lane < LANES; lane++) begin : pulses
+    always @(posedge lane_clock[lane])
+      if (first_judged >= 0) begin
+        count($realtime == edge_time, $sformatf("lane %0d clock rose %.3f ns after core edge %0d", lane,
+                                                $realtime - edge_time, edge_number));
+        count(!seen[lane][edge_number], $sformatf("lane %0d clock rose twice at core edge %0d", lane, edge_number));
+        seen[lane][edge_number] = 1'b1;
+      end
+  end
+
+  always @(posedge control_clock)
+    control_rise_time = $realtime;
+
+  // With zero-delay cells every flop output moves in the time step of its clock edge, so a change
+  // at any other time is a fault of its own.
+  always @(request_bits)
+    if (crossing_checked) begin
+      count($realtime == edge_time, $sformatf("request flops changed %.3f ns after a core edge", $realtime - edge_time));
+      request_change_time = $realtime;
+    end
+
+  always @(response_bits)
+    if (crossing_checked) begin
+      count($realtime == edge_time, $sformatf("response flops changed %.3f ns after a core edge", $realtime - edge_time));
+      response_change_time = $realtime;
+    end
+
+  function automatic void open_access(bit write, logic [15:0] address, int handshake);
+    count(!access_open, $sformatf("address handshake of %h while an access is open", address));
+    access_open = 1'b1;
+    access_write = write;
+    access_address = address;
+    access_edge = handshake + 2;
+  endfunction
+
+  // ports in the cycle that ends at core edge n, with what each event gives the lane clocks
+  function automatic void sample_edge(int n);
+    road_taken = (road_valid === 1'b1 && road_ready === 1'b1);
+    if (road_taken) begin
+      int lane;
+      lane = next_lane();
+      count(lane >= 0, "road taken with no lane enabled");
+      if (lane >= 0 && pin_low_at[n - 1]) begin
+        // taken at e+1 and flushed by the reset before it reaches a lane
+        roads_flushed++;
+      end else if (lane >= 0) begin
+        if (n - last_road == 3 && lane != last_lane)
+          roads_three_apart++;
+        if (n - last_road_at[lane] == 44)
+          roads_joined++;
+        if (n - last_road_at[lane] == 45)
+          roads_one_edge_apart++;
+        last_lane = lane;
+        last_road = n;
+        last_road_at[lane] = n;
+        roads_to[lane]++;
+        for (int k = n + 4; k <= n + 47; k++)
+          road_edges[lane][k] = 1'b1;
+      end
+    end
+
+    // the pin sampled low at n forces every lane clock on at n+2 and flushes the lanes, so no
+    // road edge is left after n+1
+    pin_low_at[n] = (rst_n !== 1'b1);
+    if (pin_low_at[n]) begin
+      if (first_judged < 0)
+        first_judged = n + 2;
+      reset_edges[n + 2] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit cut;
+        cut = 1'b0;
+        for (int k = n + 2; k <= n + 47; k++) begin
+          cut |= road_edges[lane][k];
+          road_edges[lane][k] = 1'b0;
+        end
+        if (cut && !pin_low_at[n - 1])
+          roads_cut_by_reset++;
+      end
+      if (!pin_low_at[n - 1])
+        resets++;
+      lane_mask = (1 << LANES) - 1;
+      last_lane = -1;
+    end
+
+    // a table access carried out at the edge after its address handshake runs the lanes that
+    // it reaches at the edge after that, and is known to be carried out by its OKAY
+    control_edge = (ctrl_phase === 1'b1);
+    if (control_edge) begin
+      if (access_open && ((access_write && axi_bvalid === 1'b1) || (!access_write && axi_rvalid === 1'b1))) begin
+        int reached;
+        reached = table_lanes(access_address, access_write);
+        if ((access_write ? axi_bresp : axi_rresp) == OKAY) begin
+          for (int lane = 0; lane < LANES; lane++)
+            if (reached[lane]) begin
+              table_edges[lane][access_edge] = 1'b1;
+              table_edges_of[lane]++;
+            end
+        end else if (reached != 0) begin
+          refused_table_accesses++;
+        end
+        access_open = 1'b0;
+      end
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+        aw_taken = n;
+        open_access(1'b1, axi_awaddr, n);
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        ar_taken = n;
+        open_access(1'b0, axi_araddr, n);
+      end
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+        b_taken = n;
+        response = axi_bresp;
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        r_taken = n;
+        read_data = axi_rdata;
+        response = axi_rresp;
+      end
+    end
+  endfunction
+
+  // every lane either pulsed at edge n or not, as the statement says
+  function automatic void judge(int n);
+    count(!access_open || access_edge > n, $sformatf("table access of %h unanswered at the verdict on edge %0d",
+                                                     access_address, n));
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit expected;
+      string causes;
+      expected = reset_edges[n] | road_edges[lane][n] | table_edges[lane][n];
+      if (expected)
+        running_edges[lane]++;
+      else
+        still_edges[lane]++;
+      causes = "";
+      if (reset_edges[n])
+        causes = " the core reset";
+      if (road_edges[lane][n])
+        causes = {causes, causes == "" ? "" : " and", " a road"};
+      if (table_edges[lane][n])
+        causes = {causes, causes == "" ? "" : " and", " a table access"};
+      if (seen[lane][n] != expected) begin
+        differing_edges[lane]++;
+        if (first_difference[lane] < 0)
+          first_difference[lane] = n;
+      end
+      count_at(seen[lane][n] == expected, n, $sformatf("lane %0d clock %s, where it must %s", lane,
+                                                       seen[lane][n] ? "pulsed" : "still",
+                                                       expected ? {"run for", causes} : "be still"));
+    end
+  endfunction
+
+  function automatic void judge_to(int last);
+    if (first_judged < 0)
+      return;
+    for (int n = (judged_to < first_judged ? first_judged : judged_to + 1); n <= last; n++)
+      judge(n);
+    if (last > judged_to)
+      judged_to = last;
+  endfunction
+
+  // each core edge: crossing, verdicts, and the lane clocks at rest in the low phase
+  function automatic void check_edge();
+    bit control_rose;
+    control_rose = control_rise_time == edge_time;
+    if (crossing_checked && request_change_time == edge_time) begin
+      request_changes++;
+      count(control_rose, "request flops changed at a core edge at which the control clock did not rise");
+    end
+    if (crossing_checked && response_change_time == edge_time) begin
+      response_changes++;
+      count(!control_rose, "response flops changed at a core edge at which the control clock rose");
+    end
+    if (first_judged >= 0 && edge_number >= first_judged)
+      count(!$isunknown(lane_clock), $sformatf("lane clocks %b just after edge %0d", lane_clock, edge_number));
+    judge_to(edge_number - VERDICT_LAG);
+  endfunction
+
+  function automatic void check_low_phase();
+    if (first_judged >= 0 && edge_number >= first_judged)
+      count(lane_clock === '0, $sformatf("lane clocks %b while clk is low after edge %0d", lane_clock, edge_number));
+  endfunction
+
   function automatic void finish_run();
+    judge_to(edge_number);
     for (int lane = 0; lane < LANES; lane++)
-      $display("lane %0d: %0d roads, %0d idle edges still, %0d busy edges running", lane, roads_to[lane],
-               idle_checks[lane], running_checks[lane]);
+      $display("lane %0d: %0d roads, %0d table edges, %0d edges running, %0d still, %0d differing%s", lane,
+               roads_to[lane], table_edges_of[lane], running_edges[lane], still_edges[lane], differing_edges[lane],
+               first_difference[lane] >= 0 ? $sformatf(" (first at edge %0d)", first_difference[lane]) : "");
+    $display("roads: %0d three edges apart to two lanes, %0d joined, %0d one still edge apart, %0d cut by a reset, %0d flushed by one",
+             roads_three_apart, roads_joined, roads_one_edge_apart, roads_cut_by_reset, roads_flushed);
+    $display("core resets: %0d, table accesses refused: %0d, edges judged: %0d to %0d", resets,
+             refused_table_accesses, first_judged, judged_to);
     $display("crossing: request flops changed at %0d edges, response flops at %0d", request_changes,
              response_changes);
     $display("%0d passed, %0d failed", passed, failed);
@@ -168,135 +396,23 @@ module lane_clocks_tb;
     end
   endfunction
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : counters
-    always @(posedge lane_clock[lane])
-      pulses[lane]++;
-  end
-
-  always @(posedge control_clock)
-    control_rise_time = $realtime;
-
-  // With zero-delay cells every flop output moves in the time step of its clock edge, so a change
-  // at any other time is a fault of its own.
-  always @(request_bits)
-    if (checking) begin
-      count($realtime == edge_time, $sformatf("request flops changed %.3f ns after a core edge", $realtime - edge_time));
-      request_change_time = $realtime;
-    end
-
-  always @(response_bits)
-    if (checking) begin
-      count($realtime == edge_time, $sformatf("response flops changed %.3f ns after a core edge", $realtime - edge_time));
-      response_change_time = $realtime;
-    end
-
-  // each lane either pulsed at this edge or not, judged an eighth of a period later
-  task automatic judge_edge(longint edge_index);
-    bit control_rose;
-    #(step);
-    control_rose = control_rise_time == edge_time;
-    if (checking && request_change_time == edge_time) begin
-      request_changes++;
-      count(control_rose, "request flops changed at a core edge at which the control clock did not rise");
-    end
-    if (checking && response_change_time == edge_time) begin
-      response_changes++;
-      count(!control_rose, "response flops changed at a core edge at which the control clock rose");
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      bit pulsed;
-      pulsed = pulses[lane] != pulses_seen[lane];
-      pulses_seen[lane] = pulses[lane];
-      if (!checking)
-        continue;
-      if (edge_index >= running_from[lane] && edge_index <= running_until[lane]) begin
-        running_checks[lane]++;
-        count(pulsed, $sformatf("lane %0d clock still while it must run", lane));
-      end else if (edge_index > allowed_until[lane]) begin
-        idle_checks[lane]++;
-        count(!pulsed, $sformatf("lane %0d clock pulsed while the lane is idle", lane));
-      end
-    end
-  endtask
-
-  always @(posedge clk) begin
-    bit control_edge;
-    edge_number++;
-    control_edge = (ctrl_phase === 1'b1);
-
-    // the synchronized reset falls after edge e+1 and rises after R, and the gates are forced on
-    // in between
-    if (in_reset == pin_sampled) begin
-      in_reset = !pin_sampled;
-      if (in_reset) begin
-        reset_start = edge_number + 1;
-        for (int lane = 0; lane < LANES; lane++) begin
-          running_from[lane] = reset_start;
-          running_until[lane] = longint'(1) << 40;
-        end
-        allow_all(longint'(1) << 40);
-        last_lane = -1;
-      end else begin
-        reset_end = edge_number;
-        for (int lane = 0; lane < LANES; lane++) begin
-          running_until[lane] = reset_end;
-          allowed_until[lane] = reset_end + 2;
-        end
-      end
-    end
-    // a netlist whose reset asserts at once may open the gates from the edge that samples the pin
-    if (pin_sampled && rst_n !== 1'b1)
-      allow_all(longint'(1) << 40);
-    pin_sampled = (rst_n === 1'b1);
-
-    // a road is scored in its lane from about a+5 to a+46
-    road_taken = (road_valid === 1'b1 && road_ready === 1'b1);
-    if (road_taken) begin
-      int lane;
-      lane = next_lane();
-      count(lane >= 0, "road taken with no lane enabled");
-      if (lane >= 0) begin
-        last_lane = lane;
-        roads_to[lane]++;
-        allow(lane, edge_number + 60);
-        running_from[lane] = edge_number + 6;
-        running_until[lane] = edge_number + 36;
-      end
-    end
-
-    if (control_edge) begin
-      if (axi_awvalid === 1'b1 && axi_awready === 1'b1)
-        aw_taken = edge_number;
-      if (axi_arvalid === 1'b1 && axi_arready === 1'b1)
-        ar_taken = edge_number;
-      if (axi_bvalid === 1'b1 && axi_bready === 1'b1)
-        b_taken = edge_number;
-      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
-        r_taken = edge_number;
-        read_data = axi_rdata;
-        response = axi_rresp;
-      end
-      if (axi_bvalid === 1'b1 && axi_bready === 1'b1)
-        response = axi_bresp;
-    end
-
-    fork
-      judge_edge(edge_number);
-    join_none
-
-    if (edge_number > watchdog_edges) begin
-      count(1'b0, "watchdog");
-      finish_run();
-    end
-  end
-
   // clock and processor phase, with the core ports driven a quarter period after each edge
   task automatic run_clock();
     forever begin
-      #(4 * step);
+      #(step);
+      check_low_phase();
+      #(3 * step);
+      sample_edge(edge_number + 1);
+      edge_number++;
       edge_time = $realtime;
       clk = 1'b1;
-      #(2 * step);
+      #(step);
+      check_edge();
+      if (edge_number >= LAST_EDGE) begin
+        count(1'b0, "watchdog");
+        finish_run();
+      end
+      #(step);
       ctrl_phase = !ctrl_phase;
       drive_core();
       #(2 * step);
@@ -307,7 +423,7 @@ module lane_clocks_tb;
   function automatic void drive_core();
     if (road_taken)
       road_valid = 1'b0;
-    if (!road_valid && roads_wanted > 0) begin
+    if (!road_valid && roads_wanted > 0 && edge_number + 1 >= last_road + road_gap) begin
       roads_wanted--;
       road_data = {8'(crossing - 2), 16'(16 * 100 + 8), 12'd0, 24'h249249, 4'd0};
       road_valid = 1'b1;
@@ -325,12 +441,12 @@ module lane_clocks_tb;
   task automatic control_point();
     do
       @(posedge clk);
-    while (ctrl_phase !== 1'b1);
+    while (!control_edge);
     #(step);
   endtask
 
-  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input int lane);
-    longint issued;
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input bit carried_out);
+    int issued;
     control_point();
     issued = edge_number;
     axi_awaddr = address;
@@ -343,24 +459,18 @@ module lane_clocks_tb;
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_bready = 1'b1;
-    if (lane >= 0 && lane < LANES)
-      allow(lane, edge_number + 400);
-    if (lane == LANES)
-      allow_all(edge_number + 400);
     do
       control_point();
     while (b_taken < issued && edge_number - issued < 800);
     axi_bready = 1'b0;
-    count(b_taken >= issued && response == 2'b00, $sformatf("write to %h answered %b", address, response));
-    if (lane >= 0 && lane < LANES)
-      allowed_until[lane] = b_taken + 2;
-    if (lane == LANES)
-      for (int i = 0; i < LANES; i++)
-        allowed_until[i] = b_taken + 2;
+    count(b_taken >= issued && response == (carried_out ? OKAY : SLVERR),
+          $sformatf("write to %h answered %b, not %b", address, response, carried_out ? OKAY : SLVERR));
+    if (address == REG_LANE_MASK && b_taken >= issued && response == OKAY)
+      lane_mask = int'(data) & ((1 << LANES) - 1);
   endtask
 
-  task automatic axi_read(input logic [15:0] address, input int lane);
-    longint issued;
+  task automatic axi_read(input logic [15:0] address, input bit carried_out);
+    int issued;
     control_point();
     issued = edge_number;
     axi_araddr = address;
@@ -370,29 +480,27 @@ module lane_clocks_tb;
     while (ar_taken < issued && edge_number - issued < 400);
     axi_arvalid = 1'b0;
     axi_rready = 1'b1;
-    if (lane >= 0)
-      allow(lane, edge_number + 400);
     do
       control_point();
     while (r_taken < issued && edge_number - issued < 800);
     axi_rready = 1'b0;
-    count(r_taken >= issued && response == 2'b00, $sformatf("read of %h answered %b", address, response));
-    if (lane >= 0)
-      allowed_until[lane] = r_taken + 2;
+    count(r_taken >= issued && response == (carried_out ? OKAY : SLVERR),
+          $sformatf("read of %h answered %b, not %b", address, response, carried_out ? OKAY : SLVERR));
   endtask
 
-  // a table access to one lane makes its clock run at least once
-  task automatic table_access(input bit write, input int lane);
-    longint start;
-    longint pulses_before;
-    start = edge_number;
-    pulses_before = pulses[lane];
-    if (write)
-      axi_write(16'h1000 + 16'(16'h0400 * lane) + 16'h0014, 32'h0102_0304 * (lane + 1), lane);
-    else
-      axi_read(16'h1000 + 16'(16'h0400 * lane) + 16'h0014, lane);
-    count(pulses[lane] != pulses_before, $sformatf("lane %0d clock never ran for a table %s", lane, write ? "write" : "read"));
-    running_checks[lane]++;
+  function automatic logic [15:0] table_address(int lane, int word);
+    return TABLE_BASE + 16'(16'h0400 * lane) + 16'(4 * word);
+  endfunction
+
+  function automatic logic [31:0] table_word(int lane, int word);
+    return 32'h0102_0304 * (lane + 1) + 32'(word);
+  endfunction
+
+  // a table read that is carried out returns the word last written
+  task automatic table_read(input int lane, input int word, input logic [31:0] expected, input bit carried_out);
+    axi_read(table_address(lane, word), carried_out);
+    if (carried_out)
+      count(read_data == expected, $sformatf("lane %0d table word %0d reads %h, not %h", lane, word, read_data, expected));
   endtask
 
   task automatic core_reset();
@@ -402,11 +510,11 @@ module lane_clocks_tb;
     repeat (6) @(posedge clk);
     #(3 * step);
     rst_n = 1'b1;
-    wait (!in_reset);
     repeat (4) @(posedge clk);
   endtask
 
-  task automatic send_roads(input int count_of_roads);
+  task automatic send_roads(input int count_of_roads, input int gap);
+    road_gap = gap;
     roads_wanted = count_of_roads;
     wait (roads_wanted == 0 && !road_valid);
   endtask
@@ -418,21 +526,20 @@ module lane_clocks_tb;
     step = real'($rtoi(period_ns * 125.0 + 0.5)) / 1000.0;
     void'($urandom(1));
     for (int lane = 0; lane < LANES; lane++) begin
-      pulses[lane] = 0;
-      pulses_seen[lane] = 0;
-      allowed_until[lane] = longint'(1) << 40;
-      running_from[lane] = 1;
-      running_until[lane] = 0;
       roads_to[lane] = 0;
-      idle_checks[lane] = 0;
-      running_checks[lane] = 0;
+      last_road_at[lane] = -1000;
+      table_edges_of[lane] = 0;
+      running_edges[lane] = 0;
+      still_edges[lane] = 0;
+      differing_edges[lane] = 0;
+      first_difference[lane] = -1;
     end
 
     fork
       run_clock();
     join_none
 
-    // both resets from an unknown start, then the checks begin
+    // both resets from an unknown start; lane clocks are judged from the core reset's first edge
     #(step);
     rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
@@ -442,44 +549,89 @@ module lane_clocks_tb;
     repeat (8) @(posedge clk);
     #(3 * step);
     ctrl_rst_n = 1'b1;
-    wait (!in_reset);
-    repeat (12) @(posedge clk);
-    checking = 1'b1;
+    repeat (16) @(posedge clk);
+    crossing_checked = 1'b1;
 
     // idle with hits arriving
     hits_on = 1'b1;
     repeat (40) @(posedge clk);
-    axi_read(16'h0000, -1);
+    axi_read(REG_LANES, 1'b1);
     count(read_data == 32'(LANES), $sformatf("LANES reads %0d, the probes were written for %0d", read_data, LANES));
 
-    // table accesses to a lane that the mask leaves out, to all lanes, and a read
-    lane_mask = 'h245;
-    axi_write(16'h0008, 32'(lane_mask), -1);
-    table_access(1'b1, 3);
-    axi_write(16'h4000 + 16'h0018, 32'h0506_0708, LANES);
-    table_access(1'b0, 9);
+    // table accesses while idle: one lane, all lanes, back to back, and refused ones
+    axi_write(table_address(3, 5), table_word(3, 5), 1'b1);
+    table_read(3, 5, table_word(3, 5), 1'b1);
+    axi_write(TABLE_BROADCAST + 16'h0018, 32'h0506_0708, 1'b1);
+    table_read(9, 6, 32'h0506_0708, 1'b1);
+    axi_write(table_address(0, 7), table_word(0, 7), 1'b1);
+    table_read(0, 7, table_word(0, 7), 1'b1);
+    table_read(5, 6, 32'h0506_0708, 1'b1);
+    axi_write(table_address(LANES, 2), 32'h0badcafe, 1'b0);
+    axi_read(TABLE_BROADCAST + 16'h0008, 1'b0);
+    axi_read(REG_STATUS, 1'b1);
     repeat (30) @(posedge clk);
 
-    // roads on the enabled lanes only, then idle again
-    axi_write(16'h0004, 32'd1, -1);
-    send_roads(6);
+    // roads three apart over lanes 0, 2, 6 and 9, with table accesses refused while they run
+    axi_write(REG_LANE_MASK, 32'h245 & ((1 << LANES) - 1), 1'b1);
+    axi_write(REG_ENABLE, 32'd1, 1'b1);
+    fork
+      send_roads(6, 0);
+      begin
+        wait (last_road > 0);
+        axi_write(table_address(2, 1), table_word(2, 1), 1'b0);
+        table_read(6, 6, 32'h0506_0708, 1'b0);
+        axi_write(TABLE_BROADCAST + 16'h0004, 32'h0, 1'b0);
+      end
+    join
+    axi_write(REG_ENABLE, 32'd0, 1'b1);
+    table_read(0, 7, table_word(0, 7), 1'b0);
     repeat (120) @(posedge clk);
-    axi_write(16'h0004, 32'd0, -1);
-    repeat (30) @(posedge clk);
+    table_read(2, 6, 32'h0506_0708, 1'b1);
 
-    // a core reset with hits arriving, idle after it, then every lane in turn
+    // roads to lane 3 alone: 32 edges apart, then 44, 45 and 47
+    axi_write(REG_LANE_MASK, 32'h8 & ((1 << LANES) - 1), 1'b1);
+    axi_write(REG_ENABLE, 32'd1, 1'b1);
+    send_roads(2, 0);
+    send_roads(1, 44);
+    send_roads(1, 45);
+    send_roads(1, 47);
+    axi_write(REG_ENABLE, 32'd0, 1'b1);
+    repeat (80) @(posedge clk);
+    table_read(3, 5, table_word(3, 5), 1'b1);
+
+    // a core reset while idle with a table read at once after it, then every lane in turn and a
+    // core reset among the roads
     core_reset();
-    lane_mask = (1 << LANES) - 1;
+    table_read(4, 6, 32'h0506_0708, 1'b1);
+    repeat (30) @(posedge clk);
+    axi_write(REG_ENABLE, 32'd1, 1'b1);
+    fork
+      send_roads(2 * LANES, 0);
+      begin
+        wait (roads_to[4] > 0);
+        core_reset();
+        repeat (8) @(posedge clk);
+        axi_write(REG_ENABLE, 32'd1, 1'b1);
+      end
+    join
     repeat (40) @(posedge clk);
-    axi_write(16'h0004, 32'd1, -1);
-    send_roads(LANES + 2);
-    repeat (120) @(posedge clk);
+    axi_write(REG_ENABLE, 32'd0, 1'b1);
+    repeat (80) @(posedge clk);
+    table_read(9, 6, 32'h0506_0708, 1'b1);
     hits_on = 1'b0;
     repeat (60) @(posedge clk);
 
+    // the run must have reached every rule of the statement
     for (int lane = 0; lane < LANES; lane++)
-      count(idle_checks[lane] > 200, $sformatf("lane %0d checked idle at only %0d edges", lane, idle_checks[lane]));
-    count(roads_to[0] == 4 && roads_to[3] == 1 && roads_to[9] == 2, "roads not spread over the lanes as planned");
+      count(still_edges[lane] > 200 && running_edges[lane] > 60 && roads_to[lane] > 0,
+            $sformatf("lane %0d judged at %0d still and %0d running edges, with %0d roads", lane,
+                      still_edges[lane], running_edges[lane], roads_to[lane]));
+    count(table_edges_of[0] == 3 && table_edges_of[3] == 4 && table_edges_of[4] == 2 && table_edges_of[6] == 1,
+          "table accesses carried out not as planned");
+    count(refused_table_accesses == 4, $sformatf("%0d table accesses refused, not 4", refused_table_accesses));
+    count(roads_three_apart > 0 && roads_joined > 0 && roads_one_edge_apart > 0 && roads_cut_by_reset > 0,
+          "road spacing or reset cut not reached");
+    count(resets == 3, $sformatf("%0d core resets, not 3", resets));
     count(request_changes >= 10 && response_changes >= 10,
           $sformatf("crossing seen changing at only %0d request and %0d response edges", request_changes,
                     response_changes));
