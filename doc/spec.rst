@@ -288,8 +288,10 @@ control edge (section Register map), and the RAM of each lane that it reaches is
 the control edge ``x+1``. For a write, ``axi_bvalid`` rises at that edge. For a read, the register
 file takes the RAM's output at ``x+2``, an edge at which the lane clock is still, so the output
 holds, and ``axi_rvalid`` rises at ``x+3``. A broadcast write runs every lane's clock at ``x+1``.
-An access answered with SLVERR, and an access of any other register, runs no lane clock. Table
-accesses are guarded, so they never meet the edges of a road.
+An access answered with SLVERR runs no lane clock, except a table read carried out at edge ``e`` or
+``e+1`` of a core reset (section Resets), which the reset ends with SLVERR after its RAM access. An
+access of any other register runs no lane clock either. Table accesses are guarded, so they never
+meet the edges of a road.
 
 The core reset forces every lane clock on at the edges at which the lanes' flip-flops are reset,
 ``e+2`` to ``R`` (section Resets), that is at every edge ``n`` for which the pin was sampled low at

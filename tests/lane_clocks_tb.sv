@@ -148,6 +148,7 @@ module lane_clocks_tb;
   logic [31:0] read_data;
   logic [1:0] response;
   bit access_open = 1'b0;
+  bit access_planned = 1'b0;
   bit access_write;
   logic [15:0] access_address;
   int access_edge;
@@ -282,7 +283,11 @@ module lane_clocks_tb;
       if (access_open && ((access_write && axi_bvalid === 1'b1) || (!access_write && axi_rvalid === 1'b1))) begin
         int reached;
         reached = table_lanes(access_address, access_write);
-        if ((access_write ? axi_bresp : axi_rresp) == OKAY) begin
+        // A table read carried out at e or e+1 of a core reset is ended with SLVERR after its RAM
+        // access, so there the bench's plan says whether it was carried out.
+        if ((access_write ? axi_bresp : axi_rresp) == OKAY
+            || (!access_write && access_planned && (pin_low_at[access_edge - 1] || pin_low_at[access_edge - 2])
+                && !pin_low_at[access_edge - 3])) begin
           for (int lane = 0; lane < LANES; lane++)
             if (reached[lane]) begin
               table_edges[lane][access_edge] = 1'b1;
@@ -453,6 +458,7 @@ module lane_clocks_tb;
     axi_wdata = data;
     axi_awvalid = 1'b1;
     axi_wvalid = 1'b1;
+    access_planned = carried_out;
     do
       control_point();
     while (aw_taken < issued && edge_number - issued < 400);
@@ -469,23 +475,27 @@ module lane_clocks_tb;
       lane_mask = int'(data) & ((1 << LANES) - 1);
   endtask
 
-  task automatic axi_read(input logic [15:0] address, input bit carried_out);
+  task automatic axi_read(input logic [15:0] address, input bit carried_out, input bit reset_at_once = 1'b0);
     int issued;
     control_point();
     issued = edge_number;
     axi_araddr = address;
     axi_arvalid = 1'b1;
+    access_planned = carried_out;
     do
       control_point();
     while (ar_taken < issued && edge_number - issued < 400);
+    // the pin is then first sampled low at the edge at which the read is carried out
+    if (reset_at_once)
+      rst_n = 1'b0;
     axi_arvalid = 1'b0;
     axi_rready = 1'b1;
     do
       control_point();
     while (r_taken < issued && edge_number - issued < 800);
     axi_rready = 1'b0;
-    count(r_taken >= issued && response == (carried_out ? OKAY : SLVERR),
-          $sformatf("read of %h answered %b, not %b", address, response, carried_out ? OKAY : SLVERR));
+    count(r_taken >= issued && response == (carried_out && !reset_at_once ? OKAY : SLVERR),
+          $sformatf("read of %h answered %b, not %b", address, response, carried_out && !reset_at_once ? OKAY : SLVERR));
   endtask
 
   function automatic logic [15:0] table_address(int lane, int word);
@@ -503,10 +513,12 @@ module lane_clocks_tb;
       count(read_data == expected, $sformatf("lane %0d table word %0d reads %h, not %h", lane, word, read_data, expected));
   endtask
 
-  task automatic core_reset();
-    @(posedge clk);
-    #(3 * step);
-    rst_n = 1'b0;
+  task automatic core_reset(input bit pin_low = 1'b0);
+    if (!pin_low) begin
+      @(posedge clk);
+      #(3 * step);
+      rst_n = 1'b0;
+    end
     repeat (6) @(posedge clk);
     #(3 * step);
     rst_n = 1'b1;
@@ -599,8 +611,11 @@ module lane_clocks_tb;
     repeat (80) @(posedge clk);
     table_read(3, 5, table_word(3, 5), 1'b1);
 
-    // a core reset while idle with a table read at once after it, then every lane in turn and a
-    // core reset among the roads
+    // a table read carried out as a core reset starts, a core reset while idle with a table read
+    // at once after it, then every lane in turn and a core reset among the roads
+    axi_read(table_address(8, 6), 1'b1, 1'b1);
+    core_reset(1'b1);
+    repeat (20) @(posedge clk);
     core_reset();
     table_read(4, 6, 32'h0506_0708, 1'b1);
     repeat (30) @(posedge clk);
@@ -626,12 +641,12 @@ module lane_clocks_tb;
       count(still_edges[lane] > 200 && running_edges[lane] > 60 && roads_to[lane] > 0,
             $sformatf("lane %0d judged at %0d still and %0d running edges, with %0d roads", lane,
                       still_edges[lane], running_edges[lane], roads_to[lane]));
-    count(table_edges_of[0] == 3 && table_edges_of[3] == 4 && table_edges_of[4] == 2 && table_edges_of[6] == 1,
+    count(table_edges_of[0] == 3 && table_edges_of[3] == 4 && table_edges_of[4] == 2 && table_edges_of[8] == 2,
           "table accesses carried out not as planned");
     count(refused_table_accesses == 4, $sformatf("%0d table accesses refused, not 4", refused_table_accesses));
     count(roads_three_apart > 0 && roads_joined > 0 && roads_one_edge_apart > 0 && roads_cut_by_reset > 0,
           "road spacing or reset cut not reached");
-    count(resets == 3, $sformatf("%0d core resets, not 3", resets));
+    count(resets == 4, $sformatf("%0d core resets, not 4", resets));
     count(request_changes >= 10 && response_changes >= 10,
           $sformatf("crossing seen changing at only %0d request and %0d response edges", request_changes,
                     response_changes));
