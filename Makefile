@@ -141,6 +141,7 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/gds/inputs.sha256 $(ECO_FINAL).odb
 	  -r flow/def2gds.py > $(ECO_BUILD)/final/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/final/gds.log; exit 1; }
 
 include flow/handoff.mk
+include flow/dropin.mk
 
 # floorplan targets on the placed design, or on a later stage
 CHECK_STAGE ?= place
