@@ -545,6 +545,135 @@ off.
 The check does not compare the GDS with the LEF or the DEF, nor the SPEF copies with anything.
 
 
+Drop-in checks
+--------------
+
+A later grade of the block replaces release 1.2 in the slice without a change to the slice. The
+slice's clock spine was balanced to release 1.2's clock arrival at the port registers, and its
+pads land on release 1.2's supply straps. Sign-off holds neither, since its port budgets count from
+the layout's own mean arrival and its frozen-layout check compares no supply pin. Two checks of the
+project compare a layout with release 1.2 for them. They read the layout as built and start no flow
+stage or sign-off run. ``make check-dropin`` runs the three targets below. None of them is part of
+``make signoff`` or ``make ci``.
+
+Port register clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port registers form four groups. A group's registers are the flip-flops whose data input is
+fed from an input port of the group through combinational cells alone, and the flip-flops that
+drive an output port of the group through combinational cells alone. The trace is made on the
+layout's netlist and stops at every cell with a clock pin. It holds no case analysis, so the scan
+multiplexers count as combinational cells. Memories and clock gates that a port reaches are not
+port registers, and the check names them if there are any. On release 1.2 there are none, every
+input reaches only ``D`` pins and every output is driven only from ``QN`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Group
+     - Input ports
+     - Output ports
+     - Clock
+   * - ``roads_hits``
+     - ``road_valid``, ``road_data``, ``hit_valid``, ``hit_data``
+     - ``road_ready``
+     - ``clk_core``
+   * - ``ctrl_phase``
+     - ``ctrl_phase``
+     -
+     - ``clk_core``
+   * - ``fitter``
+     - ``fit_ready``
+     - ``fit_valid``, ``fit_last``, ``fit_data``
+     - ``clk_core``
+   * - ``axi``
+     - every ``axi_*`` input
+     - every ``axi_*`` output
+     - ``clk_ctrl``
+
+A register's arrival is midway between its early and late arrivals of the rising clock edge at its
+clock pin, with propagated clocks and the ``func`` constraints, so with their derates and the port
+driver on ``clk``. ``make check-port-arrivals`` times the layout at SS and at FF, one corner a
+session, with sign-off's parasitics of that layout. It fails if a group's mean arrival differs from
+release 1.2's by more than 10 ps at either corner, if a group has no register or one on another
+clock, or if any net of the clock tree has no parasitics, which is how a parasitics file of another
+layout shows. ``DROPIN_LAYOUT`` (or ``DROPIN_DEF``) names the layout and ``DROPIN_PARASITICS`` the
+folder of its ``SS.spef`` and ``FF.spef``. Left empty, ``DROPIN_PARASITICS`` selects the flow's own
+extraction of the final stage. On release 1.2 that extraction reads the groups 1.0 to 4.3 ps
+earlier than sign-off's parasitics at SS and 1.4 to 4.2 ps earlier at FF (``roads_hits`` 284.3 ps
+and 177.1 ps), so a new layout is best compared with sign-off's parasitics, as the reference was
+made.
+
+The reference is signoff/hsel_1200.port_arrivals.tsv, which ``make port-arrivals-reference`` writes
+by the same script from release 1.2's final DEF and the parasitics that its whole sign-off
+extracted. It gives the following figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Group
+     - Registers
+     - SS mean (ps)
+     - SS range (ps)
+     - FF mean (ps)
+     - FF range (ps)
+   * - ``roads_hits``
+     - 193
+     - 288.6
+     - 276.2 to 293.3
+     - 181.3
+     - 167.3 to 186.5
+   * - ``ctrl_phase``
+     - 1
+     - 277.3
+     - 277.3
+     - 171.3
+     - 171.3
+   * - ``fitter``
+     - 143
+     - 279.7
+     - 277.4 to 292.5
+     - 172.5
+     - 169.5 to 185.9
+   * - ``axi``
+     - 92
+     - 279.5
+     - 274.4 to 286.3
+     - 174.6
+     - 171.2 to 178.9
+
+``make check-port-arrivals`` on release 1.2's layout against the reference passed with every
+difference 0.0 ps. ``make check-port-arrivals-case`` makes the failing case at run time from
+release 1.2's layout. tests/cases/late_hit_clocks.tcl puts two BUFx2 buffers in front of the clock
+pin of each of the 125 registers that take a hit input, and tests/cases/late_hit_clocks_spef.py
+gives sign-off's parasitics the new nets. The check then failed on ``roads_hits`` alone, at 325.0
+ps (+36.4 ps) at SS and 199.4 ps (+18.1 ps) at FF, with the other groups unchanged. The target
+passes only when the check fails in that way at both corners.
+
+Supply pins
+~~~~~~~~~~~
+
+The abstract's supply pins are the VDD and VSS straps on M8 and M9 (section Outline and pins).
+``make check-supply-pins`` compares every rectangle of the VDD and VSS pins of an abstract
+(``DROPIN_LEF``, by default the hand-off LEF) with release 1.2's, by net, layer and corners, and
+lists each shape that is missing or extra. ``make check-supply-pins-def`` compares the M9 wires of
+the special nets in a layout's DEF (``DROPIN_DEF``) with the M9 rows of the same reference, so it
+needs no hand-off views. Either fails on any difference and on any line of a pin or of an M9
+special wire that it cannot read. Note that the abstract gives the M8 straps as pins too, so a
+layout that changes the M8 straps fails ``check-supply-pins`` even where its M9 straps are
+unchanged, and ``check-supply-pins-def`` then shows whether M9 is kept.
+
+The reference is signoff/hsel_1200.supply_pins.tsv, which ``make supply-pins-reference`` writes.
+It runs the hand-off step's abstract on release 1.2's final layout and takes the 86 shapes of its
+supply pins, 21 straps of VDD and 22 of VSS on each of M8 and M9. That abstract was byte-equal to
+the one of the hand-off run on the clean checkout of release 1.2. ``make check-supply-pins-case``
+checks release 1.2's abstract and DEF, which pass, and then a copy of each with the eleventh VDD
+strap on M9 (x from 112.48 to 114.08 um) moved 1.08 um east by tests/cases/moved_m9_strap.py. Both
+copies fail with that strap missing and the moved one extra, and the target passes only then.
+
+
 Hold margin
 -----------
 
