@@ -200,8 +200,8 @@ EQUIV_ECO_NAMES = spare_lane0_dffhqn_1=u_layer_mask.masked_flag$$_SDFF_PP0_
 # the synthesized netlist, whose second step must find a rewired gate
 EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv-final equiv equiv-eco equiv-eco-rewired,equiv-final)
 signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
-	scripts/run_steps.sh whole-signoff $(EQUIV_STEPS) check-lane-clocks scan-shift xcheck model-check \
-	  check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
+	scripts/run_steps.sh whole-signoff $(EQUIV_STEPS) check-lane-clocks check-lists-sent scan-shift xcheck \
+	  model-check check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
 
 # continuous integration: the function, the flow at full size through routing, and the netlist
 ci:
