@@ -273,9 +273,13 @@ the address and data steady, until the handshake, as AXI requires.
 - Responses are OKAY (2'b00) or SLVERR (2'b10). A read answered with SLVERR returns ``axi_rdata``
   of 0.
 
-Each access that reaches the core is carried out at one core edge between its address handshake and
-its response. A read returns the register's value at one core edge in that window, so a testbench
-that reads a counter or ``STATUS`` while it changes must allow any value of that window.
+A write that reaches the core is carried out at the core edge after its address handshake. For a
+handshake at control edge ``E`` that is core edge ``E+1``, which is never a control edge. A
+register takes the new value at ``E+1``, and a guarded write is judged by ``ENABLE`` and busy as they
+are at ``E+1``. A table write that passes its guard there writes the word into the lane's table RAM
+at ``E+2``. A read is carried out at one core edge between its address handshake and its
+response and returns the register's value at that edge, so a testbench that reads a counter or
+``STATUS`` while it changes must allow any value of that window.
 
 
 Registers
@@ -491,8 +495,9 @@ Requests that meet
    * - A read of a counter or ``STATUS`` while it changes
      - The value at one core edge between the address handshake and the response.
    * - A write of ``ENABLE`` against road acceptance
-     - The write takes effect at one core edge before its response (see Roads). After the response
-       of a write of 0, no road is accepted.
+     - The write takes effect at core edge ``E+1`` after its handshake at ``E`` (see Control port)
+       and governs acceptance from ``E+3`` on (see Roads). After the response of a write of 0, no
+       road is accepted.
    * - A guarded access (table, parameter or ``LANE_MASK`` write, table read) while a road is in
        flight or ``ENABLE`` is 1
      - SLVERR and no change. The access succeeds once ``ENABLE`` is 0 and ``STATUS`` shows busy
