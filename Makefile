@@ -207,3 +207,6 @@ signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gd
 ci:
 	LAYOUT=flow scripts/run_steps.sh function-checks model-check final early-check layout-checks \
 	  "check-floorplan CHECK_STAGE=final" equiv-final check-lane-clocks scan-shift xcheck
+
+# the 1200 speed grade, beside the 1.05 GHz block
+include flow/hsel_1200.mk

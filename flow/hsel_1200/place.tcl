@@ -1,0 +1,63 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(GRADE_FLOW_DIR)/regions.tcl
+source $::env(GRADE_FLOW_DIR)/paths.tcl
+load_design floorplan
+set reports $::env(REPORTS_DIR)/place
+file mkdir $reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# first placement, for the scan order
+global_placement -density $::env(PLACE_DENSITY) -skip_io
+scan_stitch $::env(SCAN_CHAINS)
+
+# placement for timing, with the chains in
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+estimate_parasitics -placement
+
+# port buffers, electrical and setup repair
+# The placer's own buffers would join no region and be kept out of all of
+# them, so it only weights nets, and repair comes after it.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+repair_design
+
+# Rebuilt logic may take a signal from a gate of another unit where it has the
+# same value, such as the core reset inverted in one lane, and then wires it
+# across the die, so setup repair keeps the cones as synthesized. The reset
+# synchronizers keep their cells, which the crossing rules name.
+set_dont_touch [get_cells {u_core_reset.* u_ctrl_reset.*}]
+repair_timing -setup -skip_remap
+join_groups
+detailed_placement
+optimize_mirroring
+check_placement
+
+write_db $results/place/$::env(DESIGN_NAME).odb
+write_def $results/place/$::env(DESIGN_NAME).def
+
+# placed timing at SS with ideal clocks
+estimate_parasitics -placement
+report_design_area > $reports/area.rpt
+foreach clock {clk_core clk_ctrl} {
+  report_checks -path_group $clock -corner ss -group_path_count 10 -format summary > $reports/$clock.summary.rpt
+  report_checks -path_group $clock -corner ss -group_path_count 10 -fields {slew capacitance fanout} > $reports/$clock.rpt
+}
+report_worst_slack -max > $reports/worst_slack.rpt
+report_tns > $reports/tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_vt_mix $reports/vt.rpt
+report_path_classes $reports/classes.rpt $::env(LANES)
+report_regions $reports/regions.rpt
+
+# routability at global route, on this session's copy only
+# The router writes its congestion report only when it finds some, so an
+# old one goes first.
+file delete -force $reports/congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_path_classes $reports/classes_global_route.rpt $::env(LANES)
+report_worst_slack -max > $reports/worst_slack_global_route.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} \
+  > $reports/setup_global_route.rpt
