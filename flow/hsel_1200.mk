@@ -4,33 +4,17 @@
 GRADE_BUILD = build/hsel_1200
 GRADE_FLOW = flow/hsel_1200
 GRADE_SDC = constraints/hsel_1200_func.sdc
-GRADE_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/config.mk flow/hsel_1200.mk $(GRADE_FLOW)/regions.tcl \
+GRADE_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/config.mk $(GRADE_FLOW)/config.mk $(GRADE_FLOW)/regions.tcl \
   $(GRADE_FLOW)/paths.tcl $(GRADE_SDC) tools/tools.mk
 
-# settings that differ from the 1.05 GHz block's, by stage
-$(GRADE_BUILD)/%: export RESULTS_DIR = $(GRADE_BUILD)
-$(GRADE_BUILD)/%: export REPORTS_DIR = $(GRADE_BUILD)/reports
-$(GRADE_BUILD)/%: export SDC_FILE = $(GRADE_SDC)
-$(GRADE_BUILD)/%: export GRADE_FLOW_DIR = $(GRADE_FLOW)
+include $(GRADE_FLOW)/config.mk
 
-# floorplan: narrower port strips and wall channel, bank 0's halo and pin face
-# beside the lanes, a middle row for the crossbar, release 1.2's pins
-$(GRADE_BUILD)/%: export WEST_STRIP = 14
-$(GRADE_BUILD)/%: export BUFFER_CHANNEL = 26
-$(GRADE_BUILD)/%: export FITTER_STRIP = 14
-$(GRADE_BUILD)/%: export LANE_BANK_GAP = 5.4
-$(GRADE_BUILD)/%: export MIDDLE_ROW = 2.70
-$(GRADE_BUILD)/%: export TABLE_FACE_DEPTH = 1.08
-$(GRADE_BUILD)/%: export GRADE_PINS = $(GRADE_FLOW)/pins.tsv
-
-# power grid: M7 and M8 straps closer than the 1.05 GHz grid's, M9 as it is
-$(GRADE_BUILD)/%: export TOP_STRAP_PITCH = 10.8
-$(GRADE_BUILD)/%: export M8_STRAP_PITCH = 5.4
-
-.PHONY: hsel_1200-synth hsel_1200-floorplan hsel_1200-place
+.PHONY: hsel_1200-synth hsel_1200-floorplan hsel_1200-place hsel_1200-cts hsel_1200-route
 $(eval $(call stage_key,synth,$(RTL_FILES) $(GRADE_SDC) tools/synth.tcl tools/synth_1200.tcl tools/tools.mk tools/grade_1200.mk,,$(GRADE_BUILD)))
 $(eval $(call stage_key,floorplan,$(GRADE_FLOW)/floorplan.tcl $(GRADE_FLOW)/pdn.tcl $(GRADE_FLOW)/pins.tsv $(GRADE_SCRIPTS),$(GRADE_BUILD)/synth/$(DESIGN_NAME).v,$(GRADE_BUILD)))
 $(eval $(call stage_key,place,$(GRADE_FLOW)/place.tcl $(GRADE_SCRIPTS),$(GRADE_BUILD)/floorplan/inputs.sha256,$(GRADE_BUILD)))
+$(eval $(call stage_key,cts,flow/cts.tcl $(GRADE_SCRIPTS),$(GRADE_BUILD)/place/inputs.sha256,$(GRADE_BUILD)))
+$(eval $(call stage_key,route,flow/route.tcl $(GRADE_SCRIPTS),$(GRADE_BUILD)/cts/inputs.sha256,$(GRADE_BUILD)))
 
 hsel_1200-synth: $(GRADE_BUILD)/synth/$(DESIGN_NAME).v
 $(GRADE_BUILD)/synth/$(DESIGN_NAME).v: $(GRADE_BUILD)/synth/inputs.sha256
@@ -39,12 +23,17 @@ $(GRADE_BUILD)/synth/$(DESIGN_NAME).v: $(GRADE_BUILD)/synth/inputs.sha256
 
 hsel_1200-floorplan: $(GRADE_BUILD)/floorplan/$(DESIGN_NAME).odb
 hsel_1200-place: $(GRADE_BUILD)/place/$(DESIGN_NAME).odb
+hsel_1200-cts: $(GRADE_BUILD)/cts/$(DESIGN_NAME).odb
+hsel_1200-route: $(GRADE_BUILD)/route/$(DESIGN_NAME).odb
 $(GRADE_BUILD)/floorplan/$(DESIGN_NAME).odb: $(GRADE_BUILD)/floorplan/inputs.sha256 $(GRADE_BUILD)/synth/$(DESIGN_NAME).v
 $(GRADE_BUILD)/place/$(DESIGN_NAME).odb: $(GRADE_BUILD)/place/inputs.sha256 $(GRADE_BUILD)/floorplan/$(DESIGN_NAME).odb
+$(GRADE_BUILD)/cts/$(DESIGN_NAME).odb: $(GRADE_BUILD)/cts/inputs.sha256 $(GRADE_BUILD)/place/$(DESIGN_NAME).odb
+$(GRADE_BUILD)/route/$(DESIGN_NAME).odb: $(GRADE_BUILD)/route/inputs.sha256 $(GRADE_BUILD)/cts/$(DESIGN_NAME).odb
 
+# a stage runs the grade's own script, or the block's where the grade has none
 $(GRADE_BUILD)/%/$(DESIGN_NAME).odb:
 	@mkdir -p $(@D) $(REPORTS_DIR)
-	$(PNR_CMD) $(GRADE_FLOW)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	$(PNR_CMD) $(firstword $(wildcard $(GRADE_FLOW)/$*.tcl) flow/$*.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # pictures of a stage: the units with the macros, and the routing
 GRADE_IMAGE_STAGE ?= place

@@ -24,13 +24,20 @@ repair_design
 # Rebuilt logic may take a signal from a gate of another unit where it has the
 # same value, such as the core reset inverted in one lane, and then wires it
 # across the die, so setup repair keeps the cones as synthesized. The reset
-# synchronizers keep their cells, which the crossing rules name.
-set_dont_touch [get_cells {u_core_reset.* u_ctrl_reset.*}]
+# synchronizers keep their gates, which the crossing rules name; their flops
+# stay free, since the tree builder moves their clock pins.
+set_dont_touch [get_cells {u_core_reset.u_* u_ctrl_reset.u_*}]
 repair_timing -setup -skip_remap
 join_groups
 detailed_placement
 optimize_mirroring
 check_placement
+
+# The regions have placed each lane. They are released before the database is
+# written, so that the clock tree's and later repairs' buffers are legalized
+# where they are put, not pushed out of every region.
+report_regions $reports/regions.rpt
+release_regions
 
 write_db $results/place/$::env(DESIGN_NAME).odb
 write_def $results/place/$::env(DESIGN_NAME).def
@@ -47,7 +54,6 @@ report_tns > $reports/tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_vt_mix $reports/vt.rpt
 report_path_classes $reports/classes.rpt $::env(LANES)
-report_regions $reports/regions.rpt
 
 # routability at global route, on this session's copy only
 # The router writes its congestion report only when it finds some, so an

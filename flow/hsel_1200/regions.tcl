@@ -223,6 +223,20 @@ proc join_groups {} {
   puts "regions: $joined added cells join the regions they stand in"
 }
 
+proc release_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  puts "regions: released"
+}
+
 # Free site area of each region (rows less taps and fixed cells), the area of
 # its cells, and the share of the area of the cells named by its lane that is
 # placed inside it. Placement keeps its logic off the pin faces, so density
