@@ -16,7 +16,7 @@ $(GRADE_BUILD)/%: export GRADE_PINS = $(GRADE_FLOW)/pins.tsv
 
 # power grid: M7 and M8 straps closer than the 1.05 GHz grid's, M9 as it is
 $(GRADE_BUILD)/%: export TOP_STRAP_PITCH = 10.8
-$(GRADE_BUILD)/%: export M8_STRAP_PITCH = 5.4
+$(GRADE_BUILD)/%: export M8_STRAP_PITCH = 6.0
 
 # clock tree: hold repaired to the 6 ps that release 1.2's comparison of the
 # flow's timing with sign-off's calls for

@@ -18,8 +18,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $top_pitc
 # M8 carries the current from the bump columns sideways, most of all to the
 # west strip, which is 25 um farther from a VSS bump than from a VDD one. Its
 # straps are at the layer's widest, and closer than in the 1.05 GHz grid for
-# the grade's higher current.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch $::env(M8_STRAP_PITCH) -offset 1.0
+# the grade's higher current, 1 um apart as the deck wants between straps of
+# 1 um and wider.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $::env(M8_STRAP_PITCH) -offset 1.0
 
 # The M9 straps of each net stand closer than a 16 um bump pad is wide, so
 # every pad has a strap of its net under it wherever the bump map falls. They

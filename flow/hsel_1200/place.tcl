@@ -11,8 +11,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 scan_stitch $::env(SCAN_CHAINS)
 
-# placement for timing, with the chains in
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+# placement for timing and routes, with the chains in
+# Without room for routes, detailed routing left 1,385 violations where the
+# list writer's multiplexer converges beside the middle row.
+global_placement -timing_driven -routability_driven -incremental -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # port buffers, electrical and setup repair
