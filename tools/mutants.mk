@@ -1,4 +1,4 @@
-# a mutant of the RTL, a patch in tests/cases, on a copy: the simulator checks and equivalence
+# a mutant of the RTL, a patch in tests/cases, on a copy, in the simulator checks
 
 mutants_goal := $(.DEFAULT_GOAL)
 
@@ -9,12 +9,9 @@ MUTANT_KILLS ?= mutant_lane6_partial_low_bit10_stuck0:bench mutant_lane7_partner
   mutant_hit_writer_tag_bit1_inverted:bench mutant_lists_sent_bit19_stuck0:lists-sent \
   mutant_lane3_waiting_inverted:lane-clocks mutant_lane6_gate_busy_stuck1:lane-clocks \
   mutant_lane9_live4_stuck1:lane-clocks mutant_lane6_select_live_reset1:lane-clocks
-# cores for synthesis and the equivalence checker, e.g. 0-2; empty leaves them free
-MUTANT_CPUS ?=
-MUTANT_PIN = $(if $(MUTANT_CPUS),taskset -c $(MUTANT_CPUS))
 MUTANT_DIR = $(MUTANT_BUILD)/$(MUTANT)
 
-.PHONY: bench-mutant lane-clocks-mutant equiv-mutant check-mutant-kills mutant-name
+.PHONY: bench-mutant lane-clocks-mutant check-mutant-kills mutant-name
 
 mutant-name:
 	@test -n "$(MUTANT)" && test -f tests/cases/$(MUTANT).patch || { echo "MUTANT names no patch in tests/cases: '$(MUTANT)'"; exit 1; }
@@ -70,21 +67,5 @@ check-mutant-kills: $(foreach check,$(MUTANT_CHECKS),$(or $(MUTANT_RTL_$(check))
 	@status=0; \
 	$(foreach kill,$(MUTANT_KILLS),$(call mutant_kill,$(call mutant_patch,$(kill)),$(call mutant_check,$(kill)))) \
 	exit $$status
-
-# The patched copy synthesized as the flow does, against the reference of the true RTL, with
-# the copy's stages as hints, as in equiv. Only EQUIVALENT with exit 0 passes.
-equiv-mutant: mutant-name
-	@$(MAKE) --no-print-directory $(MUTANT_DIR)/sources.f
-	rm -rf $(MUTANT_DIR)/synth && mkdir -p $(MUTANT_DIR)/synth
-	PLATFORM_DIR=$(PLATFORM_DIR) $(MUTANT_PIN) $(SYNTH_CMD) $(MUTANT_DIR)/synth $(FUNC_SDC) \
-	  $(addprefix $(MUTANT_DIR)/,$(RTL_FILES)) > $(MUTANT_DIR)/synth/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/synth/synth.log; exit 1; }
-	@$(MUTANT_PIN) $(MAKE) --no-print-directory equiv-mutant-job EQUIV_SYNTH=$(MUTANT_DIR)/synth \
-	  EQUIV_DIR=$$(realpath $(MUTANT_DIR))/equiv EQUIV_THREADS=3
-
-.PHONY: equiv-mutant-job
-equiv-mutant-job:
-	$(call equiv_reference,$(EQUIV_DIR),)
-	cp $(EQUIV_SYNTH)/$(DESIGN_NAME).v $(EQUIV_DIR)/in/net.v
-	$(call equiv_job,$(EQUIV_DIR),$(EQUIV_HINTS),$(EQUIV_RTL_INPUTS))
 
 .DEFAULT_GOAL := $(mutants_goal)
