@@ -228,7 +228,7 @@ not. A mutant is caught when a run of its check ends with BENCH FAIL.
      - Lane 3's ``waiting`` flip-flop read inverted, by the clock gate and by its own hold
        (``mutant_lane3_waiting_inverted``)
      - killed
-     - ``make check-lane-clocks``, once the check compares each lane's clock edge by edge
+     - ``make check-lane-clocks``
    * - seed 2, 104
      - Lane 6's ``busy`` stuck at 1 in its clock gate's enable (``mutant_lane6_gate_busy_stuck1``)
      - killed
@@ -275,12 +275,13 @@ on the copy with number 106 the read above the carry returns 2. ``make signoff``
 project's own checks.
 
 The four clock-gate mutants change only when a lane's clock runs, which no port shows. The lane
-clock check counts each lane's gated clock edges in a run with roads, table accesses and a core
-reset. It fails on numbers 104 (at 467 edges), 108 (458) and 109 (7). Number 98 gives the lane at
-most one more edge after each road and after a core reset, and none fewer, since word B lands at
-the edge after word A. The lane clock check of release 1.2 allows a lane's clock for 60 edges after
-the road's acceptance and two edges after the reset, so it passes on that copy. Number 98 is
-listed as killed on a check that compares every lane's clock with its statement edge by edge.
+clock check compares every lane's gated clock, edge by edge and with no allowance, with the
+statement of *Potes-HSEL specification*, section Crossbar and lanes, over a run with roads, table
+accesses and four core resets. It fails on numbers 98 (at 12 edges), 104 (982), 108 (980) and 109
+(36), and passes on the RTL, the synthesized netlist and the routed netlist of release 1.2.1. Number
+98 gives the lane one more edge after a road's end, after a table access and after a core reset,
+which the check of release 1.2, with its allowance of 60 edges after a road and two after a reset,
+did not see.
 
 By reasoning on the RTL, none of the clock-gate mutants reaches a port. An idle lane's registers
 reload from their own unchanged inputs or from the parameters, which are loaded again at every
