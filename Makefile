@@ -206,7 +206,7 @@ signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gd
 
 # continuous integration: the function, the flow at full size through routing, and the netlist
 ci:
-	LAYOUT=flow scripts/run_steps.sh function-checks model-check lockstep check-lockstep-cases final early-check layout-checks \
+	LAYOUT=flow scripts/run_steps.sh function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills final early-check layout-checks \
 	  "check-floorplan CHECK_STAGE=final" equiv-final check-lane-clocks scan-shift xcheck
 
 # the 1200 speed grade, beside the 1.05 GHz block
