@@ -71,19 +71,27 @@ The run is a clean clone of commit abaec97 with an empty ``build/``.
    * - Step
      - Result
    * - ``make signoff``
-     - SIGNOFF PASS (30 checks, record 24 of 24), then 16 of 16 own checks passed, 17 of 17
-       steps in all, in 74 minutes
+     - SIGNOFF PASS (30 checks, record 24 of 24) and the 16 own checks, 17 of 17 steps passed,
+       in 73 minutes
    * - final DEF
      - sha256 ``a4fc0cec9452...``, equal to release 1.2's; rebuilt release 1.1 ``935d906ecc89...``
    * - ``signoff run signoff/hsel.toml -D layout=hsel_metal --release``
-     - RELEASE_RESULT
+     - SIGNOFF PASS (30 checks, record 24 of 24), in 41 minutes
    * - ``make handoff``
-     - HANDOFF_RESULT
+     - VIEWS PASS (0 failed), and the manifest: ``commit abaec97... (clean tree)``, ``sign-off
+       verdict: PASS``, ``hand-off: signed off``, with the sha256 of the 17 views, in 32 minutes
 
 The sign-off figures equal release 1.2's: setup +30.1 ps, hold +3.9 ps, 116.6 mW, 83,524
 synthesized cells. Coverage is 742 of 742 lines and 277 of 278 branches (the register file's old
 ``else`` after ``read_capture``, as in releases 1.1 and 1.2). The lock check had nothing to compare
 outside the project's own folder, and the faults and mutants checks ran as in release 1.2.
+
+The hand-off views other than the GDS and the SPEF have the sha256 of release 1.2's clean
+``make handoff``. The GDS differs from that one only in the date fields of its library and
+structure records (compared record by record), and the SPEF in its date line. The SS and FF
+parasitics that sign-off writes are the same file, so ``hsel_ss.spef`` and ``hsel_ff.spef`` have
+one sha256. The manifest reads the report of ``make signoff``, which is not a release run; the
+release run wrote its own report in ``build/signoff/release``.
 
 Not done
 --------

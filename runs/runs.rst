@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen as of commit 249b215, with the outline of 007-rtl-freeze.rst. Since then it has
+The RTL is frozen as of commit 249b215, with the outline of run record *RTL freeze*. Since then it has
 changed only for the review findings S5 and S6 (commits 545786f and 3d93d49), the dispatcher's
 out-of-range read (07b921d) and the crossing rule of the register file (6a1f921).
 
@@ -33,7 +33,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      -
      -
      - 9,694
-     - 001-lane-count.rst
+     - *Lane count from the first synthesis*
    * - trial synthesis
      - f0d2852
      - 10
@@ -44,7 +44,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      -
      -
      - 11,517
-     - 001-lane-count.rst
+     - *Lane count from the first synthesis*
    * - first placement
      - dd8055c
      - 8
@@ -55,7 +55,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      - 11,136 (estimate with scan)
-     - 002-first-placement.rst
+     - *First placement on the designed floorplan*
    * - first route
      - dd8055c
      - 8
@@ -66,7 +66,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 1,110
      -
-     - 003-first-route.rst
+     - *First routing*
    * - pins on tracks
      - dd8055c
      - 8
@@ -77,7 +77,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 12,294
-     - 003-first-route.rst
+     - *First routing*
    * - first whole sign-off
      - 249b215
      - 10
@@ -88,7 +88,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 14,684
-     - 004-first-signoff.rst
+     - *First whole sign-off*
    * - hold ECO stage
      - da91f0c
      - 10
@@ -99,7 +99,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 14,684
-     - 005-hold-eco.rst
+     - *Hold ECO on the routed design*
    * - strengthened grid, routed trial
      - 7edbf7a
      - 10
@@ -110,7 +110,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      -
-     - 006-ir-grid.rst
+     - *Static IR drop at the bump points*
    * - second whole sign-off
      - a6c38ce
      - 10
@@ -121,7 +121,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 14,720
-     - 009-second-signoff.rst
+     - *Second whole sign-off*
    * - clock trunk of two segments, taken back
      - 341af17
      - 10
@@ -132,7 +132,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      -
-     - 008-clock-insertion.rst
+     - *Clock insertion*
    * - whole sign-off passes
      - 70ff2f4
      - 10
@@ -143,7 +143,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 14,720
-     - 010-signoff-pass.rst
+     - *Whole sign-off passes*
    * - equivalence of the routed netlist, golden unknowns free
      - c061c9a
      - 10
@@ -154,7 +154,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      -
      -
      -
-     - 012-equivalence.rst
+     - *Equivalence of the netlists with the RTL*
    * - lane region trials
      - ee3e3b8
      - 10
@@ -165,7 +165,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      -
      -
      -
-     - 013-lane-regions.rst
+     - *Lane regions at placement*
    * - two-segment trunk again, gate-level failure found in the bench
      - 8db6d7b
      - 10
@@ -176,7 +176,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      -
-     - 011-trunk-gatesim.rst
+     - *Gate-level failure with the two-segment trunk*
    * - clock closure
      - 2ccdf24
      - 10
@@ -187,7 +187,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      -
-     - 014-clock-closure.rst
+     - *Clock closure*
    * - first whole sign-off from a clean checkout
      - 5cc3c08
      - 10
@@ -198,7 +198,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 15,031
-     - 015-release.rst
+     - *Release 1.0*
    * - release 1.0, whole sign-off and release bars from a clean checkout
      - 1b4894b
      - 10
@@ -209,7 +209,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 15,031
-     - 015-release.rst
+     - *Release 1.0*
    * - release 1.0 rebuilt from its commit by ``make base``
      - 1b4894b
      - 10
@@ -220,7 +220,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      - 15,031
-     - 016-layer-mask-eco.rst
+     - *The layer mask as an ECO on release 1.0*
    * - layer mask ECO, lookup at the valid registers' D pins
      - 1c4b945
      - 10
@@ -231,7 +231,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      -
-     - 016-layer-mask-eco.rst
+     - *The layer mask as an ECO on release 1.0*
    * - layer mask ECO, sampled valid bits gated
      - 2ba4640
      - 10
@@ -242,7 +242,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      -
-     - 016-layer-mask-eco.rst
+     - *The layer mask as an ECO on release 1.0*
    * - layer mask ECO with spares, whole sign-off stopped
      - 5f20f00
      - 10
@@ -253,7 +253,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      -
-     - 016-layer-mask-eco.rst
+     - *The layer mask as an ECO on release 1.0*
    * - release 1.1, ECO with slew and setup repair in the stage
      - 89770cb
      - 10
@@ -264,7 +264,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 15,172
-     - 016-layer-mask-eco.rst
+     - *The layer mask as an ECO on release 1.0*
    * - release 1.1, whole sign-off and release bars from a clean checkout
      - 89770cb
      - 10
@@ -275,7 +275,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 15,172
-     - 016-layer-mask-eco.rst
+     - *The layer mask as an ECO on release 1.0*
    * - release 1.2, metal-only trials of the read gate (AO22 or OA22 after release 1.0's read mux)
      - before 20b6295
      - 10
@@ -286,7 +286,7 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 15,172
-     - 017-masked-flag-metal.rst
+     - *The masked flag as a metal-only change of release 1.1*
    * - release 1.2, metal-only change of release 1.1, whole sign-off with ``--record``, own checks
      - 5da7f1e
      - 10
@@ -297,4 +297,26 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 0
      - 15,172
-     - 017-masked-flag-metal.rst
+     - *The masked flag as a metal-only change of release 1.1*
+   * - 1200 grade, trial placements A to L (lane module kept, lane regions)
+     - 8381ac6
+     - 10
+     - global route; trial tree and routing of run J
+     - +16.3 placed, -94.8 at global route (run J)
+     -
+     - +7.5 (flow, routed trial)
+     - 0
+     - 584 router violations
+     -
+     - *1200 grade: trial netlist, floorplan and trial placement*
+   * - release 1.2.1, clean checkout, whole sign-off, own checks, release run, hand-off
+     - abaec97
+     - 10
+     - GDS, whole sign-off, release run, hand-off views and manifest
+     - +30.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 15,172
+     - *Release 1.2.1*

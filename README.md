@@ -8,18 +8,38 @@ and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block 
 
 ![layout](runs/hsel-layout.png)
 
+**Release 1.2.1 is commit abaec97, and it is signed off with its hand-off views**
+([run record "Release 1.2.1"](runs/019-release-1.2.1.rst)). It is release 1.2's layout, rebuilt
+byte for byte, with a hand-off manifest and with the project's own checks for the mutants that
+sign-off's mutants check leaves alive: the lane clock check now compares every lane's gated clock
+edge by edge with the specification's statement, and `make check-lists-sent` crosses the carry
+into bit 19 of `LISTS_SENT`. From a clean checkout of that commit with an empty `build/`, `make
+signoff` rebuilt the final DEF with release 1.2's sha256 and ended SIGNOFF PASS with all sixteen
+project checks passing, the release bars (`signoff run signoff/hsel.toml -D layout=hsel_metal
+--release`) passed on the same build, and `make handoff` checked the views (VIEWS PASS) and wrote
+a manifest that names commit abaec97 and the sign-off verdict PASS.
+
 **Release 1.2 adds a sticky masked flag** (`STATUS` bit 1, set when `HITS_MASKED` counts a hit
 and cleared by a core reset and by every `LAYER_MASK` write) as a metal-only change of release
 1.1's routed layout: six spare cells are wired as the flag, 18 nets are routed again, and no cell
 is added, removed, resized or moved ([run record "The masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)).
 `make base` rebuilds release 1.1 from commit 89770cb by that commit's own flow (which rebuilds
-1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. **Release 1.2 is
-commit 5da7f1e.** From a clean checkout of that commit with an empty `build/`, `make signoff`
-rebuilt the layout byte for byte as the `--record` run had it and ended SIGNOFF PASS with all
-twelve project checks passing, and the release bars (`signoff run signoff/hsel.toml -D
-layout=hsel_metal --release`) passed on the same build. **Release 1.2 is signed off.** `make
-handoff` on that build checked the views (VIEWS PASS) but stopped at its manifest, which did not
-match the sign-off report to the DEF (run record 017); release 1.2 has no hand-off manifest yet.
+1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. Release 1.2 is
+commit 5da7f1e, and it is signed off: from a clean checkout, `make signoff` ended SIGNOFF PASS
+with all twelve project checks passing, and the release bars passed. Its `make handoff` stopped at
+the manifest, which keyed sign-off's inputs by file name and so took release 1.1's `hsel.def`, the
+`[frozen]` start, for the layout; release 1.2.1 fixes that.
+
+**The 1200 speed grade** (release 2.0, the same block closed at 1.2 GHz as a drop-in replacement)
+is in progress under `build/hsel_1200/` and is not signed off. Its level, trial netlist, floorplan
+and trial placement are in [run record "1200 grade: trial netlist, floorplan and trial
+placement"](runs/018-grade-trial-placement.rst): 87,338 cells with every lane cell named by lane,
+one region for each lane beside its table at 0.68 to 0.75 density, placed worst setup +16.3 ps and
+no global-route overflow, but the lanes into the list writer miss by 94.8 ps on the global route
+and the trial routing has 584 router violations. The picture of run J's placement, made by `make
+hsel_1200-image GRADE_IMAGE_STAGE=place`, shows the lane regions:
+
+![1200 grade, run J placed](runs/hsel_1200-place.png)
 
 **Release 1.1 is commit 89770cb, and it is signed off.** It adds the layer mask (`LAYER_MASK` and
 `HITS_MASKED`) as an ECO on release 1.0's routed layout, with spare-cell islands for later
@@ -34,7 +54,8 @@ Nothing is listed in `signoff/pending`. What rests on estimates is listed below 
 ## Targets and results
 
 The release 1.2 column is from the whole sign-off and the project's checks on the metal-only layout
-of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run ([run record "The masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)),
+of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run. Release
+1.2.1 (commit abaec97, clean checkout) gave the same figures on the same layout ([run record "The masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)),
 and the release 1.1 column from the release 1.1 runs on the ECO'd layout of commit 89770cb
 ([run record "The layer mask as an ECO on release 1.0"](runs/016-layer-mask-eco.rst)).
 
@@ -87,12 +108,19 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the flow at full size through routing, early constraint checks, layout checks, floorplan check, equivalence of the routed netlist, idle-lane clock check, scan shift and four-state reset checks |
+| `make ci` | the test command: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the flow at full size through routing, early constraint checks, layout checks, floorplan check, equivalence of the routed netlist, lane clock check, scan shift and four-state reset checks |
 | `make` | RTL to GDS, one database per stage under `build/hsel/` |
 | `make base` | release 1.1 rebuilt from the files of commit 89770cb by that commit's flow (with release 1.0 from 1b4894b inside it), under `build/release-1.1/` |
 | `make eco-layout` | the release 1.2 layout: the masked flag made of release 1.1's spare cells in metal alone, under `build/hsel_metal/` |
 | `make signoff` | the whole sign-off and the project's own checks, on the metal-only layout (`LAYOUT=flow` for the flow's own, as `make ci` uses) |
 | `make handoff` | hand-off views of the final layout (GDS, LEF, Liberty, netlists, SPEF, SDC) with their check and a manifest, in `build/hsel/handoff/` |
+| `make check-handoff-manifest` | the manifest's judgement on the last sign-off report, and its refusal of a report that judged another layout and of the `[frozen]` start given as the layout |
+| `make check-lane-clocks` | every lane's gated clock against the specification's statement, edge by edge, on the RTL and the synthesized and routed netlists |
+| `make check-lists-sent` | `LISTS_SENT` read over the control port on both sides of the carry into bit 19 |
+| `make check-mutant-kills` | each mutant that sign-off's mutants check leaves alive, run with the check that catches it |
+| `make lockstep` | every testbench run on release 1.2's RTL and on the working RTL, with every output port compared at every edge (`make check-lockstep-cases` shows it failing) |
+| `make check-port-arrivals`, `make check-supply-pins` | the drop-in checks of the 1200 grade against release 1.2: mean clock arrival per group of port registers, and the supply pin shapes |
+| `make hsel_1200-synth` ... `make hsel_1200-route` | the 1200 grade's stages under `build/hsel_1200/` (`make hsel_1200-image` draws one) |
 | `make bench` | the testbench's twelve runs in the simulator |
 
 `build/` is not committed. A stage is redone when the content of its inputs changes.
