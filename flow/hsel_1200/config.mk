@@ -5,11 +5,12 @@ $(GRADE_BUILD)/%: export SDC_FILE = $(GRADE_SDC)
 $(GRADE_BUILD)/%: export GRADE_FLOW_DIR = $(GRADE_FLOW)
 
 # floorplan: narrower port strips and wall channel, bank 0's halo and pin face
-# beside the lanes, a middle row for the crossbar, release 1.2's pins
+# beside the list writer's band, a middle row for the crossbar, release 1.2's pins
 $(GRADE_BUILD)/%: export WEST_STRIP = 14
 $(GRADE_BUILD)/%: export BUFFER_CHANNEL = 26
 $(GRADE_BUILD)/%: export FITTER_STRIP = 14
 $(GRADE_BUILD)/%: export LANE_BANK_GAP = 5.4
+$(GRADE_BUILD)/%: export LIST_BAND = 5.4
 $(GRADE_BUILD)/%: export MIDDLE_ROW = 2.70
 $(GRADE_BUILD)/%: export TABLE_FACE_DEPTH = 1.08
 $(GRADE_BUILD)/%: export GRADE_PINS = $(GRADE_FLOW)/pins.tsv
@@ -17,6 +18,10 @@ $(GRADE_BUILD)/%: export GRADE_PINS = $(GRADE_FLOW)/pins.tsv
 # power grid: M7 and M8 straps closer than the 1.05 GHz grid's, M9 as it is
 $(GRADE_BUILD)/%: export TOP_STRAP_PITCH = 10.8
 $(GRADE_BUILD)/%: export M8_STRAP_PITCH = 6.0
+
+# placement: SLVT on every path of the mean-timer compare under this slack (ps)
+# before setup repair
+$(GRADE_BUILD)/%: export SLVT_COMPARE_SLACK = 60
 
 # clock tree: hold repaired to the 6 ps that release 1.2's comparison of the
 # flow's timing with sign-off's calls for

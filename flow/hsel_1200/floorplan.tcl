@@ -126,19 +126,23 @@ for {set lane 0} {$lane < 10} {incr lane} {
   unit_region lane_$lane {}
 }
 unit_region crossbar {}
+unit_region list_writer {}
 fill_groups
 foreach group [unit_groups] {
   grow_group [$group getName]
 }
-join_merge_tree {u_list_store.write_record*}
+join_merge_tree {u_list_store.write_record*} list_writer
 
 # Lane columns run from the wall to bank 0's halo and pin face, in a north row
 # (lanes 0 to 4) and a south row (5 to 9) on either side of the crossbar's
 # middle row. The east column's lanes take the heights above and below the
 # banks to the east edge, with their tables there, and a narrow column that
-# reaches the middle row. Column widths are set so that the larger lane of each
-# column, north or south, comes to the same density once tables, halos and pin
-# faces are taken out.
+# reaches the middle row. Beside bank 0, over the banks' height, stands the
+# list writer's band, where the lanes' records meet; with the writer inside
+# the narrow columns, the tree's last levels crowded the routes there to 122%
+# of capacity. Column widths are set so that the larger lane of each column,
+# north or south, comes to the same density once tables, halos and pin faces
+# are taken out.
 set halo $::env(MACRO_HALO)
 set table_face $::env(TABLE_FACE_DEPTH)
 lassign [macro_size [lindex $tables 0]] table_width table_height
@@ -153,16 +157,17 @@ for {set column 0} {$column < 5} {incr column} {
 set taken [lrepeat 4 $table_taken]
 lset taken 0 [expr {$table_taken + $halo * $row_height}]
 set bank_free [expr {$core_top - $bank_top}]
-set east_free [expr {($core_right - $lane_east) * $bank_free - $table_taken - $halo * ($table_height + $halo) \
+set band_west [expr {$lane_east - $::env(LIST_BAND)}]
+set east_free [expr {($core_right - $band_west) * $bank_free - $table_taken - $halo * ($table_height + $halo) \
   - (2 * $bank_width + 2 * $halo) * $halo}]
 set density [expr {[tcl::mathop::+ {*}$needed] / \
-  (($lane_east - $lane_west) * $row_height - [tcl::mathop::+ {*}$taken] + $east_free)}]
+  (($band_west - $lane_west) * $row_height - [tcl::mathop::+ {*}$taken] + $east_free)}]
 set columns [list $lane_west]
 foreach area [lrange $needed 0 3] column_taken $taken {
   lappend columns [expr {[lindex $columns end] + ($area / $density + $column_taken) / $row_height}]
 }
-lappend columns $lane_east
-set east_width [expr {$lane_east - [lindex $columns 4]}]
+lappend columns $band_west
+set east_width [expr {$band_west - [lindex $columns 4]}]
 puts [format "lanes: columns from x %s, rows %.2f um, %.3f of the free area at synthesis" \
   [join [lmap x $columns { format %.2f $x }] ", "] $row_height $density]
 if {$east_width < $halo} {
@@ -209,7 +214,8 @@ for {set lane 0} {$lane < 10} {incr lane} {
   }
   region_boxes lane_$lane $boxes
 }
-region_boxes crossbar [list [list $lane_west $south_top $lane_east $north_bottom]]
+region_boxes crossbar [list [list $lane_west $south_top $band_west $north_bottom]]
+region_boxes list_writer [list [list $band_west $bank_bottom $lane_east $bank_top]]
 
 # Pin faces get soft blockages: placement keeps its logic out, and the repair
 # steps may still put the input hold buffers there. A table has a third of a

@@ -24,13 +24,36 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 
-# Rebuilt logic may take a signal from a gate of another unit where it has the
-# same value, such as the core reset inverted in one lane, and then wires it
-# across the die, so setup repair keeps the cones as synthesized. The reset
+# Rebuilt logic, and a buffer taken out, may leave a signal to a gate of
+# another unit where it has the same value, such as the core reset inverted in
+# one lane, and then wire it across the die (the hit writer's reset from lane
+# 4, 142.6 ps late). Setup repair therefore keeps the cones as synthesized and
+# takes out no buffer. The reset
 # synchronizers keep their gates, which the crossing rules name; their flops
 # stay free, since the tree builder moves their clock pins.
 set_dont_touch [get_cells {u_core_reset.u_* u_ctrl_reset.u_*}]
-repair_timing -setup -skip_remap
+
+# SLVT goes first to each lane's mean-timer compare, the worst path of every
+# lane, and setup repair spends the rest where it finds slack short.
+set slvt 0
+for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+  set prefix "lanes\\\[$lane\\\].u_lane"
+  foreach path [find_timing_paths -path_delay max -corner ss -slack_max $::env(SLVT_COMPARE_SLACK) \
+                  -from [registers_of "$prefix.max_drift*"] -to [registers_of "$prefix.near_partner*"] \
+                  -group_path_count 200 -endpoint_path_count 4] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      set master [$inst getMaster]
+      if {[$master isSequential] || ![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} twin]} continue
+      $inst swapMaster [find_master $twin]
+      incr slvt
+    }
+  }
+}
+puts "slvt: $slvt cells of the mean-timer compare"
+report_vt_mix $reports/vt_compare.rpt
+repair_timing -setup -skip_remap -skip_buffer_removal
 join_groups
 detailed_placement
 optimize_mirroring

@@ -37,8 +37,8 @@ proc unit_groups {} {
 }
 
 # The second stage is the crossbar's candidate registers, which feed the lanes.
-# The list writer's record register, where the lanes' multiplexer ends, stands
-# with the east column's lanes beside the banks, each bank's half with one.
+# The list writer's record register, where the lanes' multiplexer ends, has a
+# band of its own along bank 0's pin face.
 proc group_of {name} {
   set name [string map {\\ ""} $name]
   if {[regexp {^lanes\[(\d+)\]\.u_lane\.} $name -> lane]} {
@@ -47,8 +47,8 @@ proc group_of {name} {
   if {[string match {u_crossbar.candidate_*} $name]} {
     return crossbar
   }
-  if {[regexp {^u_list_store\.write_record\[(\d+)\]} $name -> bit]} {
-    return [expr {$bit >= 128 ? "lane_4" : "lane_9"}]
+  if {[string match {u_list_store.write_record*} $name]} {
+    return list_writer
   }
   return ""
 }
@@ -129,9 +129,10 @@ proc grow_group {name} {
 # The list writer's lane multiplexer is a tree of gates at the top that merges
 # the lanes' records on their way to the writer beside bank 0. Each of its
 # gates joins the easternmost lane region that one of its inputs comes from,
-# so that the tree is built up in the lanes on the way east and ends in the
-# east column, beside the writer.
-proc join_merge_tree {sink_pattern} {
+# so that the tree is built up in the lanes on the way east. A gate that the
+# east column's lanes would take joins the writer's band instead, where the
+# last levels of the tree meet the record register.
+proc join_merge_tree {sink_pattern last_group} {
   set block [ord::get_db_block]
   set reaches {}
   set free {}
@@ -180,11 +181,22 @@ proc join_merge_tree {sink_pattern} {
         foreach pin [$net getITerms] {
           if {![$pin isOutputSignal]} continue
           set group [[$pin getInst] getGroup]
-          if {$group ne "NULL" && [regexp {^lane_(\d+)$} [$group getName] -> lane] && $lane % 5 > $best_column} {
+          if {$group eq "NULL"} continue
+          if {[$group getName] eq $last_group} {
+            set column 4
+          } elseif {![regexp {^lane_(\d+)$} [$group getName] -> lane]} {
+            continue
+          } else {
+            set column [expr {$lane % 5}]
+          }
+          if {$column > $best_column} {
             set best $group
-            set best_column [expr {$lane % 5}]
+            set best_column $column
           }
         }
+      }
+      if {$best_column == 4} {
+        set best [$block findGroup $last_group]
       }
       if {$best ne ""} {
         $best addInst $inst
@@ -193,7 +205,7 @@ proc join_merge_tree {sink_pattern} {
       }
     }
   }
-  puts "regions: $joined gates of the tree into $sink_pattern join lane regions"
+  puts "regions: $joined gates of the tree into $sink_pattern join lane regions or $last_group"
 }
 
 # Cells that repair adds join no group, and the legalizer would push those
