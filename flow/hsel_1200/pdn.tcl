@@ -13,19 +13,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $upper_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $top_pitch -offset 1.0
+# An M8 strap reaches as far as the last via onto it, so the M7 straps end
+# where release 1.2's last ones do, and the M8 straps keep its length.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $top_pitch -offset 1.0 \
+  -number_of_straps $::env(TOP_STRAPS)
 
-# M8 carries the current from the bump columns sideways, most of all to the
-# west strip, which is 25 um farther from a VSS bump than from a VDD one. Its
-# straps are at the layer's widest, and closer than in the 1.05 GHz grid for
-# the grade's higher current, 1 um apart as the deck wants between straps of
-# 1 um and wider.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $::env(M8_STRAP_PITCH) -offset 1.0
+# The M8 and M9 straps are the block's supply pins in the hand-off abstract,
+# so both keep release 1.2's places, widths and nets exactly, and the grade's
+# higher current is carried by the denser M7 straps below them.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
 
 # The M9 straps of each net stand closer than a 16 um bump pad is wide, so
-# every pad has a strap of its net under it wherever the bump map falls. They
-# are the block's supply pins, where the slice's pads land, so they keep
-# release 1.2's places, widths and nets exactly.
+# every pad has a strap of its net under it wherever the bump map falls.
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $upper_pitch -offset 1.0
 
 # The V6 and V8 arrays that pdngen makes by default break the deck's cut
