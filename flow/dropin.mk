@@ -66,12 +66,14 @@ check-port-arrivals-case:
 	    echo "check-port-arrivals-case: exit $$status with $$misses misses, $$late of them the late hit registers"; exit 1; fi
 	@echo "check-port-arrivals-case: the late hit registers fail the check at every corner, as they must"
 
-# supply pins of the layout's abstract, and the supply stripes of its DEF on M9
+# supply pins of the layout's abstract, and the supply stripes of its DEF on M8 and M9
 check-supply-pins:
 	python3 scripts/supply_pins.py check $(SUPPLY_PINS) --lef $(DROPIN_LEF)
 
+# The abstract's supply pins are the M8 and M9 straps, and both are compared.
+SUPPLY_PIN_LAYERS ?= M8 M9
 check-supply-pins-def:
-	python3 scripts/supply_pins.py check $(SUPPLY_PINS) --def $(DROPIN_DEF) --layers M9
+	python3 scripts/supply_pins.py check $(SUPPLY_PINS) --def $(DROPIN_DEF) --layers $(SUPPLY_PIN_LAYERS)
 
 # The reference comes from release 1.2's abstract, written afresh from its
 # final layout by the hand-off step.
