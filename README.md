@@ -35,8 +35,11 @@ is in progress under `build/hsel_1200/` and is not signed off. Its level, trial 
 and trial placement are in [run record "1200 grade: trial netlist, floorplan and trial
 placement"](runs/018-grade-trial-placement.rst): 87,338 cells with every lane cell named by lane,
 one region for each lane beside its table at 0.68 to 0.75 density, placed worst setup +16.3 ps and
-no global-route overflow, but the lanes into the list writer miss by 94.8 ps on the global route
-and the trial routing has 584 router violations. The picture of run J's placement, made by `make
+no global-route overflow, but the lanes into the list writer missed by 94.8 ps on the global route
+and the trial routing has 584 router violations (run J, commit 8381ac6). A band of its own for
+the list writer's record register and multiplexer, with M8 back at release 1.2's straps, brought
+the global route's worst setup to -41.7 ps (the placement of the flow at commit 4ecaa22, not yet
+in a run record). The clock tree, routing and sign-off of the grade are open. The picture of run J's placement, made by `make
 hsel_1200-image GRADE_IMAGE_STAGE=place`, shows the lane regions:
 
 ![1200 grade, run J placed](runs/hsel_1200-place.png)
