@@ -369,7 +369,9 @@ open until it has run on one and has been seen to fail on its bad case.
        fitter, and the AXI registers on ``clk_ctrl``) stays within 10 ps of release 1.2's mean for
        the group, at SS and at FF.
      - A project check of each group's mean on the 1200 layout against release 1.2's, which must
-       fail on a layout with one group moved. Open: not yet run.
+       fail on a layout with one group moved. ``make check-port-arrivals`` passes on release 1.2's
+       layout against itself and fails on it with buffers before the hit registers' clock pins
+       (+36.4 ps at SS). Open: not yet run on a 1200 layout, whose clock tree is not built.
    * - G2
      - At 1.2 / 1.05 times the current, release 1.2's grid reads about 3.15% on VSS. Tightening
        the M9 straps to recover it moves the block's supply pins, on which the slice's 16 um pads
@@ -382,7 +384,10 @@ open until it has run on one and has been seen to fail on its bad case.
        local M5 or M7 straps.
      - A project check that compares the supply pin shapes of the 1200 abstract with release
        1.2's and must fail on a moved strap, and sign-off's IR check with release 1.2's feed
-       points. Open: neither has run.
+       points. ``make check-supply-pins`` (abstract) and ``check-supply-pins-def`` (M8 and M9 of a
+       DEF) fail on a copy with one M9 strap moved, and the grade's placed DEF passes the second.
+       Since the abstract gives the M8 straps as pins too, the grade keeps release 1.2's M8 as
+       well. Open: the IR check and the abstract of a 1200 layout have not run.
    * - G3
      - A register added between a far lane and the list writer puts the first beat at cycle 51.
        The testbench bounds the latency at 52 cycles, follows whatever acceptances the block
@@ -395,7 +400,10 @@ open until it has run on one and has been seen to fail on its bad case.
        every edge and fails on any difference. Both levels are built from one RTL, and if it
        changes, release 1.2 is judged against the RTL of its own release commit.
      - The lockstep comparison, which must fail on a copy of the RTL with one output register
-       added. Open: not yet run.
+       added. ``make lockstep`` passes on the present RTL against commit 5da7f1e, and ``make
+       check-lockstep-cases`` shows it failing on a copy with a register on ``fit_data`` and on
+       one with a register between the lanes and the list writer, which the testbench passes. No
+       RTL change has been made for the grade.
    * - G4
      - Release 1.2's lane array, 117.40 um wide, has 14,525 um2 beside its tables. The 1.05 GHz
        lanes need 14,190 um2 at 0.75, which leaves 335 um2 for halos, the second crossbar stage,
@@ -409,7 +417,9 @@ open until it has run on one and has been seen to fail on its bad case.
        still about 290 um2 short at the 1.05 GHz lane size (*Potes-HSEL specification*, section
        1200 speed grade), so the fix alone does not close the finding.
      - The trial placement's report of each region's density and each lane's share of its cells
-       inside its region. Open: not yet run.
+       inside its region. The trial placement of run J put the regions at 0.677 to 0.753 density
+       with every lane cell inside its fenced region (run record *1200 grade: trial netlist,
+       floorplan and trial placement*).
    * - G5
      - Release 1.2's worst path, ``max_drift`` into ``near_partner`` in lane 8, must gain about
        89 ps at 0.833 ns, and the insertion loops about 28 ps. The plan's SLVT order left that
@@ -417,5 +427,6 @@ open until it has run on one and has been seen to fail on its bad case.
      - minor
      - The mean-timer compare comes first in the SLVT order. Its term can also be formed as
        partner drift less ``MAX_DRIFT`` when the partner hits are latched, which adds no stage.
-     - The placed and signed-off path reports by class, the lane-internal class first. Open: no
-       1200 placement has run.
+     - The placed and signed-off path reports by class, the lane-internal class first. At the
+       placement of run J the mean-timer compare is the worst lane-internal class at +16.3 ps.
+       Open: no signed-off report yet.
