@@ -122,6 +122,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -corner ss -digits 1 > $reports/latency_before_repair.rpt
 
+# a level's own changes to the built tree, ahead of timing repair
+if {[info exists ::env(CTS_TREE_SCRIPT)]} {
+  source $::env(CTS_TREE_SCRIPT)
+}
+
 # timing repair at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

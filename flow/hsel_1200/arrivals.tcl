@@ -1,0 +1,74 @@
+# The slice balanced its spine to release 1.2's clock arrivals at the port
+# registers, so each group of them is brought to release 1.2's mean at SS and
+# FF. A group that arrives early gets a buffer of its own on each leaf net, in
+# front of its registers' clock pins, from the list of delay cells in turn
+# until the next would make it late.
+source scripts/port_registers.tcl
+
+proc reference_arrivals {file} {
+  set reference {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    set fields [split $line \t]
+    if {[string match #* $line] || [llength $fields] != 6 || ![string is double -strict [lindex $fields 3]]} continue
+    dict set reference [lindex $fields 1] [lindex $fields 0] [lindex $fields 3]
+  }
+  close $channel
+  return $reference
+}
+
+# Both corners share this session, so the late arrival is SS's and the early
+# one FF's. Each corner's mean, midway between its early and late arrivals,
+# is taken from them by the shares that one-corner sessions of the tree gave.
+proc group_means {clock_pins} {
+  set late 0.0
+  set early 0.0
+  foreach pin $clock_pins {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  set count [llength $clock_pins]
+  list [expr {$late / $count * $::env(ARRIVAL_SS_SHARE)}] [expr {$early / $count * $::env(ARRIVAL_FF_SHARE)}]
+}
+
+proc clock_pin {inst} {
+  sta::find_pin "[get_full_name [sta::find_instance [$inst getName]]]/[clock_mterm [$inst getMaster]]"
+}
+
+# clock pins of a group's registers by the leaf net that feeds them
+proc group_leaves {registers} {
+  set leaves {}
+  foreach inst $registers {
+    dict lappend leaves [[$inst findITerm [clock_mterm [$inst getMaster]]] getNet] [clock_pin $inst]
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+set reference [reference_arrivals $::env(PORT_ARRIVALS)]
+set members [port_registers $block]
+set report [open $reports/arrivals.rpt w]
+puts $report [format "%-11s %8s %8s %8s %8s  %s" group ss_ps ff_ps ss_aim ff_aim buffers]
+set index 0
+foreach {group clock inputs outputs} $port_groups {
+  set registers [lmap name [dict keys [dict get $members $group registers]] { $block findInst $name }]
+  set pins [lmap inst $registers { clock_pin $inst }]
+  lassign [list [dict get $reference $group ss] [dict get $reference $group ff]] ss_aim ff_aim
+  set added {}
+  foreach cell $::env(ARRIVAL_BUFFERS) {
+    lassign [group_means $pins] ss ff
+    if {$ss_aim - $ss < $::env(ARRIVAL_SLACK) || $ff_aim - $ff < $::env(ARRIVAL_SLACK)} break
+    dict for {leaf loads} [group_leaves $registers] {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
+        -buffer_name clock_port_$index -net_name clock_port_net_$index]
+      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      incr index
+    }
+    estimate_parasitics -placement
+    lappend added $cell
+  }
+  lassign [group_means $pins] ss ff
+  puts $report [format "%-11s %8.1f %8.1f %8.1f %8.1f  %s" $group $ss $ff $ss_aim $ff_aim [join $added ,]]
+}
+close $report
+detailed_placement
