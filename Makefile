@@ -6,10 +6,14 @@ FLOW_HOME ?= /opt/orfs/flow
 include flow/config.mk
 
 # The layout that the checks and sign-off judge: release 1.1's with the change
-# made in metal (eco, the release), or the flow's own from the RTL (flow).
+# made in metal (eco, the release), the flow's own from the RTL (flow), or
+# another level's, by the name of its build folder (hsel_1200 for the 1200
+# grade), with that level's synthesis and constraints.
 LAYOUT ?= eco
 ECO_BUILD = build/$(DESIGN_NAME)_metal
-LAYOUT_BUILD = $(if $(filter eco,$(LAYOUT)),$(ECO_BUILD),$(BUILD))
+LAYOUT_BUILD = $(if $(filter eco,$(LAYOUT)),$(ECO_BUILD),$(if $(filter flow,$(LAYOUT)),$(BUILD),build/$(LAYOUT)))
+LAYOUT_SYNTH = $(if $(filter eco flow,$(LAYOUT)),$(BUILD),$(LAYOUT_BUILD))/synth
+LAYOUT_SDC = $(or $(LEVEL_SDC_$(LAYOUT)),$(FUNC_SDC))
 # A layout changed in metal alone lists the spare cells that it took, and the
 # checks of such a layout fail without that list.
 SPARES_USED = $(if $(filter %_metal,$(LAYOUT_BUILD))$(wildcard $(LAYOUT_BUILD)/metal),$(LAYOUT_BUILD)/metal/spares_used.tsv)

@@ -9,14 +9,14 @@ checks: check-clocks check-insert-loops check-vt check-utilization
 
 # clock insertion and skew at SS, from the clock pin, and the spare flip-flops' clocks
 check-clocks: $(FINAL).def $(FINAL).spef
-	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CHECK_SPARES_USED=$(SPARES_USED) \
+	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(LAYOUT_SDC) CHECK_SPARES_USED=$(SPARES_USED) \
 	  $(CHECK_SESSION) scripts/check_clock_tree.tcl
 
 # insertion loop of each lane, setup at SS and hold at FF
 check-insert-loops: $(FINAL).def $(FINAL).spef
 	@status=0; for corner in ss ff; do \
 	  echo "CHECK_CORNER=$$corner $(CHECK_SESSION) scripts/check_insert_loops.tcl"; \
-	  CHECK_CORNER=$$corner CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(LAYOUT_SDC) \
 	    $(CHECK_SESSION) scripts/check_insert_loops.tcl || status=1; \
 	done; exit $$status
 
@@ -26,9 +26,9 @@ check-vt: $(FINAL).def
 
 # outline and utilization, placed (the ECO'd layout has no placement stage of
 # its own) and from the netlist
-UTILIZATION_DEF = $(if $(filter eco,$(LAYOUT)),$(FINAL).def,$(BUILD)/place/$(DESIGN_NAME).def)
-check-utilization: $(UTILIZATION_DEF) $(BUILD)/synth/$(DESIGN_NAME).v
-	CHECK_DEF=$(UTILIZATION_DEF) CHECK_NETLIST=$(BUILD)/synth/$(DESIGN_NAME).v \
+UTILIZATION_DEF = $(if $(filter eco,$(LAYOUT)),$(FINAL).def,$(LAYOUT_BUILD)/place/$(DESIGN_NAME).def)
+check-utilization: $(UTILIZATION_DEF) $(LAYOUT_SYNTH)/$(DESIGN_NAME).v
+	CHECK_DEF=$(UTILIZATION_DEF) CHECK_NETLIST=$(LAYOUT_SYNTH)/$(DESIGN_NAME).v \
 	  $(CHECK_SESSION) scripts/check_utilization.tcl
 
 # IR feed points for sign-off

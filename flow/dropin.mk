@@ -26,7 +26,7 @@ check-dropin: check-port-arrivals check-supply-pins check-supply-pins-def
 # one timer session of one corner: corner, DEF, parasitics, output stem and reference
 define port_arrivals
 { echo "check_port_arrivals.tcl at $(1): $(2) with $(3)"; \
-  CHECK_CORNER=$(1) CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(FUNC_SDC) CHECK_OUT=$(4).tsv CHECK_REFERENCE=$(5) \
+  CHECK_CORNER=$(1) CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_SDC=$(LAYOUT_SDC) CHECK_OUT=$(4).tsv CHECK_REFERENCE=$(5) \
     $(CHECK_SESSION) scripts/check_port_arrivals.tcl > $(4).log 2>&1; result=$$?; \
   grep -v '^\[INFO' $(4).log; test $$result -eq 0; }
 endef

@@ -9,6 +9,9 @@ GRADE_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/config.mk $(GRADE_FLOW)/config
 
 include $(GRADE_FLOW)/config.mk
 
+# the grade's constraints, for the checks of its layout (LAYOUT=hsel_1200)
+LEVEL_SDC_hsel_1200 = $(GRADE_SDC)
+
 .PHONY: hsel_1200-synth hsel_1200-floorplan hsel_1200-place hsel_1200-cts hsel_1200-route hsel_1200-eco \
   hsel_1200-final hsel_1200-gds
 $(eval $(call stage_key,synth,$(RTL_FILES) $(GRADE_SDC) tools/synth.tcl tools/synth_1200.tcl tools/tools.mk tools/grade_1200.mk,,$(GRADE_BUILD)))
