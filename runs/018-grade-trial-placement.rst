@@ -6,8 +6,8 @@ The 1200 grade is built under ``build/hsel_1200`` by ``make hsel_1200-synth``, `
 before and keyed on its inputs' content. ``make hsel_1200-image GRADE_IMAGE_STAGE=place`` draws a
 stage. The figures below are from the runs named in the tables, all with 8 threads, at SS with
 the functional constraints of the grade (833 ps, 30 ps setup uncertainty, 5% derates, scan flops
-and clock gates in), ideal clocks at placement. Commit badcde6 made run I and commit 8381ac6 run J.
-Runs A to H, K and L were trials in the working tree before and between them.
+and clock gates in), ideal clocks at placement. Commit badcde6 made run I, commit 8381ac6 run J and
+commit 4ecaa22 run Q. Runs A to H, K to P were trials in the working tree before and between them.
 
 Trial netlist
 -------------
@@ -54,20 +54,28 @@ release 1.2's in the floorplan and routed DEFs of run J (43 straps, compared sha
 west strip and fitter strip are 14 um and the wall channel 26 um. Lanes 0 to 4 stand in a north row
 and 5 to 9 in a south row on either side of a 2.70 um middle row that holds the crossbar's second
 stage. Each lane has one fenced region with its table at the die edge inside it. Lanes 4 and 9 take
-the heights above and below the list banks to the east edge, with their tables there, and a 7.8 um
-column that reaches the middle row. The other columns are sized from the groups' synthesized cell
+the heights above and below the list banks to the east edge, with their tables there, and a narrow
+column that reaches the middle row (7.8 um in run J, 2.7 um in run Q). Between that column and bank
+0's halo and pin face, over the banks' height, a band of 5.4 um holds the list writer's record
+register and the last levels of its multiplexer (run Q). The other columns are sized from the groups' synthesized cell
 area so that the larger lane of each column comes to the same density (0.701 of the free sites at
 synthesis).
 
 The placer keeps every cell outside a group out of every region, so cells that sit between units
 must be given a group. The crossbar's inverters of the candidate words join its group, and the
 list writer's multiplexer joins the lane regions on its way east, each gate the easternmost lane
-that feeds it. The record register stands with lanes 4 and 9, each bank's half with one. The
+that feeds it, and a gate that lanes 4 or 9 would take joins the writer's band instead. The
 regions are released once placement is done, so that the clock tree's buffers are legalized where
 they are put.
 
-The M8 straps are 2 um wide at a 6.0 um pitch instead of 7.2 um, and the core's M7 straps at
-10.8 um instead of 21.6 um. The static drop of this grid was not analysed.
+In runs A to L the M8 straps were 2 um wide at a 6.0 um pitch. The hand-off abstract gives the M8
+and M9 straps as supply pins, so from run P on M8 has release 1.2's straps (2 um at a 7.2 um pitch)
+and the grade's extra current is carried by the core's M7 straps at 10.8 um instead of 21.6 um.
+An M8 strap reaches as far as the last via onto it, so the M7 straps end where release 1.2's last
+ones do (21 pairs), and the floorplan DEF's M8 and M9 supply shapes equal release 1.2's abstract,
+86 of 86 (``make check-supply-pins-def``). With M7 straps to the core's east edge the VDD straps on
+M8 reached 8.2 um further east than release 1.2's and 42 shapes differed. The static drop is in
+run record "1200 grade: clock tree, routing and first full pass".
 
 Cause and fix
 -------------
@@ -94,6 +102,29 @@ them to 584 (run J), 462 of them still in the window from x 160 to 180 um and y 
 multiplexer's nets and their buffers. Two further trials did worse and were dropped: the whole
 multiplexer in the record register's groups over the banks (run K) and a free site beside each of
 its gates (run L).
+
+In run J the record register and the tree's last levels stood in the narrow columns of lanes 4 and
+9, where the lanes' 2,560 record wires converge. Runs M to Q give them a band of their own beside
+bank 0's pin face. In run M the band took the whole east column over the banks' height, which cut
+lanes 4 and 9 off the middle row, left the band at 0.32 density and set the other lanes at up to
+0.77. Setup repair had also taken out the buffer of the hit writer's reset and fed its gates from
+lane 9's own inverted reset, across the die:
+
+.. code-block:: text
+
+   2   39.47   60.77   36.60  171.38 v _24533_/Y (INVx4_ASAP7_75t_SL)
+   1   34.15  407.43  290.51  461.89 ^ lanes[9].u_lane._07768_/Y (INVx1_ASAP7_75t_SL)
+                                -240.36   slack (VIOLATED)   (u_hit_writer.fill_bits[480])
+
+From run N on the band is 5.4 um wide and lanes 4 and 9 keep a narrow column. Run N also kept the
+netlist's logic whole in repair, which cost the mean-timer compare up to 97 ps at global route and
+was dropped. Run P met the lane 4 version of the same reset path, so from run Q setup repair takes
+out no buffer. Run Q meets the aim at global route, with no overflow and the list writer's class at
+-41.7 ps; the tightest gcells are now at x 50 um (121%), none in the old window.
+
+SLVT goes to the mean-timer compare first: before setup repair every cell on a path of that class
+under 60 ps of slack is swapped to SLVT (1.8% of the cells in run Q), and setup repair spends the
+rest (4.2% at placement).
 
 Runs
 ----
@@ -223,49 +254,116 @@ with pin faces taken out.
      -
      -
      -
+   * - M
+     - writer's band over the whole east column
+     - -240.4
+     - -211.7
+     - 0
+     - 8.3%, 121%
+     -
+     - 0.770
+     - 4.3%
+   * - N
+     - 5.4 um band, SLVT on the compare first, logic kept whole
+     - -101.1
+     - -98.8
+     - 0
+     - 10.6%, 120%
+     -
+     -
+     - 3.1%
+   * - O
+     - logic no longer kept whole
+     - -63.2
+     - -16.7
+     - 0
+     - 10.3%, 121%
+     - 1,178,413
+     -
+     - 4.5%
+   * - P
+     - M8 as release 1.2, M7 ending as release 1.2
+     - -142.6
+     - -128.2
+     - 0
+     - 9.4%, 120%
+     - 1,165,641
+     -
+     - 3.5%
+   * - Q
+     - setup repair takes out no buffer
+     - +16.3
+     - -41.7
+     - 0
+     - 9.9%, 121%
+     - 1,171,901
+     - 0.747
+     - 4.2%
 
 The 1.05 GHz flow's placement of the same RTL at 952 ps reads 0 overflow, 1.1% crowded, 120%
 tightest and 956,160 um of wire on the same report.
 
-Run J by path class
--------------------
+Runs J and Q by path class
+--------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - class (ps)
-     - placed
-     - global route
+     - J placed
+     - J global route
+     - Q placed
+     - Q global route
    * - insertion loop, worst lane
      - +113.0 (lane 2)
      - +77.1 (lane 7)
+     - +112.2 (lane 0)
+     - +79.9 (lane 4)
    * - mean-timer compare, worst lane
      - +16.3 (lane 2)
      - +17.0 (lane 0)
+     - +19.0 (lane 4)
+     - +17.2 (lane 4)
    * - table read into the lane, worst lane
      - +63.1 (lane 4)
      - +85.5 (lane 4)
+     - +84.7 (lane 9)
+     - +86.4 (lane 7)
    * - lane-internal, other than the above, worst lane
      - +16.3 (lane 2)
      - +14.4 (lane 3)
+     - +16.3 (lane 4)
+     - +6.5 (lane 0)
    * - into the crossbar
      - +165.6
      - +53.5
+     - +174.9
+     - +99.9
    * - out of the crossbar
      - +108.2
      - +80.8
+     - +154.5
+     - +112.5
    * - lanes into the list writer
      - +29.2
      - -94.8
+     - +47.7
+     - -41.7
    * - register read data
      - +76.9
      - +69.0
+     - +93.4
+     - +87.0
    * - input ports
      - +41.0
      - +20.5
+     - +44.7
+     - +54.9
    * - output ports
      - +62.6
      - +6.4
+     - +46.7
+     - +37.7
 
 The mean-timer compare (``max_drift`` and the partner drift into ``near_partner``) is the worst
 path of every lane. The lane regions hold 1,136 to 1,259 um2 of cells at 0.677 to 0.753 density,
@@ -291,12 +389,12 @@ stand 4.9 (roads and hits), 13.8 (``ctrl_phase``), 9.3 (fitter) and 7.8 ps (AXI)
 on release 1.2's final layout with its own SPEF, and 1.1 to 8.0 ps later at FF. These are not the
 project's port-arrival check, and the two layouts' parasitics come from different extractions.
 
+The clock tree, routing and sign-off of run Q are in run record "1200 grade: clock tree,
+routing and first full pass".
+
 Not checked
 -----------
 
-The static drop of the new grid was not analysed, and no project check compares the supply pins
-with release 1.2's LEF. The clock tree was not built to release 1.2's port arrivals, and
-``ctrl_phase`` is 13.8 ps late by the figures above. Routing is not closed (584 violations), and no
-ECO, final stage, GDS or sign-off run beyond ``--early``, ``design`` and ``frozen`` was made. The
-list writer's paths miss by 94.8 ps on the placement's global route. Each run used the placer's
-default seed only. Hold was looked at only in the flow's reports.
+The clock tree and routing of run J were not built to release 1.2's port arrivals. Each run used
+the placer's default seed only. The list writer's paths of run Q still miss by 41.7 ps on the
+placement's global route, and setup repair after the clock tree closes them on the flow's timing.
