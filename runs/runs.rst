@@ -320,3 +320,14 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,172
      - *Release 1.2.1*
+   * - 1200 grade, first full pass (tree to the port arrivals, routing, whole sign-off)
+     - b9f5bc0
+     - 10
+     - GDS, whole sign-off: FAIL on ir (VSS 3.20%) and record
+     - +20.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     -
+     - *1200 grade: clock tree, routing and first full pass*

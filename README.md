@@ -39,7 +39,13 @@ no global-route overflow, but the lanes into the list writer missed by 94.8 ps o
 and the trial routing has 584 router violations (run J, commit 8381ac6). A band of its own for
 the list writer's record register and multiplexer, with M8 back at release 1.2's straps, brought
 the global route's worst setup to -41.7 ps (the placement of the flow at commit 4ecaa22, not yet
-in a run record). The clock tree, routing and sign-off of the grade are open. The picture of run J's placement, made by `make
+in a run record, since then written into it). The first full pass ([run record "1200 grade: clock
+tree, routing and first full pass"](runs/020-grade-first-pass.rst)) routed with no router violation
+and ended SIGNOFF FAIL with 29 checks passing: setup +20.7 ps at SS and hold +7.2 ps at FF in
+both modes, clock skew 39.5 ps, 133.4 mW, the port-register groups within 3.6 ps of release 1.2's
+mean arrivals, and the routed netlist proved equivalent to the RTL. The static IR drop on VSS is
+3.20% (limit 3%), and sign-off's record has no row for the grade yet. The scan chains still have
+76 hops over 100 um, since they are stitched before the last placement. The picture of run J's placement, made by `make
 hsel_1200-image GRADE_IMAGE_STAGE=place`, shows the lane regions:
 
 ![1200 grade, run J placed](runs/hsel_1200-place.png)
