@@ -7,8 +7,9 @@ LANE_CLOCKS_THREADS ?= 2
 LANE_CLOCKS_BENCH = tests/lane_clocks_tb.sv
 # a probe file of one's own in place of the written one, to see the check fail on it
 LANE_CLOCKS_PROBES ?=
-LANE_CLOCKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-LANE_CLOCKS_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+LANE_CLOCKS_DESIGN ?= design.json
+LANE_CLOCKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_CLOCKS_DESIGN)"))["files"]))')
+LANE_CLOCKS_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(LANE_CLOCKS_DESIGN)"))["clocks"][0]["period_ns"])')
 LANE_CLOCKS_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
 LANE_CLOCKS_MACROS = $(foreach memory,$(MACRO_NAMES),models/$(memory).v)
 
@@ -30,7 +31,7 @@ endef
 
 # The kit models its RVT cells only. The LVT and SLVT cells have the same functions and pins, so a
 # copy of each netlist names the RVT cell in their place.
-lane_clocks_netlist = $(if $(filter final,$(1)),$(LAYOUT_BUILD),$(BUILD))/$(1)/$(DESIGN_NAME).v
+lane_clocks_netlist = $(if $(filter final,$(1)),$(LAYOUT_BUILD)/final,$(LAYOUT_SYNTH))/$(DESIGN_NAME).v
 $(LANE_CLOCKS_BUILD)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
 	@test -f $(call lane_clocks_netlist,$*) || { echo "$*: no netlist $(call lane_clocks_netlist,$*)"; echo "$*: BENCH FAIL"; exit 1; }
@@ -42,7 +43,7 @@ lane-clocks-rtl:
 	$(call lane_clocks_run,rtl,,$(LANE_CLOCKS_RTL) $(sort $(wildcard models/*.v)))
 
 lane-clocks-synth: $(LANE_CLOCKS_BUILD)/synth/netlist.v
-	$(call lane_clocks_run,synth,$(BUILD)/synth/$(DESIGN_NAME).v,$< $(LANE_CLOCKS_CELLS) $(LANE_CLOCKS_MACROS))
+	$(call lane_clocks_run,synth,$(call lane_clocks_netlist,synth),$< $(LANE_CLOCKS_CELLS) $(LANE_CLOCKS_MACROS))
 
 lane-clocks-final: $(LANE_CLOCKS_BUILD)/final/netlist.v
 	$(call lane_clocks_run,final,$(call lane_clocks_netlist,final),$< $(LANE_CLOCKS_CELLS) $(LANE_CLOCKS_MACROS))
