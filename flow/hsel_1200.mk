@@ -16,7 +16,7 @@ LEVEL_SDC_hsel_1200 = $(GRADE_SDC)
   hsel_1200-final hsel_1200-gds
 $(eval $(call stage_key,synth,$(RTL_FILES) $(GRADE_SDC) tools/synth.tcl tools/synth_1200.tcl tools/tools.mk tools/grade_1200.mk,,$(GRADE_BUILD)))
 $(eval $(call stage_key,floorplan,$(GRADE_FLOW)/floorplan.tcl $(GRADE_FLOW)/pdn.tcl $(GRADE_FLOW)/pins.tsv $(GRADE_SCRIPTS),$(GRADE_BUILD)/synth/$(DESIGN_NAME).v,$(GRADE_BUILD)))
-$(eval $(call stage_key,place,$(GRADE_FLOW)/place.tcl $(GRADE_SCRIPTS),$(GRADE_BUILD)/floorplan/inputs.sha256,$(GRADE_BUILD)))
+$(eval $(call stage_key,place,$(GRADE_FLOW)/place.tcl flow/spares.tcl $(GRADE_SCRIPTS),$(GRADE_BUILD)/floorplan/inputs.sha256,$(GRADE_BUILD)))
 $(eval $(call stage_key,cts,flow/cts.tcl $(GRADE_FLOW)/arrivals.tcl scripts/port_registers.tcl \
   signoff/hsel_1200.port_arrivals.tsv $(GRADE_SCRIPTS),$(GRADE_BUILD)/place/inputs.sha256,$(GRADE_BUILD)))
 $(eval $(call stage_key,route,flow/route.tcl $(GRADE_SCRIPTS),$(GRADE_BUILD)/cts/inputs.sha256,$(GRADE_BUILD)))

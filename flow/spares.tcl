@@ -140,16 +140,42 @@ proc centre {box} {
 }
 
 # units by the first part of their instance names
+# A unit's memories count only where it has no cells of its own, as the hit
+# buffers have none.
 set unit_cells {}
+set unit_macros {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   regexp {^(.*?[^\\])\.} $name -> name
-  dict lappend unit_cells $name [centre [$inst getBBox]]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend unit_macros $name [centre [$inst getBBox]]
+  } else {
+    dict lappend unit_cells $name [centre [$inst getBBox]]
+  }
+}
+dict for {name points} $unit_macros {
+  if {![dict exists $unit_cells $name]} {
+    dict set unit_cells $name $points
+  }
 }
 
 proc median {values} {
   set values [lsort -integer $values]
   lindex $values [expr {[llength $values] / 2}]
+}
+
+# An island stands at the unit's cell nearest its median, since the median
+# itself can fall on a memory or among another unit's cells.
+proc nearest {points x y} {
+  set best {}
+  foreach point $points {
+    lassign $point cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cell_x $cell_y]
+    }
+  }
+  lrange $best 1 2
 }
 
 proc kind_of {master_name} {
@@ -169,8 +195,8 @@ foreach {island pattern} $::env(SPARE_UNITS) {
       append name [regsub -all {\D} $unit {}]
     }
     set points [dict get $unit_cells $unit]
-    lappend islands $name [median [lmap point $points { lindex $point 0 }]] \
-      [median [lmap point $points { lindex $point 1 }]] $unit
+    lappend islands $name {*}[nearest $points [median [lmap point $points { lindex $point 0 }]] \
+      [median [lmap point $points { lindex $point 1 }]]] $unit
   }
 }
 

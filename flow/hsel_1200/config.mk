@@ -15,7 +15,8 @@ $(GRADE_BUILD)/%: export MIDDLE_ROW = 2.70
 $(GRADE_BUILD)/%: export TABLE_FACE_DEPTH = 1.08
 $(GRADE_BUILD)/%: export GRADE_PINS = $(GRADE_FLOW)/pins.tsv
 
-# power grid: M7 straps closer than the 1.05 GHz grid's, M8 and M9 as they are
+# power grid: M6 and M7 straps closer than the 1.05 GHz grid's, M8 and M9 as they are
+$(GRADE_BUILD)/%: export M6_STRAP_PITCH = 5.4
 $(GRADE_BUILD)/%: export TOP_STRAP_PITCH = 10.8
 $(GRADE_BUILD)/%: export TOP_STRAPS = 21
 

@@ -12,7 +12,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $upper_pitch -offset 0.513
+# M6 carries the current sideways below M8, so it runs at half the pitch of
+# the 1.05 GHz grid.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 0.513
 # An M8 strap reaches as far as the last via onto it, so the M7 straps end
 # where release 1.2's last ones do, and the M8 straps keep its length.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $top_pitch -offset 1.0 \
@@ -57,9 +59,13 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 # The hit buffers take 7.8 mW each in the power analysis, and the core grid
 # has no M7 strap over some of them, which left their current a run of 4 um
-# or more on M6. They get M7 straps of their own.
+# or more on M6. They get M7 straps of their own. With the grade's scaled
+# memory power, two M6 straps a net over each buffer left its M5 straps runs
+# of 11 um and the worst VSS drop of the block (3.20%), so M6 runs at 2.16 um
+# over them.
 define_pdn_grid -name hit_buffers -voltage_domains CORE -macro -halo $halo -cells fakeregfile_128x64
 add_pdn_stripe -grid hit_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid hit_buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
 add_pdn_stripe -grid hit_buffers -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid hit_buffers -layers {M4 M5}
 add_pdn_connect -grid hit_buffers -layers {M5 M6}

@@ -7,15 +7,18 @@ set reports $::env(REPORTS_DIR)/place
 file mkdir $reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# first placement, for the scan order
+# first placement
 global_placement -density $::env(PLACE_DENSITY) -skip_io
-scan_stitch $::env(SCAN_CHAINS)
 
-# placement for timing and routes, with the chains in
+# placement for timing and routes
 # Without room for routes, detailed routing left 1,385 violations where the
 # list writer's multiplexer converges beside the middle row.
 global_placement -timing_driven -routability_driven -incremental -density $::env(PLACE_DENSITY) \
   -keep_resize_below_overflow 0
+
+# The chains are stitched on the timing placement, since stitched on the first
+# one they had 76 hops over 100 um once the lanes were pulled into their regions.
+scan_stitch $::env(SCAN_CHAINS)
 estimate_parasitics -placement
 
 # port buffers, electrical and setup repair
@@ -64,6 +67,9 @@ check_placement
 # where they are put, not pushed out of every region.
 report_regions $reports/regions.rpt
 release_regions
+
+# spare cells, firm in the free sites among each unit's cells
+source $::env(FLOW_DIR)/spares.tcl
 
 write_db $results/place/$::env(DESIGN_NAME).odb
 write_def $results/place/$::env(DESIGN_NAME).def
