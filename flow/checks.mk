@@ -47,7 +47,7 @@ path-report:
 # flow's parasitics and constraints, beside sign-off's own slack of each
 TIMING_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 HOLD_DIR = $(LAYOUT_BUILD)/hold
-.PHONY: hold-compare scan-splices
+.PHONY: hold-compare scan-splices check-scan-hops check-scan-hops-cases
 hold-compare: $(FINAL).def $(FINAL).spef $(FINAL).sdc
 	@mkdir -p $(HOLD_DIR)
 	python3 scripts/hold_compare.py ends $(TIMING_SIGNOFF)/timing/func/FF/sta.tsv --below 20 > $(HOLD_DIR)/ends.txt
@@ -70,3 +70,19 @@ scan-splices: $(FINAL).def
 	python3 scripts/scan_splices.py hops $(FINAL).def > $(LAYOUT_BUILD)/scan/hops.tsv
 	python3 scripts/scan_splices.py report $(LAYOUT_BUILD)/scan/hops_start.tsv $(LAYOUT_BUILD)/scan/hops.tsv \
 	  --shift-timing $(TIMING_SIGNOFF)/timing/shift | tee $(LAYOUT_BUILD)/scan/report.txt
+
+# scan hops of a layout stitched by location, at most 100 um from pin to pin
+SCAN_HOPS = $(LAYOUT_BUILD)/scan
+check-scan-hops: $(FINAL).def
+	@mkdir -p $(SCAN_HOPS)
+	python3 scripts/scan_splices.py hops $(FINAL).def > $(SCAN_HOPS)/hops.tsv
+	python3 scripts/scan_splices.py longest $(SCAN_HOPS)/hops.tsv --limit 100
+
+# the same check fails on a copy with one chained flop moved across the die
+check-scan-hops-cases: check-scan-hops
+	python3 tests/cases/scan_flop_moved.py $(FINAL).def $(SCAN_HOPS)/hops.tsv $(SCAN_HOPS)/flop_moved.def
+	python3 scripts/scan_splices.py hops $(SCAN_HOPS)/flop_moved.def > $(SCAN_HOPS)/flop_moved.tsv
+	@if python3 scripts/scan_splices.py longest $(SCAN_HOPS)/flop_moved.tsv --limit 100; then \
+	  echo "check-scan-hops passed a flop moved across the die"; exit 1; fi
+	@echo "check-scan-hops-cases: the moved flop fails as it must"
+

@@ -4,13 +4,16 @@ local ones.
 
   scan_splices.py hops DEF > HOPS_TSV
   scan_splices.py report HOPS_BEFORE HOPS_AFTER [--shift-timing DIR]
+  scan_splices.py longest HOPS_TSV [--limit UM]
 
 A hop runs from a scan input or a flop's QN, through the buffers and inverters
 of the shift path, to the next flop's SI or a scan output, and takes one row a
 net. The report compares the layout after a change with the one before it:
 the nets that the change put on the chains, and the chains that splicing each
 new flop ahead of the nearest flop of any chain would have given. DIR holds
-sign-off's shift-mode timing, one folder a corner.
+sign-off's shift-mode timing, one folder a corner. Longest fails where a hop,
+as the Manhattan distance from pin to pin through its buffers, is longer than
+the limit.
 """
 import argparse
 import os
@@ -315,12 +318,32 @@ def report(before_path, after_path, timing_dir):
                   f"median {statistics.median(slacks[('min', end)][0] for end in ends):.1f}")
 
 
+def longest(path, limit):
+    lengths = defaultdict(float)
+    ends = {}
+    for row in read_hops(path):
+        key = (row["chain"], row["hop"])
+        lengths[key] += abs(row["net_load_x"] - row["net_driver_x"]) + abs(row["net_load_y"] - row["net_driver_y"])
+        ends[key] = (row["driver"], row["load"])
+    over = sorted((key for key in lengths if lengths[key] > limit), key=lambda key: -lengths[key])
+    print(f"{len(lengths)} hops on {len({chain for chain, _ in lengths})} chains, "
+          f"{len(over)} longer than {limit:g} um")
+    for key in sorted(lengths, key=lambda key: -lengths[key])[:5]:
+        print(f"  chain {key[0]} hop {key[1]}: {lengths[key]:.1f} um, {ends[key][0]} -> {ends[key][1]}")
+    return 1 if over else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("action", choices=["hops", "report"])
+    parser.add_argument("action", choices=["hops", "report", "longest"])
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--shift-timing")
+    parser.add_argument("--limit", type=float, default=100.0)
     arguments = parser.parse_args()
+    if arguments.action == "longest":
+        if len(arguments.inputs) != 1:
+            parser.error("longest takes one table of hops")
+        sys.exit(longest(arguments.inputs[0], arguments.limit))
     if arguments.action == "hops":
         if len(arguments.inputs) != 1:
             parser.error("hops takes one DEF")
