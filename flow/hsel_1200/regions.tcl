@@ -338,6 +338,16 @@ proc report_regions {{file ""}} {
   }
   puts $out [format "%-9s %9.1f %9s %9.1f %8.3f" all [expr {$total_sites / $scale}] "" \
     [expr {$total_cells / $scale}] [expr {$total_cells / ($total_sites - $total_faces)}]]
+
+  # boxes of each region, in um
+  puts $out ""
+  puts $out [format "%-11s %8s %8s %8s %8s" region x1 y1 x2 y2]
+  foreach group [unit_groups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      puts $out [format "%-11s %8.3f %8.3f %8.3f %8.3f" [$group getName] {*}[lmap value \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]]
+    }
+  }
   if {$file ne ""} {
     close $out
   }
