@@ -14,6 +14,22 @@ ECO_BUILD = build/$(DESIGN_NAME)_metal
 LAYOUT_BUILD = $(if $(filter eco,$(LAYOUT)),$(ECO_BUILD),$(if $(filter flow,$(LAYOUT)),$(BUILD),build/$(LAYOUT)))
 LAYOUT_SYNTH = $(if $(filter eco flow,$(LAYOUT)),$(BUILD),$(LAYOUT_BUILD))/synth
 LAYOUT_SDC = $(or $(LEVEL_SDC_$(LAYOUT)),$(FUNC_SDC))
+
+# Another level has its own sign-off configuration and design description,
+# and the checks of its layout keep their work in its build folder.
+LEVEL_CONFIG_hsel_1200 = signoff/hsel_1200.toml
+LEVEL_DESIGN_hsel_1200 = designs/hsel_1200.json
+LEVEL_DESIGN = $(or $(LEVEL_DESIGN_$(LAYOUT)),design.json)
+LEVEL_WORK = $(if $(filter eco flow,$(LAYOUT)),build,$(LAYOUT_BUILD))
+EQUIV_SYNTH = $(LAYOUT_SYNTH)
+EQUIV_WORK = $(or $(realpath build),$(error no build folder))/$(notdir $(patsubst %/synth,%,$(LAYOUT_SYNTH)))
+EQUIV_DIR = $(EQUIV_WORK)/equiv
+EQUIV_FINAL_DIR = $(EQUIV_WORK)/equiv_final
+XCHECK_DESIGN = $(LEVEL_DESIGN)
+XCHECK_BUILD = $(LEVEL_WORK)/xcheck
+SCAN_BUILD = $(LEVEL_WORK)/scan
+LANE_CLOCKS_DESIGN = $(LEVEL_DESIGN)
+LANE_CLOCKS_BUILD = $(LEVEL_WORK)/lane_clocks
 # A layout changed in metal alone lists the spare cells that it took, and the
 # checks of such a layout fail without that list.
 SPARES_USED = $(if $(filter %_metal,$(LAYOUT_BUILD))$(wildcard $(LAYOUT_BUILD)/metal),$(LAYOUT_BUILD)/metal/spares_used.tsv)
@@ -127,13 +143,17 @@ $(ECO_BUILD)/%/$(DESIGN_NAME).odb:
 SPARES_LIST = $(firstword $(wildcard $(LAYOUT_BUILD)/reports/spares.tsv) $(BASE_DIR)/build/$(DESIGN_NAME)_eco/reports/spares.tsv)
 SPARES_LAYOUT_ECO = the release 1.1 layout, made by ECO on release 1.0
 SPARES_LAYOUT_METAL = the release 1.2 layout, changed in metal alone from release 1.1
-SPARES_LAYOUT = $(if $(SPARES_USED),$(SPARES_LAYOUT_METAL),$(SPARES_LAYOUT_ECO))
+SPARES_LAYOUT_hsel_1200 = the 1200 grade's layout
+SPARES_LAYOUT = $(or $(SPARES_LAYOUT_$(LAYOUT)),$(if $(SPARES_USED),$(SPARES_LAYOUT_METAL),$(SPARES_LAYOUT_ECO)))
+SPARES_DOC = $(if $(SPARES_LAYOUT_$(LAYOUT)),doc/spares_$(subst hsel_,,$(LAYOUT)).rst,doc/spares.rst)
+SPARES_PLACEMENT = $(if $(SPARES_LAYOUT_$(LAYOUT)),nearest,median)
 SPARES_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(memory).lef)
 .PHONY: spares-table
 spares-table: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).def $(SPARES_LIST)
 	python3 scripts/spares_table.py $(SPARES_LIST) --def $(LAYOUT_BUILD)/final/$(DESIGN_NAME).def \
-	  --lef $(SPARES_LEF) $(if $(SPARES_USED),--used $(SPARES_USED)) --layout "$(SPARES_LAYOUT)" --out doc/spares.rst
+	  --lef $(SPARES_LEF) $(if $(SPARES_USED),--used $(SPARES_USED)) --layout "$(SPARES_LAYOUT)" \
+	  --placement $(SPARES_PLACEMENT) --out $(SPARES_DOC)
 
 # the shapes that the change added and removed, by layer and island
 eco-layout: $(ECO_FINAL).gds $(ECO_BUILD)/reports/metal/layers.rpt
@@ -179,19 +199,22 @@ versions:
 FORCE:
 
 # sign-off groups, each in a folder of its own
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG = $(or $(LEVEL_CONFIG_$(LAYOUT)),signoff/$(DESIGN_NAME).toml)
 SIGNOFF_JOBS ?= 8
 .PHONY: ci signoff whole-signoff function-checks layout-checks early-check
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-early-check: $(BUILD)/place/$(DESIGN_NAME).odb
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(notdir $(BUILD)) --early $(BUILD)/place/$(DESIGN_NAME).def --out build/signoff/early
-
-SIGNOFF_LAYOUT = -D layout=$(notdir $(LAYOUT_BUILD))
+# the 1.05 GHz block's configuration names the layout it judges, another
+# level's judges its own
+SIGNOFF_LAYOUT = $(if $(LEVEL_CONFIG_$(LAYOUT)),,-D layout=$(notdir $(LAYOUT_BUILD)))
+EARLY_BUILD = $(if $(LEVEL_CONFIG_$(LAYOUT)),$(LAYOUT_BUILD),$(BUILD))
+early-check: $(EARLY_BUILD)/place/$(DESIGN_NAME).odb
+	signoff run $(SIGNOFF_CONFIG) $(if $(LEVEL_CONFIG_$(LAYOUT)),-D stage=place,-D layout=$(notdir $(BUILD))) \
+	  --early $(EARLY_BUILD)/place/$(DESIGN_NAME).def --out build/signoff/early-$(notdir $(EARLY_BUILD))
 layout-checks: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
-	  -j $(SIGNOFF_JOBS) --out build/signoff/layout
+	  -j $(SIGNOFF_JOBS) --out build/signoff/layout-$(notdir $(LAYOUT_BUILD))
 
 # the whole sign-off, then the project's own checks
 whole-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
@@ -208,10 +231,25 @@ signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gd
 	scripts/run_steps.sh whole-signoff check-handoff-manifest $(EQUIV_STEPS) check-lane-clocks check-lists-sent check-mutant-kills scan-shift \
 	  xcheck model-check check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
 
-# continuous integration: the function, the flow at full size through routing, and the netlist
+# Continuous integration: the function on the RTL, and each level's flow at
+# full size through routing with the checks of its layout and netlist. The
+# three run side by side, each with its own log, printed when all have ended.
+CI_STEPS_function = function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills xcheck
+CI_STEPS_hsel = final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final check-lane-clocks scan-shift
+CI_STEPS_hsel_1200 = hsel_1200-final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final lane-clocks-synth \
+  lane-clocks-final scan-shift xcheck check-scan-hops-cases check-port-arrivals check-supply-pins-def
+CI_LAYOUT_function = flow
+CI_LAYOUT_hsel = flow
+CI_LAYOUT_hsel_1200 = hsel_1200
+CI_GROUPS = function hsel hsel_1200
+.PHONY: ci $(addprefix ci-,$(CI_GROUPS))
+$(addprefix ci-,$(CI_GROUPS)): ci-%:
+	@mkdir -p build/ci
+	@{ MAKEFLAGS= LAYOUT=$(CI_LAYOUT_$*) SIGNOFF_JOBS=$(if $(filter function,$*),8,4) scripts/run_steps.sh $(foreach step,$(CI_STEPS_$*),"$(subst @, ,$(step))"); \
+	  echo $$? > build/ci/$*.status; } > build/ci/$*.log 2>&1; exit $$(cat build/ci/$*.status)
 ci:
-	LAYOUT=flow scripts/run_steps.sh function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills final early-check layout-checks \
-	  "check-floorplan CHECK_STAGE=final" equiv-final check-lane-clocks scan-shift xcheck
+	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(addprefix ci-,$(CI_GROUPS)) || status=1; \
+	for group in $(CI_GROUPS); do echo "##### $$group"; cat build/ci/$$group.log; done; exit $$status
 
 # the 1200 speed grade, beside the 1.05 GHz block
 include flow/hsel_1200.mk

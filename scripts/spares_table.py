@@ -15,6 +15,8 @@ parser.add_argument("--lef", nargs="+", required=True, help="cell and memory abs
 parser.add_argument("--used", help="list of the spares that a metal-only change took (spares_used.tsv)")
 parser.add_argument("--reach", type=float, default=20.0, help="distance (um) within which a unit's cells are counted")
 parser.add_argument("--layout", required=True, help="the layout that the list is from, as the text names it")
+parser.add_argument("--placement", choices=["median", "nearest"], default="median",
+                    help="where the layout's flow put a unit's island: at the median of its cells, or at its cell nearest that")
 parser.add_argument("--out", default="doc/spares.rst")
 args = parser.parse_args()
 
@@ -262,10 +264,16 @@ lines.append("")
 # units that a fix from their own island would reach poorly
 own = {island["unit"]: island for name, island in islands.items() if not name.startswith("grid_")}
 farthest = max(own, key=lambda unit: own[unit]["nearest"])
+if args.placement == "median":
+    placement = ("flow/spares.tcl places a unit's island at the median x and the median y of the unit's named cells. "
+                 "For a unit whose cells are spread over much of the die or lie in groups far apart, that point can be "
+                 "far from all of them.")
+else:
+    placement = ("flow/spares.tcl places a unit's island at the unit's named cell nearest the median x and the median "
+                 "y of those cells, or at its memory where the unit has no cells of its own, as the hit buffers have "
+                 "none.")
 lines += paragraph(
-    "flow/spares.tcl places a unit's island at the median x and the median y of the unit's named cells. For a "
-    "unit whose cells are spread over much of the die or lie in groups far apart, that point can be far from "
-    f"all of them. The island of ``{farthest}``, at {own[farthest]['centre'][0]:.1f}, "
+    f"{placement} The island of ``{farthest}``, at {own[farthest]['centre'][0]:.1f}, "
     f"{own[farthest]['centre'][1]:.1f} um, is {own[farthest]['nearest']:.1f} um from the nearest of the unit's "
     "cells. The islands stay where they are, since moving them would change the base layers of the layout.")
 poor = sorted((unit for unit, island in own.items() if island["share"] < POOR_SHARE), key=lambda unit: own[unit]["share"])
