@@ -147,14 +147,21 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/gds/inputs.sha256 $(ECO_FINAL).odb
 include flow/handoff.mk
 include flow/dropin.mk
 
-# floorplan targets on the placed design, or on a later stage
+# Floorplan targets on the placed design, or on a later stage. Release 1.2 has
+# only a final stage, so its earlier stages are the flow's.
 CHECK_STAGE ?= place
-CHECK_BUILD = $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_BUILD),$(BUILD))
+CHECK_BUILD = $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_BUILD),$(if $(filter eco flow,$(LAYOUT)),$(BUILD),$(LAYOUT_BUILD)))
 # the ECO'd layout starts from release 1.0's floorplan
 CHECK_FLOORPLAN = $(if $(filter $(ECO_BUILD),$(CHECK_BUILD)),CHECK_FLOORPLAN_DEF=$(BASE_FLOORPLAN))
-check-floorplan: $(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
-	CHECK_DEF=$(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).def $(CHECK_FLOORPLAN) \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl
+# A level with floorplan rules of its own names them in LEVEL_FLOORPLAN_<level>.
+# The check runs as a target inside the layout's folder, so that it sees the
+# settings that the level's stages are built with.
+CHECK_FLOORPLAN_RULES = $(addprefix CHECK_FLOORPLAN_RULES=,$(LEVEL_FLOORPLAN_$(LAYOUT)))
+FLOORPLAN_CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
+check-floorplan: $(CHECK_BUILD)/$(CHECK_STAGE)/check-floorplan
+.PHONY: $(CHECK_BUILD)/$(CHECK_STAGE)/check-floorplan
+$(CHECK_BUILD)/$(CHECK_STAGE)/check-floorplan: $(CHECK_BUILD)/$(CHECK_STAGE)/$(DESIGN_NAME).odb
+	CHECK_DEF=$(<D)/$(DESIGN_NAME).def $(CHECK_FLOORPLAN) $(CHECK_FLOORPLAN_RULES) $(FLOORPLAN_CHECK)
 
 # Pictures of a stage from its DEF: the units with the macros, and the routing.
 # A layout other than the flow's own is drawn against release 1.0's, so that

@@ -118,21 +118,27 @@ foreach inst $hit_buffers {
 verdict [expr {[llength $hit_buffers] == 8 && $facing}] "hit buffers: [llength $hit_buffers], pins facing the channel"
 set channel_width [um [expr {$channel_right - $channel_left}]]
 verdict [expr {abs($channel_width - $::env(BUFFER_CHANNEL)) < 0.5}] [format "hit buffer channel %.2f um" $channel_width]
-set west_strip [um [expr {[tcl::mathfunc::min {*}$lefts] - [$core xMin]}]]
-verdict [expr {$west_strip >= 14}] [format "west strip %.2f um (at least 14)" $west_strip]
 
-# lane tables at the die edge, facing their lane
-set tables [by_master fakeram7_256x32]
-set edge_ok 1
-foreach inst $tables {
-  set box [$inst getBBox]
-  set at_edge [expr {abs([$box yMin] - [$core yMin]) < $dbu || abs([$box yMax] - [$core yMax]) < $dbu}]
-  if {!$at_edge || [pin_side $inst] ne "east"} {
-    set edge_ok 0
-    puts "  [$inst getName] [$inst getOrient] pins [pin_side $inst], at edge $at_edge"
+# A level with rules of its own places its strips and tables by them.
+if {[info exists ::env(CHECK_FLOORPLAN_RULES)]} {
+  source $::env(CHECK_FLOORPLAN_RULES)
+} else {
+  set west_strip [um [expr {[tcl::mathfunc::min {*}$lefts] - [$core xMin]}]]
+  verdict [expr {$west_strip >= 14}] [format "west strip %.2f um (at least 14)" $west_strip]
+
+  # lane tables at the die edge, facing their lane
+  set tables [by_master fakeram7_256x32]
+  set edge_ok 1
+  foreach inst $tables {
+    set box [$inst getBBox]
+    set at_edge [expr {abs([$box yMin] - [$core yMin]) < $dbu || abs([$box yMax] - [$core yMax]) < $dbu}]
+    if {!$at_edge || [pin_side $inst] ne "east"} {
+      set edge_ok 0
+      puts "  [$inst getName] [$inst getOrient] pins [pin_side $inst], at edge $at_edge"
+    }
   }
+  verdict $edge_ok "lane tables: [llength $tables], at the die edge with pins toward their lane"
 }
-verdict $edge_ok "lane tables: [llength $tables], at the die edge with pins toward their lane"
 
 # list banks back to back in the middle of the east side
 lassign [by_master fakeram_256x128] bank0 bank1
