@@ -41,8 +41,10 @@ if {[llength $hit_buffers] != 8 || [llength $banks] != 2 || [llength $tables] !=
 
 # Every memory is set with its pins on M4 tracks and the nearest M5 track 4 nm
 # outside its pin edge, as in the 1.05 GHz floorplan, which found 1,110 router
-# violations at hit buffer pins placed the other way.
-proc place_memory {inst x y orientation} {
+# violations at hit buffer pins placed the other way. A memory that stands
+# against a port strip takes the next track on the side away from it, since
+# the nearest track can leave the strip a few nm short of its 14 um.
+proc place_memory {inst x y orientation {track_side nearest}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tech [ord::get_db_tech]
@@ -54,7 +56,13 @@ proc place_memory {inst x y orientation} {
   set pins_east [expr {$orientation in {MY R180}}]
   set edge [expr {$pins_east ? [$box xMax] : [$box xMin]}]
   set outside [expr {round(0.004 * $dbu) * ($pins_east ? 1 : -1)}]
-  set track [expr {$x_origin + $x_step * round(($edge + $outside - $x_origin) / double($x_step))}]
+  set steps [expr {($edge + $outside - $x_origin) / double($x_step)}]
+  switch $track_side {
+    east { set steps [expr {ceil($steps)}] }
+    west { set steps [expr {floor($steps)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  set track [expr {$x_origin + $x_step * int($steps)}]
   set dx [expr {$track - $outside - $edge}]
 
   foreach iterm [$inst getITerms] {
@@ -100,7 +108,7 @@ set wall_bottom [expr {$core_bottom + ($core_height - 4 * $buffer_height) / 2}]
 foreach inst $hit_buffers index {0 1 2 3 4 5 6 7} {
   set y [expr {$wall_bottom + ($index % 4) * $buffer_height}]
   if {$index < 4} {
-    place_memory $inst $wall_west $y MY
+    place_memory $inst $wall_west $y MY east
   } else {
     place_memory $inst $wall_east_column $y R0
   }
@@ -112,7 +120,7 @@ set bank_west [expr {$core_right - $::env(FITTER_STRIP) - 2 * $bank_width}]
 set bank_east [expr {$core_right - $::env(FITTER_STRIP)}]
 set bank_bottom [expr {$core_bottom + ($core_height - $bank_height) / 2}]
 set bank_top [expr {$bank_bottom + $bank_height}]
-place_memory [lindex $banks 0] $bank_west $bank_bottom R0
+place_memory [lindex $banks 0] $bank_west $bank_bottom R0 west
 place_memory [lindex $banks 1] [expr {$bank_west + $bank_width}] $bank_bottom MY
 abut_memory [lindex $banks 1] [lindex $banks 0] MY
 
