@@ -331,3 +331,14 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      -
      - *1200 grade: clock tree, routing and first full pass*
+   * - 1200 grade, port strips on the track grid
+     - 1b46262
+     - 10
+     - GDS, the project's checks, sign-off's routing and slack checks
+     - +28.2
+     - 0
+     - +7.7
+     - 0
+     - 0 router violations
+     -
+     - *1200 grade: port strips on the track grid*

@@ -45,7 +45,13 @@ and ended SIGNOFF FAIL with 29 checks passing: setup +20.7 ps at SS and hold +7.
 both modes, clock skew 39.5 ps, 133.4 mW, the port-register groups within 3.6 ps of release 1.2's
 mean arrivals, and the routed netlist proved equivalent to the RTL. The static IR drop on VSS is
 3.20% (limit 3%), and sign-off's record has no row for the grade yet. The scan chains still have
-76 hops over 100 um, since they are stitched before the last placement. The picture of run J's placement, made by `make
+76 hops over 100 um, since they are stitched before the last placement. The floorplan had left
+both port strips at 13.99 um, under their 14 um, through the rounding of the memories onto the
+track grid. With that fixed ([run record "1200 grade: port strips on the track
+grid"](runs/021-grade-port-strips.rst)), the grade passes its own floorplan check and routes with no
+router violation, and sign-off's slack check reads +28.2 ps setup and +7.7 ps hold. On sign-off's
+parasitics the `ctrl_phase` register's clock now arrives 11.5 ps after release 1.2's at SS, over
+the 10 ps allowed, which is open. The picture of run J's placement, made by `make
 hsel_1200-image GRADE_IMAGE_STAGE=place`, shows the lane regions:
 
 ![1200 grade, run J placed](runs/hsel_1200-place.png)
@@ -128,6 +134,7 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 | `make check-lists-sent` | `LISTS_SENT` read over the control port on both sides of the carry into bit 19 |
 | `make check-mutant-kills` | each mutant that sign-off's mutants check leaves alive, run with the check that catches it |
 | `make lockstep` | every testbench run on release 1.2's RTL and on the working RTL, with every output port compared at every edge (`make check-lockstep-cases` shows it failing) |
+| `make check-floorplan` | the judged layout's floorplan (placed, or `CHECK_STAGE=final`) by its own level's rules and settings. Both levels: outline, utilization, the hit buffer wall and its channel (30.24 or 26 um), macro halos, ports, layers and scan chains. The 1.05 GHz block: a west strip of at least 14 um, the tables at the die edge with their pins east, the list banks back to back. The 1200 grade (`LAYOUT=hsel_1200`): both port strips at least 14 um, the middle row and the list writer's band as set, each lane's table in its own region at its row's edge with its pins toward the lane, the banks as in the block. `make check-floorplan-cases` shows the grade's check failing |
 | `make check-port-arrivals`, `make check-supply-pins` | the drop-in checks of the 1200 grade against release 1.2: mean clock arrival per group of port registers, and the supply pin shapes |
 | `make hsel_1200-synth` ... `make hsel_1200-route` | the 1200 grade's stages under `build/hsel_1200/` (`make hsel_1200-image` draws one) |
 | `make bench` | the testbench's twelve runs in the simulator |
