@@ -1,8 +1,9 @@
 # The slice balanced its spine to release 1.2's clock arrivals at the port
 # registers, so each group of them is brought to release 1.2's mean at SS and
 # FF. A group that arrives early gets a buffer of its own on each leaf net, in
-# front of its registers' clock pins, from the list of delay cells in turn
-# until the next would make it late.
+# front of its registers' clock pins, from the list of delay cells in turn. A
+# stage that leaves the group's larger miss of the two corners no smaller is
+# taken out again, and the next is not tried.
 source scripts/port_registers.tcl
 
 proc reference_arrivals {file} {
@@ -44,6 +45,26 @@ proc group_leaves {registers} {
   return $leaves
 }
 
+proc arrival_miss {ss ff ss_aim ff_aim} {
+  expr {max(abs($ss_aim - $ss), abs($ff_aim - $ff))}
+}
+
+# the loads go back to the leaf net, and the buffer and its net go
+proc remove_stage {buffers} {
+  foreach inst $buffers {
+    set leaf [[$inst findITerm A] getNet]
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
 set block [ord::get_db_block]
 set reference [reference_arrivals $::env(PORT_ARRIVALS)]
 set members [port_registers $block]
@@ -57,14 +78,23 @@ foreach {group clock inputs outputs} $port_groups {
   set added {}
   foreach cell $::env(ARRIVAL_BUFFERS) {
     lassign [group_means $pins] ss ff
-    if {$ss_aim - $ss < $::env(ARRIVAL_SLACK) || $ff_aim - $ff < $::env(ARRIVAL_SLACK)} break
+    if {$ss >= $ss_aim && $ff >= $ff_aim} break
+    set miss [arrival_miss $ss $ff $ss_aim $ff_aim]
+    set stage {}
     dict for {leaf loads} [group_leaves $registers] {
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
-        -buffer_name clock_port_$index -net_name clock_port_net_$index]
-      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
+        -buffer_name clock_port_$index -net_name clock_port_net_$index]]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      lappend stage $buffer
       incr index
     }
     estimate_parasitics -placement
+    lassign [group_means $pins] ss ff
+    if {[arrival_miss $ss $ff $ss_aim $ff_aim] >= $miss} {
+      remove_stage $stage
+      estimate_parasitics -placement
+      break
+    }
     lappend added $cell
   }
   lassign [group_means $pins] ss ff

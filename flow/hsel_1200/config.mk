@@ -29,12 +29,11 @@ $(GRADE_BUILD)/%: export SLVT_COMPARE_SLACK = 60
 $(GRADE_BUILD)/%: export HOLD_MARGIN = 6
 
 # clock tree: each group of port registers brought to release 1.2's mean
-# arrival by a buffer stage when it is at least ARRIVAL_SLACK (ps) early at
-# both corners. The shares give a corner's mean from SS's late and FF's early
-# arrival, as one-corner sessions of the placed tree read them.
+# arrival by buffer stages while a stage makes its larger miss of the two
+# corners smaller. The shares give a corner's mean from SS's late and FF's
+# early arrival, as one-corner sessions of the placed tree read them.
 $(GRADE_BUILD)/%: export CTS_TREE_SCRIPT = $(GRADE_FLOW)/arrivals.tcl
 $(GRADE_BUILD)/%: export PORT_ARRIVALS = signoff/hsel_1200.port_arrivals.tsv
 $(GRADE_BUILD)/%: export ARRIVAL_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-$(GRADE_BUILD)/%: export ARRIVAL_SLACK = 8
 $(GRADE_BUILD)/%: export ARRIVAL_SS_SHARE = 0.929
 $(GRADE_BUILD)/%: export ARRIVAL_FF_SHARE = 1.077

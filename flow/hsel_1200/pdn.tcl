@@ -61,11 +61,12 @@ add_pdn_connect -grid memories -layers {M5 M6}
 # has no M7 strap over some of them, which left their current a run of 4 um
 # or more on M6. They get M7 straps of their own. With the grade's scaled
 # memory power, two M6 straps a net over each buffer left its M5 straps runs
-# of 11 um and the worst VSS drop of the block (3.20%), so M6 runs at 2.16 um
-# over them.
+# of 11 um and the worst VSS drop of the block (3.20%), so M6 runs at 4.32 um
+# over them. At 2.16 um the straps took a third of the M6 tracks that the hit
+# inputs cross the west column on, and those inputs became the worst paths.
 define_pdn_grid -name hit_buffers -voltage_domains CORE -macro -halo $halo -cells fakeregfile_128x64
 add_pdn_stripe -grid hit_buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid hit_buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid hit_buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 add_pdn_stripe -grid hit_buffers -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid hit_buffers -layers {M4 M5}
 add_pdn_connect -grid hit_buffers -layers {M5 M6}
