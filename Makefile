@@ -21,6 +21,7 @@ LEVEL_CONFIG_hsel_1200 = signoff/hsel_1200.toml
 LEVEL_DESIGN_hsel_1200 = designs/hsel_1200.json
 LEVEL_DESIGN = $(or $(LEVEL_DESIGN_$(LAYOUT)),design.json)
 LEVEL_WORK = $(if $(filter eco flow,$(LAYOUT)),build,$(LAYOUT_BUILD))
+SIGNOFF_OUT = build/signoff/$(if $(LEVEL_CONFIG_$(LAYOUT)),$(LAYOUT),$(DESIGN_NAME))
 EQUIV_SYNTH = $(LAYOUT_SYNTH)
 EQUIV_WORK = $(or $(realpath build),$(error no build folder))/$(notdir $(patsubst %/synth,%,$(LAYOUT_SYNTH)))
 EQUIV_DIR = $(EQUIV_WORK)/equiv
@@ -224,8 +225,8 @@ layout-checks: $(LAYOUT_BUILD)/final/$(DESIGN_NAME).odb
 	  -j $(SIGNOFF_JOBS) --out build/signoff/layout-$(notdir $(LAYOUT_BUILD))
 
 # the whole sign-off, then the project's own checks
-whole-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) -j 4 --out build/signoff/$(DESIGN_NAME)
+whole-signoff: $(LAYOUT_SYNTH)/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_LAYOUT) -j 4 --out $(SIGNOFF_OUT)
 
 # The flag's flop is a spare, and the proofs of the ECO'd netlist give it the
 # name of the register that it stands for, so that the checker pairs the two.
@@ -234,7 +235,7 @@ EQUIV_ECO_NAMES = spare_lane0_dffhqn_1=u_layer_mask.masked_flag$$_SDFF_PP0_
 # the ECO'd netlist is proved against the RTL in one step, and in two through
 # the synthesized netlist, whose second step must find a rewired gate
 EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv-final equiv equiv-eco equiv-eco-rewired,equiv-final)
-signoff: $(BUILD)/synth/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
+signoff: $(LAYOUT_SYNTH)/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
 	scripts/run_steps.sh whole-signoff check-handoff-manifest $(EQUIV_STEPS) check-lane-clocks check-lists-sent check-mutant-kills scan-shift \
 	  xcheck model-check check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
 

@@ -39,13 +39,13 @@ power-sources: $(FINAL).def
 
 # worst path of each path group, setup at SS and hold at FF, from the whole sign-off's own reports
 .PHONY: path-report
-PATH_TIMING ?= build/signoff/$(DESIGN_NAME)/timing/func
+PATH_TIMING ?= $(SIGNOFF_OUT)/timing/func
 path-report:
 	@python3 scripts/report_worst_paths.py $(PATH_TIMING)
 
 # Hold of sign-off's worst ends as the flow's final stage times them, with the
 # flow's parasitics and constraints, beside sign-off's own slack of each
-TIMING_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+TIMING_SIGNOFF ?= $(SIGNOFF_OUT)
 HOLD_DIR = $(LAYOUT_BUILD)/hold
 .PHONY: hold-compare scan-splices check-scan-hops check-scan-hops-cases
 hold-compare: $(FINAL).def $(FINAL).spef $(FINAL).sdc

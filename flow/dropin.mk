@@ -5,7 +5,7 @@
 # or, where DROPIN_PARASITICS is empty, the flow's own extraction
 DROPIN_LAYOUT ?= $(LAYOUT_BUILD)
 DROPIN_DEF ?= $(DROPIN_LAYOUT)/final/$(DESIGN_NAME).def
-DROPIN_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
+DROPIN_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 DROPIN_LEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 DROPIN_DIR = build/dropin
 DROPIN_OUT ?= $(DROPIN_DIR)/arrivals

@@ -2,7 +2,7 @@
 # changed script or constraint never reroutes the block here, and every call
 # writes the views afresh.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_UNSIGNED ?= 0
 HANDOFF_FINAL ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc)
