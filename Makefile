@@ -235,9 +235,22 @@ EQUIV_ECO_NAMES = spare_lane0_dffhqn_1=u_layer_mask.masked_flag$$_SDFF_PP0_
 # the ECO'd netlist is proved against the RTL in one step, and in two through
 # the synthesized netlist, whose second step must find a rewired gate
 EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv-final equiv equiv-eco equiv-eco-rewired,equiv-final)
-signoff: $(LAYOUT_SYNTH)/$(DESIGN_NAME).v $(LAYOUT_BUILD)/final/$(DESIGN_NAME).gds
-	scripts/run_steps.sh whole-signoff check-handoff-manifest $(EQUIV_STEPS) check-lane-clocks check-lists-sent check-mutant-kills scan-shift \
-	  xcheck model-check check-clocks check-insert-loops check-vt check-utilization "check-floorplan CHECK_STAGE=final"
+
+# make signoff judges the RTL once, then each level's layout: release 1.2's
+# (eco) and the 1200 grade's, whose [frozen] start is release 1.2's layout.
+# SIGNOFF_LEVELS=hsel_1200 judges one.
+SIGNOFF_LEVELS ?= eco hsel_1200
+SIGNOFF_STEPS_rtl = check-lists-sent check-mutant-kills model-check lane-clocks-rtl
+SIGNOFF_STEPS_eco = synth eco-layout whole-signoff check-handoff-manifest $(EQUIV_STEPS) lane-clocks-synth lane-clocks-final \
+  scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization check-floorplan@CHECK_STAGE=final
+SIGNOFF_STEPS_hsel_1200 = eco-layout hsel_1200-gds whole-signoff check-handoff-manifest equiv-final lane-clocks-synth \
+  lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization \
+  check-floorplan@CHECK_STAGE=final check-scan-hops-cases check-port-arrivals check-supply-pins-def
+steps = $(foreach step,$(1),"$(subst @, ,$(step))")
+signoff:
+	@status=0; LAYOUT=eco scripts/run_steps.sh $(call steps,$(SIGNOFF_STEPS_rtl)) || status=1; \
+	$(foreach level,$(SIGNOFF_LEVELS),echo "##### $(level)"; \
+	  LAYOUT=$(level) scripts/run_steps.sh $(call steps,$(SIGNOFF_STEPS_$(level))) || status=1;) exit $$status
 
 # Continuous integration: the function on the RTL, and each level's flow at
 # full size through routing with the checks of its layout and netlist. The
@@ -253,7 +266,7 @@ CI_GROUPS = function hsel hsel_1200
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
 $(addprefix ci-,$(CI_GROUPS)): ci-%:
 	@mkdir -p build/ci
-	@{ MAKEFLAGS= LAYOUT=$(CI_LAYOUT_$*) SIGNOFF_JOBS=$(if $(filter function,$*),8,4) scripts/run_steps.sh $(foreach step,$(CI_STEPS_$*),"$(subst @, ,$(step))"); \
+	@{ MAKEFLAGS= LAYOUT=$(CI_LAYOUT_$*) SIGNOFF_JOBS=$(if $(filter function,$*),8,4) scripts/run_steps.sh $(call steps,$(CI_STEPS_$*)); \
 	  echo $$? > build/ci/$*.status; } > build/ci/$*.log 2>&1; exit $$(cat build/ci/$*.status)
 ci:
 	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(addprefix ci-,$(CI_GROUPS)) || status=1; \

@@ -1212,6 +1212,71 @@ bank 1 facing the fitter strip, and the hit buffer columns keep their pins towar
 Scan is stitched again by location into 16 balanced chains, without long splices. The spare-cell
 islands stand among each unit's own cells, at the cell nearest the unit's median.
 
+The lanes stand in two rows of five between the wall's channel and the list banks, lanes 0 to 4
+north of a 2.70 um middle row and lanes 5 to 9 south of it. Lanes 4 and 9 take the heights above
+and below the list banks. Each table stands at its row's core edge inside its lane's region, with
+its pins toward the lane, and the tables of lanes 1 and 2 (6 and 7) stand back to back. The middle
+row holds the crossbar's second stage, and a 5.4 um band along bank 0's pin face holds the list
+writer's record register. Each region is a fence for the cells of its lane. Coordinates are in um
+from the die's lower left corner, as flow/hsel_1200/floorplan.tcl draws them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 22 16
+
+   * - Region
+     - Boxes, x and y
+     - Table's corner
+     - Table pins
+   * - lane 0
+     - 57.80 to 87.23, 79.25 to 154.71
+     - 59.95, 112.70
+     - east
+   * - lane 1
+     - 87.23 to 114.64, 79.25 to 154.71
+     - 106.29, 112.70
+     - west
+   * - lane 2
+     - 114.64 to 141.97, 79.25 to 154.71
+     - 114.65, 112.70
+     - east
+   * - lane 3
+     - 141.97 to 170.31, 79.25 to 154.71
+     - 161.97, 112.70
+     - west
+   * - lane 4
+     - 170.31 to 173.04, 79.25 to 154.71, and 173.04 to 231.28, 119.89 to 154.71
+     - 222.88, 112.70
+     - west
+   * - lane 5
+     - 57.80 to 87.23, 1.08 to 76.55
+     - 59.95, 1.08
+     - east
+   * - lane 6
+     - 87.23 to 114.64, 1.08 to 76.55
+     - 106.29, 1.08
+     - west
+   * - lane 7
+     - 114.64 to 141.97, 1.08 to 76.55
+     - 114.65, 1.08
+     - east
+   * - lane 8
+     - 141.97 to 170.31, 1.08 to 76.55
+     - 161.97, 1.08
+     - west
+   * - lane 9
+     - 170.31 to 173.04, 1.08 to 76.55, and 173.04 to 231.28, 1.08 to 35.90
+     - 222.88, 1.08
+     - west
+   * - crossbar, second stage
+     - 57.80 to 173.04, 76.55 to 79.25
+     -
+     -
+   * - list writer's band
+     - 173.04 to 178.44, 35.90 to 119.89
+     -
+     -
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1229,13 +1294,38 @@ netlist. To keep VSS within 3% the resistance from the bumps to the cells must f
 
 The M9 straps are the block's supply pins, on which the slice's pads land. They keep release
 1.2's positions, widths and nets, and the analysis keeps release 1.2's feed points under the
-bumps. The supply pin shapes of the grade's abstract must equal release 1.2's shape for shape.
-The gain comes from below M9: a closer M8 pitch than 7.2 um, denser M8 to M9 via arrays, and local
-M5 or M7 straps over the lane regions and the hit buffer wall. In release 1.2 the M7 straps over
-the hit buffers took 3.0 points off VDD, and the M8 straps 0.74 points off VSS, while the straps
-added then cost 12 ps of setup slack at routing because they take tracks (run record *Static IR
-drop at the bump points*). The signal layers' capacity is therefore checked at global route after
-every change of the grid.
+bumps. The supply pin shapes of the grade's abstract must equal release 1.2's shape for shape, and
+the abstract gives the M8 straps as pins too, so M8 keeps release 1.2's straps as well. The gain
+therefore comes from M7 and below. In release 1.2 the M7 straps over the hit buffers took 3.0
+points off VDD, and the M8 straps 0.74 points off VSS, while the straps added then cost 12 ps of
+setup slack at routing because they take tracks (run record *Static IR drop at the bump points*).
+The signal layers' capacity is therefore checked at global route after every change of the grid.
+
+The worst drop is on VSS west of the wall, since the first VSS bumps stand 34.48 um from the west
+edge and every hit buffer's current runs west to them below M9. The grade's grid has these
+straps in place of release 1.2's below M8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Release 1.2
+     - 1200 grade
+   * - M7
+     - 0.544 um at 21.6 um, and at 4.32 um over the hit buffers
+     - 0.544 um at 10.8 um, and at 4.32 um over the hit buffers
+   * - M6
+     - 0.288 um at 10.8 um
+     - 0.288 um at 5.4 um, and at 4.32 um over the hit buffers
+   * - M5
+     - 0.12 um at 5.4 um, and at 1.08 um over the memories
+     - unchanged
+
+M6 carries the current sideways below M8, and over a hit buffer it gives the buffer's M5 straps a
+tap every 4.32 um instead of two taps a net over the buffer's 33.6 um height. At 2.16 um over the
+buffers the straps took a third of the M6 tracks on which the hit inputs cross the west column,
+and those inputs became the block's worst paths.
 
 Clock tree
 ~~~~~~~~~~
@@ -1274,7 +1364,11 @@ through combinational logic alone and the registers that drive its ports.
      - ``clk_ctrl``
      - ``axi_*``
 
-The reference means are measured in the same way on release 1.2's layout.
+The reference means are measured in the same way on release 1.2's layout. The tree builder
+balances the registers among themselves, and a group that then arrives early gets a stage of its
+own, one buffer on each leaf net in front of its registers' clock pins. A stage stays only where
+it makes the larger of the group's two misses, at SS and at FF, smaller, and at most two stages
+are stacked. A late group cannot be corrected in this way, and is left to the check.
 
 Hold
 ~~~~

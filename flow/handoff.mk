@@ -1,11 +1,12 @@
 # Hand-off views of the final database. No flow stage is a prerequisite, so a
 # changed script or constraint never reroutes the block here, and every call
 # writes the views afresh.
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LEVEL = $(if $(LEVEL_CONFIG_$(LAYOUT)),$(LAYOUT_BUILD),$(BUILD))
+HANDOFF_DIR ?= $(HANDOFF_LEVEL)/handoff
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_UNSIGNED ?= 0
 HANDOFF_FINAL ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)))
 PNR_TIMER_SETTINGS ?=
 
 # timing views, one a mode and corner
@@ -17,7 +18,7 @@ HANDOFF_CORNERS = $(sort $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS_$(mod
 HANDOFF_SPEF_CORNERS = ss ff
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
-mode_sdc = constraints/$(DESIGN_NAME)_$(call view_mode,$(1)).sdc
+mode_sdc = $(or $(LEVEL_SDC_$(LAYOUT)_$(call view_mode,$(1))),constraints/$(DESIGN_NAME)_$(call view_mode,$(1)).sdc)
 upper = $(shell echo $(1) | tr a-z A-Z)
 parasitics = $(HANDOFF_SIGNOFF)/parasitics/$(call upper,$(1)).spef
 
@@ -99,7 +100,7 @@ HANDOFF_MANIFEST_ARGS = --report $(HANDOFF_SIGNOFF)/report.json --config $(SIGNO
 # The manifest's judgement alone, on the last sign-off report: it must pass on
 # that report and refuse two bad cases, a report that judged another DEF at the
 # layout's path and the [frozen] start given as the layout.
-MANIFEST_CASES = $(BUILD)/manifest_cases
+MANIFEST_CASES = $(HANDOFF_LEVEL)/manifest_cases
 FROZEN_START = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("frozen", {}).get("start", ""))')
 check-handoff-manifest:
 	@mkdir -p $(MANIFEST_CASES)

@@ -12,6 +12,7 @@ include $(GRADE_FLOW)/config.mk
 # the grade's constraints and floorplan rules, for the checks of its layout
 # (LAYOUT=hsel_1200)
 LEVEL_SDC_hsel_1200 = $(GRADE_SDC)
+LEVEL_SDC_hsel_1200_func = $(GRADE_SDC)
 LEVEL_FLOORPLAN_hsel_1200 = scripts/check_floorplan_1200.tcl
 
 # The grade's floorplan check passes on its final DEF and must fail on two

@@ -70,10 +70,21 @@ set reference [reference_arrivals $::env(PORT_ARRIVALS)]
 set members [port_registers $block]
 set report [open $reports/arrivals.rpt w]
 puts $report [format "%-11s %8s %8s %8s %8s  %s" group ss_ps ff_ps ss_aim ff_aim buffers]
+# A register of two groups, such as the core reset synchronizer's last flop,
+# which reaches both road_ready and fit_valid, takes the stages of the first
+# group alone, so that it is not buffered once for each.
 set index 0
+set staged {}
 foreach {group clock inputs outputs} $port_groups {
-  set registers [lmap name [dict keys [dict get $members $group registers]] { $block findInst $name }]
-  set pins [lmap inst $registers { clock_pin $inst }]
+  set names [dict keys [dict get $members $group registers]]
+  set pins [lmap name $names { clock_pin [$block findInst $name] }]
+  set registers {}
+  foreach name $names {
+    if {![dict exists $staged $name]} {
+      lappend registers [$block findInst $name]
+      dict set staged $name $group
+    }
+  }
   lassign [list [dict get $reference $group ss] [dict get $reference $group ff]] ss_aim ff_aim
   set added {}
   foreach cell $::env(ARRIVAL_BUFFERS) {
