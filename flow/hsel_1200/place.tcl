@@ -27,6 +27,15 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 
+# Each port keeps its buffer, with nothing between them. The route stage's
+# setup repair took out fit_ready's buffer and hold buffer, which left the
+# port on logic, as sign-off's electrical check found.
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] ne "clk"} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
+
 # Rebuilt logic, and a buffer taken out, may leave a signal to a gate of
 # another unit where it has the same value, such as the core reset inverted in
 # one lane, and then wire it across the die (the hit writer's reset from lane
