@@ -21,3 +21,25 @@ hsel,setup_slack_ns,0.030085
 hsel,synth_cells,83524
 hsel,timed_endpoints,88854
 hsel,wire_length_um,784690
+hsel_1200,bench_cycles,2798
+hsel_1200,bench_lane_mask_0_interval_cycles,8
+hsel_1200,bench_lane_mask_0_lanes,4
+hsel_1200,bench_lane_mask_1_interval_cycles,32
+hsel_1200,bench_lane_mask_1_lanes,1
+hsel_1200,bench_lanes,10
+hsel_1200,bench_road_interval_cycles,3.2
+hsel_1200,bench_road_latency_cycles,50
+hsel_1200,cell_area_um2,15321.8
+hsel_1200,core_area_um2,35365.9
+hsel_1200,die_area_um2,36199.7
+hsel_1200,excepted_endpoints,8
+hsel_1200,exceptions,6
+hsel_1200,hold_slack_ns,0.005661
+hsel_1200,max_delays_ns,2.499
+hsel_1200,period_ns,0.833
+hsel_1200,power_mw,133.724
+hsel_1200,road_interval_x_lanes,32
+hsel_1200,setup_slack_ns,0.024742
+hsel_1200,synth_cells,87318
+hsel_1200,timed_endpoints,88856
+hsel_1200,wire_length_um,936330
