@@ -258,7 +258,7 @@ signoff:
 CI_STEPS_function = function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills xcheck
 CI_STEPS_hsel = final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final check-lane-clocks scan-shift
 CI_STEPS_hsel_1200 = hsel_1200-final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final lane-clocks-synth \
-  lane-clocks-final scan-shift xcheck check-scan-hops-cases check-port-arrivals check-supply-pins-def
+  lane-clocks-final scan-shift xcheck check-scan-hops-cases check-port-arrivals@DROPIN_PARASITICS= check-supply-pins-def
 CI_LAYOUT_function = flow
 CI_LAYOUT_hsel = flow
 CI_LAYOUT_hsel_1200 = hsel_1200
