@@ -344,8 +344,8 @@ mutants carry no assertions, and the patch drops it as well.
 
 The plan of the 1.2 GHz drop-in grade was reviewed in the same way before any design work on it,
 and each fault below was shown with a failing case. The fixes are part of *Potes-HSEL
-specification*, section 1200 speed grade. No 1200 layout exists yet, so each check named below is
-open until it has run on one and has been seen to fail on its bad case.
+specification*, section 1200 speed grade. Each check named below has been seen to fail on its bad
+case, and the figures of the 1200 layout come from run record *1200 grade: closure to sign-off*.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,9 @@ open until it has run on one and has been seen to fail on its bad case.
      - A project check of each group's mean on the 1200 layout against release 1.2's, which must
        fail on a layout with one group moved. ``make check-port-arrivals`` passes on release 1.2's
        layout against itself and fails on it with buffers before the hit registers' clock pins
-       (+36.4 ps at SS). Open: not yet run on a 1200 layout, whose clock tree is not built.
+       (+36.4 ps at SS). On the grade's layout of commit 8e9d3d7 every group is within 5.8 ps of
+       release 1.2's mean at SS and at FF with sign-off's parasitics. The check runs in ``make
+       signoff`` and, on the flow's extraction, in ``make ci``.
    * - G2
      - At 1.2 / 1.05 times the current, release 1.2's grid reads about 3.15% on VSS. Tightening
        the M9 straps to recover it moves the block's supply pins, on which the slice's 16 um pads
@@ -387,7 +389,9 @@ open until it has run on one and has been seen to fail on its bad case.
        points. ``make check-supply-pins`` (abstract) and ``check-supply-pins-def`` (M8 and M9 of a
        DEF) fail on a copy with one M9 strap moved, and the grade's placed DEF passes the second.
        Since the abstract gives the M8 straps as pins too, the grade keeps release 1.2's M8 as
-       well. Open: the IR check and the abstract of a 1200 layout have not run.
+       well. On the grade's layout of commit 8e9d3d7, ``check-supply-pins-def`` passes with the
+       86 shapes equal, and sign-off's IR check reads 2.05% on VDD and 2.66% on VSS with release 1.2's feed points.
+       Open: ``check-supply-pins`` on the grade's abstract, which ``make handoff`` writes, @G2LEF@.
    * - G3
      - A register added between a far lane and the list writer puts the first beat at cycle 51.
        The testbench bounds the latency at 52 cycles, follows whatever acceptances the block
@@ -429,4 +433,5 @@ open until it has run on one and has been seen to fail on its bad case.
        partner drift less ``MAX_DRIFT`` when the partner hits are latched, which adds no stage.
      - The placed and signed-off path reports by class, the lane-internal class first. At the
        placement of run J the mean-timer compare is the worst lane-internal class at +16.3 ps.
-       Open: no signed-off report yet.
+       The grade's layout of commit 8e9d3d7 meets setup at SS with +24.7 ps, its worst path lane 4's mean-timer compare, in sign-off, with the
+       insertion loops at +86.6 ps or more.

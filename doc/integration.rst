@@ -26,6 +26,36 @@ functional flip-flop that scan can neither load nor observe, so a test of ``STAT
 functional. Its clock pin is on ``clknet_leaf_116_clock_trunk_net_2``, a leaf of the ungated core
 clock.
 
+The 1200 grade
+--------------
+
+The 1200 grade (release 2.0) is the same block closed at 0.833 ns on the core clock and 1.666 ns on
+the control clock, as a drop-in replacement for release 1.2. It has the same function cycle for
+cycle, and everything inside the outline is laid out anew (*Potes-HSEL specification*, section
+1200 speed grade). A top that takes it in place of release 1.2 must change the following:
+
+- the block's views, which ``make handoff LAYOUT=hsel_1200`` writes: GDS, LEF, Liberty in the
+  ``func`` and ``shift`` modes, netlists, SPEF and SDC;
+- the block's timing in the top's constraints, at 0.833 ns on ``clk``, with the port budgets of the
+  grade's chapter of the specification;
+- the supply current: the workload draws 133.7 mW, or 191.0 mA at the 0.7 V of the power analysis,
+  14.7% more than release 1.2's 166.6 mA (an estimate, from the memories' scaled power on typical
+  views);
+- the scan patterns, since the chains are stitched anew (still 16 chains of 1,325 to 1,326 flops
+  on the same ports);
+- the spare cells for a later metal-only fix, whose table for the grade is in
+  ``doc/spares_1200.rst``.
+
+It need not change the outline, the signal pins (positions, layers and order, which sign-off's
+``[frozen]`` check holds to release 1.2's), the supply straps on M8 and M9, the bump map, or the
+clock tap. The mean clock arrival of each group of port registers stays within 10 ps of release
+1.2's at SS and FF (section Drop-in checks), so a spine balanced to release 1.2 needs no change.
+On the grade's layout of commit 8e9d3d7 the groups read within 5.8 ps of release 1.2's means with
+sign-off's parasitics (run record *1200 grade: closure to sign-off*), and the M8 and M9 supply
+shapes of its DEF equal release 1.2's. Its abstract has not yet been compared with release 1.2's.
+The grade's hand-off views are written by the same scripts as release 1.2's, and their own check
+(VIEWS PASS) has not yet run on the grade.
+
 
 Outline and pins
 ----------------
@@ -553,8 +583,9 @@ slice's clock spine was balanced to release 1.2's clock arrival at the port regi
 pads land on release 1.2's supply straps. Sign-off holds neither, since its port budgets count from
 the layout's own mean arrival and its frozen-layout check compares no supply pin. Two checks of the
 project compare a layout with release 1.2 for them. They read the layout as built and start no flow
-stage or sign-off run. ``make check-dropin`` runs the three targets below. None of them is part of
-``make signoff`` or ``make ci``.
+stage or sign-off run. ``make check-dropin`` runs the three targets below. ``make signoff`` runs
+``check-port-arrivals`` on sign-off's parasitics of the 1200 grade and ``check-supply-pins-def`` on
+its DEF, and ``make ci`` runs both on the grade's flow with the flow's own extraction.
 
 Port register clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

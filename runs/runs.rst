@@ -342,3 +342,14 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0 router violations
      -
      - *1200 grade: port strips on the track grid*
+   * - 1200 grade, closure (grid below M8, scan on the timing placement, spares, port stages, port buffers)
+     - 8e9d3d7
+     - 10
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +24.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 15,322
+     - *1200 grade: closure to sign-off*

@@ -3,21 +3,33 @@
 Potes-HSEL is the drift-tube hit selector of one of the twelve sector slices of a muon trigger
 processor. It stores the front end's hits by layer and crossing, gathers 32 candidate hits for
 every road from the road finder, scores each one against the road in one of ten pipelined lanes,
-and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block closed at
-1.05 GHz at SS, 0.63 V, 100 C, with 83,524 synthesized cells and 20 SRAM macros at `LANES` = 10.
+and sends the eight best, ranked, to the track fitter. It is a flat ASAP7 block at SS, 0.63 V, 100 C with 20 SRAM macros at `LANES` = 10, built from one
+RTL in two speed grades: the 1.05 GHz line (releases 1.0 to 1.2.1) and the 1200 grade at 1.2 GHz
+(release 2.0), a drop-in replacement with the same ports, pins, pin order and outline.
 
-![layout](runs/hsel-layout.png)
+![1200 grade, final layout](runs/hsel_1200-layout.png)
 
-**Release 1.2.1 is commit abaec97, and it is signed off with its hand-off views**
-([run record "Release 1.2.1"](runs/019-release-1.2.1.rst)). It is release 1.2's layout, rebuilt
-byte for byte, with a hand-off manifest and with the project's own checks for the mutants that
-sign-off's mutants check leaves alive: the lane clock check now compares every lane's gated clock
-edge by edge with the specification's statement, and `make check-lists-sent` crosses the carry
-into bit 19 of `LISTS_SENT`. From a clean checkout of that commit with an empty `build/`, `make
-signoff` rebuilt the final DEF with release 1.2's sha256 and ended SIGNOFF PASS with all sixteen
-project checks passing, the release bars (`signoff run signoff/hsel.toml -D layout=hsel_metal
---release`) passed on the same build, and `make handoff` checked the views (VIEWS PASS) and wrote
-a manifest that names commit abaec97 and the sign-off verdict PASS.
+**The 1200 grade is signed off on the layout of commit 8e9d3d7, and release 2.0 is not yet
+made** ([run record "1200 grade: closure to sign-off"](runs/022-grade-closure.rst)). Its whole
+sign-off, `signoff run signoff/hsel_1200.toml --record`, ended SIGNOFF PASS with 30 checks: setup
++24.7 ps at SS at 0.833 ns, hold +5.7 ps at FF, the static drop 2.05% on VDD and 2.66% on VSS with
+release 1.2's bumps and the scaled memory power, 133.7 mW, and the routed netlist proved equivalent
+to the RTL. The project's checks passed on the same layout, among them both drop-in checks: every
+group of port registers within 5.8 ps of release 1.2's mean clock arrival at SS and FF, and the M8
+and M9 supply shapes equal to release 1.2's in the DEF. Release 2.0 still needs a clean-checkout
+`make signoff` of both levels, the release run (`--release`) and the grade's hand-off views, whose
+LEF the supply pin check has not yet read. The picture shows the lane regions, each with its table,
+and the spare islands (`make hsel_1200-image GRADE_IMAGE_STAGE=final`).
+
+**Release 1.2.1 is commit abaec97, the current release of the 1.05 GHz line, and it is signed off
+with its hand-off views** ([run record "Release 1.2.1"](runs/019-release-1.2.1.rst)). It is release
+1.2's layout, rebuilt byte for byte, with a hand-off manifest and with the project's own checks for
+the mutants that sign-off's mutants check leaves alive. From a clean checkout of that commit with an
+empty `build/`, `make signoff` rebuilt the final DEF with release 1.2's sha256 and ended SIGNOFF
+PASS with all sixteen project checks passing, the release bars (`signoff run signoff/hsel.toml -D
+layout=hsel_metal --release`) passed on the same build, and `make handoff` checked the views (VIEWS
+PASS) and wrote a manifest that names commit abaec97 and the sign-off verdict PASS. The RTL has not
+changed for the 1200 grade, so the 1.05 GHz line is built from the same RTL and stays signed off.
 
 **Release 1.2 adds a sticky masked flag** (`STATUS` bit 1, set when `HITS_MASKED` counts a hit
 and cleared by a core reset and by every `LAYER_MASK` write) as a metal-only change of release
@@ -25,86 +37,60 @@ and cleared by a core reset and by every `LAYER_MASK` write) as a metal-only cha
 is added, removed, resized or moved ([run record "The masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)).
 `make base` rebuilds release 1.1 from commit 89770cb by that commit's own flow (which rebuilds
 1.0 from commit 1b4894b), byte for byte, and `make eco-layout` makes the change. Release 1.2 is
-commit 5da7f1e, and it is signed off: from a clean checkout, `make signoff` ended SIGNOFF PASS
-with all twelve project checks passing, and the release bars passed. Its `make handoff` stopped at
-the manifest, which keyed sign-off's inputs by file name and so took release 1.1's `hsel.def`, the
-`[frozen]` start, for the layout; release 1.2.1 fixes that.
+commit 5da7f1e, and it is signed off.
 
-**The 1200 speed grade** (release 2.0, the same block closed at 1.2 GHz as a drop-in replacement)
-is in progress under `build/hsel_1200/` and is not signed off. Its level, trial netlist, floorplan
-and trial placement are in [run record "1200 grade: trial netlist, floorplan and trial
-placement"](runs/018-grade-trial-placement.rst): 87,338 cells with every lane cell named by lane,
-one region for each lane beside its table at 0.68 to 0.75 density, placed worst setup +16.3 ps and
-no global-route overflow, but the lanes into the list writer missed by 94.8 ps on the global route
-and the trial routing has 584 router violations (run J, commit 8381ac6). A band of its own for
-the list writer's record register and multiplexer, with M8 back at release 1.2's straps, brought
-the global route's worst setup to -41.7 ps (the placement of the flow at commit 4ecaa22, not yet
-in a run record, since then written into it). The first full pass ([run record "1200 grade: clock
-tree, routing and first full pass"](runs/020-grade-first-pass.rst)) routed with no router violation
-and ended SIGNOFF FAIL with 29 checks passing: setup +20.7 ps at SS and hold +7.2 ps at FF in
-both modes, clock skew 39.5 ps, 133.4 mW, the port-register groups within 3.6 ps of release 1.2's
-mean arrivals, and the routed netlist proved equivalent to the RTL. The static IR drop on VSS is
-3.20% (limit 3%), and sign-off's record has no row for the grade yet. The scan chains still have
-76 hops over 100 um, since they are stitched before the last placement. The floorplan had left
-both port strips at 13.99 um, under their 14 um, through the rounding of the memories onto the
-track grid. With that fixed ([run record "1200 grade: port strips on the track
-grid"](runs/021-grade-port-strips.rst)), the grade passes its own floorplan check and routes with no
-router violation, and sign-off's slack check reads +28.2 ps setup and +7.7 ps hold. On sign-off's
-parasitics the `ctrl_phase` register's clock now arrives 11.5 ps after release 1.2's at SS, over
-the 10 ps allowed, which is open. The picture of run J's placement, made by `make
-hsel_1200-image GRADE_IMAGE_STAGE=place`, shows the lane regions:
-
-![1200 grade, run J placed](runs/hsel_1200-place.png)
-
-**Release 1.1 is commit 89770cb, and it is signed off.** It adds the layer mask (`LAYER_MASK` and
-`HITS_MASKED`) as an ECO on release 1.0's routed layout, with spare-cell islands for later
-metal-only fixes ([run record "The layer mask as an ECO on release 1.0"](runs/016-layer-mask-eco.rst)). From a clean
-checkout of that commit with an empty `build/`, `make signoff` ended SIGNOFF PASS with all eleven
-project checks passing, the release bars passed on the same build, and `make handoff` built and
-checked the views.
-
-**Release 1.0 is commit 1b4894b, and it is signed off** ([run record "Release 1.0"](runs/015-release.rst)).
-Nothing is listed in `signoff/pending`. What rests on estimates is listed below the table.
+**Release 1.1 is commit 89770cb, and release 1.0 is commit 1b4894b**, both signed off ([run record
+"The layer mask as an ECO on release 1.0"](runs/016-layer-mask-eco.rst), [run record "Release
+1.0"](runs/015-release.rst)). The 1200 grade's earlier steps are in the run records "1200 grade:
+trial netlist, floorplan and trial placement", "1200 grade: clock tree, routing and first full
+pass" and "1200 grade: port strips on the track grid". Nothing is listed in `signoff/pending`.
+What rests on estimates is listed below the table.
 
 ## Targets and results
 
 The release 1.2 column is from the whole sign-off and the project's checks on the metal-only layout
-of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run. Release
-1.2.1 (commit abaec97, clean checkout) gave the same figures on the same layout ([run record "The masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)),
-and the release 1.1 column from the release 1.1 runs on the ECO'd layout of commit 89770cb
-([run record "The layer mask as an ECO on release 1.0"](runs/016-layer-mask-eco.rst)).
+of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run; release
+1.2.1 (commit abaec97, clean checkout) gave the same figures on the same layout ([run record "The
+masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)). The 1200
+grade column is from the `--record` run and the project's checks on the grade's layout of commit
+8e9d3d7 ([run record "1200 grade: closure to sign-off"](runs/022-grade-closure.rst)). Where the
+grade's target differs from the 1.05 GHz block's, the grade's is given after a slash.
 
-| target | specification | release 1.1 | release 1.2 | status |
+| target | specification (1.05 GHz / 1200 grade) | release 1.2 | 1200 grade | status |
 |---|---|---|---|---|
-| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns | setup slack +30.1 ps | setup slack +30.1 ps | met |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +3.3 ps (`hit_data[92]` into `beat[95]`) | +3.9 ps (the same path) | met |
-| control clock | 1.904 ns, divided and synchronous | included in the slack above | included in the slack above | met |
-| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps to +15.0 ps | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps | met |
-| core clock insertion delay, from the corner pin | at most 380 ps | latest register 321.4 ps | latest register 321.7 ps | met |
-| control clock insertion delay | at most 450 ps | latest register 307.1 ps | latest register 307.1 ps | met |
-| clock skew | at most 60 ps | 32.2 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | 32.5 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | met |
-| port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 16.8 ps | sdc check passes, port skew 17.4 ps | met |
-| outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 | 36,200 um2, core 230.20 x 153.63 um | unchanged | met |
-| SLVT share | at most 35% of cells | 2.62% | 2.62% | met |
-| static IR drop per rail | at most 3% | 2.76% at the bump points (estimate, typical-only memory views) | 2.76% (same estimate) | met |
+| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns / 0.833 ns | setup slack +30.1 ps | setup slack +24.7 ps (lane 4's mean-timer compare) | met |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +3.9 ps (`hit_data[92]` into `beat[95]`) | +5.7 ps | met |
+| control clock | 1.904 ns / 1.666 ns, divided and synchronous | included in the slack above | included in the slack above | met |
+| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps | setup +86.6 ps (lane 2) to +113.4 ps, hold +5.8 ps (lane 6) to +15.7 ps | met |
+| core clock insertion delay, from the corner pin | at most 380 ps | latest register 321.7 ps | latest register 318.4 ps | met |
+| control clock insertion delay | at most 450 ps | latest register 307.1 ps | latest register 304.1 ps | met |
+| clock skew | at most 60 ps | 32.5 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | 53.8 ps on `clk_core`, 20.1 ps on `clk_ctrl` (sign-off's 48.8 ps) | met |
+| port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 17.4 ps | sdc check passes, port skew 40.3 ps of 41.65 ps | met |
+| port registers' mean clock arrival | - / release 1.2's within 10 ps at SS and FF | the reference | within 5.8 ps (roads and hits at SS) | met |
+| outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 | 36,200 um2, core 230.20 x 153.63 um | release 1.2's, with its ports, pins and pin order (frozen check) | met |
+| supply pins | - / release 1.2's M8 and M9 shapes | the reference | 86 shapes equal in the DEF; the LEF not yet checked | open |
+| SLVT share | at most 35% of cells | 2.62% | 4.30% | met |
+| static IR drop per rail | at most 3% | 2.76% at the bump points (estimate, typical-only memory views) | VDD 2.05%, VSS 2.66% with the scaled memory power (estimate) | met |
 | sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes | 3.2 cycles at 10 lanes | met |
 | road acceptance to first list beat | at most 52 cycles | 50 cycles | 50 cycles | met |
-| lane count | 4 to 10 | 10 (82,985 synthesized cells, 20 macros) | 10 (83,524 synthesized cells, 20 macros) | met |
-| scan | 16 balanced chains | 16 chains of 1,325 to 1,326 flops, 96 spare flops off them, shift simulated | unchanged; the flag's spare flop is on no chain | met |
+| lane count | 4 to 10 | 10 (83,524 synthesized cells, 20 macros) | 10 (87,318 synthesized cells, 20 macros) | met |
+| scan | 16 balanced chains | 16 chains of 1,325 to 1,326 flops, shift simulated | 16 chains of 1,325 to 1,326 flops, shift simulated, no hop over 100 um | met |
 | DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 router violations | met |
-| equivalence of the routed netlist with the RTL | proved | proved in two steps (`make equiv`, `make equiv-eco`, exit 0) | proved in two steps, and the proof finds a rewired gate (`make equiv-eco-rewired`, exit 1 as required) | met |
-| change against the previous release | only the change | 1,275 cells added, 0 removed, resized or moved, 752 nets routed again | 0 cells added, removed, resized or moved, 18 nets routed again, no shape on V7 to M9 | met |
-| spare cells | 0.5 to 1% of the cells | 768 in 48 islands (0.8%) | 762 left, 6 used | met |
-| power of the workload | reported | 116.6 mW, 98.8 mW in the memories | 116.6 mW | estimate |
+| equivalence of the routed netlist with the RTL | proved | proved in two steps, and the proof finds a rewired gate | proved (`make equiv-final LAYOUT=hsel_1200`, exit 0, and sign-off's equiv) | met |
+| change against the previous release | only the change / laid out anew in release 1.2's outline | 0 cells added, removed, resized or moved, 18 nets routed again | every cell placed anew, frozen ports, pins, pin order and outline pass | met |
+| spare cells | 0.5 to 1% of the cells | 762 left, 6 used | 768 in 48 islands (0.9% of the synthesized cells) | met |
+| power of the workload | reported | 116.6 mW, 98.8 mW in the memories | 133.7 mW, 112.7 mW in the memories, 191.0 mA at 0.7 V | estimate |
 
 The starting utilization of release 1.0's netlist is 63.19%, and 63.39% for that of 1.2, over
-the 62% at which the outline was frozen. The outline stays frozen, and the RTL changes for the
-review findings S5 and S6, for the crossing rule, for the layer mask and for the masked flag
-account for the growth (77,094 to 83,524 cells). Releases 1.1 and 1.2 are laid out as changes of
-1.0's layout, so their placed utilization (67.8%) is release 1.0's with the change and the spares
-added. The SRAM views are typical only, so the memories' timing at SS and FF, their power and the
-IR drop that follows from it are estimates. The hand-off Liberty views, in the functional and
-shift modes, time the ports within 5 ps of flat timing and carry the block's derates on every arc.
+the 62% at which the outline was frozen; the grade's netlist starts at 64.20% and is placed at
+66.7%. The outline stays frozen, and the RTL changes for the review findings S5 and S6, for the
+crossing rule, for the layer mask and for the masked flag account for the growth (77,094 to 83,524
+cells), and the 0.833 ns synthesis for the grade's 87,318. Releases 1.1 and 1.2 are laid out as
+changes of 1.0's layout, so their placed utilization (67.8%) is release 1.0's with the change and
+the spares added. The SRAM views are typical only, so the memories' timing at SS and FF, their
+power and the IR drop that follows from it are estimates. The hand-off Liberty views of release
+1.2, in the functional and shift modes, time the ports within 5 ps of flat timing and carry the
+block's derates on every arc; the grade's views have not been written yet.
 
 ## RTL freeze
 
@@ -123,12 +109,12 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the flow at full size through routing, early constraint checks, layout checks, floorplan check, equivalence of the routed netlist, lane clock check, scan shift and four-state reset checks |
+| `make ci` | the test command, in three groups side by side, each with its own log in `build/ci/`. The function: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the four-state reset check. The 1.05 GHz block: its flow at full size through routing, early constraint checks, layout checks, floorplan check, equivalence of the routed netlist, lane clock check, scan shift. The 1200 grade: the same on its own flow, with the four-state check at 0.833 ns, the scan hop check and its failing case, and both drop-in checks on the flow's extraction |
 | `make` | RTL to GDS, one database per stage under `build/hsel/` |
 | `make base` | release 1.1 rebuilt from the files of commit 89770cb by that commit's flow (with release 1.0 from 1b4894b inside it), under `build/release-1.1/` |
 | `make eco-layout` | the release 1.2 layout: the masked flag made of release 1.1's spare cells in metal alone, under `build/hsel_metal/` |
-| `make signoff` | the whole sign-off and the project's own checks, on the metal-only layout (`LAYOUT=flow` for the flow's own, as `make ci` uses) |
-| `make handoff` | hand-off views of the final layout (GDS, LEF, Liberty, netlists, SPEF, SDC) with their check and a manifest, in `build/hsel/handoff/` |
+| `make signoff` | the RTL checks once, then for each level in `SIGNOFF_LEVELS` (release 1.2's metal-only layout, `eco`, and the 1200 grade, `hsel_1200`) its layout, the whole sign-off into `build/signoff/LEVEL/` and the project's own checks of that level |
+| `make handoff` | hand-off views of the final layout (GDS, LEF, Liberty, netlists, SPEF, SDC) with their check and a manifest, in `build/hsel/handoff/` (`LAYOUT=hsel_1200`: the grade's, in `build/hsel_1200/handoff/`) |
 | `make check-handoff-manifest` | the manifest's judgement on the last sign-off report, and its refusal of a report that judged another layout and of the `[frozen]` start given as the layout |
 | `make check-lane-clocks` | every lane's gated clock against the specification's statement, edge by edge, on the RTL and the synthesized and routed netlists |
 | `make check-lists-sent` | `LISTS_SENT` read over the control port on both sides of the carry into bit 19 |
@@ -136,7 +122,9 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 | `make lockstep` | every testbench run on release 1.2's RTL and on the working RTL, with every output port compared at every edge (`make check-lockstep-cases` shows it failing) |
 | `make check-floorplan` | the judged layout's floorplan (placed, or `CHECK_STAGE=final`) by its own level's rules and settings. Both levels: outline, utilization, the hit buffer wall and its channel (30.24 or 26 um), macro halos, ports, layers and scan chains. The 1.05 GHz block: a west strip of at least 14 um, the tables at the die edge with their pins east, the list banks back to back. The 1200 grade (`LAYOUT=hsel_1200`): both port strips at least 14 um, the middle row and the list writer's band as set, each lane's table in its own region at its row's edge with its pins toward the lane, the banks as in the block. `make check-floorplan-cases` shows the grade's check failing |
 | `make check-port-arrivals`, `make check-supply-pins` | the drop-in checks of the 1200 grade against release 1.2: mean clock arrival per group of port registers, and the supply pin shapes |
-| `make hsel_1200-synth` ... `make hsel_1200-route` | the 1200 grade's stages under `build/hsel_1200/` (`make hsel_1200-image` draws one) |
+| `make check-scan-hops` | every scan hop of the judged layout at most 100 um from pin to pin (`make check-scan-hops-cases` shows it failing on a moved flop) |
+| `make hsel_1200-synth` ... `make hsel_1200-gds` | the 1200 grade's stages under `build/hsel_1200/` (`make hsel_1200-image` draws one) |
+| `make spares-table` | the spare cells' table of the judged layout, `doc/spares.rst` (`LAYOUT=hsel_1200`: `doc/spares_1200.rst`) |
 | `make bench` | the testbench's twelve runs in the simulator |
 
 `build/` is not committed. A stage is redone when the content of its inputs changes.
