@@ -255,9 +255,11 @@ signoff:
 # Continuous integration: the function on the RTL, and each level's flow at
 # full size through routing with the checks of its layout and netlist. The
 # three run side by side, each with its own log, printed when all have ended.
+# The layout checks judge the constraints on the routed netlist, so the early
+# check of the placed one is left to make early-check.
 CI_STEPS_function = function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills xcheck
-CI_STEPS_hsel = final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final check-lane-clocks scan-shift
-CI_STEPS_hsel_1200 = hsel_1200-final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final lane-clocks-synth \
+CI_STEPS_hsel = final layout-checks check-floorplan@CHECK_STAGE=final equiv-final check-lane-clocks scan-shift
+CI_STEPS_hsel_1200 = hsel_1200-final layout-checks check-floorplan@CHECK_STAGE=final equiv-final lane-clocks-synth \
   lane-clocks-final scan-shift xcheck check-scan-hops-cases check-port-arrivals@DROPIN_PARASITICS= check-supply-pins-def
 CI_LAYOUT_function = flow
 CI_LAYOUT_hsel = flow
@@ -266,7 +268,7 @@ CI_GROUPS = function hsel hsel_1200
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
 $(addprefix ci-,$(CI_GROUPS)): ci-%:
 	@mkdir -p build/ci
-	@{ MAKEFLAGS= LAYOUT=$(CI_LAYOUT_$*) SIGNOFF_JOBS=$(if $(filter function,$*),8,4) scripts/run_steps.sh $(call steps,$(CI_STEPS_$*)); \
+	@{ MAKEFLAGS= LAYOUT=$(CI_LAYOUT_$*) SIGNOFF_JOBS=8 scripts/run_steps.sh $(call steps,$(CI_STEPS_$*)); \
 	  echo $$? > build/ci/$*.status; } > build/ci/$*.log 2>&1; exit $$(cat build/ci/$*.status)
 ci:
 	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(addprefix ci-,$(CI_GROUPS)) || status=1; \
