@@ -391,7 +391,8 @@ case, and the figures of the 1200 layout come from run record *1200 grade: closu
        Since the abstract gives the M8 straps as pins too, the grade keeps release 1.2's M8 as
        well. On the grade's layout of commit 8e9d3d7, ``check-supply-pins-def`` passes with the
        86 shapes equal, and sign-off's IR check reads 2.05% on VDD and 2.66% on VSS with release 1.2's feed points.
-       Open: ``check-supply-pins`` on the grade's abstract, which ``make handoff`` writes, @G2LEF@.
+       ``check-supply-pins`` on the grade's abstract, which ``make handoff LAYOUT=hsel_1200``
+       wrote, passes with the same 86 shapes.
    * - G3
      - A register added between a far lane and the list writer puts the first beat at cycle 51.
        The testbench bounds the latency at 52 cycles, follows whatever acceptances the block

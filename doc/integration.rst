@@ -52,9 +52,10 @@ clock tap. The mean clock arrival of each group of port registers stays within 1
 1.2's at SS and FF (section Drop-in checks), so a spine balanced to release 1.2 needs no change.
 On the grade's layout of commit 8e9d3d7 the groups read within 5.8 ps of release 1.2's means with
 sign-off's parasitics (run record *1200 grade: closure to sign-off*), and the M8 and M9 supply
-shapes of its DEF equal release 1.2's. Its abstract has not yet been compared with release 1.2's.
-The grade's hand-off views are written by the same scripts as release 1.2's, and their own check
-(VIEWS PASS) has not yet run on the grade.
+shapes of its DEF and of its abstract equal release 1.2's. ``make handoff LAYOUT=hsel_1200`` wrote
+the grade's views from that layout, their check passed (VIEWS PASS, the Liberty models within 4.23
+ps of flat timing at every port in both modes), and the manifest gives the sign-off verdict PASS
+of the ``--record`` run, which is not a release run.
 
 
 Outline and pins

@@ -273,7 +273,10 @@ All ran with ``LAYOUT=hsel_1200`` on the layout above.
 Not checked
 -----------
 
-The grade's hand-off views were not written in this run, so ``check-supply-pins`` on its LEF
-did not run. The release run (``--release``) and a clean checkout were not made. ``make ci`` with
+``make handoff LAYOUT=hsel_1200`` then wrote the grade's views from this layout and sign-off's
+parasitics: VIEWS PASS, the Liberty models within 4.23 ps of flat timing at every port of both
+modes, and a manifest with the verdict PASS of the ``--record`` run (not a release run).
+``check-supply-pins`` on its LEF passed with the 86 shapes of release 1.2. The release run
+(``--release``) and a clean checkout were not made. ``make ci`` with
 the grade's group was run on the working tree, not on a landed commit. The port skew margin of
 1.4 ps at SS is thin, and the placement's timing is far from the trial's, as above.

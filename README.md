@@ -16,9 +16,10 @@ sign-off, `signoff run signoff/hsel_1200.toml --record`, ended SIGNOFF PASS with
 release 1.2's bumps and the scaled memory power, 133.7 mW, and the routed netlist proved equivalent
 to the RTL. The project's checks passed on the same layout, among them both drop-in checks: every
 group of port registers within 5.8 ps of release 1.2's mean clock arrival at SS and FF, and the M8
-and M9 supply shapes equal to release 1.2's in the DEF. Release 2.0 still needs a clean-checkout
-`make signoff` of both levels, the release run (`--release`) and the grade's hand-off views, whose
-LEF the supply pin check has not yet read. The picture shows the lane regions, each with its table,
+and M9 supply shapes equal to release 1.2's in the DEF and in the abstract. `make handoff
+LAYOUT=hsel_1200` wrote the grade's views, which passed their check (VIEWS PASS). Release 2.0 still
+needs a clean-checkout `make signoff` of both levels, the release run (`--release`) and its
+hand-off. The picture shows the lane regions, each with its table,
 and the spare islands (`make hsel_1200-image GRADE_IMAGE_STAGE=final`).
 
 **Release 1.2.1 is commit abaec97, the current release of the 1.05 GHz line, and it is signed off
@@ -68,7 +69,7 @@ grade's target differs from the 1.05 GHz block's, the grade's is given after a s
 | port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 17.4 ps | sdc check passes, port skew 40.3 ps of 41.65 ps | met |
 | port registers' mean clock arrival | - / release 1.2's within 10 ps at SS and FF | the reference | within 5.8 ps (roads and hits at SS) | met |
 | outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 | 36,200 um2, core 230.20 x 153.63 um | release 1.2's, with its ports, pins and pin order (frozen check) | met |
-| supply pins | - / release 1.2's M8 and M9 shapes | the reference | 86 shapes equal in the DEF; the LEF not yet checked | open |
+| supply pins | - / release 1.2's M8 and M9 shapes | the reference | 86 shapes equal in the DEF and in the hand-off LEF | met |
 | SLVT share | at most 35% of cells | 2.62% | 4.30% | met |
 | static IR drop per rail | at most 3% | 2.76% at the bump points (estimate, typical-only memory views) | VDD 2.05%, VSS 2.66% with the scaled memory power (estimate) | met |
 | sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes | 3.2 cycles at 10 lanes | met |
@@ -90,7 +91,7 @@ changes of 1.0's layout, so their placed utilization (67.8%) is release 1.0's wi
 the spares added. The SRAM views are typical only, so the memories' timing at SS and FF, their
 power and the IR drop that follows from it are estimates. The hand-off Liberty views of release
 1.2, in the functional and shift modes, time the ports within 5 ps of flat timing and carry the
-block's derates on every arc; the grade's views have not been written yet.
+block's derates on every arc, and the grade's within 4.23 ps.
 
 ## RTL freeze
 
