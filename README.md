@@ -110,7 +110,7 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three groups side by side, each with its own log in `build/ci/`. The function: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the four-state reset check. The 1.05 GHz block: its flow at full size through routing, early constraint checks, layout checks, floorplan check, equivalence of the routed netlist, lane clock check, scan shift. The 1200 grade: the same on its own flow, with the four-state check at 0.833 ns, the scan hop check and its failing case, and both drop-in checks on the flow's extraction |
+| `make ci` | the test command, in three groups side by side, each with its own log in `build/ci/`. The function: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the four-state reset check. The 1.05 GHz block: its flow at full size through routing, sign-off's layout checks (placement, macros, grid, routing, constraints and slack), floorplan check, equivalence of the routed netlist, lane clock check, scan shift. The 1200 grade: the same on its own flow, with the four-state check at 0.833 ns, the scan hop check and its failing case, and both drop-in checks on the flow's extraction |
 | `make` | RTL to GDS, one database per stage under `build/hsel/` |
 | `make base` | release 1.1 rebuilt from the files of commit 89770cb by that commit's flow (with release 1.0 from 1b4894b inside it), under `build/release-1.1/` |
 | `make eco-layout` | the release 1.2 layout: the masked flag made of release 1.1's spare cells in metal alone, under `build/hsel_metal/` |
