@@ -270,13 +270,23 @@ All ran with ``LAYOUT=hsel_1200`` on the layout above.
    * - ``equiv-final``
      - equivalent, exit 0
 
-Not checked
------------
+Hand-off and CI
+---------------
 
 ``make handoff LAYOUT=hsel_1200`` then wrote the grade's views from this layout and sign-off's
 parasitics: VIEWS PASS, the Liberty models within 4.23 ps of flat timing at every port of both
 modes, and a manifest with the verdict PASS of the ``--record`` run (not a release run).
-``check-supply-pins`` on its LEF passed with the 86 shapes of release 1.2. The release run
-(``--release``) and a clean checkout were not made. ``make ci`` with
-the grade's group was run on the working tree, not on a landed commit. The port skew margin of
-1.4 ps at SS is thin, and the placement's timing is far from the trial's, as above.
+``check-supply-pins`` on its LEF passed with the 86 shapes of release 1.2.
+
+``make ci`` now runs three groups side by side: the function checks on the RTL, the 1.05 GHz
+block's flow with its layout checks, and the grade's flow with the same checks and the grade's own
+(four-state check at 0.833 ns, scan hops, both drop-in checks on the flow's extraction). A clean
+clone of commit 8cbdd7e, run by ``.ci/run`` with only ``PATH`` and an empty ``HOME`` in the
+environment and no ``build/``, passed every step of the three groups in 26 minutes 15 seconds.
+The two layout check groups took 943 s and 1,020 s with 8 jobs each.
+
+Not checked
+-----------
+
+The release run (``--release``) and a clean-checkout ``make signoff`` were not made. The port skew
+margin of 1.4 ps at SS is thin, and the placement's timing is far from the trial's, as above.
