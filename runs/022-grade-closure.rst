@@ -187,7 +187,10 @@ The flow's own timing at the stages, SS setup and FF hold in ps:
      - +5.9
 
 Placement reads worse than the trial placement of run J (+16.3 ps), and worse than the -42 ps at
-which the trial was allowed to go on to the clock tree. Global route ended with no overflow, its
+which the trial was allowed to go on to the clock tree. The worst placed paths are the mean-timer
+compares of lanes 7, 2 and 0, and most of them now start at the candidate buffer's
+``select_tube`` and ``select_drift`` registers, which the placement's SLVT pass on the compare does
+not take, since it starts from ``max_drift`` alone. Global route ended with no overflow, its
 tightest gcells at 122%. The clock tree's and routing's repair closed the gap, and the ECO stage
 found nothing under its margins.
 
