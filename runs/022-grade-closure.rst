@@ -192,8 +192,9 @@ compares of lanes 7, 2 and 0, most of them from the candidate buffer's ``select_
 ``select_drift`` registers, which the placement's SLVT pass on the compare does not take, since it
 starts from ``max_drift`` alone. A placement with that pass taking every path into
 ``near_partner`` read -86.8 ps, so the pass is not the cause. The placed figure moved by tens of ps
-with each grid and floorplan change of this record (+18.6, -52.5 and -84.9 ps over three builds),
-while the routed figure stayed between +10.8 and +18.3 ps, and the cause was not found. Global
+with each grid and floorplan change of this record (+18.6, -52.5 and -84.9 ps over three builds)
+and did not predict the final stage's (+21.6, +2.0 and +8.6 ps in the same builds), and the cause
+was not found. Global
 route ended with no overflow, its
 tightest gcells at 122%. The clock tree's and routing's repair closed the gap, and the ECO stage
 found nothing under its margins.
