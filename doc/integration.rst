@@ -34,15 +34,15 @@ the control clock, as a drop-in replacement for release 1.2. It has the same fun
 cycle, and everything inside the outline is laid out anew (*Potes-HSEL specification*, section
 1200 speed grade). A top that takes it in place of release 1.2 must change the following:
 
-- the block's views, which ``make handoff LAYOUT=hsel_1200`` writes: GDS, LEF, Liberty in the
-  ``func`` and ``shift`` modes, netlists, SPEF and SDC;
+- the block's views (GDS, LEF, Liberty in the ``func`` and ``shift`` modes, netlists, SPEF and
+  SDC), which ``make handoff LAYOUT=hsel_1200`` writes
 - the block's timing in the top's constraints, at 0.833 ns on ``clk``, with the port budgets of the
-  grade's chapter of the specification;
-- the supply current: the workload draws 133.7 mW, or 191.0 mA at the 0.7 V of the power analysis,
-  14.7% more than release 1.2's 166.6 mA (an estimate, from the memories' scaled power on typical
-  views);
+  grade's chapter of the specification
+- the supply current, since the workload draws 133.7 mW, or 191.0 mA at the 0.7 V of the power
+  analysis, 14.7% more than release 1.2's 166.6 mA (an estimate, from the memories' scaled power on
+  typical views)
 - the scan patterns, since the chains are stitched anew (still 16 chains of 1,325 to 1,326 flops
-  on the same ports);
+  on the same ports)
 - the spare cells for a later metal-only fix, whose table for the grade is in
   ``doc/spares_1200.rst``.
 

@@ -262,7 +262,7 @@ All ran with ``LAYOUT=hsel_1200`` on the layout above.
    * - ``check-utilization``
      - pass, starting 64.20% with scan (2.20 points over the 62% of the frozen outline), placed 66.7%
    * - ``check-floorplan CHECK_STAGE=final``, ``check-floorplan-cases``
-     - pass, 0 missed, with the grade's rules; both bad cases caught
+     - pass, 0 missed with the grade's rules, and both bad cases caught
    * - ``check-scan-hops-cases``
      - pass, as above
    * - ``check-port-arrivals``

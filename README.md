@@ -50,7 +50,7 @@ What rests on estimates is listed below the table.
 ## Targets and results
 
 The release 1.2 column is from the whole sign-off and the project's checks on the metal-only layout
-of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run; release
+of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run. Release
 1.2.1 (commit abaec97, clean checkout) gave the same figures on the same layout ([run record "The
 masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)). The 1200
 grade column is from the `--record` run and the project's checks on the grade's layout of commit
@@ -83,7 +83,7 @@ grade's target differs from the 1.05 GHz block's, the grade's is given after a s
 | power of the workload | reported | 116.6 mW, 98.8 mW in the memories | 133.7 mW, 112.7 mW in the memories, 191.0 mA at 0.7 V | estimate |
 
 The starting utilization of release 1.0's netlist is 63.19%, and 63.39% for that of 1.2, over
-the 62% at which the outline was frozen; the grade's netlist starts at 64.20% and is placed at
+the 62% at which the outline was frozen. The grade's netlist starts at 64.20% and is placed at
 66.7%. The outline stays frozen, and the RTL changes for the review findings S5 and S6, for the
 crossing rule, for the layer mask and for the masked flag account for the growth (77,094 to 83,524
 cells), and the 0.833 ns synthesis for the grade's 87,318. Releases 1.1 and 1.2 are laid out as
