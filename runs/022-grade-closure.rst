@@ -296,5 +296,8 @@ The two layout check groups took 943 s and 1,020 s with 8 jobs each.
 Not checked
 -----------
 
-The release run (``--release``) and a clean-checkout ``make signoff`` were not made. The port skew
+``signoff run signoff/hsel_1200.toml -j 4 --release`` then ran on the same build of the working
+tree and ended SIGNOFF PASS with 31 checks, the record's 24 figures within their bounds. It was not
+made from a clean checkout, and a clean-checkout ``make signoff`` of both levels was not made. The
+port skew
 margin of 1.4 ps at SS is thin, and the placement's timing is far from the trial's, as above.
