@@ -17,9 +17,9 @@ release 1.2's bumps and the scaled memory power, 133.7 mW, and the routed netlis
 to the RTL. The project's checks passed on the same layout, among them both drop-in checks: every
 group of port registers within 5.8 ps of release 1.2's mean clock arrival at SS and FF, and the M8
 and M9 supply shapes equal to release 1.2's in the DEF and in the abstract. `make handoff
-LAYOUT=hsel_1200` wrote the grade's views, which passed their check (VIEWS PASS). Release 2.0 still
-needs a clean-checkout `make signoff` of both levels, the release run (`--release`) and its
-hand-off. The picture shows the lane regions, each with its table,
+LAYOUT=hsel_1200` wrote the grade's views, which passed their check (VIEWS PASS), and the release
+bars (`--release`) passed on the same build. Release 2.0 still needs a clean-checkout `make
+signoff` of both levels, the release run from it and its hand-off. The picture shows the lane regions, each with its table,
 and the spare islands (`make hsel_1200-image GRADE_IMAGE_STAGE=final`).
 
 **Release 1.2.1 is commit abaec97, the current release of the 1.05 GHz line, and it is signed off
