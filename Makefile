@@ -245,7 +245,7 @@ SIGNOFF_STEPS_eco = synth eco-layout whole-signoff check-handoff-manifest $(EQUI
   scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization check-floorplan@CHECK_STAGE=final
 SIGNOFF_STEPS_hsel_1200 = eco-layout hsel_1200-gds whole-signoff check-handoff-manifest equiv-final lane-clocks-synth \
   lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization \
-  check-floorplan@CHECK_STAGE=final check-scan-hops-cases check-port-arrivals check-supply-pins-def
+  check-floorplan@CHECK_STAGE=final check-scan-hops-cases check-port-arrivals check-supply-pins-def check-sdc-pair-cases
 steps = $(foreach step,$(1),"$(subst @, ,$(step))")
 signoff:
 	@status=0; LAYOUT=eco scripts/run_steps.sh $(call steps,$(SIGNOFF_STEPS_rtl)) || status=1; \
@@ -257,7 +257,8 @@ signoff:
 # three run side by side, each with its own log, printed when all have ended.
 # The layout checks judge the constraints on the routed netlist, so the early
 # check of the placed one is left to make early-check.
-CI_STEPS_function = function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills xcheck
+CI_STEPS_function = function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills xcheck \
+  check-sdc-pair-cases
 CI_STEPS_hsel = final layout-checks check-floorplan@CHECK_STAGE=final equiv-final check-lane-clocks scan-shift
 CI_STEPS_hsel_1200 = hsel_1200-final layout-checks check-floorplan@CHECK_STAGE=final equiv-final lane-clocks-synth \
   lane-clocks-final scan-shift xcheck check-scan-hops-cases check-port-arrivals@DROPIN_PARASITICS= check-supply-pins-def

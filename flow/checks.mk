@@ -86,3 +86,17 @@ check-scan-hops-cases: check-scan-hops
 	  echo "check-scan-hops passed a flop moved across the die"; exit 1; fi
 	@echo "check-scan-hops-cases: the moved flop fails as it must"
 
+
+# The grade's constraints are the 1.05 GHz block's with another core period:
+# the two files may differ in that line only. The case adds one more change.
+SDC_PAIR_DIR = build/sdc_pair
+.PHONY: check-sdc-pair check-sdc-pair-cases
+check-sdc-pair:
+	python3 scripts/sdc_pair.py --variable core_period $(FUNC_SDC) $(GRADE_SDC)
+
+check-sdc-pair-cases: check-sdc-pair
+	@mkdir -p $(SDC_PAIR_DIR)
+	python3 tests/cases/sdc_one_more_change.py $(GRADE_SDC) $(SDC_PAIR_DIR)/one_more_change.sdc
+	@if python3 scripts/sdc_pair.py --variable core_period $(FUNC_SDC) $(SDC_PAIR_DIR)/one_more_change.sdc; then \
+	  echo "check-sdc-pair passed a copy with one more change"; exit 1; fi
+	@echo "check-sdc-pair-cases: the copy with one more change fails as it must"
