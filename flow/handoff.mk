@@ -2,10 +2,14 @@
 # changed script or constraint never reroutes the block here, and every call
 # writes the views afresh.
 HANDOFF_LEVEL = $(if $(LEVEL_CONFIG_$(LAYOUT)),$(LAYOUT_BUILD),$(BUILD))
-HANDOFF_DIR ?= $(HANDOFF_LEVEL)/handoff
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+# These three are exported to the scripts, so they are set with = and not ?=:
+# make signoff's own make exports them for its default level, and with ?= a
+# step of another level would take that level's folders from the environment.
+# A value on the command line still overrides them.
+HANDOFF_DIR = $(HANDOFF_LEVEL)/handoff
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)
 HANDOFF_UNSIGNED ?= 0
-HANDOFF_FINAL ?= $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
+HANDOFF_FINAL = $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)))
 PNR_TIMER_SETTINGS ?=
 
