@@ -50,12 +50,15 @@ It need not change the outline, the signal pins (positions, layers and order, wh
 ``[frozen]`` check holds to release 1.2's), the supply straps on M8 and M9, the bump map, or the
 clock tap. The mean clock arrival of each group of port registers stays within 10 ps of release
 1.2's at SS and FF (section Drop-in checks), so a spine balanced to release 1.2 needs no change.
-On the grade's layout of commit 8e9d3d7 the groups read within 5.8 ps of release 1.2's means with
-sign-off's parasitics (run record *1200 grade: closure to sign-off*), and the M8 and M9 supply
-shapes of its DEF and of its abstract equal release 1.2's. ``make handoff LAYOUT=hsel_1200`` wrote
-the grade's views from that layout, their check passed (VIEWS PASS, the Liberty models within 4.23
-ps of flat timing at every port in both modes), and the manifest gives the sign-off verdict PASS
-of the ``--record`` run, which is not a release run.
+Release 2.0 is commit 92c0256, whose layout is that of commit 8e9d3d7 byte for byte (final DEF
+sha256 ``b1f7efe84933...``). On it the groups read within 5.8 ps of release 1.2's means with
+sign-off's parasitics, and the M8 and M9 supply shapes of its DEF and of its abstract equal release
+1.2's (run record *Release 2.0*). Its hand-off is ``make handoff LAYOUT=hsel_1200`` on the build of
+a clean ``make signoff`` of that commit, with the parasitics and report of its release run
+(``HANDOFF_SIGNOFF`` set to that run's folder). Its check gave VIEWS PASS, and its
+manifest reads ``commit 92c0256f79eb... (clean tree)``, ``sign-off verdict: PASS
+(build/signoff/hsel_1200-release/report.json, release run)`` and ``hand-off: signed off``, with the
+sha256 of every view.
 
 
 Outline and pins

@@ -353,3 +353,14 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,322
      - *1200 grade: closure to sign-off*
+   * - release 2.0, clean clone: ``make signoff`` of both levels, release run and hand-off of the 1200 grade
+     - 92c0256
+     - 10
+     - GDS of both levels, whole sign-offs, release run, hand-off views and manifest
+     - +24.7 (1200 grade), +30.1 (release 1.2's layout)
+     - 0
+     - +5.7, +3.9
+     - 0
+     - 0
+     - 15,322
+     - *Release 2.0*

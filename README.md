@@ -9,28 +9,28 @@ RTL in two speed grades: the 1.05 GHz line (releases 1.0 to 1.2.1) and the 1200 
 
 ![1200 grade, final layout](runs/hsel_1200-layout.png)
 
-**The 1200 grade is signed off on the layout of commit 8e9d3d7, and release 2.0 is not yet
-made** ([run record "1200 grade: closure to sign-off"](runs/022-grade-closure.rst)). Its whole
-sign-off, `signoff run signoff/hsel_1200.toml --record`, ended SIGNOFF PASS with 30 checks: setup
-+24.7 ps at SS at 0.833 ns, hold +5.7 ps at FF, the static drop 2.05% on VDD and 2.66% on VSS with
-release 1.2's bumps and the scaled memory power, 133.7 mW, and the routed netlist proved equivalent
-to the RTL. The project's checks passed on the same layout, among them both drop-in checks: every
-group of port registers within 5.8 ps of release 1.2's mean clock arrival at SS and FF, and the M8
-and M9 supply shapes equal to release 1.2's in the DEF and in the abstract. `make handoff
-LAYOUT=hsel_1200` wrote the grade's views, which passed their check (VIEWS PASS), and the release
-bars (`--release`) passed on the same build. Release 2.0 still needs a clean-checkout `make
-signoff` of both levels, the release run from it and its hand-off. The picture shows the lane regions, each with its table,
-and the spare islands (`make hsel_1200-image GRADE_IMAGE_STAGE=final`).
+**Release 2.0 is commit 92c0256, the 1200 grade, and it is signed off with its hand-off views**
+([run record "Release 2.0"](runs/023-release-2.0.rst)). In a clean clone of that commit with no
+`build/` and an empty `HOME`, `make signoff` rebuilt release 1.2's final DEF with its sha256
+(`a4fc0cec9452...`) and the grade's with the sha256 of the layout signed off at commit 8e9d3d7
+(`b1f7efe84933...`), ended SIGNOFF PASS on both levels, and passed every project check of both.
+The release bars, `signoff run signoff/hsel_1200.toml --release`, ended SIGNOFF PASS (30 checks, record 24 of 24) on the same build, and
+`make handoff LAYOUT=hsel_1200` with that run's report and parasitics gave VIEWS PASS and a manifest naming commit 92c0256 (clean tree) with the release run's verdict PASS. The grade runs at 0.833 ns: setup +24.7 ps at SS, hold
++5.7 ps at FF, the static drop 2.05% on VDD and 2.66% on VSS, 133.7 mW of the workload, and every
+group of port registers within 5.8 ps of release 1.2's mean clock arrival at SS and FF, with
+release 1.2's outline, ports, pins, pin order and M8 and M9 supply shapes. The picture shows the
+grade's lane regions, each with its table, and the spare islands (`make hsel_1200-image
+GRADE_IMAGE_STAGE=final`). What stays open on both lines is listed under [Open items](#open-items).
 
 **Release 1.2.1 is commit abaec97, the current release of the 1.05 GHz line, and it is signed off
 with its hand-off views** ([run record "Release 1.2.1"](runs/019-release-1.2.1.rst)). It is release
 1.2's layout, rebuilt byte for byte, with a hand-off manifest and with the project's own checks for
-the mutants that sign-off's mutants check leaves alive. From a clean checkout of that commit with an
-empty `build/`, `make signoff` rebuilt the final DEF with release 1.2's sha256 and ended SIGNOFF
-PASS with all sixteen project checks passing, the release bars (`signoff run signoff/hsel.toml -D
-layout=hsel_metal --release`) passed on the same build, and `make handoff` checked the views (VIEWS
-PASS) and wrote a manifest that names commit abaec97 and the sign-off verdict PASS. The RTL has not
-changed for the 1200 grade, so the 1.05 GHz line is built from the same RTL and stays signed off.
+the mutants that sign-off's mutants check leaves alive. The RTL has not changed for the 1200 grade,
+so the 1.05 GHz line is built from the same RTL, and its layout reproduces its figures: release
+2.0's clean `make signoff` rebuilt that layout with release 1.2's sha256 and its whole sign-off
+ended SIGNOFF PASS with release 1.2's figures (setup +30.1 ps, hold +3.9 ps, 116.6 mW, 83,524
+synthesized cells, the record's 24 figures within their bounds), with all 17 of that level's
+project steps passing.
 
 **Release 1.2 adds a sticky masked flag** (`STATUS` bit 1, set when `HITS_MASKED` counts a hit
 and cleared by a core reset and by every `LAYER_MASK` write) as a metal-only change of release
@@ -50,14 +50,15 @@ What rests on estimates is listed below the table.
 ## Targets and results
 
 The release 1.2 column is from the whole sign-off and the project's checks on the metal-only layout
-of commit 5da7f1e, from a clean checkout, whose figures equal those of the `--record` run. Release
-1.2.1 (commit abaec97, clean checkout) gave the same figures on the same layout ([run record "The
-masked flag as a metal-only change of release 1.1"](runs/017-masked-flag-metal.rst)). The 1200
-grade column is from the `--record` run and the project's checks on the grade's layout of commit
-8e9d3d7 ([run record "1200 grade: closure to sign-off"](runs/022-grade-closure.rst)). Where the
-grade's target differs from the 1.05 GHz block's, the grade's is given after a slash.
+of commit 5da7f1e, whose figures equal those of its `--record` run. Release 1.2.1 (commit abaec97)
+and release 2.0's clean `make signoff` (commit 92c0256) gave the same figures on the same layout.
+The release 2.0 column is from the whole sign-off and the project's checks of that clean `make
+signoff` on the grade's layout, which is that of commit 8e9d3d7 byte for byte, and equals the
+`--record` run of run record "1200 grade: closure to sign-off" ([run record "Release
+2.0"](runs/023-release-2.0.rst)). Where the grade's target differs from the 1.05 GHz block's, the
+grade's is given after a slash.
 
-| target | specification (1.05 GHz / 1200 grade) | release 1.2 | 1200 grade | status |
+| target | specification (1.05 GHz / 1200 grade) | release 1.2 (1.05 GHz) | release 2.0 (1200 grade) | status |
 |---|---|---|---|---|
 | core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns / 0.833 ns | setup slack +30.1 ps | setup slack +24.7 ps (lane 4's mean-timer compare) | met |
 | hold at FF, 8 ps uncertainty | slack at least 0 | +3.9 ps (`hit_data[92]` into `beat[95]`) | +5.7 ps | met |
@@ -93,6 +94,26 @@ power and the IR drop that follows from it are estimates. The hand-off Liberty v
 1.2, in the functional and shift modes, time the ports within 5 ps of flat timing and carry the
 block's derates on every arc, and the grade's within 4.23 ps.
 
+## Open items
+
+Each row is a margin, a weakness or a check that does not pass, with its figure, its cause where
+known, and the command or run that reads it.
+
+| line | item | figure | cause | read by |
+|---|---|---|---|---|
+| 1200 grade | the thinnest margin: port skew on `clk_core` at SS | 40.3 ps against the limit of 41.65 ps (5% of the period), 1.4 ps of margin | `u_dispatcher.port_window_start[21]` arrives at 297.9 ps against the port registers' mean of 257.6 ps. The roads and hits group takes two clock stages to stay within 10 ps of release 1.2's mean arrival (drop-in rule), which puts that register late against the other port groups | sign-off's `clocks` check, run record "Release 2.0" |
+| 1200 grade | placement does not predict the routed result | placed -84.9 ps (ideal clocks) and -85.6 ps (global route) against +18.0 ps at the final stage. Over three builds: placed +18.6, -52.5 and -84.9 ps, final +21.6, +2.0 and +8.6 ps | not found. The worst placed paths are the lanes' mean-timer compares from the candidate buffer's `select_tube` and `select_drift` registers; widening the placement's SLVT pass to every path into `near_partner` read -86.8 ps, so that pass is not the cause. Placement can't judge an idea for this level: judge at the clock tree or later | the flow's stage reports, run record "1200 grade: closure to sign-off" |
+| 1200 grade | repeated scripts | `flow/hsel_1200/{floorplan,pdn,place}.tcl` repeat parts of the 1.05 GHz block's scripts | kept apart so that the 1.05 GHz line's stage inputs stay those of its release | `duplicates` |
+| 1.05 GHz line | release 1.2's scan hops | 31 of 21,217 hops over 100 um, the longest 228.1 um (chain 4, `u_crossbar.candidate_valid[15]` to `lanes[3].u_lane.max_drift[7]`); the grade's longest is 96.2 um | release 1.0's chains were stitched on the first global placement, before the timing placement moved the lanes; releases 1.1 and 1.2 are metal-only changes of that layout | `make check-scan-hops LAYOUT=eco` (fails) |
+| both | memory views | the memories' timing at SS and FF, their power and the IR drop that follows are estimates | the SRAM macros have typical views only; their power is the specification's scaled figure | sign-off's `power` and `ir` checks |
+| both | sign-off's mutants check | survivors 108 and 109 of the default draw | the check runs the locked bench alone; `make check-mutant-kills` catches both with the project's lane clock check | sign-off's `mutants` check |
+
+Closed on both lines: every target of the table above, with SIGNOFF PASS of each level's whole
+sign-off in release 2.0's clean `make signoff` and the release bars of each line (release 1.2.1's
+and release 2.0's `--release` runs). The two functional constraint files, which repeat each other
+with another core period, are held to that by `make check-sdc-pair`, which fails on a copy with
+one more change (`make check-sdc-pair-cases`) and runs in `make ci`.
+
 ## RTL freeze
 
 The RTL was frozen at commit 249b215 at `LANES` = 10, and the outline was fixed from that
@@ -110,7 +131,7 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three groups side by side, each with its own log in `build/ci/`. The function: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the four-state reset check. The 1.05 GHz block: its flow at full size through routing, sign-off's layout checks (placement, macros, grid, routing, constraints and slack), floorplan check, equivalence of the routed netlist, lane clock check, scan shift. The 1200 grade: the same on its own flow, with the four-state check at 0.833 ns, the scan hop check and its failing case, and both drop-in checks on the flow's extraction |
+| `make ci` | the test command, in three groups side by side, each with its own log in `build/ci/`. The function: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the four-state reset check, the constraint pair check and its failing case. The 1.05 GHz block: its flow at full size through routing, sign-off's layout checks (placement, macros, grid, routing, constraints and slack), floorplan check, equivalence of the routed netlist, lane clock check, scan shift. The 1200 grade: the same on its own flow, with the four-state check at 0.833 ns, the scan hop check and its failing case, and both drop-in checks on the flow's extraction |
 | `make` | RTL to GDS, one database per stage under `build/hsel/` |
 | `make base` | release 1.1 rebuilt from the files of commit 89770cb by that commit's flow (with release 1.0 from 1b4894b inside it), under `build/release-1.1/` |
 | `make eco-layout` | the release 1.2 layout: the masked flag made of release 1.1's spare cells in metal alone, under `build/hsel_metal/` |
@@ -123,6 +144,7 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 | `make lockstep` | every testbench run on release 1.2's RTL and on the working RTL, with every output port compared at every edge (`make check-lockstep-cases` shows it failing) |
 | `make check-floorplan` | the judged layout's floorplan (placed, or `CHECK_STAGE=final`) by its own level's rules and settings. Both levels: outline, utilization, the hit buffer wall and its channel (30.24 or 26 um), macro halos, ports, layers and scan chains. The 1.05 GHz block: a west strip of at least 14 um, the tables at the die edge with their pins east, the list banks back to back. The 1200 grade (`LAYOUT=hsel_1200`): both port strips at least 14 um, the middle row and the list writer's band as set, each lane's table in its own region at its row's edge with its pins toward the lane, the banks as in the block. `make check-floorplan-cases` shows the grade's check failing |
 | `make check-port-arrivals`, `make check-supply-pins` | the drop-in checks of the 1200 grade against release 1.2: mean clock arrival per group of port registers, and the supply pin shapes |
+| `make check-sdc-pair` | the grade's functional constraints against the 1.05 GHz block's: the core period line is the only difference (`make check-sdc-pair-cases` shows it failing on a copy with one more change) |
 | `make check-scan-hops` | every scan hop of the judged layout at most 100 um from pin to pin (`make check-scan-hops-cases` shows it failing on a moved flop) |
 | `make hsel_1200-synth` ... `make hsel_1200-gds` | the 1200 grade's stages under `build/hsel_1200/` (`make hsel_1200-image` draws one) |
 | `make spares-table` | the spare cells' table of the judged layout, `doc/spares.rst` (`LAYOUT=hsel_1200`: `doc/spares_1200.rst`) |
