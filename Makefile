@@ -275,5 +275,6 @@ ci:
 	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(addprefix ci-,$(CI_GROUPS)) || status=1; \
 	for group in $(CI_GROUPS); do echo "##### $$group"; cat build/ci/$$group.log; done; exit $$status
 
-# the 1200 speed grade, beside the 1.05 GHz block
+# the 1200 speed grade and the compact outline, beside the 1.05 GHz block
+include flow/levels.mk
 include flow/hsel_1200.mk

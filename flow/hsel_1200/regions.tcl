@@ -374,3 +374,52 @@ proc overlap_area {a b} {
   lassign $piece x1 y1 x2 y2
   expr {double($x2 - $x1) * ($y2 - $y1)}
 }
+
+# One region a lane and one for the crossbar's second stage, filled before
+# their boxes are drawn, so that the columns are sized from the cells.
+proc fill_lane_regions {} {
+  for {set lane 0} {$lane < 10} {incr lane} {
+    unit_region lane_$lane {}
+  }
+  unit_region crossbar {}
+  unit_region list_writer {}
+  fill_groups
+  foreach group [unit_groups] {
+    grow_group [$group getName]
+  }
+  join_merge_tree {u_list_store.write_record*} list_writer
+}
+
+# Lane columns hold a north row (lanes 0 to 4) and a south row (5 to 9) on
+# either side of the crossbar's middle row. The east column's lanes also take
+# the heights above and below the banks to the east edge, and the list
+# writer's band stands beside bank 0 over the banks' height.
+proc draw_lane_regions {columns row_height lane_east bank_bottom bank_top} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_bottom [microns [$core yMin]]
+  set core_top [microns [$core yMax]]
+  set core_right [microns [$core xMax]]
+  set north_bottom [expr {$core_top - $row_height}]
+  set south_top [expr {$core_bottom + $row_height}]
+  for {set lane 0} {$lane < 10} {incr lane} {
+    set column [expr {$lane % 5}]
+    set x_west [lindex $columns $column]
+    set x_east [lindex $columns [expr {$column + 1}]]
+    if {$lane < 5} {
+      set boxes [list [list $x_west $north_bottom $x_east $core_top]]
+      if {$column == 4} {
+        lappend boxes [list $x_east $bank_top $core_right $core_top]
+      }
+    } else {
+      set boxes [list [list $x_west $core_bottom $x_east $south_top]]
+      if {$column == 4} {
+        lappend boxes [list $x_east $core_bottom $core_right $bank_bottom]
+      }
+    }
+    region_boxes lane_$lane $boxes
+  }
+  set lane_west [lindex $columns 0]
+  set band_west [lindex $columns end]
+  region_boxes crossbar [list [list $lane_west $south_top $band_west $north_bottom]]
+  region_boxes list_writer [list [list $band_west $bank_bottom $lane_east $bank_top]]
+}
