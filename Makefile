@@ -278,3 +278,4 @@ ci:
 # the 1200 speed grade and the compact outline, beside the 1.05 GHz block
 include flow/levels.mk
 include flow/hsel_1200.mk
+include flow/pins.mk
