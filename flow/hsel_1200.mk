@@ -7,13 +7,11 @@ GRADE_SDC = constraints/hsel_1200_func.sdc
 GRADE_SCRIPTS = flow/setup.tcl flow/scan.tcl flow/config.mk $(GRADE_FLOW)/config.mk $(GRADE_FLOW)/regions.tcl \
   $(GRADE_FLOW)/paths.tcl $(GRADE_SDC) tools/tools.mk flow/levels.mk
 
-include $(GRADE_FLOW)/config.mk
-
 # the grade's constraints and floorplan rules, for the checks of its layout
 # (LAYOUT=hsel_1200)
 LEVEL_SDC_hsel_1200 = $(GRADE_SDC)
 LEVEL_SDC_hsel_1200_func = $(GRADE_SDC)
-LEVEL_FLOORPLAN_hsel_1200 = scripts/check_floorplan_1200.tcl
+LEVEL_FLOORPLAN_hsel_1200 = scripts/check_floorplan_fenced.tcl
 
 # The grade's floorplan check passes on its final DEF and must fail on two
 # copies of it, one with the tables of lanes 1 and 3 swapped and one with
@@ -49,3 +47,4 @@ hsel_1200_SCRIPTS = $(GRADE_SCRIPTS)
 hsel_1200_FLOORPLAN_INPUTS = $(GRADE_FLOW)/floorplan.tcl $(GRADE_FLOW)/pdn.tcl $(GRADE_FLOW)/pins.tsv flow/macros.tcl
 hsel_1200_CTS_INPUTS = $(GRADE_FLOW)/arrivals.tcl scripts/port_registers.tcl signoff/hsel_1200.port_arrivals.tsv
 $(eval $(call level_rules,hsel_1200))
+include $(GRADE_FLOW)/config.mk

@@ -108,3 +108,14 @@ report_path_classes $reports/classes_global_route.rpt $::env(LANES)
 report_worst_slack -max > $reports/worst_slack_global_route.rpt
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} \
   > $reports/setup_global_route.rpt
+
+# Setup after the clock tree stage's repair, on this session's copy only
+# Placement's repair keeps the cones as synthesized, and on the grade it
+# stopped at the reset's path to fit_valid, which only taking out buffers
+# could mend, and left the lanes' compares 100 ps short. The clock tree stage
+# repairs without those limits, so this figure is the one that foretells the
+# routed result, and floorplans are judged by it.
+estimate_parasitics -placement
+repair_timing -setup
+report_worst_slack -max > $reports/worst_slack_repaired.rpt
+report_path_classes $reports/classes_repaired.rpt $::env(LANES)
