@@ -39,6 +39,13 @@ proc hold_misses {} {
   return $misses
 }
 
+# Slew over the library's limit on the extracted wires, on a level that sets a
+# margin for its repair; on the compact, detailed routing left three pins up to
+# 25 ps over the 320 ps limit at SS.
+proc slew_misses {} {
+  expr {[info exists ::env(ECO_SLEW_MARGIN)] ? [sta::max_slew_violation_count] : 0}
+}
+
 # timing of the routed design
 extract_parasitics -for_timing
 set setup_before [worst_slack max]
@@ -53,7 +60,8 @@ set resized 0
 set rerouted {}
 set delayed {}
 set round 0
-while {$round < $::env(ECO_ROUNDS) && ([llength $misses] || [worst_slack max] < 0)} {
+set slew_before [slew_misses]
+while {$round < $::env(ECO_ROUNDS) && ([llength $misses] || [worst_slack max] < 0 || [slew_misses])} {
   incr round
 
   # Only new and resized cells may move.
@@ -75,6 +83,9 @@ while {$round < $::env(ECO_ROUNDS) && ([llength $misses] || [worst_slack max] < 
 
   # repairs
   global_route -start_incremental
+  if {[slew_misses]} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
   if {[worst_slack max] < 0} {
     repair_timing -setup
   }
@@ -149,6 +160,9 @@ puts $out [format "%-28s %10s %10s" "" before after]
 puts $out [format "%-28s %10.2f %10.2f" "worst setup slack (ps)" $setup_before $setup_after]
 puts $out [format "%-28s %10.2f %10.2f" "worst hold slack (ps)" $hold_before $hold_after]
 puts $out [format "%-28s %10d %10d" "ends under hold margin" $misses_before [expr {[llength $misses] / 2}]]
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  puts $out [format "%-28s %10d %10d" "pins over the slew limit" $slew_before [slew_misses]]
+}
 puts $out ""
 puts $out "rounds            $round"
 puts $out "cells added       $added"
@@ -166,7 +180,7 @@ close $out
 if {$violations} {
   error "the router left violations, see $reports/drc.rpt"
 }
-if {[llength $misses] || $setup_after < 0} {
+if {[llength $misses] || $setup_after < 0 || [slew_misses]} {
   error "timing is still short after $round rounds, see $reports/eco.rpt"
 }
 

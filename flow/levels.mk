@@ -74,6 +74,11 @@ build/$(1)/%: export TOP_STRAP_PITCH = 10.8
 # before setup repair
 build/$(1)/%: export SLVT_COMPARE_SLACK = 60
 
+# placement: scan chains walked in two columns of their slice, and scan inputs
+# left where design repair put them
+build/$(1)/%: export SCAN_COLUMNS = 2
+build/$(1)/%: export SCAN_REJOIN = 0
+
 # clock tree: hold repaired to the 6 ps that release 1.2's comparison of the
 # flow's timing with sign-off's calls for
 build/$(1)/%: export HOLD_MARGIN = 6

@@ -85,7 +85,7 @@ proc scan_swap {} {
 # Flops are cut into one vertical slice a chain, by x, with counts that differ
 # by one at most. Each chain runs up the west half of its slice and down the
 # east half, so that it starts and ends at its pins on the south edge.
-proc scan_stitch {chains} {
+proc scan_stitch {chains {columns 2}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -101,10 +101,14 @@ proc scan_stitch {chains} {
     set count [expr {($total - $start) / ($chains - $chain)}]
     set slice [lrange $flops $start [expr {$start + $count - 1}]]
     incr start $count
-    set half [expr {[llength $slice] / 2}]
-    set up [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $slice $half end]]
-    set order [lmap entry [concat $up $down] { lindex $entry 2 }]
+    # columns of the slice by x, walked up and down in turn
+    set order {}
+    set size [llength $slice]
+    for {set column 0} {$column < $columns} {incr column} {
+      set part [lrange $slice [expr {$size * $column / $columns}] [expr {$size * ($column + 1) / $columns - 1}]]
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lmap entry [lsort -integer $direction -index 1 $part] { lindex $entry 2 }]
+    }
 
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $order {
@@ -133,4 +137,35 @@ proc scan_stitch {chains} {
     $port connect $previous
     puts "scan: chain $chain has [llength $order] flops"
   }
+}
+
+# Design repair buffers a flop's output net and may leave the next flop's scan
+# input at the far end of a buffer string, 474 um away for flops 4 um apart.
+# Each scan input fed through buffers alone goes back onto its flop's output.
+proc scan_rejoin {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm SI]
+    set net [$input getNet]
+    set through 0
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      incr through
+    }
+    if {$through && $driver ne "" && [$driver getMTerm] ne "NULL" && [[$driver getMTerm] getName] eq "QN"
+        && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
+  }
+  puts "scan: $moved scan inputs moved back onto their flop's output"
 }

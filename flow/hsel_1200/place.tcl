@@ -18,7 +18,7 @@ global_placement -timing_driven -routability_driven -incremental -density $::env
 
 # The chains are stitched on the timing placement, since stitched on the first
 # one they had 76 hops over 100 um once the lanes were pulled into their regions.
-scan_stitch $::env(SCAN_CHAINS)
+scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_COLUMNS)
 estimate_parasitics -placement
 
 # port buffers, electrical and setup repair
@@ -26,6 +26,9 @@ estimate_parasitics -placement
 # them, so it only weights nets, and repair comes after it.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
+if {$::env(SCAN_REJOIN)} {
+  scan_rejoin
+}
 
 # Each port keeps its buffer, with nothing between them. The route stage's
 # setup repair took out fit_ready's buffer and hold buffer, which left the
