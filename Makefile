@@ -237,15 +237,19 @@ EQUIV_ECO_NAMES = spare_lane0_dffhqn_1=u_layer_mask.masked_flag$$_SDFF_PP0_
 EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv-final equiv equiv-eco equiv-eco-rewired,equiv-final)
 
 # make signoff judges the RTL once, then each level's layout: release 1.2's
-# (eco) and the 1200 grade's, whose [frozen] start is release 1.2's layout.
-# SIGNOFF_LEVELS=hsel_1200 judges one.
-SIGNOFF_LEVELS ?= eco hsel_1200
+# (eco), the 1200 grade's and the compact outline's, whose [frozen] start is
+# release 1.2's layout. SIGNOFF_LEVELS=hsel_1200 judges one.
+SIGNOFF_LEVELS ?= eco hsel_1200 hsel_compact
 SIGNOFF_STEPS_rtl = check-lists-sent check-mutant-kills model-check lane-clocks-rtl
 SIGNOFF_STEPS_eco = synth eco-layout whole-signoff check-handoff-manifest $(EQUIV_STEPS) lane-clocks-synth lane-clocks-final \
   scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization check-floorplan@CHECK_STAGE=final
 SIGNOFF_STEPS_hsel_1200 = eco-layout hsel_1200-gds whole-signoff check-handoff-manifest equiv-final lane-clocks-synth \
   lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization \
   check-floorplan@CHECK_STAGE=final check-scan-hops-cases check-port-arrivals check-supply-pins-def check-sdc-pair-cases
+SIGNOFF_STEPS_hsel_compact = eco-layout hsel_compact-gds whole-signoff check-handoff-manifest equiv-final \
+  lane-clocks-synth lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization \
+  check-floorplan@CHECK_STAGE=place check-floorplan@CHECK_STAGE=final check-scan-hops-cases check-pins-cases \
+  check-level-rules-cases
 steps = $(foreach step,$(1),"$(subst @, ,$(step))")
 signoff:
 	@status=0; LAYOUT=eco scripts/run_steps.sh $(call steps,$(SIGNOFF_STEPS_rtl)) || status=1; \
@@ -264,8 +268,12 @@ CI_STEPS_hsel_1200 = hsel_1200-final layout-checks check-floorplan@CHECK_STAGE=f
   lane-clocks-final scan-shift xcheck check-scan-hops-cases check-port-arrivals@DROPIN_PARASITICS= check-supply-pins-def
 CI_LAYOUT_function = flow
 CI_LAYOUT_hsel = flow
+CI_STEPS_hsel_compact = hsel_compact-final layout-checks check-floorplan@CHECK_STAGE=final equiv-final \
+  lane-clocks-synth lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-utilization \
+  check-scan-hops-cases check-pins-cases
 CI_LAYOUT_hsel_1200 = hsel_1200
-CI_GROUPS = function hsel hsel_1200
+CI_LAYOUT_hsel_compact = hsel_compact
+CI_GROUPS = function hsel hsel_1200 hsel_compact
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
 $(addprefix ci-,$(CI_GROUPS)): ci-%:
 	@mkdir -p build/ci
@@ -278,4 +286,5 @@ ci:
 # the 1200 speed grade and the compact outline, beside the 1.05 GHz block
 include flow/levels.mk
 include flow/hsel_1200.mk
+include flow/hsel_compact.mk
 include flow/pins.mk

@@ -27,7 +27,11 @@ check-vt: $(FINAL).def
 # outline and utilization, placed (the ECO'd layout has no placement stage of
 # its own) and from the netlist
 UTILIZATION_DEF = $(if $(filter eco,$(LAYOUT)),$(FINAL).def,$(LAYOUT_BUILD)/place/$(DESIGN_NAME).def)
-check-utilization: $(UTILIZATION_DEF) $(LAYOUT_SYNTH)/$(DESIGN_NAME).v
+# The check runs as a target inside the layout's folder, so that it takes the
+# outline, aspect and utilization that the level is built with.
+check-utilization: $(LAYOUT_BUILD)/check-utilization
+.PHONY: $(LAYOUT_BUILD)/check-utilization
+$(LAYOUT_BUILD)/check-utilization: $(UTILIZATION_DEF) $(LAYOUT_SYNTH)/$(DESIGN_NAME).v
 	CHECK_DEF=$(UTILIZATION_DEF) CHECK_NETLIST=$(LAYOUT_SYNTH)/$(DESIGN_NAME).v \
 	  $(CHECK_SESSION) scripts/check_utilization.tcl
 
@@ -35,7 +39,8 @@ check-utilization: $(UTILIZATION_DEF) $(LAYOUT_SYNTH)/$(DESIGN_NAME).v
 # The slice's bump map is not given, so it is taken centred on the die.
 BUMP_SHIFT = 0 0
 power-sources: $(FINAL).def
-	python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN_NAME).power.toml --shift $(BUMP_SHIFT)
+	python3 scripts/power_sources.py $(FINAL).def $(or $(LEVEL_POWER_$(LAYOUT)),signoff/$(DESIGN_NAME).power.toml) \
+	  --shift $(BUMP_SHIFT)
 
 # worst path of each path group, setup at SS and hold at FF, from the whole sign-off's own reports
 .PHONY: path-report
