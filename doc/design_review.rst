@@ -436,3 +436,77 @@ case, and the figures of the 1200 layout come from run record *1200 grade: closu
        placement of run J the mean-timer compare is the worst lane-internal class at +16.3 ps.
        The grade's layout of commit 8e9d3d7 meets setup at SS with +24.7 ps, its worst path lane 4's mean-timer compare, in sign-off, with the
        insertion loops at +86.6 ps or more.
+
+Compact outline
+---------------
+
+The plan of the compact outline, the 1.05 GHz block in a die 15.6 um narrower, was reviewed before
+any design work on it, with the budgets and the limits worked through. Each finding below was shown
+with a failing case. The fixes are part of *Potes-HSEL specification*, section Compact outline. The
+trial figures come from run record *Compact outline: trial netlist, floorplan and trial
+placements* and the layout's from run record *Release 3.0*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The grade's floorplan has already spent its strips, channel and paired tables, so the whole
+       15.6 um cut falls on the lane columns, about 2,355 um2. At 1,064 um2 a lane the rows sit
+       at 0.80, lanes 0 to 3 and 5 to 8 at 0.83 if lanes 4 and 9 keep the grade's 2.73 um column,
+       and lane 4's column computes to -0.35 um, so the region script stops.
+     - serious
+     - The budget starts from the grade's regions. Halos and pin faces in and beside the lane rows
+       are set to what the kit's spacing rules and pin access call for. Lanes 4 and 9 are sized
+       from the room beside the banks, with a column never narrower than a halo. Every region must
+       be at or below 0.78 at the trial placement.
+     - The trial placement's region report, with each region's density and each lane's share of
+       its cells inside its region, and global route. Trial 3 put the lanes at 0.717 to 0.751,
+       every lane's cells 100% inside their region, and no gcell over capacity.
+   * - C2
+     - The 1.05 GHz synthesis is flat, and only 1,657 of a lane's 6,643 cells carry the lane's
+       path. The placer keeps unnamed cells out of every region, so the table read and the score
+       add land outside the lane. The fenced case of run record *Lane regions at placement* read
+       -446 ps worst slack and -324 ps on the insertion loop.
+     - serious
+     - The compact synthesizes the same RTL at 0.952 ns with each lane's instance path kept, and
+       takes its lane areas from that netlist and its first placement.
+     - The count of each lane's cells inside its region at every trial placement (100.0%), sign-off's
+       equivalence of the routed netlist with the RTL, and ``make equiv-final LAYOUT=hsel_compact``.
+   * - C3
+     - Accepting placed slack within 5% of the period admits -47.6 ps. With placement predicting
+       the final stage within 20 ps, the final stage would end at -27.6 ps or worse, and sign-off
+       fails it.
+     - serious
+     - Once placement is shown to predict within 20 ps, a floorplan needs +20 ps of placed setup
+       slack at SS.
+     - The table of placed, clock tree, global route and final slack for each build in the trial
+       run record. Placement read 0.3 ps below the final stage in build 1 and 53 to 59 ps below it
+       in builds 2 and 3, and never above it, so the bar of +20 ps stays on the safe side. The
+       prediction within 20 ps holds for build 1 only.
+   * - C4
+     - The 2.70 um middle row over 99.64 um holds 269 um2, and its 592 candidate registers take
+       216 um2 as scan flip-flops, 0.80 before their inverters. The acceptance judged the lane
+       regions only.
+     - minor
+     - The row grows to 3.24 um, and the acceptance covers every region, the middle row and the
+       list writer's band included.
+     - The trial placement's region report: the middle row at 0.596 and the list writer's band at
+       0.687 in trial 3.
+   * - C5
+     - The compact core is 1.397:1 and starts near 68.5%, against the requirements' 3:2 at 62%.
+       The project's utilization check fails a core more than 1% off an aspect of 1.5, and the
+       1.05 GHz block's outline goal (36,150 to 36,250 um2) would fail 33,768 um2.
+     - minor
+     - The specification states the departure and its reason. The compact's limits carry their own
+       outline goal, at most 33,770 um2, in place of the block's, and the project's checks take the
+       compact's own aspect, core and floorplan rules.
+     - Sign-off's goals check on the compact. ``make check-utilization`` and ``make
+       check-floorplan`` with ``LAYOUT=hsel_compact`` run in the level's folder with its settings,
+       and ``make check-level-rules-cases`` shows both failing on the grade's layout (aspect 1.498
+       for 1.397, release 1.2's core, the 2.70 um middle row and the 5.40 um band).

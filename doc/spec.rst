@@ -1380,3 +1380,252 @@ less than 20 ps of hold slack at FF, and at most 4.81 ps at a memory input (*Pot
 notes*, section Hold margin). The margin of 6 ps leaves 0.9 ps for the spread of a new layout. SLVT
 cells on the setup paths also shorten the short paths through them, and can put more ends under
 the margin than in release 1.2.
+
+Compact outline
+---------------
+
+The compact outline is the 1.05 GHz block in a die of release 1.2's height and 15.6 um less width,
+for a sector processor that needs each slice's block smaller. Its RTL, function, ports, clocks,
+modes, constraint files and ``LANES`` (10) are those of the 1.05 GHz block, and its release is 3.0.
+It is a derivative, not a drop-in replacement. The west edge and its pins stay where release 1.2
+has them, so the slice's road and hit wiring is unchanged. The east edge stands 15.606 um further
+west with its pins at release 1.2's heights, so the fitter wiring changes in length only. Everything
+inside the outline is laid out again. The level is ``hsel_compact``, built under
+``build/hsel_compact``.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Compact outline
+   * - die, width x height (um)
+     - 232.362 x 155.79
+     - 216.756 x 155.79
+   * - die area (um2)
+     - 36,200
+     - 33,768, at most 33,770
+   * - core, inside a 1.08 um margin (um)
+     - 230.202 x 153.63, 4,263 sites
+     - 214.596 x 153.63, 3,974 sites
+   * - core aspect
+     - 1.498
+     - 1.397
+   * - starting utilization, scan netlist and macros over the core
+     - 63.39%
+     - 68.31%
+
+The width is the largest whole number of sites whose die keeps to the area goal of 33,770 um2. The
+core departs from the 3:2 shape at 62% starting utilization that section Size and floorplan sets.
+The departure is deliberate, because the derivative exists to give area back, and the project's
+outline and utilization checks judge this level against its own aspect of 1.397 and its own core.
+A die narrower than 216.0 um would lose three VDD bumps (section Power grid of the compact), so the
+width may not fall below it.
+
+Synthesis keeps each lane's instance path in its cell names, as for the 1200 grade, so that each
+lane's region can hold all of its cells. At 0.952 ns this gives 85,509 cells against the 83,524 of
+release 1.2's flat netlist, with 12,407 um2 of cell area (13,953 um2 once the scan flops are swapped
+in) and about 1,076 um2 a lane.
+
+Free sites
+~~~~~~~~~~
+
+Placement counts density in free sites: sites not under a macro, a macro halo, a pin face or a tap
+cell. The 1200 grade's floorplan is the starting point. Its port strips (14 um), wall channel
+(26 um) and paired tables cannot give more, and the east region keeps its 58.24 um for the banks
+and the fitter strip, so the whole 15.606 um comes out of the lane columns, 2,347 um2 over the two
+rows. With the grade's halos and faces the first floorplan on this core put lanes 0 to 3 at 0.80
+of their free sites with the synthesized cells alone. The area comes back from the macro overheads
+in and beside the lane rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Overhead in or beside the lane rows
+     - Grade (um)
+     - Compact (um)
+   * - halo of every memory
+     - 2.16
+     - 0.54
+   * - table pin faces
+     - 1.08
+     - 0.54
+   * - bank 0's halo and pin face, from the list writer's band
+     - 5.40
+     - 1.62
+   * - list writer's band
+     - 5.40
+     - 4.32
+   * - crossbar's middle row
+     - 2.70
+     - 3.24
+
+Together they return about 1,940 um2, so the lane regions hold 15,281 um2 of free sites against the
+grade's 15,753 um2.
+
+Lanes 4 and 9 take the room above and below the banks, and their column to the middle row is as
+wide as that room leaves them short, but never narrower than a halo. Columns 0 to 3 are sized so
+that the larger lane of each, north or south, comes to one density. A lane grows by 2 to 6% from
+synthesis to placement, and not evenly, so the columns take each lane's cell area at the first
+placement on this core (``flow/hsel_compact/lane_areas.tsv``, written by ``scripts/lane_areas.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Region
+     - Free sites, grade (um2)
+     - Free sites, compact (um2)
+     - Compact boxes, x (um)
+   * - lanes 0 and 5
+     - 1,536
+     - 1,494
+     - 57.80 to 83.69
+   * - lanes 1 and 6
+     - 1,549
+     - 1,567
+     - 83.69 to 109.99
+   * - lanes 2 and 7
+     - 1,544
+     - 1,567
+     - 109.99 to 136.26
+   * - lanes 3 and 8
+     - 1,619
+     - 1,505
+     - 136.26 to 161.76
+   * - lanes 4 and 9
+     - 1,628
+     - 1,508
+     - 161.76 to 162.30, and 162.30 to 215.68 beside the banks
+   * - crossbar, second stage
+     - 304
+     - 336
+     - 57.80 to 162.30, 76.28 to 79.52
+   * - list writer's band
+     - 451
+     - 358
+     - 162.30 to 166.62, 35.90 to 119.89
+
+The north row spans 79.52 to 154.71 um and the south row 1.08 to 76.28 um. A floorplan is accepted
+at its trial placement when every region is at or below 0.78, each lane's cells are inside its own
+region, global route leaves no gcell over capacity, and the placed setup slack at SS is at least
++20 ps. The last bar holds only while placement predicts the routed result within 20 ps
+(section Flow of the compact).
+
+Halos and pin faces
+~~~~~~~~~~~~~~~~~~~
+
+No rule of the kit sets a macro halo or a pin face. The technology LEF and the DRC deck bound metal
+spacing only, and the memories have no well or implant layers. The halo and face depths below are
+therefore set by the spacing that the kit's rules require, by the memories' pin access, and by the
+room that hold buffers need at the memory inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Item
+     - Depth (um)
+     - Rule or reason
+   * - halo of every memory, each side
+     - 0.54
+     - A row's M1 and M2 rails end at least 0.031 um from a memory's obstruction (M1 and M2
+       end-of-line keep-out), and the grid's via pads keep 0.072 um from its M4 obstruction
+       (the M4 spacing table, with obstructions counted at their width). Both fit in one site.
+       Two rows keep the core grid's M5 straps, which stop at the halo, off the four M5 tracks
+       within 0.23 um of the pin edge that the pins' vias take.
+   * - pin face of a table
+     - 0.54
+     - 75 pins at 0.528 um. The routed grade uses about 0.43 um of vertical tracks in front of
+       them, rounded up to two rows.
+   * - pin face of bank 0
+     - 1.08
+     - 267 pins at 0.288 um, about 0.59 um of tracks, and room for the hold buffers of the write
+       inputs beside the list writer's band.
+   * - pin faces of bank 1 and the hit buffers
+     - 3.24
+     - Unchanged from the grade. They face the fitter strip and the 26 um channel, outside every
+       lane, so their depth costs the lanes nothing.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Edge
+     - Pins
+     - Place
+   * - west
+     - 195
+     - release 1.2's shapes
+   * - east
+     - 131
+     - release 1.2's layer, width and y, on the east edge (15.606 um further west)
+   * - south
+     - 152
+     - release 1.2's order. The 135 pins up to 120 um, with ``clk``, ``ctrl_phase``, ``rst_n``, the
+       AXI4-Lite port and scan chains 0 to 7, keep release 1.2's places. The 17 beyond it
+       (``test_mode`` and scan chains 8 to 15) close up toward the west by a factor of 0.8514,
+       each moved by a whole multiple of 0.192 um (the M5 and M7 track pitches), so that the last
+       stands about 7.3 um from the east edge, as in release 1.2.
+   * - north
+     - 0
+     -
+
+The project's pin check holds these against release 1.2's table of pins: the die height, the west
+and east pins' layer, y and width, and the order along every edge.
+
+Power grid
+~~~~~~~~~~
+
+The block draws about release 1.2's current, 167 mA, in 6.7% less area. The grid is the 1200
+grade's over the new width: M1 and M2 rails, M5 straps of 0.12 um every 5.4 um and every 1.08 um
+over the memories, M6 of 0.288 um every 5.4 um and every 4.32 um over the hit buffers, M7 of
+0.544 um every 10.8 um (20 straps) and every 4.32 um over the hit buffers, M8 of 2.0 um every 7.2 um
+and M9 of 1.6 um every 10.8 um. M8 and M9 are the block's supply pins, so their places are new
+(*Potes-HSEL integration notes*, section Compact outline).
+
+The bump plan is that of section Power grid and IR drop, 50 um between the bumps of each rail,
+VSS offset by half a pitch in x and y, 16 um pads, centred on the die. On a die of 216.756 um it
+places 15 VDD and 12 VSS bumps, as on release 1.2. At 215.946 um, one site narrower than
+216.0 um, the same plan places 12 VDD bumps. The IR analysis takes its feed points from that
+plan on the compact's M9 straps (``signoff/hsel_compact.power.toml``, written by ``make
+power-sources LAYOUT=hsel_compact``).
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock root stays at the southwest pin, and the tree is built for the lane clock gates at their
+new places within the insertion and skew limits of section Clocking. The compact is not drop-in,
+so its port registers' clock arrivals carry no rule. They are given in the integration notes.
+
+Scan is 16 balanced chains stitched by location on the timing placement, with no hop over 100 um.
+Each chain's slice of the die is walked in six columns, up and down in turn, which halves the
+chains' length against two columns. Design repair can leave a scan input at the end of a string of
+buffers on its predecessor's output, so each scan input reached through buffers alone is put back
+on the flop's output after the repair. Spare islands stand among each unit's cells at the cell
+nearest the unit's median, with 0.5 to 1% of the cells.
+
+Flow
+~~~~
+
+The level runs the grade's fenced scripts for every stage but its floorplan, with its own
+settings. Placement reports two setup figures at SS: its own, and the one after the clock tree
+stage's repair, run on a copy. A floorplan is judged by both. The slew limit of the library
+(320 ps at SS) is repaired once more on the extracted wires in the ECO stage, 10% inside the
+limit.
+
+What the top changes
+~~~~~~~~~~~~~~~~~~~~
+
+The top must take the new outline and the east edge's place, the east pins at their old heights on
+that edge, the 17 south pins beyond 120 um at their new places, the M8 and M9 supply pins over the
+new width with the bumps that land on them, the port registers' clock arrivals, and the compact's
+own views (LEF, Liberty, netlist, parasitics and constraints).
