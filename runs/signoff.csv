@@ -43,3 +43,25 @@ hsel_1200,setup_slack_ns,0.024742
 hsel_1200,synth_cells,87318
 hsel_1200,timed_endpoints,88856
 hsel_1200,wire_length_um,936330
+hsel_compact,bench_cycles,2798
+hsel_compact,bench_lane_mask_0_interval_cycles,8
+hsel_compact,bench_lane_mask_0_lanes,4
+hsel_compact,bench_lane_mask_1_interval_cycles,32
+hsel_compact,bench_lane_mask_1_lanes,1
+hsel_compact,bench_lanes,10
+hsel_compact,bench_road_interval_cycles,3.2
+hsel_compact,bench_road_latency_cycles,50
+hsel_compact,cell_area_um2,15119.2
+hsel_compact,core_area_um2,32968.4
+hsel_compact,die_area_um2,33768.4
+hsel_compact,excepted_endpoints,8
+hsel_compact,exceptions,6
+hsel_compact,hold_slack_ns,0.004592
+hsel_compact,max_delays_ns,2.856
+hsel_compact,period_ns,0.952
+hsel_compact,power_mw,116.597
+hsel_compact,road_interval_x_lanes,32
+hsel_compact,setup_slack_ns,0.083717
+hsel_compact,synth_cells,85489
+hsel_compact,timed_endpoints,88856
+hsel_compact,wire_length_um,891243
