@@ -258,7 +258,9 @@ signoff:
 
 # Continuous integration: the function on the RTL, and each level's flow at
 # full size through routing with the checks of its layout and netlist. The
-# three run side by side, each with its own log, printed when all have ended.
+# groups run side by side, each with its own log, printed when all have ended.
+# Three run at a time: four side by side took the machine's 47 GB, and the
+# compact's layout checks were killed. The compact starts when a slot frees.
 # The layout checks judge the constraints on the routed netlist, so the early
 # check of the placed one is left to make early-check.
 CI_STEPS_function = function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills xcheck \
@@ -274,13 +276,14 @@ CI_STEPS_hsel_compact = hsel_compact-final layout-checks check-floorplan@CHECK_S
 CI_LAYOUT_hsel_1200 = hsel_1200
 CI_LAYOUT_hsel_compact = hsel_compact
 CI_GROUPS = function hsel hsel_1200 hsel_compact
+CI_SLOTS = 3
 .PHONY: ci $(addprefix ci-,$(CI_GROUPS))
 $(addprefix ci-,$(CI_GROUPS)): ci-%:
 	@mkdir -p build/ci
 	@{ MAKEFLAGS= LAYOUT=$(CI_LAYOUT_$*) SIGNOFF_JOBS=8 scripts/run_steps.sh $(call steps,$(CI_STEPS_$*)); \
 	  echo $$? > build/ci/$*.status; } > build/ci/$*.log 2>&1; exit $$(cat build/ci/$*.status)
 ci:
-	@status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(addprefix ci-,$(CI_GROUPS)) || status=1; \
+	@status=0; $(MAKE) --no-print-directory -k -j $(CI_SLOTS) $(addprefix ci-,$(CI_GROUPS)) || status=1; \
 	for group in $(CI_GROUPS); do echo "##### $$group"; cat build/ci/$$group.log; done; exit $$status
 
 # the 1200 speed grade and the compact outline, beside the 1.05 GHz block
