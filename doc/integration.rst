@@ -61,6 +61,75 @@ manifest reads ``commit 92c0256f79eb... (clean tree)``, ``sign-off verdict: PASS
 sha256 of every view.
 
 
+The compact outline
+-------------------
+
+The compact outline (release 3.0) is the 1.05 GHz block in a die of release 1.2's height and
+15.606 um less width, with the same function, ports, clocks, modes and constraints (*Potes-HSEL
+specification*, section Compact outline). It is a derivative and not a drop-in replacement. A top
+that takes it in place of release 1.2 must change the following:
+
+- the outline: die 216.756 x 155.79 um (33,768 um2), core 214.596 x 153.63 um inside a 1.08 um
+  margin, so the block's east edge stands 15.606 um further west and the slice's fitter wiring
+  is that much longer
+- the east pins, which keep release 1.2's layer, width and y on the new east edge, their x moved
+  15.606 um west
+- the south pins beyond 120 um from the southwest corner (``test_mode`` and scan chains 8 to 15,
+  17 pins), which close up toward the west in release 1.2's order. The other 135 south pins and
+  all 195 west pins keep release 1.2's shapes
+- the supply straps, which are the block's supply pins: M9 VDD straps of 1.6 um every 10.8 um from
+  x = 5.28 to 210.48 um (20, against release 1.2's 21 to x = 221.28 um) and VSS from x = 2.08 to
+  207.28 um (20, against 22), and M8 straps of 2.0 um at release 1.2's y (21 VDD, 22 VSS), which
+  now end at x = 211.28 um (VDD) and 208.08 um (VSS). The bump plan of 50 um a rail, centred on the
+  die, lands 15 VDD and 12 VSS bumps on them, as on release 1.2
+- the port registers' clock arrivals, since the tree is built anew (below)
+- the block's views (GDS, LEF, Liberty in the ``func`` and ``shift`` modes, netlists, SPEF and
+  SDC), which ``make handoff LAYOUT=hsel_compact`` writes, the scan patterns of its new chains,
+  and its spare cells' table in ``doc/spares_compact.rst``.
+
+It need not change the clock and its tap at the southwest corner, the constraints (0.952 ns on
+``clk``, the port budgets of section Constraints), the west pins, or the supply current: the
+workload draws 116.6 mW, as release 1.2 (an estimate, from the memories' power on typical views).
+
+The mean clock arrival of each group of port registers (section Port register clock arrival),
+timed on the compact's layout with sign-off's parasitics of its ``--record`` run, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 24 22
+
+   * - Group
+     - Registers
+     - SS mean, min to max (ps)
+     - Release 1.2's SS mean (ps)
+     - FF mean (ps), release 1.2's
+   * - ``roads_hits``
+     - 193
+     - 291.8, 280.0 to 294.8
+     - 288.6
+     - 181.4, 181.3
+   * - ``ctrl_phase``
+     - 1
+     - 293.0
+     - 277.3
+     - 182.6, 171.3
+   * - ``fitter``
+     - 143
+     - 285.8, 282.4 to 302.7
+     - 279.7
+     - 178.6, 172.5
+   * - ``axi``
+     - 92
+     - 293.0, 291.1 to 294.5
+     - 279.5
+     - 181.5, 174.6
+
+A spine balanced to release 1.2 therefore sees ``ctrl_phase`` and the AXI4-Lite registers up to
+15.7 ps later at SS, which the top must balance or budget. ``make check-port-arrivals
+LAYOUT=hsel_compact`` prints these figures and reports the two groups that differ from release
+1.2's by more than 10 ps. That bound is the 1200 grade's drop-in rule and is not a target of the
+compact.
+
 Outline and pins
 ----------------
 

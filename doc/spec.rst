@@ -1427,9 +1427,9 @@ A die narrower than 216.0 um would lose three VDD bumps (section Power grid of t
 width may not fall below it.
 
 Synthesis keeps each lane's instance path in its cell names, as for the 1200 grade, so that each
-lane's region can hold all of its cells. At 0.952 ns this gives 85,509 cells against the 83,524 of
-release 1.2's flat netlist, with 12,407 um2 of cell area (13,953 um2 once the scan flops are swapped
-in) and about 1,076 um2 a lane.
+lane's region can hold all of its cells. At 0.952 ns this gives 85,489 cells, as sign-off counts
+them, against the 83,524 of release 1.2's flat netlist, with 12,407 um2 of cell area (13,953 um2
+once the scan flops are swapped in) and about 1,076 um2 a lane.
 
 Free sites
 ~~~~~~~~~~
