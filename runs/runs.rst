@@ -364,3 +364,25 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,322
      - *Release 2.0*
+   * - compact outline, trial placements 1 to 3 and builds 1 and 2
+     - working tree
+     - 10
+     - placement (trials), GDS (builds)
+     - +20.5 placed, +20.8 final (build 1); +14.5 placed, +73.9 final (build 2)
+     - 0
+     - +6.1, +5.0
+     - 0
+     - 0
+     -
+     - *Compact outline: trial netlist, floorplan and trial placements*
+   * - compact outline, ``signoff run signoff/hsel_compact.toml --record``
+     - 87f4e98
+     - 10
+     - GDS, whole sign-off
+     - +83.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 15,119
+     - *Release 3.0*
