@@ -19,6 +19,10 @@ LAYOUT_SDC = $(or $(LEVEL_SDC_$(LAYOUT)),$(FUNC_SDC))
 # and the checks of its layout keep their work in its build folder.
 LEVEL_CONFIG_hsel_1200 = signoff/hsel_1200.toml
 LEVEL_DESIGN_hsel_1200 = designs/hsel_1200.json
+# The compact's two stand here too, ahead of the hand-off's rules, whose target
+# names take the level's folder when the makefile is read.
+LEVEL_CONFIG_hsel_compact = signoff/hsel_compact.toml
+LEVEL_DESIGN_hsel_compact = designs/hsel_compact.json
 LEVEL_DESIGN = $(or $(LEVEL_DESIGN_$(LAYOUT)),design.json)
 LEVEL_WORK = $(if $(filter eco flow,$(LAYOUT)),build,$(LAYOUT_BUILD))
 SIGNOFF_OUT = build/signoff/$(if $(LEVEL_CONFIG_$(LAYOUT)),$(LAYOUT),$(DESIGN_NAME))

@@ -14,8 +14,6 @@ $(eval $(call level_rules,hsel_compact))
 include $(COMPACT_FLOW)/config.mk
 
 # the checks of its layout (LAYOUT=hsel_compact)
-LEVEL_CONFIG_hsel_compact = signoff/hsel_compact.toml
-LEVEL_DESIGN_hsel_compact = designs/hsel_compact.json
 LEVEL_POWER_hsel_compact = signoff/hsel_compact.power.toml
 LEVEL_FLOORPLAN_hsel_compact = scripts/check_floorplan_fenced.tcl
 SPARES_LAYOUT_hsel_compact = the compact outline's layout
