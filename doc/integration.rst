@@ -54,7 +54,7 @@ Release 2.0 is commit 92c0256, whose layout is that of commit 8e9d3d7 byte for b
 sha256 ``b1f7efe84933...``). On it the groups read within 5.8 ps of release 1.2's means with
 sign-off's parasitics, and the M8 and M9 supply shapes of its DEF and of its abstract equal release
 1.2's (run record *Release 2.0*). Its hand-off is ``make handoff LAYOUT=hsel_1200`` on the build of
-a clean ``make signoff`` of that commit, with the parasitics and report of its release run
+a clean ``make signoff`` of commit dbe9f18, whose flow and checks 696a4bf keeps, with the parasitics and report of its release run
 (``HANDOFF_SIGNOFF`` set to that run's folder). Its check gave VIEWS PASS, and its
 manifest reads ``commit 92c0256f79eb... (clean tree)``, ``sign-off verdict: PASS
 (build/signoff/hsel_1200-release/report.json, release run)`` and ``hand-off: signed off``, with the
@@ -129,6 +129,14 @@ A spine balanced to release 1.2 therefore sees ``ctrl_phase`` and the AXI4-Lite 
 LAYOUT=hsel_compact`` prints these figures and reports the two groups that differ from release
 1.2's by more than 10 ps. That bound is the 1200 grade's drop-in rule and is not a target of the
 compact.
+
+Release 3.0 is commit 696a4bf, whose layout is that of commit 87f4e98 byte for byte (final DEF
+sha256 ``3318854fef82...``). Its hand-off is ``make handoff LAYOUT=hsel_compact`` on the build of a
+clean ``make signoff`` of commit dbe9f18, whose flow and checks 696a4bf keeps, with the parasitics and report of its release run
+(``HANDOFF_SIGNOFF`` set to that run's folder). In the clean run its view check ended VIEWS FAIL (6 failed) and wrote
+no manifest: the check holds the south pins to the west half of the compact's width, and the
+Liberty views time ``axi_araddr[4]`` and ``axi_wdata[6]`` up to 7.4 ps off flat timing against a
+tolerance of 5 ps. The compact's views are therefore not handed off yet (run record *Release 3.0*).
 
 Outline and pins
 ----------------

@@ -40,13 +40,13 @@ Each figure in this record names one of these runs.
      - a clean clone of a45ac62 with no ``build/``
    * - A
      - ``make signoff`` of the three levels, with only ``PATH`` and an empty ``HOME``
-     - a clean clone of a9b8cb5 with no ``build/``
+     - a clean clone of dbe9f18 with no ``build/``
    * - B
      - ``signoff run signoff/hsel_compact.toml -j 4 --release --out build/signoff/hsel_compact-release``
      - run A's build
    * - H
      - ``make -j 3 handoff LAYOUT=hsel_compact TOOL_THREADS=4 HANDOFF_SIGNOFF=build/signoff/hsel_compact-release``
-     - run A's build, with run B's report and parasitics
+     - run A's build, the clone moved to 696a4bf, with run B's report and parasitics
 
 Run K passed 14 of 14 steps, ``make check-handoff-manifest`` passed (the right report passes, the
 report of another layout and the ``[frozen]`` start are refused), and ``make check-port-arrivals``
@@ -263,8 +263,10 @@ checks were killed. The compact's group started when the function group ended.
      - 2,105
 
 The run is 41 minutes against about 30 minutes for the three groups before the compact. The last
-14 minutes of the compact's group ran beside the first steps of run A (the RTL checks, synthesis
-and release 1.2's layout), so its time is an upper figure. In the same clone the compact's flow
+14 minutes of the compact's group ran beside the first steps of the first start of run A (the RTL checks, synthesis
+and release 1.2's layout), so its time is an upper figure. It is over the 30 minutes or so that ``make ci`` is meant to take: the
+compact's group alone runs 35 minutes, and it can start only when a slot frees, since four groups
+at once do not fit the machine's memory. This is listed under the README's open items. In the same clone the compact's flow
 rebuilt its final DEF with sha256 ``3318854fef82...``, that of run R, and the grade's with
 ``b1f7efe84933...``.
 
@@ -281,7 +283,94 @@ Review of the results
 Release from a clean checkout
 -----------------------------
 
-Run A was started from a clean clone of a9b8cb5, and runs B and H follow it on its build. When
-this record was committed, run A had passed the RTL checks, synthesis and release 1.2's layout
-(``eco-layout`` in 509 s) and was in release 1.2's whole sign-off. Its results, and runs B and H,
-are not in this record, so release 3.0 from a clean checkout is open.
+Release 3.0 is commit 696a4bf. Runs A and B ran in a clean clone of dbe9f18 with no ``build/``,
+only ``PATH`` in the environment and an empty ``HOME``, and run H in the same clone moved to 696a4bf.
+The first try of run H stopped at once: with ``LAYOUT=hsel_compact`` the hand-off's target names
+took the 1.05 GHz block's folder (``build/hsel/handoff/inputs.txt``), because the compact's
+sign-off configuration was named in the makefile after the hand-off's rules, whose target names
+are set when the makefile is read. Commit 696a4bf names it ahead of them and changes nothing else.
+The clone was moved to it by a fast-forward and run H was made on the same build. Outside the
+hand-off's rules the moved names are read only when a recipe runs (and by ``early-check``'s
+prerequisite), so runs A and B, which did not run the hand-off, hold for 696a4bf. A first run A from a clean clone of a9b8cb5,
+whose flow inputs are those of dbe9f18, ended with its machine during the grade's level and
+has no result here.
+
+Run A took 16,180 s and ended with exit 0. The RTL steps passed (``check-lists-sent``, ``check-mutant-kills``,
+``model-check``, ``lane-clocks-rtl``: 4 passed, 0 failed), and each level's steps, of which these
+are the main lines:
+
+.. code-block:: text
+
+   ##### eco
+   === eco-layout: PASS in 770 s
+   SIGNOFF PASS hsel: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   === whole-signoff: PASS in 3917 s
+   === check-handoff-manifest: PASS in 5 s
+   === equiv-final: PASS in 180 s
+   === scan-shift: PASS in 13 s
+   === check-clocks: PASS in 162 s
+   === check-insert-loops: PASS in 371 s
+   17 passed, 0 failed
+   ##### hsel_1200
+   === eco-layout: PASS in 1 s
+   === hsel_1200-gds: PASS in 0 s
+   SIGNOFF PASS hsel_1200: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   === whole-signoff: PASS in 4183 s
+   === check-handoff-manifest: PASS in 5 s
+   === equiv-final: PASS in 120 s
+   === scan-shift: PASS in 14 s
+   === check-clocks: PASS in 162 s
+   === check-insert-loops: PASS in 340 s
+   === check-scan-hops-cases: PASS in 83 s
+   === check-port-arrivals: PASS in 430 s
+   18 passed, 0 failed
+   ##### hsel_compact
+   === eco-layout: PASS in 2 s
+   === hsel_compact-gds: PASS in 0 s
+   SIGNOFF PASS hsel_compact: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   === whole-signoff: PASS in 3644 s
+   === check-handoff-manifest: PASS in 4 s
+   === equiv-final: PASS in 125 s
+   === scan-shift: PASS in 19 s
+   === check-clocks: PASS in 222 s
+   === check-insert-loops: PASS in 492 s
+   === check-scan-hops-cases: PASS in 57 s
+   === check-pins-cases: PASS in 9 s
+   === check-level-rules-cases: PASS in 61 s
+   18 passed, 0 failed
+
+The three final DEFs have the sha256 of their signed-off layouts: release 1.2's
+``a4fc0cec9452...``, the grade's ``b1f7efe84933...`` (that of commit 8e9d3d7) and the compact's
+``3318854fef82...`` (that of run R, commit 87f4e98), so the compact's layout released is the one
+signed off by run R. The grade's and the compact's flows were run ahead of make signoff's own steps, by ``make
+hsel_1200-gds`` while release 1.2's level ran its last checks and by ``make hsel_compact-gds`` while
+the grade's level did, in the same clone and environment, to save time; make signoff found both up
+to date (0 s). The three whole sign-offs each kept the record's 24 figures within their bounds, so
+``runs/signoff.csv`` is unchanged, and the compact's equals run R's: setup +83.7 ps, hold +4.6 ps,
+116.6 mW, 15,119.2 um2 of cells, 891,243 um of wire, IR drop 2.46% at worst. The whole sign-offs
+took 3,917, 4,183 and 3,644 s at four jobs, against 2,505, 2,172 and 2,623 s on the machine of the
+earlier runs.
+
+Run B on run A's build ended ``SIGNOFF PASS hsel_compact: 30 passed; not applicable: lock, antenna,
+rebuilt, levels`` in 2,125 s, with record 24 of 24, faults 4 of 4 and mutants 2 of 2, and the
+report marks it a release run. It ran with eight jobs, once run A's whole sign-off of the compact
+had ended, beside run A's last project checks of that level, so that no two whole sign-offs ran
+at once.
+
+Run H ended with exit 2 in 1,194 s: ``VIEWS FAIL: 6 failed``, so no manifest was written and the
+compact's hand-off is open. The views were written (GDS, LEF, netlists, Liberty and SDC in the
+``func`` and ``shift`` modes, SPEF), and the view check found two causes:
+
+- The LEF check holds the south pins to a span of 6.000 to 108.378 um, half the compact's width,
+  and 92 pins stand beyond it (``axi_araddr[10]`` at 111.504 um and on). The compact keeps release
+  1.2's south pin order and closes up only the pins beyond 120 um, so these pins stand where the
+  compact's pin plan puts them; the check's span was not given the compact's rule. Not mended in
+  this record.
+- Five of the Liberty views time two ports, ``axi_araddr[4]`` and ``axi_wdata[6]``, up to 7.07 ps
+  (SS), 7.39 ps (TT) and 5.48 ps (FF) off the flat timing, against the check's 5 ps tolerance, in
+  both modes; 1,832 port slacks were compared in each functional view and 1,836 in each shift
+  view. The cause was not analysed.
+
+The LEF's pins match the layout's shapes and layers (478 pins), the obstructions cover M1 to M7,
+and each SDC read alone gives the flat run's reading. Run H's result is the open item of release
+3.0.

@@ -386,3 +386,14 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,119
      - *Release 3.0*
+   * - release 3.0, clean clone: ``make signoff`` of the three levels, release run and hand-off of the compact outline
+     - dbe9f18, hand-off 696a4bf
+     - 10
+     - GDS of the three levels, whole sign-offs, release run; hand-off VIEWS FAIL (6 failed), no manifest
+     - +83.7 (compact), +24.7 (1200 grade), +30.1 (release 1.2's layout)
+     - 0
+     - +4.6, +5.7, +3.9
+     - 0
+     - 0
+     - 15,119
+     - *Release 3.0*

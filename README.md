@@ -10,8 +10,17 @@ compact outline (release 3.0), the 1.05 GHz block in a die 6.7% smaller.
 
 ![compact outline, final layout](runs/hsel_compact-layout.png)
 
-**Release 3.0, the compact outline, is signed off on its layout of commit 87f4e98; its release
-from a clean checkout is open** ([run record "Release 3.0"](runs/025-release-3.0.rst)). It is the
+**Release 3.0 is commit 696a4bf, the compact outline, and it is signed off from a clean checkout;
+its hand-off views fail their check, so its hand-off is open** ([run record "Release 3.0"](runs/025-release-3.0.rst)). In a clean clone of commit dbe9f18 with no `build/` and an empty
+`HOME`, `make signoff` of the three levels rebuilt release 1.2's final DEF (`a4fc0cec9452...`),
+the grade's (`b1f7efe84933...`) and the compact's with the sha256 of the layout signed off at
+commit 87f4e98 (`3318854fef82...`), ended SIGNOFF PASS on each level and passed every project step
+of each (exit 0). The release bars, `signoff run signoff/hsel_compact.toml --release`, ended
+SIGNOFF PASS (30 checks, record 24 of 24) on the same build, and `make handoff LAYOUT=hsel_compact`
+with that run's report and parasitics, in the clone moved to 696a4bf (which mends the hand-off's
+folder for the compact and changes nothing else), wrote the views and ended VIEWS FAIL (6 failed): the view check holds the south pins to the
+west half of the compact's width, where 92 pins of release 1.2's order stand beyond it, and two ports'
+Liberty timing differs from flat timing by up to 7.4 ps against 5 ps (see the open items). It is the
 1.05 GHz block, the same RTL, ports, clocks, modes and constraint files, in a die of release 1.2's
 height and 15.606 um less width: 216.756 x 155.79 um, 33,768 um2 against release 1.2's 36,200 um2
 (6.7% less), with release 1.2's west and east pins at their heights and its south pins in their
@@ -73,7 +82,8 @@ signoff` on the grade's layout, which is that of commit 8e9d3d7 byte for byte, a
 `--record` run of run record "1200 grade: closure to sign-off" ([run record "Release
 2.0"](runs/023-release-2.0.rst)). The compact outline column is from its `--record` run
 (`signoff run signoff/hsel_compact.toml --record`, SIGNOFF PASS) and the project's checks on the
-layout of commit 87f4e98 (run record "Release 3.0"). Where the grade's or the compact's target
+layout of commit 87f4e98 (run record "Release 3.0"); release 3.0's clean `make signoff` of commit
+dbe9f18 rebuilt that layout byte for byte and its whole sign-off gave the same figures. Where the grade's or the compact's target
 differs from the 1.05 GHz block's, it is given after a slash.
 
 | target | specification (1.05 GHz / 1200 grade / compact) | release 1.2 (1.05 GHz) | release 2.0 (1200 grade) | compact outline (release 3.0) | status |
@@ -122,6 +132,8 @@ known, and the command or run that reads it.
 | 1200 grade | the thinnest margin: port skew on `clk_core` at SS | 40.3 ps against the limit of 41.65 ps (5% of the period), 1.4 ps of margin | `u_dispatcher.port_window_start[21]` arrives at 297.9 ps against the port registers' mean of 257.6 ps. The roads and hits group takes two clock stages to stay within 10 ps of release 1.2's mean arrival (drop-in rule), which puts that register late against the other port groups | sign-off's `clocks` check, run record "Release 2.0" |
 | 1200 grade | placement's own figure does not predict the routed result | placed -84.9 ps (ideal clocks) and -85.6 ps (global route) against +18.0 ps at the final stage; placement now also reports the slack after the clock tree stage's repair on a copy, +35.9 ps, 17.9 ps above the final stage | placement's repair keeps the cones as synthesized and stopped at the reset's path to `fit_valid`, which only taking out buffers could mend, so it left the lanes' compares unrepaired; the clock tree stage repairs without those limits | `build/hsel_1200/reports/place/worst_slack*.rpt`, run record "Compact outline: trial netlist, floorplan and trial placements" |
 | 1.05 GHz line | repeated floorplan procedures | `flow/floorplan.tcl` (the 1.05 GHz block's flow level) repeats the memory placement procedures that the fenced levels share in `flow/macros.tcl` | kept apart so that the 1.05 GHz flow's stage inputs stay those of its release | `duplicates` |
+| compact | hand-off views: VIEWS FAIL, 6 failed, no manifest | 92 south pins beyond the check's span of 6.000 to 108.378 um (half the width); `axi_araddr[4]` and `axi_wdata[6]` timed by the Liberty views up to 7.07 ps (SS), 7.39 ps (TT), 5.48 ps (FF) off flat timing, tolerance 5 ps, in five views | the span is not the compact's pin rule; the timing difference was not analysed | `make handoff LAYOUT=hsel_compact`, run record "Release 3.0", run H |
+| compact | `make ci` time | 2,483 s (41 min) from a clean clone of a45ac62, against about 30 min before the compact | four groups at once took the 47 GB machine's memory, so three run at a time and the compact's group (2,105 s, its flow 454 s and sign-off's layout checks 1,052 s) starts when the function group ends | run record "Release 3.0" |
 | compact | placement reads below the routed result | build 1 placed +20.5 ps against +20.8 ps final; builds 2 and 3 placed +14.5 ps (+20.5 ps after the tree stage's repair) against +73.9 and +74.1 ps final | the route stage's repair found five ends short on the global routes and sized 1,825 cells together in one step; placement never read above the final stage | run record "Compact outline: trial netlist, floorplan and trial placements" |
 | compact | the one region over 0.75 at placement | lane 1 at 0.752 (bar 0.78) | its cells grew 0.7% over the first placement from which the columns are sized, and the sizing leaves out the tap cells | `build/hsel_compact/reports/place/regions.rpt` |
 | compact | port registers' clock arrivals against release 1.2's | `ctrl_phase` +15.7 ps and AXI +13.5 ps later at SS, the other groups within 6.1 ps | the tree is built anew; the compact is not drop-in and carries no arrival rule | `make check-port-arrivals LAYOUT=hsel_compact` (reports both), integration notes |
@@ -138,10 +150,10 @@ which repeat each other with another core period, are held to that by `make chec
 fails on a copy with one more change (`make check-sdc-pair-cases`) and runs in `make ci`.
 
 Closed on the compact outline: every target of the table above, with SIGNOFF PASS of its
-`--record` run and its project checks on the layout of commit 87f4e98, and `make ci` with its group
-from a clean clone (exit 0 in 2,483 s). Open on the compact outline: its release from a clean
-checkout. `make signoff` of the three levels, then the release run and the hand-off, were started
-from a clean clone of commit a9b8cb5, and their results are not in this commit.
+`--record` run and its project checks on the layout of commit 87f4e98, its release from a clean
+clone of commit dbe9f18 (`make signoff` of the three levels and the release run), and `make ci` with its group from a clean clone (exit 0
+in 2,483 s, over the 30 minutes or so it is meant to take; see the table above). Open on the compact
+outline: its hand-off views, and the other rows of the table above.
 
 ## RTL freeze
 
