@@ -220,7 +220,8 @@ high. The road finder holds ``road_valid`` high and ``road_data`` steady until t
 ``road_valid`` or ``road_data`` in the same cycle. It may be high while ``road_valid`` is low, and
 it may fall without a handshake. It is high in the cycle before edge ``a`` exactly when the
 conditions of *Potes-HSEL specification*, section Road acceptance, hold for ``a``. Each handshake
-adds one to ``ROADS_ACCEPTED`` and to the sequence number.
+adds one to ``ROADS_ACCEPTED`` and to the sequence number. A handshake at edge k is counted in
+``ROADS_ACCEPTED`` at edge k+2.
 
 A change of ``ENABLE`` or ``LANE_MASK`` that takes effect at core edge ``x`` governs acceptance from
 edge ``x+2`` on. A road whose beat 1 is taken at edge ``e`` stops counting toward the 256
@@ -249,8 +250,10 @@ A beat is taken at a rising edge of ``clk`` at which ``fit_valid`` and ``fit_rea
 ``fit_data`` do not depend on ``fit_ready`` in the same cycle. While ``fit_valid`` is high and
 ``fit_ready`` low, all three hold. Records leave in acceptance order, beat 0 (``fit_last`` low)
 then beat 1 (``fit_last`` high) of the same road. ``fit_valid`` may be low for some cycles between
-two records or between the two beats of a record. ``fit_ready`` may be low in any cycle. Each
-beat 1 taken adds one to ``LISTS_SENT`` and frees the road's list slot.
+two records or between the two beats of a record. While a record written into the banks is unsent,
+``fit_valid`` is low for at most three cycles in a row. ``fit_ready`` may be low in any cycle. Each
+beat 1 taken adds one to ``LISTS_SENT`` and frees the road's list slot. A beat 1 taken at edge k is
+counted in ``LISTS_SENT`` at edge k+2.
 
 
 Control port
@@ -266,8 +269,12 @@ the address and data steady, until the handshake, as AXI requires.
   data are taken at the same edge.
 - A read waits until ``axi_arvalid`` is high. When the slave is idle it raises ``axi_arready`` for
   one control cycle.
-- If a read and a write are both waiting when the slave is idle, the kind that was not served last
-  goes first. After a control reset the write goes first.
+- At each control edge that ends a cycle in which the slave is idle, it raises the ready of a kind
+  whose valid signals are high at that edge (``axi_awvalid`` and ``axi_wvalid`` for a write), and
+  of the kind not served last if both are, so the handshake comes at the next control edge. For a
+  handshake at control edge ``E`` the response rises at ``E`` for an access that the slave refuses
+  itself (``axi_wstrb`` not 4'b1111, core in reset), at ``E+4`` for a table read and at ``E+2`` for
+  any other access. After a control reset the write goes first.
 - The response is ``axi_bresp`` with ``axi_bvalid``, or ``axi_rresp`` and ``axi_rdata`` with
   ``axi_rvalid``. It is held until ``axi_bready`` or ``axi_rready`` is high at a control edge.
 - Responses are OKAY (2'b00) or SLVERR (2'b10). A read answered with SLVERR returns ``axi_rdata``
@@ -275,8 +282,8 @@ the address and data steady, until the handshake, as AXI requires.
 
 A write that reaches the core is carried out at the core edge after its address handshake. For a
 handshake at control edge ``E`` that is core edge ``E+1``, which is never a control edge. A
-register takes the new value at ``E+1``, and a guarded write is judged by ``ENABLE`` and busy as they
-are at ``E+1``. A table write that passes its guard there writes the word into the lane's table RAM
+register takes the new value at ``E+1``, and a guarded write is judged by the ``ENABLE`` and busy
+that a read carried out at ``E+1`` returns. A table write that passes its guard there writes the word into the lane's table RAM
 at ``E+2``. A read is carried out at one core edge between its address handshake and its
 response and returns the register's value at that edge, so a testbench that reads a counter or
 ``STATUS`` while it changes must allow any value of that window.

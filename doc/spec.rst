@@ -438,8 +438,10 @@ then beat 1, into a skid buffer that holds ``fit_valid``, ``fit_last`` and ``fit
 freed when its beat 1 is taken.
 
 ``STATUS`` bit 0 (busy) is set from a road's acceptance edge until its record is written into the
-banks. The outstanding count in ``STATUS`` holds the roads accepted and not yet sent (beat 1 not
-yet taken).
+banks. Busy rises at the acceptance edge a and falls at a+48, the edge of the bank write, unless
+another road is in flight. The outstanding count in ``STATUS`` takes a road in at the edge after
+its acceptance edge and lets it go at the edge at which its beat 1 is taken, so a read carried out
+at a+1 shows busy without that road in the count.
 
 
 Latency
@@ -938,9 +940,8 @@ the root, and the control tree is balanced to the core tree's arrival. The first
 gave 361 ps as the clocks' arrival at SS on both clocks and a skew of 26.5 ps
 (run record *First whole sign-off*). Insertion delay is judged on the latest register, not the mean:
 the project's clock check (``make check-clocks``) reads the latest arrival at SS with the 5% late
-derate, and found 372.6 to 401.1 ps on ``clk_core`` (about 382 ps without the derate), over the
-380 ps limit at the north-east lane registers, and 384 to 389 ps on ``clk_ctrl``. The core clock's
-insertion is pending.
+derate. On release 1.2's layout it gives 321.7 ps on ``clk_core`` at the latest register, under the
+380 ps limit (run record *The masked flag as a metal-only change of release 1.1*).
 
 In the same run setup was met with 29.4 ps of slack at the worst mode and corner. Hold missed by
 4.3 ps at FF, in both modes, on a single path from the table write-data register to the write-data

@@ -97,7 +97,7 @@ differs from the 1.05 GHz block's, it is given after a slash.
 | clock skew | at most 60 ps | 32.5 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | 53.8 ps on `clk_core`, 20.1 ps on `clk_ctrl` (sign-off's 48.8 ps) | 31.4 ps on `clk_core`, 3.9 ps on `clk_ctrl` (sign-off's 29.1 ps) | met |
 | port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 17.4 ps | sdc check passes, port skew 40.3 ps of 41.65 ps | sdc check passes, port skew 14.0 ps (20.5 ps in shift) | met |
 | port registers' mean clock arrival | - / release 1.2's within 10 ps at SS and FF | the reference | within 5.8 ps (roads and hits at SS) | no target; given in the integration notes | met |
-| outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 / the same / at most 33,770 um2, 216.0 to 216.76 um wide | 36,200 um2, core 230.20 x 153.63 um | release 1.2's, with its ports, pins and pin order (frozen check) | 33,768 um2, die 216.756 x 155.79 um, release 1.2's west and east pins and pin order (`make check-pins`, frozen ports and pin order) | met |
+| outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 / the same / at most 33,770 um2, 216.0 to 216.76 um wide | 36,200 um2, core 230.20 x 153.63 um | release 1.2's, with its ports, pins and pin order (frozen check) | 33,768 um2, die 216.756 x 155.79 um, release 1.2's west and east pins and pin order (`make check-pins`, frozen ports and pin order); core aspect 1.397 at 68.31% starting utilization, a stated departure from 3:2 at 62% | met; the compact's aspect and starting utilization are a stated departure (specification, Compact outline) |
 | supply pins | - / release 1.2's M8 and M9 shapes / - | the reference | 86 shapes equal in the DEF and in the hand-off LEF | M8 and M9 over the new width, 15 VDD and 12 VSS bumps | met |
 | SLVT share | at most 35% of cells | 2.62% | 4.30% | 3.56% | met |
 | static IR drop per rail | at most 3% | 2.76% at the bump points (estimate, typical-only memory views) | VDD 2.05%, VSS 2.66% with the scaled memory power (estimate) | VDD 2.05%, VSS 2.46% (estimate) | met |
@@ -113,7 +113,7 @@ differs from the 1.05 GHz block's, it is given after a slash.
 
 The starting utilization of release 1.0's netlist is 63.19%, and 63.39% for that of 1.2, over
 the 62% at which the outline was frozen. The grade's netlist starts at 64.20% and is placed at
-66.7%. The outline stays frozen, and the RTL changes for the review findings S5 and S6, for the
+66.7%. The compact's netlist starts at 68.31% of its smaller core. The outline stays frozen, and the RTL changes for the review findings S5 and S6, for the
 crossing rule, for the layer mask and for the masked flag account for the growth (77,094 to 83,524
 cells), and the 0.833 ns synthesis for the grade's 87,318. Releases 1.1 and 1.2 are laid out as
 changes of 1.0's layout, so their placed utilization (67.8%) is release 1.0's with the change and
