@@ -26,6 +26,15 @@ set_timing_derate -late 1.10 -cell_delay $memory_cells
 
 # shift mode holds scan and test on
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The clock gates' test enables are held at 0, so that the clock passes every
+# gate in the timer: with them at 1 by the case on scan_en, the timer passes no
+# rising edge through an integrated clock gate and leaves every register
+# behind it untimed. In the block scan_en holds the gates open during shift.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+if {[llength $clock_gates] < 2} {
+  error "expected the control clock gate and the lane gates, found [llength $clock_gates] clock gates"
+}
+set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
 
 # neighbours
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -75,7 +75,7 @@ cells = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(call upper,$(call view
 $(HANDOFF_DIR)/check.txt: $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v) \
   $(foreach view,$(HANDOFF_TIMING),$(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME)_$(view),.lib .sdc) $(HANDOFF_DIR)/work/flat_$(view).tsv)
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v \
-	  --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --floorplan flow/floorplan.tcl \
+	  --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --floorplan flow/floorplan.tcl $(HANDOFF_PIN_SPANS_$(LAYOUT)) \
 	  $(foreach view,$(HANDOFF_TIMING),--liberty $(view)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib \
 	  --cells $(view)=$(call cells,$(view)) --sdc $(view)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).sdc) \
 	  --signal-layers M2 M3 M4 M5 M6 M7 --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layers M8 M9 \
@@ -88,6 +88,21 @@ HANDOFF_SDC_CASE ?= tests/cases/hsel_func_sources_helper.sdc
 HANDOFF_SDC_VIEW ?= func_ss
 check-handoff-sdc:
 	python3 scripts/check_views.py --sdc $(HANDOFF_SDC_VIEW)=$(HANDOFF_SDC_CASE) $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_DIR)/case
+
+# The same check on a copy of the shipped shift file without the case that
+# holds the clock gates' test enables at 0: read alone it leaves the registers
+# behind the gates untimed, and the check must fail on it for that.
+HANDOFF_UNTIMED_CASE = $(HANDOFF_DIR)/case/$(DESIGN_NAME)_shift_ss_gates_at_1.sdc
+check-handoff-untimed-case:
+	@mkdir -p $(HANDOFF_DIR)/case
+	python3 tests/cases/shift_sdc_gates_at_1.py $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_ss.sdc $(HANDOFF_UNTIMED_CASE)
+	@if python3 scripts/check_views.py --sdc shift_ss=$(HANDOFF_UNTIMED_CASE) $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_DIR)/case \
+	  > $(HANDOFF_DIR)/case/untimed.txt 2>&1; then cat $(HANDOFF_DIR)/case/untimed.txt; \
+	  echo "check-handoff-untimed-case: the view check passed the file"; exit 1; fi
+	@cat $(HANDOFF_DIR)/case/untimed.txt
+	@grep -q 'leaves [1-9][0-9]* registers untimed' $(HANDOFF_DIR)/case/untimed.txt \
+	  || { echo "check-handoff-untimed-case: the view check failed, but not on untimed registers"; exit 1; }
+	@echo "check-handoff-untimed-case: the shift file with the gates' test enables at 1 fails as it must"
 
 # copies of the layout and the parasitics, then the manifest
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/check.txt
@@ -122,5 +137,5 @@ check-handoff-manifest:
 	    && { echo "frozen start as the layout: passes"; status=1; } || echo "frozen start as the layout: refused"; fi; \
 	grep -h "^manifest:" $(MANIFEST_CASES)/*.txt; exit $$status
 
-.PHONY: check-handoff-sdc check-handoff-manifest
+.PHONY: check-handoff-sdc check-handoff-untimed-case check-handoff-manifest
 .SECONDARY: $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/work/flat_$(view).sdc $(HANDOFF_DIR)/work/$(DESIGN_NAME)_$(view)_underated.lib)

@@ -15,6 +15,10 @@ include $(COMPACT_FLOW)/config.mk
 
 # the checks of its layout (LAYOUT=hsel_compact)
 LEVEL_POWER_hsel_compact = signoff/hsel_compact.power.toml
+# The compact keeps release 1.2's south pins below SOUTH_PINS_KEPT where they
+# stand and closes up the ones beyond, so the view check reads the floorplan's
+# south spans for release 1.2's die width, the block's DIE_AREA.
+HANDOFF_PIN_SPANS_hsel_compact := --floorplan-width $(word 3,$(DIE_AREA))
 LEVEL_FLOORPLAN_hsel_compact = scripts/check_floorplan_fenced.tcl
 SPARES_LAYOUT_hsel_compact = the compact outline's layout
 

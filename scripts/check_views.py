@@ -211,9 +211,9 @@ def pin_side(rects, width, height):
     return " and ".join(sorted(touching)) or "inside"
 
 
-def check_lef(lef, ports, layout, floorplan, signal_layers, obstruction_layers, supply_layers):
+def check_lef(lef, ports, layout, floorplan, floorplan_width, signal_layers, obstruction_layers, supply_layers):
     width, height = lef["size"]
-    edges = floorplan_edges(floorplan, width)
+    edges = floorplan_edges(floorplan, floorplan_width or width)
     signal_pins = {name: pin for name, pin in lef["pins"].items() if pin.get("use", "SIGNAL") == "SIGNAL"}
     supply_pins = {name: pin for name, pin in lef["pins"].items() if pin.get("use") in ("POWER", "GROUND")}
     print(f"lef: macro {lef['name']}, {width} x {height} um, {len(signal_pins)} signal pins, supply {sorted(supply_pins)}")
@@ -635,9 +635,21 @@ def check_sdc(view, path, args):
     Path(args.work).mkdir(parents=True, exist_ok=True)
     out = Path(args.work) / f"readback_{view}"
     Path(f"{out}.sdc").unlink(missing_ok=True)
-    if run_timer(args.sdc_timer, "sdc", out, f"{path}", CHECK_CORNER=corner, CHECK_DEF=args.layout,
-                 CHECK_SDC=str(Path(path).resolve())) is None:
+    Path(f"{out}_untimed.tsv").unlink(missing_ok=True)
+    log = run_timer(args.sdc_timer, "sdc", out, f"{path}", CHECK_CORNER=corner, CHECK_DEF=args.layout,
+                    CHECK_SDC=str(Path(path).resolve()))
+    if log is None:
         return
+    counts = re.search(r"^registers: (\d+) clocked, (\d+) untimed, (\d+) spares off the clock$", log, re.M)
+    if not counts or not Path(f"{out}_untimed.tsv").is_file():
+        raise SystemExit(f"{path}: the timing run gave no count of clocked registers, see {out}.log")
+    clocked, untimed, spares = map(int, counts.groups())
+    rows = Path(f"{out}_untimed.tsv").read_text().splitlines()[1:]
+    if clocked == 0 or untimed or len(rows) != untimed:
+        fail(f"{path}: read alone it leaves {untimed} registers untimed (no rising clock edge at their clock pin) "
+             f"and clocks {clocked}: {'; '.join(row.split(chr(9))[0] for row in rows[:3])}")
+    else:
+        print(f"{path}: read alone it clocks every register, {clocked}, with {spares} unused spares off the clock")
     written = Path(f"{out}.sdc").read_text().splitlines()
     wanted = resolved.read_text().splitlines()
     missing = [line for line in wanted if line not in set(written)]
@@ -670,6 +682,8 @@ def main():
                         help="the kit's Liberty with the constraints' driving cell")
     parser.add_argument("--sdc", action="append", default=[], metavar="VIEW=FILE", help="shipped constraints")
     parser.add_argument("--floorplan", help="the floorplan script with the pin constraints")
+    parser.add_argument("--floorplan-width", type=float,
+                        help="the die width (um) for which the floorplan's pin spans are read, the LEF's if not given")
     parser.add_argument("--signal-layers", nargs="+")
     parser.add_argument("--obstruction-layers", nargs="+")
     parser.add_argument("--supply-layers", nargs="+")
@@ -690,7 +704,7 @@ def main():
     if views:
         ports = netlist_ports(args.netlist, args.top)
         print(f"netlist: {len(ports)} ports")
-        check_lef(read_lef(args.lef), ports, def_pins(args.layout), args.floorplan, args.signal_layers,
+        check_lef(read_lef(args.lef), ports, def_pins(args.layout), args.floorplan, args.floorplan_width, args.signal_layers,
                   args.obstruction_layers, args.supply_layers)
         for view, liberty in liberties.items():
             if check_liberty(liberty, args.top, ports):

@@ -27,6 +27,33 @@ proc worst_check {object direction delay edge} {
   return [list $slack $actual $capture]
 }
 
+# The registers whose clock pin no rising clock edge reaches under the
+# constraints as read, which leaves them untimed. Spare registers tied off the
+# clock are counted apart.
+proc write_untimed_registers {file} {
+  set table [open $file w]
+  puts $table "register\tclock_pin"
+  set clocked 0
+  set spares 0
+  set untimed 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+      incr clocked
+      continue
+    }
+    set register [get_full_name [$pin instance]]
+    if {[string match spare_* $register]} {
+      incr spares
+      continue
+    }
+    puts $table "$register\t[get_full_name $pin]"
+    incr untimed
+  }
+  close $table
+  puts "registers: $clocked clocked, $untimed untimed, $spares spares off the clock"
+}
+
 # one row a port, with three columns for each check and data edge
 proc write_port_slacks {file edges} {
   set table [open $file w]
@@ -57,16 +84,6 @@ if {$::env(CHECK_STEP) eq "flat"} {
   # a load set after the parasitics is timed wrongly until they are read again
   read_spef $::env(CHECK_SPEF)
   write_sdc -no_timestamp -digits 6 $out.sdc
-
-  # The timer passes no rising edge through an integrated clock gate whose test
-  # enable is held at 1, as the shift mode holds it, and leaves the registers
-  # behind the gate untimed. Their test enables are held at 0 instead, after
-  # the constraints are written, which leaves the clock's path through them
-  # as it is.
-  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-  if {[llength $gates]} {
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  }
   write_port_slacks $out.tsv both
 
   # A port's budget counts from a register inside the block, whose clock
@@ -102,6 +119,8 @@ if {$::env(CHECK_STEP) eq "flat"} {
   }
   read_sdc $::env(CHECK_SDC)
   write_sdc -no_timestamp -digits 6 $out.sdc
+  set_propagated_clock [all_clocks]
+  write_untimed_registers ${out}_untimed.tsv
 } elseif {$::env(CHECK_STEP) eq "wrapper"} {
   read_liberty $::env(CHECK_CELLS)
   read_liberty $::env(CHECK_LIBERTY)

@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+"""A bad input for the view check: a copy of a shipped shift constraints file
+without the case that holds the clock gates' test enables at 0, so that the case
+on scan_en holds them at 1 and the timer passes no rising edge through the gates."""
+import re
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: shift_sdc_gates_at_1.py SHIPPED.sdc OUT.sdc")
+    source, out = sys.argv[1:]
+    kept = []
+    removed = 0
+    for line in open(source):
+        pins = re.findall(r"\S+/SE\b", line)
+        if line.startswith("set_case_analysis 0 ") and pins:
+            removed += len(pins)
+            continue
+        kept.append(line)
+    if not removed:
+        sys.exit(f"shift_sdc_gates_at_1: {source} holds no clock gate's test enable at 0")
+    with open(out, "w") as copy:
+        copy.writelines(kept)
+    print(f"shift_sdc_gates_at_1: {removed} test enables left to the case on scan_en, in {out}")
+
+
+if __name__ == "__main__":
+    main()
