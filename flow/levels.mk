@@ -79,8 +79,9 @@ build/$(1)/%: export SLVT_COMPARE_SLACK = 60
 build/$(1)/%: export SCAN_COLUMNS = 2
 build/$(1)/%: export SCAN_REJOIN = 0
 
-# clock tree: hold repaired to the 6 ps that release 1.2's comparison of the
-# flow's timing with sign-off's calls for
+# clock tree, routing and the timing ECO: hold repaired to the 6 ps that
+# release 1.2's comparison of the flow's timing with sign-off's calls for
 build/$(1)/%: export HOLD_MARGIN = 6
+build/$(1)/%: export ECO_HOLD_MARGIN = 6
 endef
 LEVEL_IMAGE_STAGE ?= place
