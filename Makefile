@@ -246,12 +246,12 @@ EQUIV_STEPS = $(if $(filter eco,$(LAYOUT)),equiv-final equiv equiv-eco equiv-eco
 SIGNOFF_LEVELS ?= eco hsel_1200 hsel_compact
 SIGNOFF_STEPS_rtl = check-lists-sent check-mutant-kills model-check lane-clocks-rtl
 SIGNOFF_STEPS_eco = synth eco-layout whole-signoff check-handoff-manifest $(EQUIV_STEPS) lane-clocks-synth lane-clocks-final \
-  scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization check-floorplan@CHECK_STAGE=final
+  scan-shift xcheck check-clocks check-clocks-cases check-insert-loops check-vt check-utilization check-floorplan@CHECK_STAGE=final
 SIGNOFF_STEPS_hsel_1200 = eco-layout hsel_1200-gds whole-signoff check-handoff-manifest equiv-final lane-clocks-synth \
-  lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization \
+  lane-clocks-final scan-shift xcheck check-clocks check-clocks-cases check-insert-loops check-vt check-utilization \
   check-floorplan@CHECK_STAGE=final check-scan-hops-cases check-port-arrivals check-supply-pins-def check-sdc-pair-cases
 SIGNOFF_STEPS_hsel_compact = eco-layout hsel_compact-gds whole-signoff check-handoff-manifest equiv-final \
-  lane-clocks-synth lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-vt check-utilization \
+  lane-clocks-synth lane-clocks-final scan-shift xcheck check-clocks check-clocks-cases check-insert-loops check-vt check-utilization \
   check-floorplan@CHECK_STAGE=place check-floorplan@CHECK_STAGE=final check-scan-hops-cases check-pins-cases \
   check-level-rules-cases
 steps = $(foreach step,$(1),"$(subst @, ,$(step))")
@@ -265,17 +265,17 @@ signoff:
 # groups run side by side, each with its own log, printed when all have ended.
 # Three run at a time: four side by side took the machine's 47 GB, and the
 # compact's layout checks were killed. The compact starts when a slot frees.
-# The layout checks judge the constraints on the routed netlist, so the early
-# check of the placed one is left to make early-check.
+# Each level's group runs sign-off's early check on its placed layout, as the
+# requirements ask, beside the layout checks of the routed one.
 CI_STEPS_function = function-checks model-check lockstep check-lockstep-cases check-lists-sent check-mutant-kills xcheck \
   check-sdc-pair-cases
-CI_STEPS_hsel = final layout-checks check-floorplan@CHECK_STAGE=final equiv-final check-lane-clocks scan-shift
-CI_STEPS_hsel_1200 = hsel_1200-final layout-checks check-floorplan@CHECK_STAGE=final equiv-final lane-clocks-synth \
+CI_STEPS_hsel = final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final check-lane-clocks scan-shift
+CI_STEPS_hsel_1200 = hsel_1200-final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final lane-clocks-synth \
   lane-clocks-final scan-shift xcheck check-scan-hops-cases check-port-arrivals@DROPIN_PARASITICS= check-supply-pins-def
 CI_LAYOUT_function = flow
 CI_LAYOUT_hsel = flow
-CI_STEPS_hsel_compact = hsel_compact-final layout-checks check-floorplan@CHECK_STAGE=final equiv-final \
-  lane-clocks-synth lane-clocks-final scan-shift xcheck check-clocks check-insert-loops check-utilization \
+CI_STEPS_hsel_compact = hsel_compact-final early-check layout-checks check-floorplan@CHECK_STAGE=final equiv-final \
+  lane-clocks-synth lane-clocks-final scan-shift xcheck check-clocks check-clocks-cases check-insert-loops check-utilization \
   check-scan-hops-cases check-pins-cases
 CI_LAYOUT_hsel_1200 = hsel_1200
 CI_LAYOUT_hsel_compact = hsel_compact

@@ -938,9 +938,9 @@ ten lane clock gates, the east region and the port registers. The farthest port 
 east edge, are about 230 + 154 = 384 um of wire from the pin. The control clock gate sits next to
 the root, and the control tree is balanced to the core tree's arrival. The first whole sign-off
 gave 361 ps as the clocks' arrival at SS on both clocks and a skew of 26.5 ps
-(run record *First whole sign-off*). Insertion delay is judged on the latest register, not the mean:
-the project's clock check (``make check-clocks``) reads the latest arrival at SS with the 5% late
-derate. On release 1.2's layout it gives 321.7 ps on ``clk_core`` at the latest register, under the
+(run record *First whole sign-off*). Insertion delay is judged on the latest register and the latest
+memory clock pin, not the mean: the project's clock check (``make check-clocks``) reads the latest
+arrival at SS with the 5% late derate, and fails on either over the limit. On release 1.2's layout it gives 321.7 ps on ``clk_core`` at the latest register, under the
 380 ps limit (run record *The masked flag as a metal-only change of release 1.1*).
 
 In the same run setup was met with 29.4 ps of slack at the worst mode and corner. Hold missed by

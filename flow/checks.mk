@@ -4,13 +4,26 @@ FINAL = $(LAYOUT_BUILD)/final/$(DESIGN_NAME)
 CHECK_THREADS ?= 4
 CHECK_SESSION = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: checks check-clocks check-insert-loops check-vt check-utilization power-sources
+.PHONY: checks check-clocks check-clocks-cases check-insert-loops check-vt check-utilization power-sources
 checks: check-clocks check-insert-loops check-vt check-utilization
 
 # clock insertion and skew at SS, from the clock pin, and the spare flip-flops' clocks
 check-clocks: $(FINAL).def $(FINAL).spef
 	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(LAYOUT_SDC) CHECK_SPARES_USED=$(SPARES_USED) \
 	  $(CHECK_SESSION) scripts/check_clock_tree.tcl
+
+# the same check fails on a copy of the parasitics whose load on one memory's
+# clock net puts that memory's clock pin over the insertion limit
+CLOCK_CASES = $(LAYOUT_BUILD)/clock_cases
+check-clocks-cases: $(FINAL).def $(FINAL).spef
+	@mkdir -p $(CLOCK_CASES)
+	python3 tests/cases/memory_clock_late_spef.py $(FINAL).def $(FINAL).spef $(CLOCK_CASES)/memory_late.spef $(MACRO_NAMES)
+	@CHECK_DEF=$(FINAL).def CHECK_SPEF=$(CLOCK_CASES)/memory_late.spef CHECK_SDC=$(LAYOUT_SDC) CHECK_SPARES_USED=$(SPARES_USED) \
+	  $(CHECK_SESSION) scripts/check_clock_tree.tcl > $(CLOCK_CASES)/memory_late.txt 2>&1; echo "exit $$?" >> $(CLOCK_CASES)/memory_late.txt
+	@grep -e '^MISS' -e 'memories:' -e '^exit' $(CLOCK_CASES)/memory_late.txt
+	@if grep -qx 'exit 1' $(CLOCK_CASES)/memory_late.txt && grep -q '^MISS: clk_core memory clock pins reach' $(CLOCK_CASES)/memory_late.txt; \
+	then echo "check-clocks-cases: the late memory clock pin fails as it must"; \
+	else echo "check-clocks-cases: the late memory clock pin passed"; exit 1; fi
 
 # insertion loop of each lane, setup at SS and hold at FF
 check-insert-loops: $(FINAL).def $(FINAL).spef

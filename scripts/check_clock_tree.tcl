@@ -101,8 +101,8 @@ foreach {clock limit} $limits {
     puts [format "FIGURE ${clock}_memory_insertion_ps %.1f" $last]
     puts [format "FIGURE ${clock}_memory_earliest_ps %.1f" $first]
     if {$last > $insertion_limit} {
-      puts [format "note: %s memory clock pins reach %.1f ps, over the %d ps insertion limit of the registers" \
-        $clock $last $insertion_limit]
+      puts [format "MISS: %s memory clock pins reach %.1f ps, over %d ps" $clock $last $insertion_limit]
+      incr misses
     }
   }
 }
