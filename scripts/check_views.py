@@ -649,7 +649,7 @@ def check_sdc(view, path, args):
         fail(f"{path}: read alone it leaves {untimed} registers untimed (no rising clock edge at their clock pin) "
              f"and clocks {clocked}: {'; '.join(row.split(chr(9))[0] for row in rows[:3])}")
     else:
-        print(f"{path}: read alone it clocks every register, {clocked}, with {spares} unused spares off the clock")
+        print(f"{path}: read alone it clocks every register and memory, {clocked}, with {spares} unused spares off the clock")
     written = Path(f"{out}.sdc").read_text().splitlines()
     wanted = resolved.read_text().splitlines()
     missing = [line for line in wanted if line not in set(written)]

@@ -13,16 +13,16 @@ def main():
     kept = []
     removed = 0
     for line in open(source):
-        pins = re.findall(r"\S+/SE\b", line)
-        if line.startswith("set_case_analysis 0 ") and pins:
-            removed += len(pins)
+        # the gates' case as the source file writes it, or as pins named one by one
+        if line.startswith("set_case_analysis 0 ") and re.search(r"/SE\b|lib_pin_name == SE\b", line):
+            removed += 1
             continue
         kept.append(line)
     if not removed:
         sys.exit(f"shift_sdc_gates_at_1: {source} holds no clock gate's test enable at 0")
     with open(out, "w") as copy:
         copy.writelines(kept)
-    print(f"shift_sdc_gates_at_1: {removed} test enables left to the case on scan_en, in {out}")
+    print(f"shift_sdc_gates_at_1: {removed} case lines of the gates' test enables taken out, in {out}")
 
 
 if __name__ == "__main__":
