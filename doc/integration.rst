@@ -613,13 +613,14 @@ their bound ignores clock latency. An output is held in the wrapper to the flat 
 time, so its comparison covers the view's arc to the output and not the budget. The clock
 insertion in the views is checked for presence only.
 
-In ``shift`` mode the flat timing holds the clock gates' test enable at 0 instead of the 1 that
-``scan_en`` gives it, because the timer passes no rising edge through an integrated clock gate
-whose test enable is held at 1. Held at 1, the registers behind the lane gates were left
-untimed, and with them 19 scan ports (``scan_in`` 5, 6, 8 to 11 and 13 to 15, ``scan_out`` 4 to 8
-and 11 to 15), which the layout tool's model does time. The clock's path through a gate is the
-same either way. The constraints are written out before the change, so the shipped files and the
-comparison above are not affected by it.
+The ``shift`` constraints hold the clock gates' test enables at 0 beside ``scan_en`` at 1, because
+a timer passes no rising edge through an integrated clock gate whose test enable is held at 1 and
+leaves every register behind it untimed. In the block ``scan_en`` holds every gate open during
+shift, so the clock's path through a gate is the same either way. The flat timing of the check
+reads the mode's constraints as they are shipped. The check also reads each shipped file alone on
+the layout and fails where a register or memory clock pin gets no rising clock edge: on release
+1.2's layout each file clocks all 21,226, and the shift file without the gates' case leaves 16,570
+registers untimed.
 
 Each part of the check was seen to fail on a bad input, on the same layout:
 
@@ -636,6 +637,10 @@ Each part of the check was seen to fail on a bad input, on the same layout:
    * - hsel_func_ss.sdc checked as the FF file (``make check-handoff-sdc HANDOFF_SDC_CASE=...
        HANDOFF_SDC_VIEW=func_ff``)
      - fails, 718 input and output delays differ from the FF reading in their reference pin
+   * - hsel_shift_ss.sdc without the case on the gates' test enables
+       (``make check-handoff-untimed-case``, ``tests/cases/shift_sdc_gates_at_1.py``)
+     - fails twice: 16,570 registers untimed (no rising clock edge at their clock pin, 4,656
+       clocked), and 11 lines of the flat run's reading missing
    * - the ``shift`` SS view with the setup arc of ``scan_in[0]`` raised 20 ps
      - fails, ``scan_in[0]`` setup up to 19.77 ps pessimistic at both data edges
    * - the ``func`` and ``shift`` SS views as the writer left them, without derates on the arcs
@@ -791,7 +796,8 @@ Hold margin
 
 The flow repairs hold to a margin above the 8 ps hold uncertainty of the constraints. The margin is
 ``HOLD_MARGIN`` after the clock tree and after routing and ``ECO_HOLD_MARGIN`` in the timing ECO,
-both 5 ps, and ``ECO_MEMORY_HOLD_MARGIN`` (8 ps) at the memory inputs. It must cover what the
+both 5 ps in the 1.05 GHz block's flow and both 6 ps in the fenced levels' (the 1200 grade and the
+compact outline), and ``ECO_MEMORY_HOLD_MARGIN`` (8 ps) at the memory inputs. It must cover what the
 flow's own timing reads looser than sign-off.
 
 On the release 1.1 layout the flow's final timing reads sign-off's worst hold end, ``hit_data[92]``
@@ -882,8 +888,8 @@ difference, and the timer settings that the hand-off views use changed nothing w
 A flow margin at least as large as the largest difference leaves every end that the flow holds to
 it at zero or above in sign-off, with the same 8 ps uncertainty. That is 3.1 ps for the worst 100
 ends and 5.1 ps for all ends under 20 ps, where hold repair on a new layout could leave an end. The
-next full-layer revision should therefore repair hold to 6 ps (``HOLD_MARGIN`` and
-``ECO_HOLD_MARGIN``), which keeps 0.9 ps for the spread of a new layout. The memory inputs keep
+levels laid out anew therefore repair hold to 6 ps (``HOLD_MARGIN`` and ``ECO_HOLD_MARGIN``), which
+keeps 0.9 ps for the spread of a new layout. The memory inputs keep
 their 8 ps, since their largest difference was 4.8 ps. The 5 ps margin of release 1.1 covers every
 one of these ends but the one at 5.07 ps.
 

@@ -11,7 +11,7 @@ hsel,cell_area_um2,15171.5
 hsel,core_area_um2,35365.9
 hsel,die_area_um2,36199.7
 hsel,excepted_endpoints,8
-hsel,exceptions,6
+hsel,exceptions,7
 hsel,hold_slack_ns,0.003941
 hsel,max_delays_ns,2.856
 hsel,period_ns,0.952

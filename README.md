@@ -172,12 +172,14 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four groups, three side by side (the fourth starts when one ends), each with its own log in `build/ci/`. The function: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the four-state reset check, the constraint pair check and its failing case. The 1.05 GHz block: its flow at full size through routing, sign-off's layout checks (placement, macros, grid, routing, constraints and slack), floorplan check, equivalence of the routed netlist, lane clock check, scan shift. The 1200 grade: the same on its own flow, with the four-state check at 0.833 ns, the scan hop check and its failing case, and both drop-in checks on the flow's extraction. The compact outline: the same on its own flow, with the four-state check, the clock and insertion loop checks, the utilization check, the scan hop check and the pin check, each with its failing case where it has one |
+| `make ci` | the test command, in four groups, three side by side (the fourth starts when one ends), each with its own log in `build/ci/`. The function: testbench, coverage and mutants, the lockstep comparison and its failing cases, the `LISTS_SENT` carry check, the mutant kills, the four-state reset check, the constraint pair check and its failing case. The 1.05 GHz block: its flow at full size through routing, sign-off's early check of the placed layout (`signoff run --early`), sign-off's layout checks (placement, macros, grid, routing, constraints and slack), floorplan check, equivalence of the routed netlist, lane clock check, scan shift. The 1200 grade: the same on its own flow, the early check included, with the four-state check at 0.833 ns, the scan hop check and its failing case, and both drop-in checks on the flow's extraction. The compact outline: the same on its own flow, the early check included, with the four-state check, the clock and insertion loop checks, the utilization check, the scan hop check and the pin check, each with its failing case where it has one |
 | `make` | RTL to GDS, one database per stage under `build/hsel/` |
 | `make base` | release 1.1 rebuilt from the files of commit 89770cb by that commit's flow (with release 1.0 from 1b4894b inside it), under `build/release-1.1/` |
 | `make eco-layout` | the release 1.2 layout: the masked flag made of release 1.1's spare cells in metal alone, under `build/hsel_metal/` |
 | `make signoff` | the RTL checks once, then for each level in `SIGNOFF_LEVELS` (release 1.2's metal-only layout, `eco`, the 1200 grade, `hsel_1200`, and the compact outline, `hsel_compact`) its layout, the whole sign-off into `build/signoff/LEVEL/` and the project's own checks of that level |
 | `make handoff` | hand-off views of the final layout (GDS, LEF, Liberty, netlists, SPEF, SDC) with their check and a manifest, in `build/hsel/handoff/` (`LAYOUT=hsel_1200` or `LAYOUT=hsel_compact`: that level's, in its build folder) |
+| `make check-handoff-untimed-case` | the view check on a copy of the shipped shift constraints without the case that holds the clock gates' test enables at 0, which must fail on the registers that it leaves untimed |
+| `make check-clocks` | clock insertion and skew at SS from the clock pin on both clocks, with every register and memory clock pin judged against the insertion limit, and the clock tree's structure (`make check-clocks-cases` shows it failing on a memory clock pin made late in a copy of the parasitics) |
 | `make check-handoff-manifest` | the manifest's judgement on the last sign-off report, and its refusal of a report that judged another layout and of the `[frozen]` start given as the layout |
 | `make check-lane-clocks` | every lane's gated clock against the specification's statement, edge by edge, on the RTL and the synthesized and routed netlists |
 | `make check-lists-sent` | `LISTS_SENT` read over the control port on both sides of the carry into bit 19 |
