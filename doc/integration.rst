@@ -134,9 +134,14 @@ Release 3.0 is commit 696a4bf, whose layout is that of commit 87f4e98 byte for b
 sha256 ``3318854fef82...``). Its hand-off is ``make handoff LAYOUT=hsel_compact`` on the build of a
 clean ``make signoff`` of commit dbe9f18, whose flow and checks 696a4bf keeps, with the parasitics and report of its release run
 (``HANDOFF_SIGNOFF`` set to that run's folder). In the clean run its view check ended VIEWS FAIL (6 failed) and wrote
-no manifest: the check holds the south pins to the west half of the compact's width, and the
-Liberty views time ``axi_araddr[4]`` and ``axi_wdata[6]`` up to 7.4 ps off flat timing against a
-tolerance of 5 ps. The compact's views are therefore not handed off yet (run record *Release 3.0*).
+no manifest (run record *Release 3.0*). The check now reads the south pin spans for release 1.2's
+width on the compact, whose south pins below 120 um stand where release 1.2 has them, and they
+pass. On the layout laid out again with the 6 ps ECO hold margin (final DEF sha256
+``c0e0d6310baa...``) the Liberty views still time ``axi_araddr[4]`` and ``axi_wdata[6]`` up to
+7.39 ps off flat timing against a tolerance of 5 ps, pessimistic for setup and optimistic for hold:
+the router took each net about 100 um round to an input buffer 6 um from its pin, and a view lumps
+that wire (17.0 and 14.6 fF) into the pin's capacitance. The compact's views are therefore not
+handed off yet (run record *Shift constraints, hold ECO margin and clock checks*).
 
 Outline and pins
 ----------------

@@ -397,3 +397,14 @@ Overflow is global-route overflow. Area is the standard-cell area (um2) without 
      - 0
      - 15,119
      - *Release 3.0*
+   * - shift constraints with the gates' test enables at 0, 6 ps ECO hold margin on the fenced levels: ``--record`` sign-off of the three levels, hand-off views
+     - dbcb37b (sign-off), 7e7f998 (grade's hand-off)
+     - 10
+     - GDS of the three levels, whole sign-offs; hand-off VIEWS PASS for release 1.2's layout and the grade, VIEWS FAIL (5 failed) for the compact
+     - +30.1 (release 1.2's layout), +24.7 (1200 grade), +83.5 (compact)
+     - 0
+     - +3.9, +7.0, +7.5
+     - 0
+     - 0
+     - 15,172, 15,322, 15,119
+     - *Shift constraints, hold ECO margin and clock checks*

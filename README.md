@@ -10,6 +10,22 @@ compact outline (release 3.0), the 1.05 GHz block in a die 6.7% smaller.
 
 ![compact outline, final layout](runs/hsel_compact-layout.png)
 
+**The working tree lays the 1200 grade and the compact outline out again and times scan shift
+with every clock gate passing the clock** ([run record "Shift constraints, hold ECO margin and
+clock checks"](runs/026-constraints-and-checks.rst)). The timing ECO of the fenced levels repairs
+hold to 6 ps, as the specification states, which added one delay cell to the grade's layout (final
+DEF `b76bab2dff44...`) and eight to the compact's (`c0e0d6310baa...`); release 1.2's layout is
+unchanged (`a4fc0cec9452...`). The shift constraints hold the clock gates' test enables at 0 beside
+`scan_en` at 1, so that the shipped shift files time the registers behind the gates. The clock
+check fails on a memory clock pin over the insertion limit, and CI runs sign-off's early check on
+every level. The whole sign-off of each level, `signoff run ... --record` on the build of commit
+dbcb37b, ended SIGNOFF PASS (30 checks) and renewed its row of `runs/signoff.csv` (the new case
+counts as a seventh timing exception); the project's steps of `make signoff` passed on each level.
+`make handoff` gave VIEWS PASS and a manifest naming a clean tree for release 1.2's layout (commit
+dbcb37b) and the grade (commit 7e7f998); the compact's views fail their check on two ports (see
+the open items). The figures of the grade's and the compact's columns below are from these runs;
+releases 2.0 and 3.0 keep the layouts of their commits, whose figures are in their run records.
+
 **Release 3.0 is commit 696a4bf, the compact outline, and it is signed off from a clean checkout;
 its hand-off views fail their check, so its hand-off is open** ([run record "Release 3.0"](runs/025-release-3.0.rst)). In a clean clone of commit dbe9f18 with no `build/` and an empty
 `HOME`, `make signoff` of the three levels rebuilt release 1.2's final DEF (`a4fc0cec9452...`),
@@ -18,9 +34,10 @@ commit 87f4e98 (`3318854fef82...`), ended SIGNOFF PASS on each level and passed 
 of each (exit 0). The release bars, `signoff run signoff/hsel_compact.toml --release`, ended
 SIGNOFF PASS (30 checks, record 24 of 24) on the same build, and `make handoff LAYOUT=hsel_compact`
 with that run's report and parasitics, in the clone moved to 696a4bf (which mends the hand-off's
-folder for the compact and changes nothing else), wrote the views and ended VIEWS FAIL (6 failed): the view check holds the south pins to the
-west half of the compact's width, where 92 pins of release 1.2's order stand beyond it, and two ports'
-Liberty timing differs from flat timing by up to 7.4 ps against 5 ps (see the open items). It is the
+folder for the compact and changes nothing else), wrote the views and ended VIEWS FAIL (6 failed): the view check held the south pins to the
+west half of the compact's width, where 92 pins of release 1.2's order stand beyond it (since given
+the compact's pin rule), and two ports' Liberty timing differs from flat timing by up to 7.4 ps
+against 5 ps (see the open items). It is the
 1.05 GHz block, the same RTL, ports, clocks, modes and constraint files, in a die of release 1.2's
 height and 15.606 um less width: 216.756 x 155.79 um, 33,768 um2 against release 1.2's 36,200 um2
 (6.7% less), with release 1.2's west and east pins at their heights and its south pins in their
@@ -77,28 +94,28 @@ What rests on estimates is listed below the table.
 The release 1.2 column is from the whole sign-off and the project's checks on the metal-only layout
 of commit 5da7f1e, whose figures equal those of its `--record` run. Release 1.2.1 (commit abaec97)
 and release 2.0's clean `make signoff` (commit 92c0256) gave the same figures on the same layout.
-The release 2.0 column is from the whole sign-off and the project's checks of that clean `make
-signoff` on the grade's layout, which is that of commit 8e9d3d7 byte for byte, and equals the
-`--record` run of run record "1200 grade: closure to sign-off" ([run record "Release
-2.0"](runs/023-release-2.0.rst)). The compact outline column is from its `--record` run
-(`signoff run signoff/hsel_compact.toml --record`, SIGNOFF PASS) and the project's checks on the
-layout of commit 87f4e98 (run record "Release 3.0"); release 3.0's clean `make signoff` of commit
-dbe9f18 rebuilt that layout byte for byte and its whole sign-off gave the same figures. Where the grade's or the compact's target
+The 1200 grade and compact outline columns are from the `--record` runs (`signoff run
+signoff/LEVEL.toml --record`, SIGNOFF PASS) and the project's checks on the layouts laid out again
+with the 6 ps ECO hold margin (run record "Shift constraints, hold ECO margin and clock checks").
+Release 2.0's layout (commit 8e9d3d7) read the same but for hold (+5.7 ps) and the insertion loops'
+hold (+5.8 ps, lane 6) ([run record "Release 2.0"](runs/023-release-2.0.rst)), and release 3.0's
+(commit 87f4e98) the same but for setup (+83.7 ps), hold (+4.6 ps) and the latest `clk_core`
+register (333.0 ps, memories 355.9 ps, skew 31.4 ps) (run record "Release 3.0"). Where the grade's or the compact's target
 differs from the 1.05 GHz block's, it is given after a slash.
 
-| target | specification (1.05 GHz / 1200 grade / compact) | release 1.2 (1.05 GHz) | release 2.0 (1200 grade) | compact outline (release 3.0) | status |
+| target | specification (1.05 GHz / 1200 grade / compact) | release 1.2 (1.05 GHz) | 1200 grade | compact outline | status |
 |---|---|---|---|---|---|
-| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns / 0.833 ns / 0.952 ns | setup slack +30.1 ps | setup slack +24.7 ps (lane 4's mean-timer compare) | setup slack +83.7 ps (`hit_data[28]` into `hit_masked[0]`) | met |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +3.9 ps (`hit_data[92]` into `beat[95]`) | +5.7 ps | +4.6 ps | met |
+| core clock at SS with 5% OCV, 30 ps setup uncertainty | 0.952 ns / 0.833 ns / 0.952 ns | setup slack +30.1 ps | setup slack +24.7 ps (lane 4's mean-timer compare) | setup slack +83.5 ps (lane 0's `position[0]` into `control[10]`) | met |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +3.9 ps (`hit_data[92]` into `beat[95]`) | +7.0 ps | +7.5 ps | met |
 | control clock | 1.904 ns / 1.666 ns, divided and synchronous | included in the slack above | included in the slack above | included in the slack above | met |
-| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps | setup +86.6 ps (lane 2) to +113.4 ps, hold +5.8 ps (lane 6) to +15.7 ps | setup +143.1 ps (lane 5) to +197.6 ps, hold +10.5 ps (lane 9) to +15.0 ps | met |
-| core clock insertion delay, from the corner pin | at most 380 ps | latest register 321.7 ps | latest register 318.4 ps | latest register 333.0 ps, memories 355.9 ps | met |
+| insertion loop, per lane, no exception | slack at least 0 | setup +90.9 ps (lane 7) to +147.1 ps, hold +9.3 ps | setup +86.6 ps (lane 2) to +113.4 ps, hold +6.9 ps (lane 7) to +15.7 ps | setup +143.1 ps (lane 5) to +197.6 ps, hold +10.5 ps (lane 9) to +15.0 ps | met |
+| core clock insertion delay, from the corner pin | at most 380 ps | latest register 321.7 ps, memories 338.3 ps | latest register 318.4 ps, memories 313.7 ps | latest register 332.9 ps, memories 355.8 ps | met |
 | control clock insertion delay | at most 450 ps | latest register 307.1 ps | latest register 304.1 ps | latest register 316.5 ps | met |
-| clock skew | at most 60 ps | 32.5 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | 53.8 ps on `clk_core`, 20.1 ps on `clk_ctrl` (sign-off's 48.8 ps) | 31.4 ps on `clk_core`, 3.9 ps on `clk_ctrl` (sign-off's 29.1 ps) | met |
+| clock skew | at most 60 ps | 32.5 ps on `clk_core`, 13.0 ps on `clk_ctrl` (sign-off's 30.1 ps) | 53.8 ps on `clk_core`, 20.1 ps on `clk_ctrl` (sign-off's 48.8 ps) | 31.2 ps on `clk_core`, 3.9 ps on `clk_ctrl` (sign-off's 29.1 ps) | met |
 | port budgets, drivers and loads | as the specification's limits | sdc check passes, port skew 17.4 ps | sdc check passes, port skew 40.3 ps of 41.65 ps | sdc check passes, port skew 14.0 ps (20.5 ps in shift) | met |
 | port registers' mean clock arrival | - / release 1.2's within 10 ps at SS and FF | the reference | within 5.8 ps (roads and hits at SS) | no target; given in the integration notes | met |
 | outline | die 232.36 x 155.79 um, 36,150 to 36,250 um2 / the same / at most 33,770 um2, 216.0 to 216.76 um wide | 36,200 um2, core 230.20 x 153.63 um | release 1.2's, with its ports, pins and pin order (frozen check) | 33,768 um2, die 216.756 x 155.79 um, release 1.2's west and east pins and pin order (`make check-pins`, frozen ports and pin order); core aspect 1.397 at 68.31% starting utilization, a stated departure from 3:2 at 62% | met; the compact's aspect and starting utilization are a stated departure (specification, Compact outline) |
-| supply pins | - / release 1.2's M8 and M9 shapes / - | the reference | 86 shapes equal in the DEF and in the hand-off LEF | M8 and M9 over the new width, 15 VDD and 12 VSS bumps | met |
+| supply pins | - / release 1.2's M8 and M9 shapes / - | the reference | 86 shapes equal in the DEF and in the hand-off LEF (`make check-supply-pins-def`, `make check-supply-pins`) | M8 and M9 over the new width, 15 VDD and 12 VSS bumps | met |
 | SLVT share | at most 35% of cells | 2.62% | 4.30% | 3.56% | met |
 | static IR drop per rail | at most 3% | 2.76% at the bump points (estimate, typical-only memory views) | VDD 2.05%, VSS 2.66% with the scaled memory power (estimate) | VDD 2.05%, VSS 2.46% (estimate) | met |
 | sustained road rate | 32/`LANES` cycles | 3.2 cycles at 10 lanes | 3.2 cycles at 10 lanes | 3.2 cycles at 10 lanes | met |
@@ -107,7 +124,7 @@ differs from the 1.05 GHz block's, it is given after a slash.
 | scan | 16 balanced chains | 16 chains of 1,325 to 1,326 flops, shift simulated | 16 chains of 1,325 to 1,326 flops, shift simulated, no hop over 100 um | 16 chains of 1,325 to 1,326 flops, shift simulated, no hop over 100 um (longest 90.2 um) | met |
 | DRC, LVS, routing | no violation | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | met |
 | equivalence of the routed netlist with the RTL | proved | proved in two steps, and the proof finds a rewired gate | proved (`make equiv-final LAYOUT=hsel_1200`, exit 0, and sign-off's equiv) | proved (`make equiv-final LAYOUT=hsel_compact` and sign-off's equiv) | met |
-| change against the previous release | only the change / laid out anew in release 1.2's outline | 0 cells added, removed, resized or moved, 18 nets routed again | every cell placed anew, frozen ports, pins, pin order and outline pass | laid out anew in the compact outline, frozen ports and pin order pass | met |
+| change against the previous release | only the change / laid out anew in release 1.2's outline | 0 cells added, removed, resized or moved, 18 nets routed again | every cell placed anew, frozen ports, pins, pin order and outline pass; the timing ECO adds 1 delay cell | laid out anew in the compact outline, frozen ports and pin order pass; the timing ECO adds 8 cells | met |
 | spare cells | 0.5 to 1% of the cells | 762 left, 6 used | 768 in 48 islands (0.9% of the synthesized cells) | 768 in 48 islands (0.9% of the synthesized cells) | met |
 | power of the workload | reported | 116.6 mW, 98.8 mW in the memories | 133.7 mW, 112.7 mW in the memories, 191.0 mA at 0.7 V | 116.6 mW, 98.8 mW in the memories, 166.6 mA at 0.7 V | estimate |
 
@@ -132,8 +149,8 @@ known, and the command or run that reads it.
 | 1200 grade | the thinnest margin: port skew on `clk_core` at SS | 40.3 ps against the limit of 41.65 ps (5% of the period), 1.4 ps of margin | `u_dispatcher.port_window_start[21]` arrives at 297.9 ps against the port registers' mean of 257.6 ps. The roads and hits group takes two clock stages to stay within 10 ps of release 1.2's mean arrival (drop-in rule), which puts that register late against the other port groups | sign-off's `clocks` check, run record "Release 2.0" |
 | 1200 grade | placement's own figure does not predict the routed result | placed -84.9 ps (ideal clocks) and -85.6 ps (global route) against +18.0 ps at the final stage; placement now also reports the slack after the clock tree stage's repair on a copy, +35.9 ps, 17.9 ps above the final stage | placement's repair keeps the cones as synthesized and stopped at the reset's path to `fit_valid`, which only taking out buffers could mend, so it left the lanes' compares unrepaired; the clock tree stage repairs without those limits | `build/hsel_1200/reports/place/worst_slack*.rpt`, run record "Compact outline: trial netlist, floorplan and trial placements" |
 | 1.05 GHz line | repeated floorplan procedures | `flow/floorplan.tcl` (the 1.05 GHz block's flow level) repeats the memory placement procedures that the fenced levels share in `flow/macros.tcl` | kept apart so that the 1.05 GHz flow's stage inputs stay those of its release | `duplicates` |
-| compact | hand-off views: VIEWS FAIL, 6 failed, no manifest | 92 south pins beyond the check's span of 6.000 to 108.378 um (half the width); `axi_araddr[4]` and `axi_wdata[6]` timed by the Liberty views up to 7.07 ps (SS), 7.39 ps (TT), 5.48 ps (FF) off flat timing, tolerance 5 ps, in five views | the span is not the compact's pin rule; the timing difference was not analysed | `make handoff LAYOUT=hsel_compact`, run record "Release 3.0", run H |
-| compact | `make ci` time | 2,483 s (41 min) from a clean clone of a45ac62, against about 30 min before the compact | four groups at once took the 47 GB machine's memory, so three run at a time and the compact's group (2,105 s, its flow 454 s and sign-off's layout checks 1,052 s) starts when the function group ends | run record "Release 3.0" |
+| compact | hand-off views: VIEWS FAIL, 5 failed, no manifest | `axi_araddr[4]` and `axi_wdata[6]` timed by the Liberty views up to 7.07 ps (SS), 7.39 ps (TT) and 5.48 ps (FF) off flat timing, tolerance 5 ps, in all five views (pessimistic for setup, optimistic for hold) | the router took each of the two input nets about 100 um round (99.7 and 92.6 um of wire, 83 and 78 um of it on M5) to an input buffer 6 um from its pin, so the views lump 17.0 and 14.6 fF of wire into the pins' capacitance (2.4 fF at `axi_wdata[5]` beside them); the layout was not changed for it. The south pin span of the check now follows the compact's pin rule and passes | `make handoff LAYOUT=hsel_compact`, run record "Shift constraints, hold ECO margin and clock checks" |
+| compact | `make ci` time | 2,483 s (41 min) from a clean clone of a45ac62, against about 30 min before the compact; each level's group now also runs sign-off's early check (226 to 234 s each here, not timed in CI) | four groups at once took the 47 GB machine's memory, so three run at a time and the compact's group (2,105 s, its flow 454 s and sign-off's layout checks 1,052 s) starts when the function group ends | run record "Release 3.0" |
 | compact | placement reads below the routed result | build 1 placed +20.5 ps against +20.8 ps final; builds 2 and 3 placed +14.5 ps (+20.5 ps after the tree stage's repair) against +73.9 and +74.1 ps final | the route stage's repair found five ends short on the global routes and sized 1,825 cells together in one step; placement never read above the final stage | run record "Compact outline: trial netlist, floorplan and trial placements" |
 | compact | the one region over 0.75 at placement | lane 1 at 0.752 (bar 0.78) | its cells grew 0.7% over the first placement from which the columns are sized, and the sizing leaves out the tap cells | `build/hsel_compact/reports/place/regions.rpt` |
 | compact | port registers' clock arrivals against release 1.2's | `ctrl_phase` +15.7 ps and AXI +13.5 ps later at SS, the other groups within 6.1 ps | the tree is built anew; the compact is not drop-in and carries no arrival rule | `make check-port-arrivals LAYOUT=hsel_compact` (reports both), integration notes |
@@ -144,15 +161,17 @@ known, and the command or run that reads it.
 | all | sign-off's mutants check | survivors 108 and 109 of the default draw | the check runs the locked bench alone; `make check-mutant-kills` catches both with the project's lane clock check | sign-off's `mutants` check |
 
 Closed on the 1.05 GHz line and the 1200 grade: every target of the table above, with SIGNOFF PASS
-of each level's whole sign-off in release 2.0's clean `make signoff` and the release bars of each
-line (release 1.2.1's and release 2.0's `--release` runs). The two functional constraint files,
+of each level's whole sign-off with `--record` on the working tree's layouts and hand-off views that
+pass their check, and the release bars of each line (release 1.2.1's and release 2.0's `--release`
+runs, on their commits). The two functional constraint files,
 which repeat each other with another core period, are held to that by `make check-sdc-pair`, which
 fails on a copy with one more change (`make check-sdc-pair-cases`) and runs in `make ci`.
 
 Closed on the compact outline: every target of the table above, with SIGNOFF PASS of its
-`--record` run and its project checks on the layout of commit 87f4e98, its release from a clean
-clone of commit dbe9f18 (`make signoff` of the three levels and the release run), and `make ci` with its group from a clean clone (exit 0
-in 2,483 s, over the 30 minutes or so it is meant to take; see the table above). Open on the compact
+`--record` run and its project checks on the layout laid out again with the 6 ps ECO hold margin,
+release 3.0 from a clean clone of commit dbe9f18 (`make signoff` of the three levels and the release
+run on the layout of commit 87f4e98), and `make ci` with its group from a clean clone (exit 0 in
+2,483 s, over the 30 minutes or so it is meant to take; see the table above). Open on the compact
 outline: its hand-off views, and the other rows of the table above.
 
 ## RTL freeze
