@@ -231,6 +231,8 @@ What was not run
 ``make signoff`` was not run to its end on one commit: run S was stopped when it reached the 1200
 grade, since each level's whole sign-off had to be recorded again, and runs E and K ran the
 remaining whole sign-offs and steps of ``make signoff`` one level at a time. No clean clone was
-made. ``make ci`` was not run here; its early checks ran alone (run Y). The layout pictures
+made. ``make ci`` ran once at commit 91ce64d on this build (not a clean clone): all four groups
+passed (function 8 of 8 steps, the 1.05 GHz block 7, the 1200 grade 12, the compact 15), each
+layout group with its early check (226 to 283 s), in 2,205 s. The layout pictures
 ``runs/hsel_1200-layout.png`` and ``runs/hsel_compact-layout.png`` are of the layouts before the
 ECO change of one and eight cells and were not drawn again.

@@ -150,7 +150,7 @@ known, and the command or run that reads it.
 | 1200 grade | placement's own figure does not predict the routed result | placed -84.9 ps (ideal clocks) and -85.6 ps (global route) against +18.0 ps at the final stage; placement now also reports the slack after the clock tree stage's repair on a copy, +35.9 ps, 17.9 ps above the final stage | placement's repair keeps the cones as synthesized and stopped at the reset's path to `fit_valid`, which only taking out buffers could mend, so it left the lanes' compares unrepaired; the clock tree stage repairs without those limits | `build/hsel_1200/reports/place/worst_slack*.rpt`, run record "Compact outline: trial netlist, floorplan and trial placements" |
 | 1.05 GHz line | repeated floorplan procedures | `flow/floorplan.tcl` (the 1.05 GHz block's flow level) repeats the memory placement procedures that the fenced levels share in `flow/macros.tcl` | kept apart so that the 1.05 GHz flow's stage inputs stay those of its release | `duplicates` |
 | compact | hand-off views: VIEWS FAIL, 5 failed, no manifest | `axi_araddr[4]` and `axi_wdata[6]` timed by the Liberty views up to 7.07 ps (SS), 7.39 ps (TT) and 5.48 ps (FF) off flat timing, tolerance 5 ps, in all five views (pessimistic for setup, optimistic for hold) | the router took each of the two input nets about 100 um round (99.7 and 92.6 um of wire, 83 and 78 um of it on M5) to an input buffer 6 um from its pin, so the views lump 17.0 and 14.6 fF of wire into the pins' capacitance (2.4 fF at `axi_wdata[5]` beside them); the layout was not changed for it. The south pin span of the check now follows the compact's pin rule and passes | `make handoff LAYOUT=hsel_compact`, run record "Shift constraints, hold ECO margin and clock checks" |
-| compact | `make ci` time | 2,483 s (41 min) from a clean clone of a45ac62, against about 30 min before the compact; each level's group now also runs sign-off's early check (226 to 234 s each here, not timed in CI) | four groups at once took the 47 GB machine's memory, so three run at a time and the compact's group (2,105 s, its flow 454 s and sign-off's layout checks 1,052 s) starts when the function group ends | run record "Release 3.0" |
+| compact | `make ci` time | 2,483 s (41 min) from a clean clone of a45ac62, against about 30 min before the compact; each level's group now also runs sign-off's early check (226 to 283 s each; `make ci` with them took 2,205 s at commit 91ce64d on a build that was already there, not from a clean clone) | four groups at once took the 47 GB machine's memory, so three run at a time and the compact's group (2,105 s, its flow 454 s and sign-off's layout checks 1,052 s) starts when the function group ends | run record "Release 3.0" |
 | compact | placement reads below the routed result | build 1 placed +20.5 ps against +20.8 ps final; builds 2 and 3 placed +14.5 ps (+20.5 ps after the tree stage's repair) against +73.9 and +74.1 ps final | the route stage's repair found five ends short on the global routes and sized 1,825 cells together in one step; placement never read above the final stage | run record "Compact outline: trial netlist, floorplan and trial placements" |
 | compact | the one region over 0.75 at placement | lane 1 at 0.752 (bar 0.78) | its cells grew 0.7% over the first placement from which the columns are sized, and the sizing leaves out the tap cells | `build/hsel_compact/reports/place/regions.rpt` |
 | compact | port registers' clock arrivals against release 1.2's | `ctrl_phase` +15.7 ps and AXI +13.5 ps later at SS, the other groups within 6.1 ps | the tree is built anew; the compact is not drop-in and carries no arrival rule | `make check-port-arrivals LAYOUT=hsel_compact` (reports both), integration notes |
