@@ -273,8 +273,8 @@ the address and data steady, until the handshake, as AXI requires.
   whose valid signals are high at that edge (``axi_awvalid`` and ``axi_wvalid`` for a write), and
   of the kind not served last if both are, so the handshake comes at the next control edge. For a
   handshake at control edge ``E`` the response rises at ``E`` for an access that the slave refuses
-  itself (``axi_wstrb`` not 4'b1111, core in reset), at ``E+4`` for a table read and at ``E+2`` for
-  any other access. After a control reset the write goes first.
+  itself (``axi_wstrb`` not 4'b1111, core in reset), at ``E+4`` for a table read that passes its
+  guard and at ``E+2`` for any other access. After a control reset the write goes first.
 - The response is ``axi_bresp`` with ``axi_bvalid``, or ``axi_rresp`` and ``axi_rdata`` with
   ``axi_rvalid``. It is held until ``axi_bready`` or ``axi_rready`` is high at a control edge.
 - Responses are OKAY (2'b00) or SLVERR (2'b10). A read answered with SLVERR returns ``axi_rdata``
